@@ -1,0 +1,26 @@
+// Simulation model of fakeram_256x64 with plain (not ORed) writes.
+module fakeram_256x64 (
+  output reg [63:0] rd_out,
+  input      [7:0]  addr_in,
+  input             we_in,
+  input      [63:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+        rd_out <= 64'hxxxx_xxxx_xxxx_xxxx;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end else begin
+      rd_out <= 64'hxxxx_xxxx_xxxx_xxxx;
+    end
+  end
+
+endmodule
