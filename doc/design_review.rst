@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it in three classes: ordinary
+operation, limits and errors with mode changes, and budgets. Each finding below
+has a failing case, and the plan was fixed before the specification was written.
+Every high and medium finding is covered by a testbench run or a flow run. Runs
+that do not exist yet are marked as planned.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With a die of 410 x 205 um the lane stack (88 + 12 + 88 = 188 um) is
+       taller than the northern nine tenths (184.5 um), so the revised outline
+       cannot hold the unchanged partitions.
+     - high
+     - The die height is derived from the stack as
+       H = (2 x lane height + 12 um + margins) / 0.9, about 230 um, with the
+       width about twice that. The front end is as tall as the stack, and the
+       east column is sized for the top's cells after the change.
+     - floorplan check on the placed top in both outlines (planned)
+   * - 2
+     - A two-beat read buffer a lane, with an AR only when it has room, allows
+       one burst in flight. At 400 cycles of latency a 4 KB fill takes about
+       25,600 cycles against a 1,024-cycle tile. Whole-tile ping-pong also
+       needs drain and fill inside one tile, about 1,424 cycles at half
+       bandwidth.
+     - high
+     - Fill reads land in the lane's tile SRAM, with AR credit from drained
+       words and up to 32 bursts a lane in flight, round-robin over the lanes.
+       Each tile SRAM is handed over by itself after its two rows, so it is free
+       for 1,536 cycles. The write side holds three beats a lane.
+     - axi, workload
+   * - 3
+     - With ROWS 1024 and FRAMES 2, tile 0 of the second frame is filled while
+       the first frame still runs, so a zero fill "in the first frame" decided
+       by time zeroes it. With
+       small ROWS a fill reads addresses whose drain of the previous frame has
+       not been issued, so a guard on old responses waits for nothing.
+     - high
+     - Fills and drains are tagged by frame and row pair, and the zero fill is
+       decided by tag. A fill waits for the write responses of the same row
+       pair's drain in the previous frame.
+     - workload, short
+   * - 4
+     - Build row 1023 with v in [1023, 1024), or u at column 1023, needs row or
+       column 1024. The gather waits for a write that never comes, the tile
+       never ends and DONE never sets.
+     - high
+     - Footprints are clamped to the frame. A sample whose window leaves the
+       frame waits for no row, and the frame's last beat moves the write front
+       past the whole frame.
+     - edges
+   * - 5
+     - With v = 10 + 0.98 y on lane 0, build rows 0 and 1 both read rows 10 and
+       11. Replacing row r - 8 once the current build row has finished at that
+       column lets row 18 replace row 10 before build row 1 reads it, which
+       gives silent wrong sums about every 50 rows.
+     - high
+     - Row r replaces row r - 8 at column c only if r - 8 is below the next
+       build row's lowest row and the current row's gather has passed c. Case 17
+       completes this rule.
+     - dvdy (case dvdy_slow)
+   * - 6
+     - With rows numbered within a frame, rows 0 to 7 of frame f + 1 have no
+       row r - 8, so they overwrite rows 1016 to 1023 of frame f while its last
+       build rows still read them.
+     - medium
+     - Source rows are numbered continuously over a layer's frames
+       (frame x ROWS + row).
+     - mask1, short
+   * - 7
+     - While ingress waits at a lane's write limit, the registered ``ing_ready``
+       keeps accepting into the skid buffer. Those beats wait about 6 cycles
+       plus the pipeline, about 16 cycles to the line-buffer write.
+     - medium
+     - ``ing_ready`` is high only if the beat after those already held lies
+       within every lane's limit.
+     - gaps
+   * - 8
+     - With a word holding one column parity of two beats, beat 2 m is
+       accepted, ``ing_valid`` stays low for 12 cycles and beat 2 m + 1 comes
+       later, so beat 2 m reaches the line buffer after more than 10 cycles.
+     - medium
+     - A word is one beat. The banks are chosen by row parity and by the
+       parity of the beat.
+     - gaps
+   * - 9
+     - ``rst_n`` alone in mid-transfer withdraws AWVALID before AWREADY and
+       truncates a W burst, and old R and B beats then answer new requests.
+       ``apb_rst_n`` alone after the core has acknowledged leaves a toggle
+       handshake one phase off, so the next access never completes or an old
+       access is replayed.
+     - medium
+     - ``rst_n`` is the AXI interface reset and is asserted with the
+       network-on-chip port's reset. Each reset is synchronized into the other
+       domain and clears both halves of every crossing. The minimum reset
+       length of 100 ns covers that and one APB access.
+     - resets, apb
+   * - 10
+     - A lane of 165 x 88 um at 53% with the macros counted leaves 0.104 um^2 a
+       cell against about 0.13 with 15% flops. The SRAM inputs' 50 ps of hold
+       need about 3,000 hold buffers a lane, which the cell plan lacks.
+     - medium
+     - Partitions are sized from the synthesized area plus growth. SRAM clock
+       pins are taken 40 to 50 ps ahead of their registers. SUBPIXEL_BITS is set
+       against the placed count.
+     - trial synthesis and placed lane run (planned)
+   * - 11
+     - SRAMs rotated to put their pin edge toward the logic need 168 um for four
+       in half a lane, and unrotated pairs in 165 um leave 7.8 um channels for
+       278 nets and their hold buffers.
+     - medium
+     - The SRAMs stand unrotated in R0 and MY pairs around shared channels of at
+       least 12 um, and the lanes are about 185 x 95 um.
+     - floorplan check and placed lane run (planned)
+   * - 12
+     - A 512-column window from a base on a multiple of 8 holds 255 du/dx + 2
+       columns only for du/dx up to 1.97, not 2.
+     - low
+     - The bound is stated as (512 - 8) / 255.
+     - window check of the case generator (planned)
+   * - 13
+     - Top scan chains stitched by location mix ``clk`` and ``apb_clk`` flops,
+       and shift paths between the asynchronous clocks go untimed.
+     - low
+     - The top has one chain for each clock domain.
+     - scan stitching script, floorplan check of the chains and scan shift
+       simulation (planned)
+
+The review also noted that where dv/dy varies over the frame by more than about
+4%, the lanes wait for ingress in the steeper part and a frame takes more than
+the 264,765-cycle limit. Ingress is fixed at one beat per cycle by the
+requirements, so this is a condition on the homography rather than a fault. It
+is taken up again as case 14.
+
+Second review
+-------------
+
+A second review of the fixed plan worked four more cases. They are numbered on
+from the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 14
+     - The perspective v = 1.1 y / (1 + 0.1 y / 1024) uses one source row per
+       build row on average, so it met the plan's condition. Yet build row 512
+       needs source row 537, and the frame takes about 268,288 cycles against
+       the limit of 264,765. Eight rows cannot absorb a drift of 24 rows, and a
+       workload with dv/dy = 1 hides this.
+     - high
+     - Still open and listed. The specification now states the condition as a
+       bound on the drift of the needed row against the arriving row, with the
+       frame-time formula. The tilt run measures the shortfall, which must be
+       settled with the customer.
+     - tilt
+   * - 15
+     - A beat lost in row 100 of frame 5 either shifts every later frame by four
+       columns, if the front end only counts beats, or leaves frame 5's last
+       rows unwritten, if it restarts at ``ing_sof``. The lanes then hold
+       ingress closed and DONE never comes.
+     - medium
+     - Fixed in the specification. A frame always runs to its full beat count.
+       An early ``ing_sof`` is held until the frame is completed with zero
+       beats, extra beats are discarded until the next ``ing_sof``, and the
+       layer completes FRAMES frames.
+     - framing
+   * - 16
+     - With ROWS = 512 and dv/dy = 0.5 the plan did not say whether a frame has
+       1024 or ROWS build rows. With ROWS build rows, build rows 512 to 1023
+       keep the previous layer's data and DONE is still set.
+     - medium
+     - Fixed. Every frame has exactly 1024 build rows whatever ROWS is, and the
+       anchors, the lanes, the tile mover and DONE all use that count.
+     - short (case rows512)
+   * - 17
+     - With v = y + 0.5 build row 7 reads source rows 7 and 8. Row 8 replaces
+       row 0 only after build row 7's gather has passed the column, and that
+       gather waits for row 8, so ingress stops for good.
+     - high
+     - Fixed. A row below the current build row's lowest row never blocks a
+       write, and the column test applies only to a row that the current build
+       row still reads.
+     - dvdy (case half_step)
