@@ -1,0 +1,236 @@
+// Tile mover: one AXI4 master that drains the lanes' tiles to frame memory and fills them back.
+module top_tile_mover
+  import oti_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     layer_start,
+  input  logic [25:0]              acc_base,
+
+  // LANES
+  input  logic [LANES-1:0]         drain_valid,
+  input  logic [LANES-1:0][63:0]   drain_data,
+  input  logic [LANES-1:0][FRAME_W-1:0] band_drain_frame,
+  input  logic [LANES-1:0][PAIR_W-1:0]  band_drain_pair,
+  output logic [LANES-1:0]         drain_ready,
+  output logic [LANES-1:0]         fill_valid,
+  output logic [LANES-1:0][63:0]   fill_data,
+  input  logic [LANES-1:0]         fill_ready,
+  input  logic [LANES-1:0]         band_fill_open,
+  input  logic [LANES-1:0][FRAME_W-1:0] band_fill_frame,
+  input  logic [LANES-1:0][PAIR_W-1:0]  band_fill_pair,
+  input  logic [LANES-1:0][8:0]    band_fill_credit,
+
+  // AXI, CORE SIDE OF THE SLICES
+  output logic                     aw_valid,
+  input  logic                     aw_ready,
+  output logic [1:0]               aw_id,
+  output logic [25:0]              aw_address,         // byte address bits [31:6]
+  output logic                     w_valid,
+  input  logic                     w_ready,
+  output logic [255:0]             w_data,
+  output logic                     w_last,
+  input  logic                     b_valid,
+  input  logic [1:0]               b_id,
+  input  logic [1:0]               b_resp,
+  output logic                     ar_valid,
+  input  logic                     ar_ready,
+  output logic [1:0]               ar_id,
+  output logic [25:0]              ar_address,
+  input  logic                     r_valid,
+  output logic                     r_ready,
+  input  logic [1:0]               r_id,
+  input  logic [255:0]             r_data,
+  input  logic [1:0]               r_resp,
+
+  // LAYER CONTROL
+  output logic                     write_idle,
+  output logic                     axi_error
+);
+
+  logic [LANES-1:0]         burst_ready;
+  logic [LANES-1:0][23:0]   burst_tag;
+  logic [LANES-1:0]         burst_issue;
+  logic [LANES-1:0]         beat_pop;
+  logic [LANES-1:0][255:0]  beat_data;
+  logic [LANES-1:0]         drain_empty;
+  logic [LANES-1:0]         read_ready;
+  logic [LANES-1:0][13:0]   read_tag;
+  logic [LANES-1:0]         read_issue;
+  logic [LANES-1:0][24:0]   written_through;
+  logic [LANES-1:0]         beat_write;
+  logic [LANES-1:0]         beat_space;
+  logic [LANES-1:0][5:0]    outstanding;        // write bursts without a response
+  logic [LANES-1:0][23:0]   last_issued;
+  logic [LANES-1:0]         issued;
+  logic [LANES-1:0]         write_request;
+  logic [1:0]               write_grant;
+  logic [1:0]               write_last_grant;
+  logic [1:0]               read_grant;
+  logic [1:0]               read_last_grant;
+  logic                     first_beat;
+  logic                     second_beat;
+  logic [1:0]               second_lane;
+  logic [1:0]               beat_lane;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0]              write_tag;          // the frame is not part of the address
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [13:0]              fill_tag;
+
+  // Rotating priority: the first requester after the last grant wins.
+  function automatic logic [1:0] round_robin(input logic [3:0] request, input logic [1:0] last);
+    logic [1:0] grant;
+    logic [1:0] candidate;
+    grant = last;
+    for (int step = 4; step >= 1; step--) begin
+      candidate = last + 2'(step);
+      if (request[candidate]) begin
+        grant = candidate;
+      end
+    end
+    return grant;
+  endfunction
+
+  // LANE BUFFERS
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    top_drain_buffer u_drain (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .drain_valid (drain_valid[lane]),
+      .drain_data  (drain_data[lane]),
+      .drain_frame (band_drain_frame[lane]),
+      .drain_pair  (band_drain_pair[lane]),
+      .drain_ready (drain_ready[lane]),
+      .burst_ready (burst_ready[lane]),
+      .burst_tag   (burst_tag[lane]),
+      .burst_issue (burst_issue[lane]),
+      .selected    (beat_lane == 2'(lane)),
+      .beat_pop    (beat_pop[lane]),
+      .beat_data   (beat_data[lane]),
+      .empty       (drain_empty[lane])
+    );
+
+    top_fill_buffer u_fill (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .layer_start      (layer_start),
+      .band_fill_open   (band_fill_open[lane]),
+      .band_fill_frame  (band_fill_frame[lane]),
+      .band_fill_pair   (band_fill_pair[lane]),
+      .band_fill_credit (band_fill_credit[lane]),
+      .fill_valid       (fill_valid[lane]),
+      .fill_data        (fill_data[lane]),
+      .fill_ready       (fill_ready[lane]),
+      .read_ready       (read_ready[lane]),
+      .read_tag         (read_tag[lane]),
+      .read_issue       (read_issue[lane]),
+      .written_through  (written_through[lane]),
+      .beat_write       (beat_write[lane]),
+      .beat_in          (r_data),
+      .beat_space       (beat_space[lane])
+    );
+
+    assign write_request[lane] = burst_ready[lane] && outstanding[lane] != 6'd63;
+    assign burst_issue[lane] = first_beat && write_grant == 2'(lane);
+    assign beat_pop[lane] = w_valid && w_ready && beat_lane == 2'(lane);
+    assign read_issue[lane] = ar_valid && ar_ready && read_grant == 2'(lane);
+    assign beat_write[lane] = r_valid && r_ready && r_id == 2'(lane);
+
+    // Write bursts of a lane follow one another in position {frame, pair, burst}, so the
+    // position through which every response is in is the last issued one less those outstanding.
+    assign written_through[lane] = issued[lane] ? {1'b0, last_issued[lane]} - 25'(outstanding[lane]) : '1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outstanding[lane] <= 6'd0;
+        issued[lane] <= 1'b0;
+      end else begin
+        outstanding[lane] <= outstanding[lane] + 6'(burst_issue[lane]) - 6'(b_valid && b_id == 2'(lane));
+        if (layer_start) begin
+          issued[lane] <= 1'b0;
+        end else if (burst_issue[lane]) begin
+          issued[lane] <= 1'b1;
+        end
+      end
+    end
+
+    logic issue_clk;
+
+    oti_clock_gate u_issue_gate (
+      .clk       (clk),
+      .enable    (burst_issue[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk) begin
+      last_issued[lane] <= burst_tag[lane];
+    end
+  end
+
+  // WRITE ADDRESS AND DATA
+  // An AW goes out together with the first beat of its burst and the second beat follows, so
+  // W beats keep the AW order without a queue.
+  assign write_grant = round_robin(write_request, write_last_grant);
+  assign first_beat = !second_beat && |write_request && aw_ready && w_ready;
+  assign beat_lane = second_beat ? second_lane : write_grant;
+
+  assign write_tag = burst_tag[write_grant];
+  assign aw_valid = first_beat;
+  assign aw_id = write_grant;
+  assign aw_address = acc_base + 26'({write_tag[13:5], write_tag[4], write_grant, write_tag[3:0]});
+
+  assign w_valid = first_beat || second_beat;
+  assign w_data = beat_data[0] | beat_data[1] | beat_data[2] | beat_data[3];
+  assign w_last = second_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      second_beat <= 1'b0;
+      second_lane <= 2'd0;
+      write_last_grant <= 2'd3;
+    end else begin
+      if (first_beat) begin
+        second_beat <= 1'b1;
+        second_lane <= write_grant;
+        write_last_grant <= write_grant;
+      end else if (w_ready) begin
+        second_beat <= 1'b0;
+      end
+    end
+  end
+
+  // READ ADDRESS
+  assign read_grant = round_robin(read_ready, read_last_grant);
+  assign fill_tag = read_tag[read_grant];
+  assign ar_valid = |read_ready;
+  assign ar_id = read_grant;
+  assign ar_address = acc_base + 26'({fill_tag[13:5], fill_tag[4], read_grant, fill_tag[3:0]});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_last_grant <= 2'd3;
+    end else if (ar_valid && ar_ready) begin
+      read_last_grant <= read_grant;
+    end
+  end
+
+  // READ DATA
+  // RREADY of the slice falls while the addressed lane has no free beat.
+  assign r_ready = beat_space[r_id];
+
+  // RESPONSES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_idle <= 1'b0;
+      axi_error <= 1'b0;
+    end else begin
+      write_idle <= outstanding == '0 && &drain_empty && !second_beat;
+      axi_error <= (b_valid && b_resp != 2'b00) || (r_valid && r_ready && r_resp != 2'b00);
+    end
+  end
+
+endmodule
