@@ -103,7 +103,9 @@ module top_regfile
                || select_homography || select_offset_index || select_offset_low || select_offset_high;
   assign needs_core = apb_pwrite && (select_ctrl || select_status || select_enable || select_offset_high);
 
-  assign setup = apb_psel && !apb_penable;
+  // An access starts on any selected cycle that is not already being answered, so a transfer whose
+  // setup phase fell inside the reset is served as a new one once the reset ends.
+  assign setup = apb_psel && !access_wait && !(apb_penable && apb_pready);
   assign local_write = setup && apb_pwrite && !needs_core;
   assign request = setup && needs_core && core_running;
 

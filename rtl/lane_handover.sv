@@ -1,0 +1,349 @@
+// Drain and fill of the accumulator tiles through the tile mover.
+module lane_handover
+  import oti_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               layer_start,
+  input  logic [FRAME_W-1:0] frames,
+  input  logic               pair_start,
+  input  logic               pair_done,
+  input  logic [255:0]       tile_words,
+  output logic               tile_ready,
+  output logic               drain_read,
+  output logic [1:0]         drain_tile,
+  output logic [7:0]         drain_addr,
+  output logic               fill_write,
+  output logic [1:0]         fill_tile,
+  output logic [7:0]         fill_addr,
+  output logic [63:0]        fill_word,
+  output logic               drain_valid,
+  output logic [63:0]        drain_data,
+  input  logic               drain_ready,
+  input  logic               fill_valid,
+  input  logic [63:0]        fill_data,
+  output logic               fill_ready,
+  output logic [FRAME_W-1:0] band_drain_frame,
+  output logic [PAIR_W-1:0]  band_drain_pair,
+  output logic               band_fill_open,
+  output logic [FRAME_W-1:0] band_fill_frame,
+  output logic [PAIR_W-1:0]  band_fill_pair,
+  output logic [8:0]         band_fill_credit,
+  output logic               band_done
+);
+
+  // PAIR COUNTS
+  // Pairs move through fill, accumulation and drain in order, each on tile pair mod 4, so small
+  // differences between the three positions say what each tile holds.
+  logic       running;
+  logic [2:0] filled_pairs;    // filled, not yet started
+  logic [2:0] drain_backlog;   // accumulated, not yet read out
+  logic [2:0] fill_gap;        // accepted for fill, ahead of accumulated
+  logic [3:0] fill_lead;       // accepted for fill, ahead of read out
+  logic       pair_filled;
+  logic       pair_read;
+  logic       pair_accepted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      filled_pairs <= '0;
+      drain_backlog <= '0;
+      fill_gap <= '0;
+      fill_lead <= '0;
+    end else if (layer_start) begin
+      running <= 1'b1;
+      filled_pairs <= '0;
+      drain_backlog <= '0;
+      fill_gap <= '0;
+      fill_lead <= '0;
+    end else begin
+      filled_pairs <= filled_pairs + 3'(pair_filled) - 3'(pair_start);
+      drain_backlog <= drain_backlog + 3'(pair_done) - 3'(pair_read);
+      fill_gap <= fill_gap + 3'(pair_accepted) - 3'(pair_done);
+      fill_lead <= fill_lead + 4'(pair_accepted) - 4'(pair_read);
+    end
+  end
+
+  assign tile_ready = (filled_pairs != 3'd0);
+
+  // DRAIN READS
+  logic [1:0] read_tile;
+  logic [7:0] read_word;
+  logic       read_1;
+  logic       read_2;
+  logic [1:0] read_1_tile;
+  logic [1:0] read_2_tile;
+  logic       read_1_last;
+  logic       read_2_last;
+  logic [1:0] buffer_count;
+  logic       drain_want;
+
+  // Reads stop while the output register, the buffer and the reads in flight could fill the four places.
+  assign drain_want = (drain_backlog != 3'd0) && (3'(drain_valid) + 3'(buffer_count) + 3'(read_1) + 3'(read_2) <= 3'd3);
+
+  // FILL WRITES
+  logic        pending_valid;
+  logic [63:0] pending_word;
+  logic [1:0]  fifo_count;
+  logic [63:0] fifo_word [2];
+  logic        fifo_head;
+  logic        fifo_tail;
+  logic [1:0]  write_tile;
+  logic [7:0]  write_word;
+  logic        fill_want;
+
+  assign fill_want = (fifo_count != 2'd0) | pending_valid;
+
+  // SHARED TILE
+  // When the drain and the fill meet on one tile they take turns word by word.
+  logic same_tile;
+  logic fill_first;
+
+  assign same_tile = drain_want & fill_want & (read_tile == write_tile);
+  assign drain_read = drain_want & (!same_tile | !fill_first);
+  assign fill_write = fill_want & (!same_tile | fill_first);
+  assign drain_tile = read_tile;
+  assign drain_addr = read_word;
+  assign fill_tile = write_tile;
+  assign fill_addr = write_word;
+  assign fill_word = (fifo_count != 2'd0) ? fifo_word[fifo_head] : pending_word;
+  assign pair_read = drain_read & (read_word == 8'd255);
+  assign pair_filled = fill_write & (write_word == 8'd255);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_first <= 1'b0;
+    end else if (same_tile) begin
+      fill_first <= !fill_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_tile <= '0;
+      read_word <= '0;
+      write_tile <= '0;
+      write_word <= '0;
+      read_1 <= 1'b0;
+      read_2 <= 1'b0;
+    end else if (layer_start) begin
+      read_tile <= '0;
+      read_word <= '0;
+      write_tile <= '0;
+      write_word <= '0;
+      read_1 <= 1'b0;
+      read_2 <= 1'b0;
+    end else begin
+      read_1 <= drain_read;
+      read_2 <= read_1;
+      if (drain_read) begin
+        read_word <= read_word + 8'd1;
+        if (pair_read) begin
+          read_tile <= read_tile + 2'd1;
+        end
+      end
+      if (fill_write) begin
+        write_word <= write_word + 8'd1;
+        if (pair_filled) begin
+          write_tile <= write_tile + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_1_tile <= read_tile;
+    read_1_last <= (read_word == 8'd255);
+    read_2_tile <= read_1_tile;
+    read_2_last <= read_1_last;
+  end
+
+  // DRAIN OUTPUT
+  // drain_ready only opens the output register and the buffer behind it, as in a register slice.
+  logic [63:0] arriving;
+  logic        out_free;
+  logic        take_buffer;
+  logic        take_direct;
+  logic        push;
+  logic        drain_last;
+  logic [64:0] buffer [3];   // {last, word}
+  logic [1:0]  buffer_head;
+  logic [1:0]  buffer_tail;
+
+  assign arriving = tile_words[64 * read_2_tile +: 64];
+  assign out_free = !drain_valid | drain_ready;
+  assign take_buffer = out_free & (buffer_count != 2'd0);
+  assign take_direct = out_free & (buffer_count == 2'd0) & read_2;
+  assign push = read_2 & !take_direct;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid <= 1'b0;
+      buffer_count <= '0;
+      buffer_head <= '0;
+      buffer_tail <= '0;
+    end else if (layer_start) begin
+      drain_valid <= 1'b0;
+      buffer_count <= '0;
+      buffer_head <= '0;
+      buffer_tail <= '0;
+    end else begin
+      if (out_free) begin
+        drain_valid <= take_buffer | take_direct;
+      end
+      buffer_count <= buffer_count + 2'(push) - 2'(take_buffer);
+      if (take_buffer) begin
+        buffer_head <= (buffer_head == 2'd2) ? 2'd0 : buffer_head + 2'd1;
+      end
+      if (push) begin
+        buffer_tail <= (buffer_tail == 2'd2) ? 2'd0 : buffer_tail + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_buffer) begin
+      {drain_last, drain_data} <= buffer[buffer_head];
+    end else if (take_direct) begin
+      {drain_last, drain_data} <= {read_2_last, arriving};
+    end
+    if (push) begin
+      buffer[buffer_tail] <= {read_2_last, arriving};
+    end
+  end
+
+  // DRAIN TAGS
+  logic drain_pop;
+
+  assign drain_pop = drain_valid & drain_ready & drain_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_drain_frame <= '0;
+      band_drain_pair <= '0;
+      band_done <= 1'b0;
+    end else if (layer_start) begin
+      band_drain_frame <= '0;
+      band_drain_pair <= '0;
+      band_done <= 1'b0;
+    end else if (drain_pop) begin
+      band_drain_pair <= band_drain_pair + 1'b1;
+      if (band_drain_pair == '1) begin
+        band_drain_frame <= band_drain_frame + 1'b1;
+        if (band_drain_frame + 1'b1 == frames) begin
+          band_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // FILL PORT
+  // fill_ready is set a cycle ahead, so it counts the word that may arrive while it is already high.
+  logic [7:0]         accepted;   // words of the open pair past the input register
+  logic [FRAME_W-1:0] fill_frame;
+  logic [PAIR_W-1:0]  fill_pair;
+  logic               fill_finished;   // the layer's last pair was accepted
+  logic               fill_open;
+  logic [8:0]         credit;
+  logic [9:0]         taken;
+  logic [1:0]         fifo_next;
+  logic               fifo_push;
+  logic               fifo_pop;
+
+  assign pair_accepted = pending_valid & (accepted == 8'd255);
+  // The end is kept in a flag, because the next layer's FRAMES may be written before its cfg_start.
+  assign fill_open = running & !fill_finished & (fill_gap < 3'd4);
+  assign taken = {2'b00, accepted} + 10'(pending_valid);
+  assign fifo_push = pending_valid & !((fifo_count == 2'd0) & fill_write);
+  assign fifo_pop = fill_write & (fifo_count != 2'd0);
+  assign fifo_next = fifo_count + 2'(pending_valid) - 2'(fill_write);
+
+  // A tile that held pair - 4 gives credit as its words are read out.
+  always_comb begin
+    if (fill_lead < 4'd4) begin
+      credit = 9'd256;
+    end else if (fill_lead == 4'd4) begin
+      credit = {1'b0, read_word};
+    end else begin
+      credit = 9'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_ready <= 1'b0;
+      pending_valid <= 1'b0;
+      accepted <= '0;
+      fill_frame <= '0;
+      fill_pair <= '0;
+      fill_finished <= 1'b0;
+      fifo_count <= '0;
+      fifo_head <= 1'b0;
+      fifo_tail <= 1'b0;
+    end else if (layer_start) begin
+      fill_ready <= 1'b0;
+      pending_valid <= 1'b0;
+      accepted <= '0;
+      fill_frame <= '0;
+      fill_pair <= '0;
+      fill_finished <= 1'b0;
+      fifo_count <= '0;
+      fifo_head <= 1'b0;
+      fifo_tail <= 1'b0;
+    end else begin
+      fill_ready <= fill_open & (taken + 10'(fill_ready) + 10'd1 <= {1'b0, credit}) & (3'(fifo_next) + 3'(fill_ready) <= 3'd1);
+      pending_valid <= fill_valid & fill_ready;
+      fifo_count <= fifo_next;
+      if (pending_valid) begin
+        accepted <= accepted + 8'd1;
+      end
+      if (pair_accepted) begin
+        fill_pair <= fill_pair + 1'b1;
+        if (fill_pair == '1) begin
+          fill_frame <= fill_frame + 1'b1;
+          if (fill_frame + 1'b1 == frames) begin
+            fill_finished <= 1'b1;
+          end
+        end
+      end
+      if (fifo_pop) begin
+        fifo_head <= !fifo_head;
+      end
+      if (fifo_push) begin
+        fifo_tail <= !fifo_tail;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_word <= fill_data;
+    if (fifo_push) begin
+      fifo_word[fifo_tail] <= pending_word;
+    end
+  end
+
+  // FILL TAGS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_fill_open <= 1'b0;
+      band_fill_frame <= '0;
+      band_fill_pair <= '0;
+      band_fill_credit <= '0;
+    end else begin
+      band_fill_open <= fill_open;
+      band_fill_frame <= fill_frame;
+      band_fill_pair <= fill_pair;
+      band_fill_credit <= credit;
+    end
+  end
+
+  // CHECKS
+  // Nothing is written to a tile before its word was read out, and neither buffer overflows.
+  // Plain expressions under disable iff, "SystemVerilog Assertion (SVA) 全面详解", section 5.2.
+  buffer_room: assert property (@(posedge clk) disable iff (!rst_n) !push || buffer_count != 2'd3 || take_buffer);
+  fifo_room: assert property (@(posedge clk) disable iff (!rst_n) fifo_count <= 2'd2);
+  fill_behind_drain: assert property (@(posedge clk) disable iff (!rst_n)
+    !(fill_write && drain_backlog != 3'd0 && write_tile == read_tile) || (write_word < read_word));
+
+endmodule

@@ -1,0 +1,118 @@
+// Write limit returned to the front end.
+module lane_limit
+  import oti_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             layer_start,
+  input  logic [7:0]       base_beat,
+  input  logic             issue,
+  input  logic             issue_first,
+  input  logic             issue_last,
+  input  logic             issue_final,
+  input  logic [8:0]       issue_passed,
+  input  logic [ROW_W-1:0] row_lo,
+  input  logic             row_toggle,
+  input  logic             next_full,
+  input  logic [ROW_W-1:0] next_lo,
+  output logic [POS_W-1:0] lb_limit
+);
+
+  // GATHER ROW
+  // The gather row is the row of the last pixel that left the request stage. A row's first pixel
+  // leaves while the step stage is still on that row, so the step stage's lo and toggle belong to it.
+  logic             running;
+  logic             all_done;
+  logic             row_done;
+  logic             gather_toggle;
+  logic [ROW_W-1:0] gather_lo;
+  logic [8:0]       passed;   // beats below this one are no longer read by the gather row
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      all_done <= 1'b0;
+      row_done <= 1'b1;
+      gather_toggle <= 1'b0;
+      gather_lo <= '0;
+      passed <= '0;
+    end else if (layer_start) begin
+      running <= 1'b1;
+      all_done <= 1'b0;
+      row_done <= 1'b1;
+      gather_toggle <= 1'b0;
+      gather_lo <= '0;
+      passed <= '0;
+    end else if (issue) begin
+      passed <= issue_passed;
+      if (issue_first) begin
+        gather_toggle <= row_toggle;
+        gather_lo <= row_lo;
+        row_done <= 1'b0;
+      end
+      if (issue_last) begin
+        row_done <= 1'b1;
+      end
+      if (issue_final) begin
+        all_done <= 1'b1;
+      end
+    end
+  end
+
+  // FOLLOWING ROW
+  // Taken from the step stage once it has moved on, else from the anchor buffer, else the gather row's own.
+  logic             ahead;
+  logic [ROW_W-1:0] following_lo;
+
+  assign ahead = (row_toggle != gather_toggle);
+
+  always_comb begin
+    if (ahead) begin
+      following_lo = row_lo;
+    end else if (next_full) begin
+      following_lo = next_lo;
+    end else begin
+      following_lo = gather_lo;
+    end
+  end
+
+  // LIMIT
+  // Row lo + 8 replaces row lo, so it may be written only in beats that the gather row has passed
+  // and only when the following row no longer reads row lo. Beats outside the window are never written.
+  logic [ROW_W-1:0] free_row;
+  logic [ROW_W-1:0] next_free_row;
+  logic [ROW_W-1:0] following_free_row;
+  logic [8:0]       window_end;
+  logic             below_window;
+  logic             past_window;
+
+  assign free_row = gather_lo + 20'd8;
+  assign next_free_row = gather_lo + 20'd9;
+  assign following_free_row = following_lo + 20'd8;
+  assign window_end = {1'b0, base_beat} + 9'd128;
+  assign below_window = (passed < {1'b0, base_beat});
+  assign past_window = (passed >= window_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lb_limit <= '0;
+    end else if (!running) begin
+      lb_limit <= '0;
+    end else if (all_done) begin
+      lb_limit <= '1;
+    end else if (row_done) begin
+      lb_limit <= {following_free_row, 8'h00};
+    end else if (following_lo > gather_lo) begin
+      if (past_window) begin
+        lb_limit <= {next_free_row, 8'h00};
+      end else if (below_window) begin
+        lb_limit <= {free_row, base_beat};
+      end else begin
+        lb_limit <= {free_row, passed[7:0]};
+      end
+    end else begin
+      lb_limit <= {free_row, 8'h00};
+    end
+  end
+
+endmodule
