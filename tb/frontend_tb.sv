@@ -1,0 +1,524 @@
+`timescale 1ns/1ps
+
+module frontend_tb;
+
+  import bench_pkg::*;
+
+  localparam int MAX_FRAMES = 4;
+  localparam int MAX_ANCHOR_ROWS = 16;
+  localparam int PIXEL_LATENCY = 8;   // the specification's 10 edges less the lane's register and write
+
+  // CLOCK AND RESET
+  real period_ns = 0.943;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [63:0] cycle = 64'd0;
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 64'd1;
+  end
+
+  // DUT SIGNALS
+  logic                   scan_en = 1'b0;
+  logic [1:0]             scan_in = 2'd0;
+  logic [1:0]             scan_out;
+  logic                   ing_valid;
+  logic                   ing_sof;
+  logic                   ing_eol;
+  logic [63:0]            ing_data;
+  logic                   ing_ready;
+  logic                   cfg_valid = 1'b0;
+  logic [5:0]             cfg_addr = 6'd0;
+  logic [31:0]            cfg_data = 32'd0;
+  logic                   cfg_start = 1'b0;
+  logic                   pix_valid;
+  logic [63:0]            pix_data;
+  logic [ROW_W-1:0]       pix_row;
+  logic [BEAT_W-1:0]      pix_beat;
+  logic                   pix_last;
+  logic                   anc_valid;
+  logic [6:0]             anc_index;
+  logic [COORD_W-1:0]     anc_u;
+  logic [COORD_W-1:0]     anc_v;
+  logic                   anc_end;
+  logic [LANES*ROW_W-1:0] anc_lo;
+  logic [LANES*ROW_W-1:0] anc_hi;
+  logic [LANES*POS_W-1:0] lb_limit = '0;
+  logic [LANES-1:0]       lb_anc_ready = '0;
+  logic                   evt_framing;
+
+  frontend dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ing_valid     (ing_valid),
+    .ing_sof       (ing_sof),
+    .ing_eol       (ing_eol),
+    .ing_data      (ing_data),
+    .ing_ready     (ing_ready),
+    .cfg_valid     (cfg_valid),
+    .cfg_addr      (cfg_addr),
+    .cfg_data      (cfg_data),
+    .cfg_start     (cfg_start),
+    .pix_valid     (pix_valid),
+    .pix_data      (pix_data),
+    .pix_row       (pix_row),
+    .pix_beat      (pix_beat),
+    .pix_last      (pix_last),
+    .anc_valid     (anc_valid),
+    .anc_index     (anc_index),
+    .anc_u         (anc_u),
+    .anc_v         (anc_v),
+    .anc_end       (anc_end),
+    .anc_lo        (anc_lo),
+    .anc_hi        (anc_hi),
+    .lb_limit      (lb_limit),
+    .lb_anc_ready  (lb_anc_ready),
+    .evt_framing   (evt_framing)
+  );
+
+  ingress_driver ingress (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .cycle      (cycle),
+    .ing_valid  (ing_valid),
+    .ing_data   (ing_data),
+    .ing_sof    (ing_sof),
+    .ing_eol    (ing_eol),
+    .ing_ready  (ing_ready)
+  );
+
+  // CASE DATA
+  typedef struct packed {
+    logic [5:0]  address;
+    logic [31:0] data;
+  } cfg_write_t;
+
+  cfg_write_t cfg_writes [$];
+  int seed = 0;
+  int rows = 8;
+  int mask_rows = 1;
+  int frames = 1;
+  int anchor_rows = 0;
+  int expected_errors = 0;
+  int black [MAX_FRAMES];
+  int clean [MAX_FRAMES];
+  int anchor_u [MAX_ANCHOR_ROWS][ANCHORS];
+  int anchor_v [MAX_ANCHOR_ROWS][ANCHORS];
+  int footprint [MAX_ANCHOR_ROWS][2 * LANES];
+  logic signed [15:0] offsets [1024];
+  bit framing_case = 1'b0;
+
+  task automatic load(input string name);
+    int file;
+    string key;
+    string rest;
+    int a;
+    int b;
+    int c;
+    int d;
+    int index;
+    logic [31:0] low;
+    logic [31:0] value;
+    file = $fopen({"tests/cases/", name, ".vec"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open tests/cases/%s.vec", name));
+    end
+    index = 0;
+    low = 32'd0;
+    forever begin
+      key = "";
+      if ($fscanf(file, "%s", key) != 1 || key == "end") begin
+        break;
+      end
+      case (key)
+        "config": void'($fscanf(file, "%d %d %d %d %d %d", seed, rows, mask_rows, frames, anchor_rows,
+                                expected_errors));
+        "cfg": begin
+          void'($fscanf(file, "%h %h", a, value));
+          cfg_writes.push_back({6'(a), value});
+
+          // Offset table as the bus writes it
+          case (6'(a))
+            CFG_OFFSET_INDEX: index = int'(value[7:0]);
+            CFG_OFFSET_LO: low = value;
+            CFG_OFFSET_HI: begin
+              offsets[4 * index] = low[15:0];
+              offsets[4 * index + 1] = low[31:16];
+              offsets[4 * index + 2] = value[15:0];
+              offsets[4 * index + 3] = value[31:16];
+              index = (index + 1) % 256;
+            end
+            default: ;
+          endcase
+        end
+        "missing": begin
+          void'($fscanf(file, "%d %d %d", a, b, c));
+          ingress.missing_frame = a;
+          ingress.missing_row = b;
+          ingress.missing_beat = c;
+          framing_case = 1'b1;
+        end
+        "extra": begin
+          void'($fscanf(file, "%d %d %d", a, b, c));
+          ingress.extra_frame = a;
+          ingress.extra_row = b;
+          ingress.extra_beat = c;
+          framing_case = 1'b1;
+        end
+        "black": begin
+          void'($fscanf(file, "%d %d %d", a, b, c));
+          black[a] = b;
+          clean[a] = c;
+        end
+        "anchor": begin
+          void'($fscanf(file, "%d %d %d %d", a, b, c, d));
+          anchor_u[a][b] = c;
+          anchor_v[a][b] = d;
+        end
+        "footprint": begin
+          void'($fscanf(file, "%d", a));
+          for (int i = 0; i < 2 * LANES; i++) begin
+            void'($fscanf(file, "%d", footprint[a][i]));
+          end
+        end
+        "subpixel": begin
+          void'($fscanf(file, "%d", a));
+          if (a != SUBPIXEL_BITS) begin
+            fail($sformatf("%s.vec has SUBPIXEL_BITS %0d, the bench %0d", name, a, SUBPIXEL_BITS));
+          end
+        end
+        default: void'($fgets(rest, file));
+      endcase
+    end
+    $fclose(file);
+    if (key != "end" || frames > MAX_FRAMES || anchor_rows > MAX_ANCHOR_ROWS || cfg_writes.size() == 0) begin
+      fail($sformatf("%s.vec is incomplete", name));
+    end
+  endtask
+
+  // SETTINGS
+  logic [31:0] random_state = 32'h5EED_1234;
+  bit layer_running = 1'b0;
+
+  function automatic int random_below(input int limit);
+    return int'(xorshift(random_state) % limit);
+  endfunction
+
+  // LANE WRITE LIMITS
+  // Each emulated lane moves its limit ahead of the pixel front and now and then freezes it for a
+  // while, so that ingress must close exactly at the slowest lane's limit.
+  int limit [LANES];
+  int frozen [LANES];
+  int pixel_front = 0;
+
+  always @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (!layer_running) begin
+        limit[l] = 2048 + 256 * l;
+        frozen[l] = 0;
+      end else if (frozen[l] > 0) begin
+        frozen[l]--;
+      end else if (random_below(1000) < 3) begin
+        frozen[l] = 100 + random_below(1500);
+      end else begin
+        int target;
+        target = pixel_front + 1 + random_below(600);
+        limit[l] = target > limit[l] ? target : limit[l];
+      end
+      lb_limit[POS_W * l +: POS_W] <= POS_W'(limit[l]);
+    end
+  end
+
+  function automatic int lowest_limit();
+    int lowest;
+    lowest = int'(lb_limit[POS_W-1:0]);
+    for (int l = 1; l < LANES; l++) begin
+      if (int'(lb_limit[POS_W * l +: POS_W]) < lowest) begin
+        lowest = int'(lb_limit[POS_W * l +: POS_W]);
+      end
+    end
+    return lowest;
+  endfunction
+
+  // ANCHOR READY
+  int anchors_checked = 0;
+  int anchor_delay [LANES];
+  logic [LANES-1:0] ready_before [2];
+
+  always @(posedge clk) begin
+    ready_before[1] <= ready_before[0];
+    ready_before[0] <= lb_anc_ready;
+    for (int l = 0; l < LANES; l++) begin
+      if (!layer_running) begin
+        anchor_delay[l] = 0;
+        lb_anc_ready[l] <= 1'b0;
+      end else if (anc_valid && anc_index == 7'd0) begin
+        anchor_delay[l] = anchors_checked < anchor_rows ? 20 + random_below(280) : 4;
+        lb_anc_ready[l] <= 1'b0;
+      end else if (anchor_delay[l] > 0) begin
+        anchor_delay[l]--;
+      end else begin
+        lb_anc_ready[l] <= 1'b1;
+      end
+    end
+  end
+
+  // ANCHOR MONITOR
+  int anchor_next = 0;
+  longint last_end = -4;
+
+  always @(posedge clk) begin
+    if (layer_running && anc_valid) begin
+      if (int'(anc_index) != anchor_next) begin
+        fail($sformatf("anchor %0d of build row %0d, expected anchor %0d", anc_index, anchors_checked, anchor_next));
+      end
+      if (anchor_next == 0) begin
+        if (ready_before[1] !== '1) begin
+          fail($sformatf("build row %0d started at cycle %0d without every lb_anc_ready", anchors_checked, cycle));
+        end
+        if (longint'(cycle) - last_end < 2) begin
+          fail($sformatf("build row %0d started %0d cycles after the previous anc_end", anchors_checked,
+                         longint'(cycle) - last_end));
+        end
+      end
+      if (anchors_checked < anchor_rows
+          && (anc_u !== COORD_W'(anchor_u[anchors_checked][anchor_next])
+              || anc_v !== COORD_W'(anchor_v[anchors_checked][anchor_next]))) begin
+        fail($sformatf("row %0d anchor %0d is (%0d, %0d), expected (%0d, %0d)", anchors_checked, anchor_next,
+                       $signed(anc_u), $signed(anc_v), anchor_u[anchors_checked][anchor_next],
+                       anchor_v[anchors_checked][anchor_next]));
+      end
+      anchor_next++;
+    end
+    if (layer_running && anc_end) begin
+      if (anchor_next != ANCHORS) begin
+        fail($sformatf("anc_end after %0d anchors of build row %0d", anchor_next, anchors_checked));
+      end
+      if (anchors_checked < anchor_rows) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (int'(anc_lo[ROW_W * l +: ROW_W]) != footprint[anchors_checked][2 * l]
+              || int'(anc_hi[ROW_W * l +: ROW_W]) != footprint[anchors_checked][2 * l + 1]) begin
+            fail($sformatf("row %0d lane %0d footprint %0d to %0d, expected %0d to %0d", anchors_checked, l,
+                           anc_lo[ROW_W * l +: ROW_W], anc_hi[ROW_W * l +: ROW_W],
+                           footprint[anchors_checked][2 * l], footprint[anchors_checked][2 * l + 1]));
+          end
+        end
+      end
+      anchors_checked++;
+      anchor_next = 0;
+      last_end = longint'(cycle);
+    end
+  end
+
+  // INGRESS ACCEPTANCE
+  longint accepted_at [$];
+  int accepted_count = 0;
+  int held_cycles = 0;
+
+  always @(posedge clk) begin
+    if (layer_running && ing_valid && !ing_ready) begin
+      held_cycles++;
+    end
+    if (layer_running && ing_valid && ing_ready && !framing_case) begin
+      int row;
+      row = (accepted_count / 256) % (mask_rows + rows);
+      if (accepted_count < frames * (mask_rows + rows) * 256 && row >= mask_rows) begin
+        accepted_at.push_back(longint'(cycle));
+      end
+      accepted_count++;
+    end
+  end
+
+  // PIXEL BUS MONITOR
+  int pixel_count = 0;
+  int frames_seen = 0;
+  int framing_errors = 0;
+  int latency = -1;
+
+  function automatic logic [63:0] expected_beat(input int frame, input int row, input int beat);
+    logic [63:0] data;
+    for (int i = 0; i < 4; i++) begin
+      int column;
+      int value;
+      column = 4 * beat + i;
+      value = (int'(active_pixel(frame, row, column, seed)) << 4) - black[frame] - int'(offsets[column]);
+      value = value < 0 ? 0 : (value > 65535 ? 65535 : value);
+      data[16 * i +: 16] = 16'(value);
+    end
+    return data;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && evt_framing) begin
+      framing_errors++;
+    end
+    if (rst_n && pix_valid) begin
+      int frame;
+      int row;
+      int beat;
+      int position;
+      frame = pixel_count / (rows * 256);
+      row = (pixel_count / 256) % rows;
+      beat = pixel_count % 256;
+      position = (frame * rows + row) * 256 + beat;
+      if (frame >= frames) begin
+        fail($sformatf("pixel beat (row %0d beat %0d) after the layer's %0d frames", pix_row, pix_beat, frames));
+      end
+      if (int'(pix_row) != frame * rows + row || int'(pix_beat) != beat) begin
+        fail($sformatf("pixel beat row %0d beat %0d, expected row %0d beat %0d", pix_row, pix_beat,
+                       frame * rows + row, beat));
+      end
+      if (pix_last !== (row == rows - 1 && beat == 255)) begin
+        fail($sformatf("pix_last %0d at row %0d beat %0d", pix_last, pix_row, pix_beat));
+      end
+      if (clean[frame] != 0 && pix_data !== expected_beat(frame, row, beat)) begin
+        fail($sformatf("frame %0d row %0d beat %0d pixels %016h, expected %016h", frame, row, beat, pix_data,
+                       expected_beat(frame, row, beat)));
+      end
+
+      // An accepted active beat never waits, so every beat takes the same number of cycles
+      if (!framing_case) begin
+        longint taken;
+        if (accepted_at.size() == 0) begin
+          fail($sformatf("pixel beat at row %0d beat %0d was never accepted", pix_row, pix_beat));
+        end
+        taken = longint'(cycle) - accepted_at.pop_front();
+        if (latency < 0) begin
+          latency = int'(taken);
+          $display("ingress to pixel bus: %0d cycles", latency);
+        end
+        if (taken != longint'(latency) || latency > PIXEL_LATENCY) begin
+          fail($sformatf("row %0d beat %0d took %0d cycles from ingress, the first took %0d", pix_row, pix_beat,
+                         taken, latency));
+        end
+      end
+      if (pix_last) begin
+        frames_seen++;
+      end
+      pixel_count++;
+      pixel_front = position + 1;
+    end
+  end
+
+  // PORT ASSERTIONS
+  // No beat beyond the slowest lane's limit, written with |-> as in "SVA(system verilog assertions)基础", section 6.
+  a_within_limit: assert property (@(posedge clk) disable iff (!rst_n)
+    pix_valid |-> int'({pix_row, pix_beat}) < lowest_limit())
+    else $error("BENCH FAIL pixel beat at row %0d beat %0d beyond a lane's limit", pix_row, pix_beat);
+
+  a_anchor_end: assert property (@(posedge clk) disable iff (!rst_n)
+    anc_valid && anc_index == 7'd64 |=> anc_end)
+    else $error("BENCH FAIL anc_end not one cycle after anchor 64");
+
+  a_end_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    anc_end |-> !anc_valid)
+    else $error("BENCH FAIL anc_end together with an anchor");
+
+  // With $isunknown from "SystemVerilog Assertion (SVA) 全面详解", section 6.
+  a_outputs_known: assert property (@(posedge clk) disable iff (!rst_n)
+    !$isunknown({pix_valid, anc_valid, anc_end, evt_framing, ing_ready}))
+    else $error("BENCH FAIL unknown front-end control output");
+
+  // LAYER START
+  task automatic start_layer();
+    anchors_checked = 0;
+    anchor_next = 0;
+    last_end = -4;
+    accepted_at.delete();
+    accepted_count = 0;
+    pixel_count = 0;
+    frames_seen = 0;
+    framing_errors = 0;
+    latency = -1;
+    pixel_front = 0;
+    repeat (2) @(posedge clk);
+
+    // Configuration, offset table included, then the layer start
+    foreach (cfg_writes[i]) begin
+      cfg_valid <= 1'b1;
+      cfg_addr <= cfg_writes[i].address;
+      cfg_data <= cfg_writes[i].data;
+      @(posedge clk);
+    end
+    cfg_valid <= 1'b0;
+    cfg_start <= 1'b1;
+    @(posedge clk);
+    cfg_start <= 1'b0;
+    layer_running = 1'b1;
+    repeat (8) @(posedge clk);
+    ingress.start(seed, frames + 1, rows, mask_rows);
+  endtask
+
+  // RUN
+  string case_name = "frontend_pixels";
+
+  initial begin
+    int run_seed;
+    longint limit_cycles;
+    run_seed = 1;
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", run_seed));
+    random_state = seed_state(run_seed, 21);
+    ingress.random_state = seed_state(run_seed, 22);
+    ingress.masked_bumps = 1'b1;
+    if ($test$plusargs("gaps")) begin
+      ingress.gap_percent = 10;
+      ingress.gap_longest = 6;
+    end
+    load(case_name);
+
+    repeat (8) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+    start_layer();
+
+    // A reset in the middle of the first frame, after which the layer runs again from the start
+    if ($test$plusargs("reset")) begin
+      while (pixel_count < 1500) begin
+        @(posedge clk);
+      end
+      $display("%s: reset at cycle %0d after %0d pixel beats", case_name, cycle, pixel_count);
+      rst_n <= 1'b0;
+      layer_running = 1'b0;
+      repeat (4) @(posedge clk);
+      rst_n <= 1'b1;
+      ingress.stop(4096);
+      start_layer();
+    end
+
+    limit_cycles = longint'(cycle) + 40_000 * frames + 20_000;
+    while ((frames_seen < frames || anchors_checked < anchor_rows || ingress.frame <= frames)
+           && longint'(cycle) < limit_cycles) begin
+      @(posedge clk);
+    end
+    if (frames_seen < frames || anchors_checked < anchor_rows || ingress.frame <= frames) begin
+      fail($sformatf("watchdog: %0d of %0d frames, %0d of %0d anchor rows, ingress at frame %0d row %0d",
+                     frames_seen, frames, anchors_checked, anchor_rows, ingress.frame, ingress.row));
+    end
+    repeat (100) @(posedge clk);
+    if (framing_errors != expected_errors) begin
+      fail($sformatf("%0d framing errors, expected %0d", framing_errors, expected_errors));
+    end
+    if (pixel_count != frames * rows * 256) begin
+      fail($sformatf("%0d pixel beats, expected %0d", pixel_count, frames * rows * 256));
+    end
+    $display("%s: %0d frames, %0d anchor rows, %0d framing errors, ingress held on %0d cycles", case_name,
+             frames_seen, anchors_checked, framing_errors, held_cycles);
+    $display("FIGURE cycles %0d", cycle);
+    pass();
+  end
+
+endmodule
