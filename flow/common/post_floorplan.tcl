@@ -1,0 +1,2 @@
+source [file join $::env(COMMON_DIR) scan.tcl]
+scan_swap

@@ -1,0 +1,5 @@
+source [file join $::env(COMMON_DIR) channels.tcl]
+set_channel_blockages 1
+
+source [file join $::env(COMMON_DIR) scan.tcl]
+scan_stitch $::env(SCAN_CHAINS)

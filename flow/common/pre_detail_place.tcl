@@ -1,0 +1,2 @@
+source [file join $::env(COMMON_DIR) channels.tcl]
+evict_channel_logic

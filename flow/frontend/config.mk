@@ -1,0 +1,69 @@
+export DESIGN_NAME = frontend
+export DESIGN_NICKNAME = frontend
+export PLATFORM = asap7
+
+export LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+export COMMON_DIR := $(PROJECT_DIR)/flow/common
+MACRO_DIR = $(PLATFORM_DIR)
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/oti_pkg.sv \
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/frontend*.sv)) \
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/fe_*.sv)) \
+  $(PROJECT_DIR)/rtl/oti_sram_256x64.sv \
+  $(COMMON_DIR)/oti_clock_gate.v
+export SDC_FILE = $(LEVEL_DIR)/frontend_flow.sdc
+export ADDITIONAL_LEFS = $(MACRO_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(MACRO_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# CORNERS
+# The SRAM has a typical view only, so the same file serves both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ASAP7_USE_VT = LVT SLVT
+
+# SYNTHESIS
+export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+# The reciprocal and anchor multipliers miss 943 ps by about 90 ps with the speed script and
+# by about 10 ps with this one, which maps for delay, for 30% more cell area.
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# FLOORPLAN
+# Synthesis gives 3,406 um2 of cells besides the SRAM. With 15% for scan, repair and hold
+# buffers and the 702.24 um2 SRAM, 52% utilization needs 8,883 um2. The column is as tall as
+# the lane stack (2 x 88.83 + 12 um, 189.54 um in whole rows), so its 189.0 um core is
+# 47.088 um wide. One empty row at the top and the bottom keeps the edge rails and their
+# vias inside the die.
+export DIE_AREA = 0 0 47.088 189.54
+export CORE_AREA = 0 0.27 47.088 189.27
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(COMMON_DIR)/pdn_partition.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/post_floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_TCL = $(COMMON_DIR)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/post_resize.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/pre_detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_detail_place.tcl
+export SCAN_CHAINS = 2
+
+# CLOCK TREE AND REPAIR
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 5

@@ -1,0 +1,47 @@
+if {![info exists clock_period]} { set clock_period 943 }
+if {![info exists scan_port_delay]} { set scan_port_delay 650 }
+
+# CLOCK
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only, so it carries twice the derate of the cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# INGRESS
+# These are the top's own pins, so they keep the top's budget. The receiver's deskew and
+# crossing take 613 ps, which leaves 302 ps here after uncertainty.
+set ingress_inputs [get_ports {ing_valid ing_sof ing_eol ing_data}]
+set_input_delay {*}$outside -max 613 $ingress_inputs
+set_input_delay {*}$outside -min 0 $ingress_inputs
+set_output_delay {*}$outside -max 613 [get_ports ing_ready]
+set_output_delay {*}$outside -min 0 [get_ports ing_ready]
+
+# PARTITION PORTS
+# Every other port is flop-to-flop through the top, whose wire and repeaters take about 300 ps
+# and the far partition about 265 ps of the 650 ps outside. The 265 ps left here after
+# uncertainty covers the clock-to-output or the setup of the port flop and its wire to the pin.
+set inputs [get_ports {rst_n scan_en cfg_* lb_*}]
+set outputs [get_ports {pix_* anc_* evt_*}]
+set_input_delay {*}$outside -max 650 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 650 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# SCAN CHAINS
+set_input_delay {*}$outside -max $scan_port_delay [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max $scan_port_delay [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]

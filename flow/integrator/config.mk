@@ -1,0 +1,76 @@
+export DESIGN_NAME = integrator
+export DESIGN_NICKNAME = integrator
+export PLATFORM = asap7
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+export COMMON_DIR := $(PROJECT_DIR)/flow/common
+
+# SOURCES
+# The partitions are hardened blocks, so synthesis takes only their ports from the RTL.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/oti_pkg.sv \
+  $(filter-out %/oti_pkg.sv %/oti_clock_gate.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) \
+  $(COMMON_DIR)/oti_clock_gate.v
+export SYNTH_BLACKBOXES = lane frontend
+export SYNTH_CANONICALIZE_TCL = $(LEVEL_DIR)/synth_blackboxes.tcl
+export SDC_FILE = $(LEVEL_DIR)/integrator_func.sdc
+
+# PARTITION VIEWS
+LANE_VIEWS ?= $(PROJECT_DIR)/build/lane/views
+FRONTEND_VIEWS ?= $(PROJECT_DIR)/build/frontend/views
+PARTITION_LEFS = $(LANE_VIEWS)/lane.lef $(FRONTEND_VIEWS)/frontend.lef
+PARTITION_SLOW_LIBS = $(LANE_VIEWS)/lane_slow.lib $(FRONTEND_VIEWS)/frontend_slow.lib
+PARTITION_FAST_LIBS = $(LANE_VIEWS)/lane_fast.lib $(FRONTEND_VIEWS)/frontend_fast.lib
+
+# Synthesis needs no views, so they are read once both partitions have written them.
+ifneq ($(words $(wildcard $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS))),6)
+PARTITION_LEFS =
+PARTITION_SLOW_LIBS =
+PARTITION_FAST_LIBS =
+endif
+export ADDITIONAL_LEFS = $(PARTITION_LEFS)
+# The SRAM's Liberty declares the macro that the partitions' RTL names. No SRAM is placed at the top.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
+export ASAP7_USE_VT = LVT SLVT
+
+# SYNTHESIS
+export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# FLOORPLAN
+# The lane stack and its margins fill the northern nine tenths, above a south band of 23.004 um.
+# The east column is wide enough to hold all of the top's cells once that band is given up.
+export DIE_AREA = 0 0 480.24 230.04
+export CORE_AREA = 1.08 1.08 479.16 228.96
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/post_floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/post_resize.tcl
+
+# CLOCK TREE AND REPAIR
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export LEVEL_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl

@@ -1,0 +1,113 @@
+include = "signoff/integrator.limits.toml"
+design = "designs/integrator.json"
+patience = 4
+
+[vars]
+lane_views = "build/lane/views"
+frontend_views = "build/frontend/views"
+results = "build/integrator/results/asap7/integrator/base"
+layout = "6_final"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/$layout.odb"
+gds = "$results/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "lane"
+lef = "$lane_views/lane.lef"
+gds = "build/lane/results/asap7/lane/base/6_final.gds"
+lib = { slow = "$lane_views/lane_slow.lib", typical = "$lane_views/lane_typical.lib", fast = "$lane_views/lane_fast.lib" }
+
+[[macro]]
+name = "frontend"
+lef = "$frontend_views/frontend.lef"
+gds = "build/frontend/results/asap7/frontend/base/6_final.gds"
+lib = { slow = "$frontend_views/frontend_slow.lib", typical = "$frontend_views/frontend_typical.lib", fast = "$frontend_views/frontend_fast.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/integrator/integrator_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/integrator/integrator_shift.sdc"]
+
+# PORT BUDGETS
+# Scan ports in the functional mode and all ports in shift mode, beside the specification's budgets.
+[[timing.port]]
+name = "scan_in[11]"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[11]"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.471]
+output_ns = [0.0, 0.471]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ing_*"
+modes = ["shift"]
+input_ns = [0.0, 0.613]
+output_ns = [0.0, 0.613]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.380]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement, and the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+reason = "asynchronous reset inputs, each taken through oti_reset_sync into both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.request_toggle", "u_crossing.acknowledge_toggle", "u_control.status_done", "u_control.busy", "u_control.status_framing", "u_control.status_axi", "u_control.status_footprint", "u_control.irq_enable"]
+reason = "request and acknowledge toggles of the APB handshake, and level status and enable bits read by the register file, each through its own oti_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.g_byte*", "u_regfile.mask_rows", "u_regfile.offset_index", "u_regfile.command_*", "u_crossing.acknowledge_error"]
+reason = "held data: the register file holds the configuration and command from the request toggle until the acknowledge, and the core loads it on the synchronized request; the error bit is held from the acknowledge toggle and read after the synchronized acknowledge"
