@@ -127,6 +127,7 @@ module lane
   logic               pair_start;
   logic [ROW_W-1:0]   row_lo;
   logic               row_toggle;
+  logic               row_final;
   logic               pixel_valid;
   logic [3:0]         pixel_need;
   logic [31:0]        pixel_addr;
@@ -169,6 +170,7 @@ module lane
     .pair_start        (pair_start),
     .row_lo            (row_lo),
     .row_toggle        (row_toggle),
+    .row_final         (row_final),
     .pixel_valid       (pixel_valid),
     .pixel_need        (pixel_need),
     .pixel_addr        (pixel_addr),
@@ -278,6 +280,7 @@ module lane
     .issue_passed (pixel_passed),
     .row_lo       (row_lo),
     .row_toggle   (row_toggle),
+    .row_final    (row_final),
     .next_full    (next_full),
     .next_lo      (next_lo),
     .lb_limit     (lb_limit)

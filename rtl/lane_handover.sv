@@ -96,13 +96,15 @@ module lane_handover
   assign fill_want = (fifo_count != 2'd0) | pending_valid;
 
   // SHARED TILE
-  // When the drain and the fill meet on one tile they take turns word by word.
+  // A waiting fill word wins the tile and the drain reads in every other cycle, so each port can
+  // run at one word a cycle. The fill goes first because a held fill word stops the shared R
+  // channel for every lane, while a held drain read only delays this lane. A fill word exists only
+  // after its word was drained, so the drain cannot be starved.
   logic same_tile;
-  logic fill_first;
 
-  assign same_tile = drain_want & fill_want & (read_tile == write_tile);
-  assign drain_read = drain_want & (!same_tile | !fill_first);
-  assign fill_write = fill_want & (!same_tile | fill_first);
+  assign same_tile = read_tile == write_tile;
+  assign drain_read = drain_want & !(fill_want & same_tile);
+  assign fill_write = fill_want;
   assign drain_tile = read_tile;
   assign drain_addr = read_word;
   assign fill_tile = write_tile;
@@ -110,14 +112,6 @@ module lane_handover
   assign fill_word = (fifo_count != 2'd0) ? fifo_word[fifo_head] : pending_word;
   assign pair_read = drain_read & (read_word == 8'd255);
   assign pair_filled = fill_write & (write_word == 8'd255);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_first <= 1'b0;
-    end else if (same_tile) begin
-      fill_first <= !fill_first;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -26,6 +26,7 @@ module lane_interp
   output logic                       pair_start,
   output logic [ROW_W-1:0]           row_lo,
   output logic                       row_toggle,
+  output logic                       row_final,
   output logic                       pixel_valid,
   output logic [3:0]                 pixel_need,
   output logic [31:0]                pixel_addr,
@@ -71,7 +72,6 @@ module lane_interp
   logic [2:0]         s0_row_bits;
   logic [ROW_W-1:0]   row_base;
   logic [10:0]        lo_local;   // footprint lo within the frame
-  logic               row_final;
   logic [COORD_W:0]   start_step_u;
   logic [COORD_W:0]   start_step_v;
 

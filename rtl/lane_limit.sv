@@ -13,6 +13,7 @@ module lane_limit
   input  logic [8:0]       issue_passed,
   input  logic [ROW_W-1:0] row_lo,
   input  logic             row_toggle,
+  input  logic             row_final,
   input  logic             next_full,
   input  logic [ROW_W-1:0] next_lo,
   output logic [POS_W-1:0] lb_limit
@@ -26,7 +27,8 @@ module lane_limit
   logic             row_done;
   logic             gather_toggle;
   logic [ROW_W-1:0] gather_lo;
-  logic [8:0]       passed;   // beats below this one are no longer read by the gather row
+  logic             gather_final;   // the gather row is the layer's last, which has no next row
+  logic [8:0]       passed;         // beats below this one are no longer read by the gather row
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -35,6 +37,7 @@ module lane_limit
       row_done <= 1'b1;
       gather_toggle <= 1'b0;
       gather_lo <= '0;
+      gather_final <= 1'b0;
       passed <= '0;
     end else if (layer_start) begin
       running <= 1'b1;
@@ -42,12 +45,14 @@ module lane_limit
       row_done <= 1'b1;
       gather_toggle <= 1'b0;
       gather_lo <= '0;
+      gather_final <= 1'b0;
       passed <= '0;
     end else if (issue) begin
       passed <= issue_passed;
       if (issue_first) begin
         gather_toggle <= row_toggle;
         gather_lo <= row_lo;
+        gather_final <= row_final;
         row_done <= 1'b0;
       end
       if (issue_last) begin
@@ -77,38 +82,45 @@ module lane_limit
   end
 
   // LIMIT
-  // Row lo + 8 replaces row lo, so it may be written only in beats that the gather row has passed
-  // and only when the following row no longer reads row lo. Beats outside the window are never written.
+  // Rows below lo + 8 of the gather row are free. Row lo + 8 replaces row lo, so it may be written
+  // only in beats that the gather row has passed, and only when the following row no longer reads
+  // row lo. Once the gather row has passed the whole window, every row below the following row's
+  // lo + 8 is free. The layer's last row has no following row, so behind its gather every row is
+  // free and the limit opens fully. Beats outside the window are never written.
   logic [ROW_W-1:0] free_row;
-  logic [ROW_W-1:0] next_free_row;
   logic [ROW_W-1:0] following_free_row;
   logic [8:0]       window_end;
   logic             below_window;
   logic             past_window;
+  logic [7:0]       passed_beat;
 
   assign free_row = gather_lo + 20'd8;
-  assign next_free_row = gather_lo + 20'd9;
   assign following_free_row = following_lo + 20'd8;
   assign window_end = {1'b0, base_beat} + 9'd128;
   assign below_window = (passed < {1'b0, base_beat});
   assign past_window = (passed >= window_end);
+  assign passed_beat = below_window ? base_beat : passed[7:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lb_limit <= '0;
-    end else if (!running) begin
+    end else if (!running || layer_start) begin
       lb_limit <= '0;
     end else if (all_done) begin
       lb_limit <= '1;
     end else if (row_done) begin
       lb_limit <= {following_free_row, 8'h00};
+    end else if (gather_final) begin
+      if (past_window) begin
+        lb_limit <= '1;
+      end else begin
+        lb_limit <= {free_row, passed_beat};
+      end
     end else if (following_lo > gather_lo) begin
       if (past_window) begin
-        lb_limit <= {next_free_row, 8'h00};
-      end else if (below_window) begin
-        lb_limit <= {free_row, base_beat};
+        lb_limit <= {following_free_row, 8'h00};
       end else begin
-        lb_limit <= {free_row, passed[7:0]};
+        lb_limit <= {free_row, passed_beat};
       end
     end else begin
       lb_limit <= {free_row, 8'h00};

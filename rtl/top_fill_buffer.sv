@@ -11,9 +11,6 @@ module top_fill_buffer
   input  logic               band_fill_open,
   input  logic [FRAME_W-1:0] band_fill_frame,
   input  logic [PAIR_W-1:0]  band_fill_pair,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [8:0]         band_fill_credit,  // only whole bursts count
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic               fill_valid,
   output logic [63:0]        fill_data,
   input  logic               fill_ready,
@@ -22,6 +19,7 @@ module top_fill_buffer
   output logic               read_ready,
   output logic [13:0]        read_tag,          // {pair, burst in pair}
   input  logic               read_issue,
+  input  logic [24:0]        drained_through,   // last lane write position with an AW, negative if none
   input  logic [24:0]        written_through,   // lane write position with every response in, negative if none
   input  logic               beat_write,
   input  logic [255:0]       beat_in,
@@ -31,15 +29,12 @@ module top_fill_buffer
   logic               open_seen;
   logic [FRAME_W-1:0] frame_seen;
   logic [PAIR_W-1:0]  pair_seen;
-  logic [5:0]         credit_seen;              // bursts of the open pair that may be read
   logic               active;
   logic               zero;
   logic               tag_valid;
   logic [FRAME_W-1:0] frame;
   logic [PAIR_W-1:0]  pair;
-  logic [5:0]         requests;
   logic [7:0]         filled;                   // words of the pair sent to the lane
-  logic               previous_written;
   logic               start;
   logic               load;
   logic [1:0]         beat_full;
@@ -50,7 +45,6 @@ module top_fill_buffer
   logic [63:0]        next_word;
   logic               tag_clk;
   logic               output_clk;
-  logic [23:0]        previous_end;
 
   // LANE STATUS
   // The band signals are registered together, so that a new tag never meets an old credit.
@@ -65,7 +59,6 @@ module top_fill_buffer
   always_ff @(posedge clk) begin
     frame_seen <= band_fill_frame;
     pair_seen <= band_fill_pair;
-    credit_seen <= band_fill_credit[8:3];
   end
 
   // FILL PAIR
@@ -76,7 +69,6 @@ module top_fill_buffer
     if (!rst_n) begin
       active <= 1'b0;
       tag_valid <= 1'b0;
-      requests <= 6'd0;
       filled <= 8'd0;
     end else begin
       if (layer_start) begin
@@ -86,7 +78,6 @@ module top_fill_buffer
       end
       if (start) begin
         active <= 1'b1;
-        requests <= 6'd0;
         filled <= 8'd0;
       end else begin
         if (load && filled == 8'd255) begin
@@ -94,9 +85,6 @@ module top_fill_buffer
         end
         if (load) begin
           filled <= filled + 8'd1;
-        end
-        if (read_issue) begin
-          requests <= requests + 6'd1;
         end
       end
     end
@@ -115,21 +103,94 @@ module top_fill_buffer
     zero <= frame_seen == '0;
   end
 
-  // READ REQUESTS
-  // A burst is read once the lane has drained its words and every write response of the same
-  // pair of the previous frame is in. The check lags one cycle, so it is cleared for a new pair.
-  assign previous_end = {frame - FRAME_W'(1), pair, 5'd31};
+  // READ PAIR
+  // Reads run one pair ahead of the fill port, because a pair at a time costs a memory latency
+  // and a pair's fill time, more than the 512 cycles of a row pair. They stay within a frame, since
+  // the layer's frame count is not known here and pair 0 of the next frame may not exist.
+  logic               request_valid;            // the read pair has reads to issue
+  logic               request_ahead;            // the read pair is the one after the open pair
+  logic [FRAME_W-1:0] request_frame;
+  logic [PAIR_W-1:0]  request_pair;
+  logic [5:0]         requests;                 // bursts of the read pair issued
+  logic               request_load;
+  logic               request_step;
+
+  assign request_load = start && !request_ahead;
+  assign request_step = request_valid && requests[5] && !request_ahead && request_pair != '1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      previous_written <= 1'b0;
-    end else begin
-      previous_written <= !start && !written_through[24] && written_through[23:0] >= previous_end;
+      request_valid <= 1'b0;
+      request_ahead <= 1'b0;
+      requests <= 6'd0;
+    end else if (layer_start) begin
+      request_valid <= 1'b0;
+      request_ahead <= 1'b0;
+      requests <= 6'd0;
+    end else if (request_load) begin
+      request_valid <= frame_seen != '0;
+      requests <= 6'd0;
+    end else if (start) begin
+      request_ahead <= 1'b0;
+      if (read_issue) begin
+        requests <= requests + 6'd1;
+      end
+    end else if (request_step) begin
+      request_ahead <= 1'b1;
+      requests <= 6'd0;
+    end else if (read_issue) begin
+      requests <= requests + 6'd1;
     end
   end
 
-  assign read_ready = active && !zero && previous_written && credit_seen > requests;
-  assign read_tag = {pair, requests[4:0]};
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      request_frame <= frame_seen;
+      request_pair <= pair_seen;
+    end else if (request_step) begin
+      request_pair <= request_pair + 1'b1;
+    end
+  end
+
+  // READ REQUESTS
+  // Burst b of a pair is read once the lane has drained burst b of the pair four back, the last
+  // tenant of the same tile, and every write response of the same pair of the previous frame is in.
+  // The checks lag one cycle, so they are cleared whenever the burst or the pair moves on.
+  logic [23:0] position;
+  logic [23:0] source;
+  logic [23:0] previous_end;
+  logic        sources_ready;
+  logic [5:0]  in_flight;                       // read bursts without their second beat
+  logic        second_beat;
+
+  assign position = {request_frame, request_pair, requests[4:0]};
+  assign source = position - 24'd128;
+  assign previous_end = {request_frame - FRAME_W'(1), request_pair, 5'd31};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sources_ready <= 1'b0;
+    end else begin
+      sources_ready <= !read_issue && !request_load && !request_step
+                       && !drained_through[24] && drained_through[23:0] >= source
+                       && !written_through[24] && written_through[23:0] >= previous_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= 6'd0;
+      second_beat <= 1'b0;
+    end else begin
+      in_flight <= in_flight + 6'(read_issue) - 6'(beat_write && second_beat);
+      if (beat_write) begin
+        second_beat <= !second_beat;
+      end
+    end
+  end
+
+  assign read_ready = request_valid && !requests[5] && sources_ready && !in_flight[5];
+  assign read_tag = {request_pair, requests[4:0]};
 
   // BEAT BUFFER
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
@@ -150,8 +211,13 @@ module top_fill_buffer
     assign stored[256*slot +: 256] = value;
   end
 
-  assign beat_space = !beat_full[write_slot];
+  // A beat may enter the slot whose last word goes to the lane in the same cycle. Without this
+  // the R channel loses a cycle every four words once both slots are in use.
+  logic slot_freed;
+
   assign read_slot = |read_word[7:4];
+  assign slot_freed = load && !zero && (read_word[3] || read_word[7]);
+  assign beat_space = !beat_full[write_slot] || (slot_freed && read_slot == write_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,15 +225,15 @@ module top_fill_buffer
       write_slot <= 1'b0;
       read_word <= 8'd1;
     end else begin
+      if (load && !zero) begin
+        read_word <= {read_word[6:0], read_word[7]};
+      end
+      if (slot_freed) begin
+        beat_full[read_slot] <= 1'b0;
+      end
       if (beat_write) begin
         beat_full[write_slot] <= 1'b1;
         write_slot <= !write_slot;
-      end
-      if (load && !zero) begin
-        read_word <= {read_word[6:0], read_word[7]};
-        if (read_word[3] || read_word[7]) begin
-          beat_full[read_slot] <= 1'b0;
-        end
       end
     end
   end
@@ -198,5 +264,12 @@ module top_fill_buffer
       fill_valid <= load || (fill_valid && !fill_ready);
     end
   end
+
+  // CHECKS
+  // The open pair always catches up with the read pair, and no ID has more than 32 bursts out.
+  // Plain expressions under disable iff, "SystemVerilog Assertion (SVA) 全面详解", section 5.2.
+  ahead_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    !(start && request_ahead) || {frame_seen, pair_seen} == {request_frame, request_pair});
+  in_flight_limit: assert property (@(posedge clk) disable iff (!rst_n) in_flight <= 6'd32);
 
 endmodule

@@ -20,7 +20,9 @@ module top_tile_mover
   input  logic [LANES-1:0]         band_fill_open,
   input  logic [LANES-1:0][FRAME_W-1:0] band_fill_frame,
   input  logic [LANES-1:0][PAIR_W-1:0]  band_fill_pair,
-  input  logic [LANES-1:0][8:0]    band_fill_credit,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [LANES-1:0][8:0]    band_fill_credit,   // reads follow the drained bursts seen here instead
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // AXI, CORE SIDE OF THE SLICES
   output logic                     aw_valid,
@@ -58,6 +60,7 @@ module top_tile_mover
   logic [LANES-1:0]         read_ready;
   logic [LANES-1:0][13:0]   read_tag;
   logic [LANES-1:0]         read_issue;
+  logic [LANES-1:0][24:0]   drained_through;
   logic [LANES-1:0][24:0]   written_through;
   logic [LANES-1:0]         beat_write;
   logic [LANES-1:0]         beat_space;
@@ -120,13 +123,13 @@ module top_tile_mover
       .band_fill_open   (band_fill_open[lane]),
       .band_fill_frame  (band_fill_frame[lane]),
       .band_fill_pair   (band_fill_pair[lane]),
-      .band_fill_credit (band_fill_credit[lane]),
       .fill_valid       (fill_valid[lane]),
       .fill_data        (fill_data[lane]),
       .fill_ready       (fill_ready[lane]),
       .read_ready       (read_ready[lane]),
       .read_tag         (read_tag[lane]),
       .read_issue       (read_issue[lane]),
+      .drained_through  (drained_through[lane]),
       .written_through  (written_through[lane]),
       .beat_write       (beat_write[lane]),
       .beat_in          (r_data),
@@ -141,6 +144,7 @@ module top_tile_mover
 
     // Write bursts of a lane follow one another in position {frame, pair, burst}, so the
     // position through which every response is in is the last issued one less those outstanding.
+    assign drained_through[lane] = issued[lane] ? {1'b0, last_issued[lane]} : '1;
     assign written_through[lane] = issued[lane] ? {1'b0, last_issued[lane]} - 25'(outstanding[lane]) : '1;
 
     always_ff @(posedge clk) begin
