@@ -54,6 +54,16 @@ module lane
 
   assign scan_out = 2'b00;
 
+  // RESET
+  // The port reset has the same 650 ps budget as the other inputs and reaches every flop, so it is
+  // registered once before use. The bus input registers keep the port reset, so that a transfer
+  // in the first cycle after reset is still taken.
+  logic lane_rst_n;
+
+  always_ff @(posedge clk) begin
+    lane_rst_n <= rst_n;
+  end
+
   // CONFIGURATION
   logic [1:0]         lane_number;
   logic               layer_start;
@@ -65,7 +75,8 @@ module lane
 
   lane_config u_config (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (lane_rst_n),
+    .bus_rst_n   (rst_n),
     .lane_id     (lane_id),
     .cfg_valid   (cfg_valid),
     .cfg_addr    (cfg_addr),
@@ -96,7 +107,8 @@ module lane
 
   lane_anchors u_anchors (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (lane_rst_n),
+    .bus_rst_n     (rst_n),
     .scan_en       (scan_en),
     .lane_number   (lane_number),
     .layer_start   (layer_start),
@@ -147,7 +159,7 @@ module lane
 
   lane_interp u_interp (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (lane_rst_n),
     .layer_start       (layer_start),
     .rows              (rows),
     .rows_last         (rows_last),
@@ -200,7 +212,8 @@ module lane
 
   lane_line_buffer u_line_buffer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (lane_rst_n),
+    .bus_rst_n    (rst_n),
     .scan_en      (scan_en),
     .layer_start  (layer_start),
     .base_beat    (base_beat),
@@ -232,7 +245,7 @@ module lane
 
   lane_gather u_gather (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (lane_rst_n),
     .layer_start       (layer_start),
     .pixel_valid       (pixel_valid),
     .pixel_need        (pixel_need),
@@ -270,7 +283,7 @@ module lane
   // WRITE LIMIT
   lane_limit u_limit (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (lane_rst_n),
     .layer_start  (layer_start),
     .base_beat    (base_beat),
     .issue        (issue),
@@ -295,7 +308,7 @@ module lane
 
   lane_bilinear u_bilinear (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (lane_rst_n),
     .window_valid    (window_valid),
     .p00             (p00),
     .p01             (p01),
@@ -326,7 +339,7 @@ module lane
 
   lane_accumulator u_accumulator (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (lane_rst_n),
     .sample_valid    (sample_valid),
     .sample_value    (sample_value),
     .sample_acc      (sample_acc),
@@ -354,7 +367,7 @@ module lane
 
   lane_tiles u_tiles (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (lane_rst_n),
     .acc_read       (acc_read),
     .acc_read_tile  (acc_read_tile),
     .acc_read_addr  (acc_read_addr),
@@ -375,7 +388,7 @@ module lane
   // HAND-OVER
   lane_handover u_handover (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (lane_rst_n),
     .layer_start      (layer_start),
     .frames           (frames),
     .pair_start       (pair_start),

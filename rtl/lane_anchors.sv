@@ -4,6 +4,7 @@ module lane_anchors
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               bus_rst_n,
   input  logic               scan_en,
   input  logic [1:0]         lane_number,
   input  logic               layer_start,
@@ -39,7 +40,7 @@ module lane_anchors
   logic [ROW_W-1:0]   bus_lo;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bus_rst_n) begin
       bus_valid <= 1'b0;
       bus_end <= 1'b0;
     end else begin

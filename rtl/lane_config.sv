@@ -4,6 +4,7 @@ module lane_config
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               bus_rst_n,
   input  logic [1:0]         lane_id,
   input  logic               cfg_valid,
   input  logic [5:0]         cfg_addr,
@@ -24,7 +25,7 @@ module lane_config
   logic [10:0] write_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bus_rst_n) begin
       write_valid <= 1'b0;
       layer_start <= 1'b0;
     end else begin

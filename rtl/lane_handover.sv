@@ -76,11 +76,14 @@ module lane_handover
   logic [1:0] read_2_tile;
   logic       read_1_last;
   logic       read_2_last;
+  (* keep *) logic slice_valid;   // copy of drain_valid for the internal loads
+  logic       skid_valid;
   logic [1:0] buffer_count;
   logic       drain_want;
 
-  // Reads stop while the output register, the buffer and the reads in flight could fill the four places.
-  assign drain_want = (drain_backlog != 3'd0) && (3'(drain_valid) + 3'(buffer_count) + 3'(read_1) + 3'(read_2) <= 3'd3);
+  // Reads stop while the slice, the buffer and the reads in flight could fill the four places.
+  assign drain_want = (drain_backlog != 3'd0)
+                      && (3'(slice_valid) + 3'(skid_valid) + 3'(buffer_count) + 3'(read_1) + 3'(read_2) <= 3'd3);
 
   // FILL WRITES
   logic        pending_valid;
@@ -153,82 +156,133 @@ module lane_handover
     read_2_last <= read_1_last;
   end
 
-  // DRAIN OUTPUT
-  // drain_ready only opens the output register and the buffer behind it, as in a register slice.
+  // DRAIN BUFFER
+  // Words read from the tile wait here while the slice is full. It takes a word in any cycle
+  // whose skid entry is empty, whatever drain_ready does.
   logic [63:0] arriving;
-  logic        out_free;
   logic        take_buffer;
   logic        take_direct;
-  logic        push;
-  logic        drain_last;
-  logic [64:0] buffer [3];   // {last, word}
-  logic [1:0]  buffer_head;
-  logic [1:0]  buffer_tail;
+  logic        slice_push;
+  logic        buffer_push;
+  logic [64:0] buffer [2];   // {last, word}
+  logic        buffer_head;
+  logic        buffer_tail;
+  logic        entry_last;
+  logic [63:0] entry_word;
 
   assign arriving = tile_words[64 * read_2_tile +: 64];
-  assign out_free = !drain_valid | drain_ready;
-  assign take_buffer = out_free & (buffer_count != 2'd0);
-  assign take_direct = out_free & (buffer_count == 2'd0) & read_2;
-  assign push = read_2 & !take_direct;
+  assign take_buffer = !skid_valid & (buffer_count != 2'd0);
+  assign take_direct = !skid_valid & (buffer_count == 2'd0) & read_2;
+  assign slice_push = take_buffer | take_direct;
+  assign buffer_push = read_2 & !take_direct;
+  assign {entry_last, entry_word} = take_buffer ? buffer[buffer_head] : {read_2_last, arriving};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_valid <= 1'b0;
       buffer_count <= '0;
-      buffer_head <= '0;
-      buffer_tail <= '0;
+      buffer_head <= 1'b0;
+      buffer_tail <= 1'b0;
     end else if (layer_start) begin
-      drain_valid <= 1'b0;
       buffer_count <= '0;
-      buffer_head <= '0;
-      buffer_tail <= '0;
+      buffer_head <= 1'b0;
+      buffer_tail <= 1'b0;
     end else begin
-      if (out_free) begin
-        drain_valid <= take_buffer | take_direct;
-      end
-      buffer_count <= buffer_count + 2'(push) - 2'(take_buffer);
+      buffer_count <= buffer_count + 2'(buffer_push) - 2'(take_buffer);
       if (take_buffer) begin
-        buffer_head <= (buffer_head == 2'd2) ? 2'd0 : buffer_head + 2'd1;
+        buffer_head <= !buffer_head;
       end
-      if (push) begin
-        buffer_tail <= (buffer_tail == 2'd2) ? 2'd0 : buffer_tail + 2'd1;
+      if (buffer_push) begin
+        buffer_tail <= !buffer_tail;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_buffer) begin
-      {drain_last, drain_data} <= buffer[buffer_head];
-    end else if (take_direct) begin
-      {drain_last, drain_data} <= {read_2_last, arriving};
-    end
-    if (push) begin
+    if (buffer_push) begin
       buffer[buffer_tail] <= {read_2_last, arriving};
     end
   end
 
   // DRAIN TAGS
-  logic drain_pop;
-
-  assign drain_pop = drain_valid & drain_ready & drain_last;
+  // A word is tagged as it enters the slice, and the tag travels with it to the port.
+  logic [FRAME_W-1:0] entry_frame;
+  logic [PAIR_W-1:0]  entry_pair;
+  logic               final_entered;   // the layer's last word is in the slice or gone
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      band_drain_frame <= '0;
-      band_drain_pair <= '0;
-      band_done <= 1'b0;
+      entry_frame <= '0;
+      entry_pair <= '0;
+      final_entered <= 1'b0;
     end else if (layer_start) begin
-      band_drain_frame <= '0;
-      band_drain_pair <= '0;
-      band_done <= 1'b0;
-    end else if (drain_pop) begin
-      band_drain_pair <= band_drain_pair + 1'b1;
-      if (band_drain_pair == '1) begin
-        band_drain_frame <= band_drain_frame + 1'b1;
-        if (band_drain_frame + 1'b1 == frames) begin
-          band_done <= 1'b1;
+      entry_frame <= '0;
+      entry_pair <= '0;
+      final_entered <= 1'b0;
+    end else if (slice_push && entry_last) begin
+      entry_pair <= entry_pair + 1'b1;
+      if (entry_pair == '1) begin
+        entry_frame <= entry_frame + 1'b1;
+        if (entry_frame + 1'b1 == frames) begin
+          final_entered <= 1'b1;
         end
       end
+    end
+  end
+
+  // OUTPUT SLICE
+  // drain_ready only selects between two next states that are already settled, so the port sees a
+  // 2:1 mux in front of each slice flop. Counters and tags follow slice_push, which is free of it.
+  localparam int ENTRY_W = FRAME_W + PAIR_W + 64;
+
+  logic               taken_valid;
+  logic               held_valid;
+  logic               held_skid_valid;
+  logic [ENTRY_W-1:0] entry;
+  logic [ENTRY_W-1:0] skid_entry;
+  logic [ENTRY_W-1:0] port_entry;
+  logic [ENTRY_W-1:0] taken_entry;
+  logic [ENTRY_W-1:0] held_entry;
+
+  assign entry = {entry_frame, entry_pair, entry_word};
+  assign port_entry = {band_drain_frame, band_drain_pair, drain_data};
+  assign taken_valid = skid_valid | slice_push;
+  assign held_valid = slice_valid | slice_push;
+  assign held_skid_valid = skid_valid | (slice_push & slice_valid);
+  assign taken_entry = skid_valid ? skid_entry : entry;
+  assign held_entry = slice_valid ? port_entry : entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid <= 1'b0;
+      slice_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (layer_start) begin
+      drain_valid <= 1'b0;
+      slice_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      drain_valid <= drain_ready ? taken_valid : held_valid;
+      slice_valid <= drain_ready ? taken_valid : held_valid;
+      skid_valid <= drain_ready ? 1'b0 : held_skid_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    {band_drain_frame, band_drain_pair, drain_data} <= drain_ready ? taken_entry : held_entry;
+    if (slice_push) begin
+      skid_entry <= entry;
+    end
+  end
+
+  // LAYER END
+  // The last word has left the port once the slice is empty behind it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      band_done <= 1'b0;
+    end else if (layer_start) begin
+      band_done <= 1'b0;
+    end else if (final_entered && !slice_valid && !skid_valid) begin
+      band_done <= 1'b1;
     end
   end
 
@@ -333,9 +387,13 @@ module lane_handover
   end
 
   // CHECKS
-  // Nothing is written to a tile before its word was read out, and neither buffer overflows.
+  // Nothing is written to a tile before its word was read out, no buffer overflows, and the
+  // slice fills from the port end.
   // Plain expressions under disable iff, "SystemVerilog Assertion (SVA) 全面详解", section 5.2.
-  buffer_room: assert property (@(posedge clk) disable iff (!rst_n) !push || buffer_count != 2'd3 || take_buffer);
+  buffer_room: assert property (@(posedge clk) disable iff (!rst_n) !buffer_push || buffer_count != 2'd2 || take_buffer);
+  buffer_count_range: assert property (@(posedge clk) disable iff (!rst_n) buffer_count <= 2'd2);
+  skid_behind_port: assert property (@(posedge clk) disable iff (!rst_n) !skid_valid || slice_valid);
+  port_copy: assert property (@(posedge clk) disable iff (!rst_n) drain_valid == slice_valid);
   fifo_room: assert property (@(posedge clk) disable iff (!rst_n) fifo_count <= 2'd2);
   fill_behind_drain: assert property (@(posedge clk) disable iff (!rst_n)
     !(fill_write && drain_backlog != 3'd0 && write_tile == read_tile) || (write_word < read_word));

@@ -66,19 +66,41 @@ module lane_limit
 
   // FOLLOWING ROW
   // Taken from the step stage once it has moved on, else from the anchor buffer, else the gather row's own.
+  // It is registered to keep the selection and the add off the limit's compare. A row's lo never
+  // falls during a layer, so the value a cycle old can only hold the limit back, never free a row early.
   logic             ahead;
+  logic [ROW_W-1:0] following_now;
   logic [ROW_W-1:0] following_lo;
+  logic [ROW_W-1:0] following_free_row;
+  logic [8:0]       window_end;
 
   assign ahead = (row_toggle != gather_toggle);
 
   always_comb begin
     if (ahead) begin
-      following_lo = row_lo;
+      following_now = row_lo;
     end else if (next_full) begin
-      following_lo = next_lo;
+      following_now = next_lo;
     end else begin
-      following_lo = gather_lo;
+      following_now = gather_lo;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      following_lo <= '0;
+      following_free_row <= 20'd8;
+    end else if (layer_start) begin
+      following_lo <= '0;
+      following_free_row <= 20'd8;
+    end else begin
+      following_lo <= following_now;
+      following_free_row <= following_now + 20'd8;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_end <= {1'b0, base_beat} + 9'd128;
   end
 
   // LIMIT
@@ -88,15 +110,11 @@ module lane_limit
   // lo + 8 is free. The layer's last row has no following row, so behind its gather every row is
   // free and the limit opens fully. Beats outside the window are never written.
   logic [ROW_W-1:0] free_row;
-  logic [ROW_W-1:0] following_free_row;
-  logic [8:0]       window_end;
   logic             below_window;
   logic             past_window;
   logic [7:0]       passed_beat;
 
   assign free_row = gather_lo + 20'd8;
-  assign following_free_row = following_lo + 20'd8;
-  assign window_end = {1'b0, base_beat} + 9'd128;
   assign below_window = (passed < {1'b0, base_beat});
   assign past_window = (passed >= window_end);
   assign passed_beat = below_window ? base_beat : passed[7:0];
@@ -126,5 +144,10 @@ module lane_limit
       lb_limit <= {free_row, 8'h00};
     end
   end
+
+  // CHECKS
+  // The registered following row stays valid only while lo never falls.
+  following_rises: assert property (@(posedge clk) disable iff (!rst_n)
+    !running || layer_start || following_now >= following_lo);
 
 endmodule

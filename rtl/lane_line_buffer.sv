@@ -4,6 +4,7 @@ module lane_line_buffer
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              bus_rst_n,
   input  logic              scan_en,
   input  logic              layer_start,
   input  logic [7:0]        base_beat,
@@ -27,7 +28,7 @@ module lane_line_buffer
   logic [BEAT_W-1:0] beat_index;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bus_rst_n) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= pix_valid;
