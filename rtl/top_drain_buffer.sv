@@ -5,6 +5,8 @@ module top_drain_buffer
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic [1:0]         lane,
+  input  logic [25:0]        acc_base,
 
   // LANE
   input  logic               drain_valid,
@@ -16,6 +18,7 @@ module top_drain_buffer
   // WRITE ISSUE
   output logic               burst_ready,       // a whole burst is buffered and has no AW yet
   output logic [23:0]        burst_tag,         // {frame, pair, burst in pair}
+  output logic [25:0]        burst_address,     // byte address bits [31:6]
   input  logic               burst_issue,
   input  logic               selected,          // this lane sends the W beat of this cycle
   input  logic               beat_pop,
@@ -109,8 +112,10 @@ module top_drain_buffer
     .gated_clk (tag_clk)
   );
 
+  // The address is formed here, so that the AW path has only the lane choice.
   always_ff @(posedge tag_clk) begin
     burst_tag <= {drain_frame, drain_pair, word_index[7:3]};
+    burst_address <= acc_base + 26'({drain_pair, word_index[7], lane, word_index[6:3]});
   end
 
   assign empty = full_beats == 2'd0 && write_word[0];

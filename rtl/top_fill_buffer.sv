@@ -6,6 +6,8 @@ module top_fill_buffer
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               layer_start,
+  input  logic [1:0]         lane,
+  input  logic [25:0]        acc_base,
 
   // LANE
   input  logic               band_fill_open,
@@ -17,10 +19,10 @@ module top_fill_buffer
 
   // READ ISSUE
   output logic               read_ready,
-  output logic [13:0]        read_tag,          // {pair, burst in pair}
+  output logic [25:0]        read_address,      // byte address bits [31:6]
   input  logic               read_issue,
   input  logic [24:0]        drained_through,   // last lane write position with an AW, negative if none
-  input  logic [24:0]        written_through,   // lane write position with every response in, negative if none
+  input  logic [24:0]        written_through,   // lane write position with every response in, negative if none, one cycle late
   input  logic               beat_write,
   input  logic [255:0]       beat_in,
   output logic               beat_space
@@ -155,25 +157,30 @@ module top_fill_buffer
   // READ REQUESTS
   // Burst b of a pair is read once the lane has drained burst b of the pair four back, the last
   // tenant of the same tile, and every write response of the same pair of the previous frame is in.
-  // The checks lag one cycle, so they are cleared whenever the burst or the pair moves on.
-  logic [23:0] position;
-  logic [23:0] source;
-  logic [23:0] previous_end;
-  logic        sources_ready;
-  logic [5:0]  in_flight;                       // read bursts without their second beat
-  logic        second_beat;
+  // The checks lag one cycle, so they are cleared whenever the burst or the pair moves on. The
+  // pair's source and previous-frame tags are registered as well, so a pair change clears the
+  // checks for a second cycle.
+  logic [FRAME_W+PAIR_W-1:0] source_pair;       // the pair four back
+  logic [FRAME_W-1:0]        previous_frame;
+  logic                      moved;
+  logic                      sources_ready;
+  logic [5:0]                in_flight;         // read bursts without their second beat
+  logic                      second_beat;
 
-  assign position = {request_frame, request_pair, requests[4:0]};
-  assign source = position - 24'd128;
-  assign previous_end = {request_frame - FRAME_W'(1), request_pair, 5'd31};
+  always_ff @(posedge clk) begin
+    source_pair <= {request_frame, request_pair} - (FRAME_W + PAIR_W)'(4);
+    previous_frame <= request_frame - FRAME_W'(1);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      moved <= 1'b0;
       sources_ready <= 1'b0;
     end else begin
-      sources_ready <= !read_issue && !request_load && !request_step
-                       && !drained_through[24] && drained_through[23:0] >= source
-                       && !written_through[24] && written_through[23:0] >= previous_end;
+      moved <= request_load || request_step;
+      sources_ready <= !read_issue && !request_load && !request_step && !moved
+                       && !drained_through[24] && drained_through[23:0] >= {source_pair, requests[4:0]}
+                       && !written_through[24] && written_through[23:0] >= {previous_frame, request_pair, 5'd31};
     end
   end
 
@@ -190,7 +197,12 @@ module top_fill_buffer
   end
 
   assign read_ready = request_valid && !requests[5] && sources_ready && !in_flight[5];
-  assign read_tag = {request_pair, requests[4:0]};
+
+  // The address follows the burst count one cycle late, which read_ready covers, since
+  // sources_ready is low in the cycle after every change of the count or the pair.
+  always_ff @(posedge clk) begin
+    read_address <= acc_base + 26'({request_pair, requests[4], lane, requests[3:0]});
+  end
 
   // BEAT BUFFER
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot

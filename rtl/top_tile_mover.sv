@@ -53,12 +53,13 @@ module top_tile_mover
 
   logic [LANES-1:0]         burst_ready;
   logic [LANES-1:0][23:0]   burst_tag;
+  logic [LANES-1:0][25:0]   burst_address;
   logic [LANES-1:0]         burst_issue;
   logic [LANES-1:0]         beat_pop;
   logic [LANES-1:0][255:0]  beat_data;
   logic [LANES-1:0]         drain_empty;
   logic [LANES-1:0]         read_ready;
-  logic [LANES-1:0][13:0]   read_tag;
+  logic [LANES-1:0][25:0]   read_address;
   logic [LANES-1:0]         read_issue;
   logic [LANES-1:0][24:0]   drained_through;
   logic [LANES-1:0][24:0]   written_through;
@@ -68,18 +69,17 @@ module top_tile_mover
   logic [LANES-1:0][23:0]   last_issued;
   logic [LANES-1:0]         issued;
   logic [LANES-1:0]         write_request;
-  logic [1:0]               write_grant;
+  logic [1:0]               write_choice;       // registered grant
+  logic                     write_chosen;
   logic [1:0]               write_last_grant;
   logic [1:0]               read_grant;
   logic [1:0]               read_last_grant;
   logic                     first_beat;
   logic                     second_beat;
   logic [1:0]               second_lane;
-  logic [1:0]               beat_lane;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [23:0]              write_tag;          // the frame is not part of the address
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [13:0]              fill_tag;
+  logic [1:0]               next_choice;
+  logic [1:0]               next_beat_lane;
+  logic [LANES-1:0]         beat_select;        // one-hot lane of this cycle's W beat
 
   // Rotating priority: the first requester after the last grant wins.
   function automatic logic [1:0] round_robin(input logic [3:0] request, input logic [1:0] last);
@@ -95,12 +95,31 @@ module top_tile_mover
     return grant;
   endfunction
 
+  // BASE ADDRESS
+  // A local copy, loaded at layer start, keeps the wire from layer control out of the eight
+  // address adders. Layer control holds the value for many cycles before the start.
+  logic        base_clk;
+  logic [25:0] base;
+
+  oti_clock_gate u_base_gate (
+    .clk       (clk),
+    .enable    (layer_start),
+    .scan_en   (scan_en),
+    .gated_clk (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    base <= acc_base;
+  end
+
   // LANE BUFFERS
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     top_drain_buffer u_drain (
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (scan_en),
+      .lane        (2'(lane)),
+      .acc_base    (base),
       .drain_valid (drain_valid[lane]),
       .drain_data  (drain_data[lane]),
       .drain_frame (band_drain_frame[lane]),
@@ -108,8 +127,9 @@ module top_tile_mover
       .drain_ready (drain_ready[lane]),
       .burst_ready (burst_ready[lane]),
       .burst_tag   (burst_tag[lane]),
+      .burst_address (burst_address[lane]),
       .burst_issue (burst_issue[lane]),
-      .selected    (beat_lane == 2'(lane)),
+      .selected    (beat_select[lane]),
       .beat_pop    (beat_pop[lane]),
       .beat_data   (beat_data[lane]),
       .empty       (drain_empty[lane])
@@ -120,6 +140,8 @@ module top_tile_mover
       .rst_n            (rst_n),
       .scan_en          (scan_en),
       .layer_start      (layer_start),
+      .lane             (2'(lane)),
+      .acc_base         (base),
       .band_fill_open   (band_fill_open[lane]),
       .band_fill_frame  (band_fill_frame[lane]),
       .band_fill_pair   (band_fill_pair[lane]),
@@ -127,7 +149,7 @@ module top_tile_mover
       .fill_data        (fill_data[lane]),
       .fill_ready       (fill_ready[lane]),
       .read_ready       (read_ready[lane]),
-      .read_tag         (read_tag[lane]),
+      .read_address     (read_address[lane]),
       .read_issue       (read_issue[lane]),
       .drained_through  (drained_through[lane]),
       .written_through  (written_through[lane]),
@@ -137,21 +159,24 @@ module top_tile_mover
     );
 
     assign write_request[lane] = burst_ready[lane] && outstanding[lane] != 6'd63;
-    assign burst_issue[lane] = first_beat && write_grant == 2'(lane);
-    assign beat_pop[lane] = w_valid && w_ready && beat_lane == 2'(lane);
+    assign burst_issue[lane] = first_beat && write_choice == 2'(lane);
+    assign beat_pop[lane] = w_valid && w_ready && beat_select[lane];
     assign read_issue[lane] = ar_valid && ar_ready && read_grant == 2'(lane);
     assign beat_write[lane] = r_valid && r_ready && r_id == 2'(lane);
 
     // Write bursts of a lane follow one another in position {frame, pair, burst}, so the
     // position through which every response is in is the last issued one less those outstanding.
+    // It is registered, and one cycle late it can only be lower, which delays a read but never
+    // lets one pass early.
     assign drained_through[lane] = issued[lane] ? {1'b0, last_issued[lane]} : '1;
-    assign written_through[lane] = issued[lane] ? {1'b0, last_issued[lane]} - 25'(outstanding[lane]) : '1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         outstanding[lane] <= 6'd0;
         issued[lane] <= 1'b0;
+        written_through[lane] <= '1;
       end else begin
+        written_through[lane] <= issued[lane] ? {1'b0, last_issued[lane]} - 25'(outstanding[lane]) : '1;
         outstanding[lane] <= outstanding[lane] + 6'(burst_issue[lane]) - 6'(b_valid && b_id == 2'(lane));
         if (layer_start) begin
           issued[lane] <= 1'b0;
@@ -175,21 +200,53 @@ module top_tile_mover
     end
   end
 
+  // WRITE ARBITRATION
+  // The grant is chosen a cycle ahead from registered requests. It is not renewed in the cycle of
+  // an AW, because the granted lane's request falls only in the next cycle. The second beat
+  // covers that cycle, so bursts still go out back to back.
+  assign next_choice = round_robin(write_request, write_last_grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_chosen <= 1'b0;
+      write_choice <= 2'd0;
+    end else begin
+      write_chosen <= |write_request && !first_beat;
+      write_choice <= next_choice;
+    end
+  end
+
   // WRITE ADDRESS AND DATA
   // An AW goes out together with the first beat of its burst and the second beat follows, so
   // W beats keep the AW order without a queue.
-  assign write_grant = round_robin(write_request, write_last_grant);
-  assign first_beat = !second_beat && |write_request && aw_ready && w_ready;
-  assign beat_lane = second_beat ? second_lane : write_grant;
+  assign first_beat = !second_beat && write_chosen && aw_ready && w_ready;
 
-  assign write_tag = burst_tag[write_grant];
   assign aw_valid = first_beat;
-  assign aw_id = write_grant;
-  assign aw_address = acc_base + 26'({write_tag[13:5], write_tag[4], write_grant, write_tag[3:0]});
+  assign aw_id = write_choice;
+  assign aw_address = burst_address[write_choice];
 
   assign w_valid = first_beat || second_beat;
   assign w_data = beat_data[0] | beat_data[1] | beat_data[2] | beat_data[3];
   assign w_last = second_beat;
+
+  // The W beat's lane is decoded a cycle ahead, because it selects 768 data bits in each lane.
+  always_comb begin
+    if (first_beat) begin
+      next_beat_lane = write_choice;
+    end else if (second_beat && !w_ready) begin
+      next_beat_lane = second_lane;
+    end else begin
+      next_beat_lane = next_choice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_select <= 4'b0001;
+    end else begin
+      beat_select <= 4'b0001 << next_beat_lane;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,8 +256,8 @@ module top_tile_mover
     end else begin
       if (first_beat) begin
         second_beat <= 1'b1;
-        second_lane <= write_grant;
-        write_last_grant <= write_grant;
+        second_lane <= write_choice;
+        write_last_grant <= write_choice;
       end else if (w_ready) begin
         second_beat <= 1'b0;
       end
@@ -209,10 +266,9 @@ module top_tile_mover
 
   // READ ADDRESS
   assign read_grant = round_robin(read_ready, read_last_grant);
-  assign fill_tag = read_tag[read_grant];
   assign ar_valid = |read_ready;
   assign ar_id = read_grant;
-  assign ar_address = acc_base + 26'({fill_tag[13:5], fill_tag[4], read_grant, fill_tag[3:0]});
+  assign ar_address = read_address[read_grant];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,5 +292,11 @@ module top_tile_mover
       axi_error <= (b_valid && b_resp != 2'b00) || (r_valid && r_ready && r_resp != 2'b00);
     end
   end
+
+  // CHECKS
+  // The registered beat select follows the lane of the W beat, plain expression as in
+  // "SystemVerilog Assertion (SVA) 全面详解", section 5.2.
+  beat_select_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    beat_select == 4'b0001 << (second_beat ? second_lane : write_choice));
 
 endmodule
