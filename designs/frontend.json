@@ -57,7 +57,7 @@
   "flow": {
     "config": "flow/frontend/config.mk",
     "sdc": [
-      "flow/frontend/frontend.sdc"
+      "flow/frontend/frontend_flow.sdc"
     ]
   },
   "goal": null,

@@ -59,7 +59,7 @@
   "flow": {
     "config": "flow/lane/config.mk",
     "sdc": [
-      "flow/lane/lane.sdc"
+      "flow/lane/lane_flow.sdc"
     ]
   },
   "goal": null,

@@ -135,7 +135,7 @@ proc driven_by_port {net port depth} {
   if {[lsearch -exact [lmap term [$net getBTerms] {$term getName}] $port] >= 0} { return 1 }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {$depth < 12 && [$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    if {$depth < 64 && [$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       return [driven_by_port [[$inst findITerm A] getNet] $port [expr {$depth + 1}]]
     }
   }

@@ -1,5 +1,5 @@
 # Swap every plain flop for its scan twin, except the stages of the synchronizers. SDFH has
-# the inverted output of DFFHQN, so the function is kept and only SE and SI are new.
+# the same QN output as DFFHQN, so the function is kept and only SE and SI are new.
 proc scan_swap {} {
   set db [ord::get_db]
   set block [ord::get_db_block]

@@ -30,9 +30,10 @@ set_output_delay {*}$outside -max 613 [get_ports ing_ready]
 set_output_delay {*}$outside -min 0 [get_ports ing_ready]
 
 # PARTITION PORTS
-# Every other port is flop-to-flop through the top, whose wire and repeaters take about 300 ps
-# and the far partition about 265 ps of the 650 ps outside. The 265 ps left here after
-# uncertainty covers the clock-to-output or the setup of the port flop and its wire to the pin.
+# Every other port is flop-to-flop through the top, so the 650 ps outside holds the far
+# partition's 265 ps, about 300 ps of top wire and repeaters and 85 ps of skew between
+# partitions. The 265 ps left here after uncertainty covers the port flop's clock-to-output or
+# setup and its wire.
 set inputs [get_ports {rst_n scan_en cfg_* lb_*}]
 set outputs [get_ports {pix_* anc_* evt_*}]
 set_input_delay {*}$outside -max 650 $inputs

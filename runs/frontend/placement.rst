@@ -15,10 +15,12 @@ run    change                                 WNS (ps)  TNS (ps)  hold (ps)  uti
 1      speed script, 37.8 um wide              -95.7    -24,742     -13.9     53.4%   24,032  14.9%
 2      delay-mapping script, 37.8 um wide      -10.2      n/a        n/a      62.7%   32,055   0.5%
 3      delay-mapping script, 47.088 um wide    -16.7      -735       -7.4     49.9%   31,547   0.4%
+4      scan_en setup untimed in the flow        -9.8      -126      -14.0     49.4%   31,111   0.3%
 =====  =====================================  ========  ========  =========  ======  ======  =====
 
-Cells are placed cells without taps. Run 2 was read only for its register-to-register
-paths and its area.
+WNS and TNS are those of the functional mode (scan_en low), and run 1 counts the flow's own
+scan_en paths too. Cells are placed cells without taps. Run 2 was read only for its
+register-to-register paths and its area.
 
 Long paths
 ----------
@@ -39,11 +41,16 @@ The ABC script that maps for delay (ABC_AREA = 1) brings these to 22 to 25 level
 more cell area. The column was widened from 37.8 to 47.088 um to keep 52% utilization. In
 run 3 the worst paths are u_reciprocal.step[5] to part_product[27] (-16.7 ps, 22 levels),
 u_reciprocal.reciprocal[11] to u_anchor_out.product_low[43] (-14.9 ps) and the rst_n fan-out
-(-10.6 ps). With each multiply split over two pipeline stages in the RTL, the speed script
-and the 37.8 um column would serve again.
+(-10.6 ps). Run 3 still timed the setup of scan_en, which both modes hold constant, and the
+resizer spent its effort on that tree. With it untimed in the flow, run 4 ends at -9.8 ps in
+u_reciprocal.step[5] to part_product[32] (25 levels). With each multiply split over two
+pipeline stages in the RTL, the speed script and the 37.8 um column would serve again.
 
 Not checked
 -----------
 
-- Clock tree, routing and extracted timing.
-- Hold, which is repaired after the clock tree.
+- Routing and extracted timing.
+- Hold, which is repaired after the clock tree. A clock tree run on run 4 placed 1,256 hold
+  buffers and met hold, but setup fell to -94 ps, from rst_n into the enables of the clock
+  gates in u_config. Their clock pins are 125 ps ahead of the registers' mean latency of
+  363 ps, which also sets the input delays. Register-to-register paths fell to -43 ps.

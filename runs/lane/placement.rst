@@ -14,15 +14,18 @@ run    change                              WNS (ps)   TNS (ps)    hold (ps)  uti
 =====  ==================================  =========  ==========  =========  ======  ======  =====
 1      first RTL, 181.764 x 88.56 um        -51.0       -508        -2.2      53.5%   18,872  2.7%
 2      new RTL, core inset one row          -60.1      -1,145       -2.3      54.3%   19,453  2.6%
+3      scan_en setup untimed in the flow    -57.2      -1,278       -2.5      54.2%   19,371  2.4%
+4      drain_ready registered in the RTL    +13.3         0         -2.6      54.2%   19,418  0.0%
 =====  ==================================  =========  ==========  =========  ======  ======  =====
 
-Cells are placed cells without taps. Synthesis gave 18,650 and then 19,376 cells.
+WNS and TNS are those of the functional mode (scan_en low). Cells are placed cells without
+taps. Synthesis gave 18,650, 19,376, 19,428 and 19,633 cells.
 
 Long path
 ---------
 
-Every failing path starts at the drain_ready port and ends in the drain tags of
-u_handover. drain_ready is used before it is registered, and it gates the pair and frame
+In runs 1 to 3 every failing path starts at the drain_ready port and ends in the drain tags
+of u_handover. drain_ready was used before it was registered, and it gated the pair and frame
 counters through nine levels of logic::
 
     650.00  650.00 ^ input external delay
@@ -33,8 +36,9 @@ counters through nine levels of logic::
             -51.02   slack (VIOLATED)
 
 The register-to-register paths have 79 ps to spare in run 2, and the SRAM read paths about
-600 ps before the clock tree. The fix belongs in the RTL: the pair-wrap and frame-done
-conditions can be registered one cycle ahead, so that drain_ready only enables the counters.
+600 ps before the clock tree. In run 3 the four worst path groups all start at drain_ready
+(-57.2, -55.0, -21.4 and -12.8 ps). The RTL of run 4 registers drain_ready behind a two-entry
+slice, and every path meets, the worst with 13.3 ps to spare.
 
 SRAM channels
 -------------
@@ -51,5 +55,10 @@ logic in the channels, and the check passes.
 Not checked
 -----------
 
-- Clock tree, routing and extracted timing.
-- Hold, which is repaired after the clock tree.
+- Routing and extracted timing.
+- Hold, which is repaired after the clock tree. A first clock tree run with a hold margin of
+  15 ps stopped at the resizer's buffer limit (RSZ-0060) after 4,446 hold buffers, most of
+  them on SRAM inputs, input ports and shift paths. At 5 ps, the tree on run 4 met setup and
+  hold with 2,967 hold buffers, for 25,254 cells and 57.6% utilization. The SRAM clock pins
+  still hang on the macro tree, and the port registers' distance from the mean latency is
+  not checked.
