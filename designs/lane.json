@@ -43,12 +43,14 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+case=lane_basic",
-      "+case=lane_edge",
-      "+case=lane_half_step",
-      "+case=lane_layer",
+      "+case=lane_basic +verilator+rand+reset+2 +verilator+seed+1",
+      "+case=lane_edge +stall +verilator+rand+reset+2 +verilator+seed+2",
+      "+case=lane_half_step +stall",
+      "+case=lane_slow",
+      "+case=lane_layer +verilator+rand+reset+2 +verilator+seed+3",
       "+case=lane_basic +stall +seed=2"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/oti_model.py",

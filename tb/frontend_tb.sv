@@ -446,8 +446,15 @@ module frontend_tb;
     pixel_front = 0;
     repeat (2) @(posedge clk);
 
-    // Configuration, offset table included, then the layer start
+    // Configuration, offset table included, then the layer start. Idle cycles between writes carry
+    // noise on cfg_addr and cfg_data, which the front end must ignore.
     foreach (cfg_writes[i]) begin
+      repeat (xorshift(random_state) % 3) begin
+        cfg_valid <= 1'b0;
+        cfg_addr <= 6'(xorshift(random_state));
+        cfg_data <= xorshift(random_state);
+        @(posedge clk);
+      end
       cfg_valid <= 1'b1;
       cfg_addr <= cfg_writes[i].address;
       cfg_data <= cfg_writes[i].data;

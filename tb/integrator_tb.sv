@@ -32,6 +32,7 @@ module integrator_tb;
   localparam int APB_RESET_SETTLE = 3;      // apb_clk edges from apb_rst_n low to apb_pready low
   localparam int APB_SETTLE = 8;            // apb_clk edges after apb_rst_n before zero-wait accesses
   localparam longint FRAME_CYCLES = 262144;
+  localparam longint FRAME_CYCLES_MOST = 264765;   // 1% over FRAME_CYCLES
 
   // CLOCKS
   real period_ns = 0.943;
@@ -662,13 +663,17 @@ module integrator_tb;
     finish_layer(DONE, 32'd0, 1'b1);
   endtask
 
-  task automatic print_span(input string figure, input int frame);
+  // A most of zero leaves the figure unchecked
+  task automatic print_span(input string figure, input int frame, input longint most);
     longint span;
     span = memory.frame_span(frame);
     if (span < 0) begin
       fail($sformatf("no accumulator writes seen for frame %0d", frame));
     end
     $display("FIGURE %s %0d", figure, span);
+    if (most > 0 && span > most) begin
+      fail($sformatf("%s %0d is above the specification's %0d", figure, span, most));
+    end
   endtask
 
   // MEMORY SETTINGS
@@ -746,7 +751,7 @@ module integrator_tb;
     load_case("workload");
     start_layer(DONE, 0);
     finish_layer(DONE, 32'd0, 1'b1);
-    print_span("frame_cycles", 1);
+    print_span("frame_cycles", 1, FRAME_CYCLES_MOST);
   endtask
 
   task automatic test_single(input string name);
@@ -796,7 +801,7 @@ module integrator_tb;
       fail($sformatf("%0d read and %0d write error responses sent, one each intended", memory.r_errors,
                      memory.b_errors));
     end
-    print_span("axi_frame_cycles", case_frames - 1 < 3 ? case_frames - 1 : 3);
+    print_span("axi_frame_cycles", case_frames - 1 < 3 ? case_frames - 1 : 3, 0);
   endtask
 
   task automatic test_framing();
@@ -829,7 +834,7 @@ module integrator_tb;
     load_case("tilt");
     start_layer(DONE, 0);
     finish_layer(DONE, 32'd0, 1'b1);
-    print_span("tilt_frame_cycles", case_frames - 1 < 3 ? case_frames - 1 : 3);
+    print_span("tilt_frame_cycles", case_frames - 1 < 3 ? case_frames - 1 : 3, 0);
   endtask
 
   // REGISTER TESTS
@@ -933,8 +938,11 @@ module integrator_tb;
     check_strobes();
     check_unmapped();
 
-    // Refused and deferred accesses during a layer
+    // Refused and deferred accesses during a layer, whose third active row carries an extra beat
     load_case(name);
+    ingress.extra_frame = 0;
+    ingress.extra_row = case_mask_rows + 2;
+    ingress.extra_beat = 100;
     start_layer(32'd0, 0);
     expect_register(STATUS, BUSY, "STATUS while busy");
     write_refused(CTRL, 32'd1, "START while busy");
@@ -958,32 +966,44 @@ module integrator_tb;
     expect_register(ROWS, 32'd512, "next ROWS");
     expect_register(ACC_BASE, next_base, "next ACC_BASE");
     expect_register(LANE_BASE0 + 12'h4, 32'd256, "next LANE_BASE1");
-    expect_register(STATUS, BUSY, "STATUS after the refused accesses");
     expect_irq(1'b0, "interrupts disabled");
-    finish_layer_keep(status);
 
-    // Write-one-to-clear and interrupt enable
-    if (status !== (DONE | {27'd0, board.expected_status})) begin
-      fail($sformatf("STATUS 0x%08h after the layer", status));
+    // Write-one-to-clear and interrupt enable, on the framing error of the running layer
+    limit = longint'(cycle) + 40_000;
+    status = 32'd0;
+    while (status[2] !== 1'b1 && longint'(cycle) < limit) begin
+      wait_apb(20);
+      read_ok(STATUS, status);
     end
-    expect_irq(1'b0, "DONE with interrupts disabled");
+    if (status !== (BUSY | FRAMING_ERR)) begin
+      fail($sformatf("STATUS 0x%08h after an extra beat, BUSY and FRAMING_ERR expected", status));
+    end
+    expect_irq(1'b0, "FRAMING_ERR with interrupts disabled");
     write_ok(STATUS, 32'd0);
     expect_register(STATUS, status, "STATUS after writing zero");
     write_ok(STATUS, BUSY);
     expect_register(STATUS, status, "STATUS after writing BUSY");
-    write_ok(IRQ_ENABLE, DONE);
-    expect_irq(1'b1, "DONE enabled");
-    write_ok(IRQ_ENABLE, 32'd0);
-    expect_irq(1'b0, "DONE disabled again");
-    write_ok(IRQ_ENABLE, DONE);
-    expect_irq(1'b1, "DONE enabled again");
-    write_strobed(STATUS, DONE, 4'b0000);
+    write_ok(IRQ_ENABLE, FRAMING_ERR);
+    expect_irq(1'b1, "FRAMING_ERR enabled");
+    write_ok(IRQ_ENABLE, DONE | AXI_ERR);
+    expect_irq(1'b0, "FRAMING_ERR disabled again");
+    write_ok(IRQ_ENABLE, FRAMING_ERR);
+    expect_irq(1'b1, "FRAMING_ERR enabled again");
+    write_strobed(STATUS, FRAMING_ERR, 4'b0000);
     expect_register(STATUS, status, "STATUS after a write with clear strobes");
-    write_ok(STATUS, DONE);
-    expect_register(STATUS, status & ~DONE, "STATUS after clearing DONE");
-    expect_irq(1'b0, "DONE cleared");
-    write_ok(STATUS, STICKY);
+    write_ok(STATUS, FRAMING_ERR);
+    expect_register(STATUS, BUSY, "STATUS after clearing FRAMING_ERR");
+    expect_irq(1'b0, "FRAMING_ERR cleared");
     write_ok(IRQ_ENABLE, 32'd0);
+    ingress.extra_frame = -1;
+
+    // A core reset abandons the layer and keeps the next layer's configuration
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    settle_after_reset();
+    expect_register(STATUS, 32'd0, "STATUS after the core reset");
+    expect_register(ROWS, 32'd512, "next ROWS after the core reset");
+    expect_register(ACC_BASE, next_base, "next ACC_BASE after the core reset");
+    ingress.stop(4096);
 
     // The next START takes the new configuration
     memory.base = next_base;

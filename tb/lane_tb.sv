@@ -4,7 +4,7 @@ module lane_tb;
 
   import bench_pkg::*;
 
-  localparam int MAX_ANCHOR_ROWS = 16;
+  localparam int MAX_ANCHOR_ROWS = 64;
   localparam int MAX_PAIRS = 8;
   localparam int WORDS = 256;
   localparam int DRAIN_LEAD = 4;
@@ -167,11 +167,21 @@ module lane_tb;
         end
         "anchor": begin
           void'($fscanf(file, "%d %d %d %d", a, b, c, d));
+          if (a >= MAX_ANCHOR_ROWS || b >= ANCHORS) begin
+            fail($sformatf("%s.vec anchor %0d of row %0d is beyond the bench's tables", name, b, a));
+          end
           anchor_u[a][b] = c;
           anchor_v[a][b] = d;
           anchor_rows = a + 1;
         end
-        "footprint": void'($fscanf(file, "%d %d %d", a, footprint_lo[a], footprint_hi[a]));
+        "footprint": begin
+          void'($fscanf(file, "%d %d %d", a, b, c));
+          if (a >= MAX_ANCHOR_ROWS) begin
+            fail($sformatf("%s.vec footprint of row %0d is beyond the bench's tables", name, a));
+          end
+          footprint_lo[a] = b;
+          footprint_hi[a] = c;
+        end
         "pixel": begin
           void'($fscanf(file, "%d %d %h", a, b, value));
           if (first_beat < 0) begin
@@ -211,16 +221,50 @@ module lane_tb;
   endfunction
 
   // LAYER START
+  longint started = 0;
   bit layer_running = 1'b0;
   bit between_layers = 1'b1;
 
-  task automatic configure();
-    repeat (2) @(posedge clk);
+  // The lane holds its own copy of each setting, with the register map's reset value
+  function automatic logic [31:0] reset_value(input logic [5:0] address);
+    case (address)
+      6'h04: return 32'd1024;
+      6'h05: return 32'd1;
+      6'h06: return 32'd1;
+      6'h09: return 32'd128;
+      6'h0A: return 32'd384;
+      6'h0B: return 32'd512;
+      6'h10, 6'h14: return 32'h1000_0000;
+      6'h18: return 32'h4000_0000;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // After a reset, settings that equal their reset value are left out and the rest go in reverse order,
+  // the first in the cycle after the reset ends.
+  task automatic configure(input bit from_reset);
+    cfg_write_t writes [$];
     foreach (cfg_writes[i]) begin
+      cfg_write_t write;
+      write = cfg_writes[i];
+      if (write.address == CFG_FRAMES) begin
+        write.data = 32'(frames);
+      end
+      if (!from_reset) begin
+        writes.push_back(write);
+      end else if (write.data != reset_value(write.address)) begin
+        writes.push_front(write);
+      end
+    end
+
+    if (!from_reset) begin
+      repeat (2) @(posedge clk);
+    end
+    foreach (writes[i]) begin
       @(posedge clk);
       cfg_valid <= 1'b1;
-      cfg_addr <= cfg_writes[i].address;
-      cfg_data <= cfg_writes[i].address == CFG_FRAMES ? 32'(frames) : cfg_writes[i].data;
+      cfg_addr <= writes[i].address;
+      cfg_data <= writes[i].data;
     end
     @(posedge clk);
     cfg_valid <= 1'b0;
@@ -308,9 +352,16 @@ module lane_tb;
   end
 
   // FILL PORT
+  // The fill of HELD_PAIR waits until the pixel bus has stood at lb_limit for a while, so that the
+  // rows after it are paced by the write limit rather than by the pixel bus.
+  localparam int HELD_PAIR = 2;
+  localparam int HOLD_CYCLES = 64;
+
   int fill_pair = 0;
   int fill_word = 0;
   int drained [MAX_PAIRS];
+  int blocked_cycles = 0;
+  longint held_filled = -1;
 
   longint fill_first = 0;
 
@@ -324,14 +375,23 @@ module lane_tb;
         $display("pair %0d filled in %0d cycles", fill_pair, longint'(cycle) - fill_first + 1);
       end
       if (fill_word == WORDS) begin
+        if (fill_pair == HELD_PAIR) begin
+          held_filled = longint'(cycle);
+        end
         fill_word = 0;
         fill_pair++;
       end
     end
+    if (layer_running && (pixel_row >= source_rows || pixel_row * 256 + pixel_beat >= int'(lb_limit))) begin
+      blocked_cycles++;
+    end else begin
+      blocked_cycles = 0;
+    end
     if (!fill_valid || fill_ready || !layer_running) begin
       fill_valid <= 1'b0;
       if (layer_running && fill_pair < total_pairs && band_fill_open && int'(band_fill_pair) == fill_pair % 512
-          && fill_word < int'(band_fill_credit) && !stall()) begin
+          && fill_word < int'(band_fill_credit) && (fill_pair != HELD_PAIR || blocked_cycles >= HOLD_CYCLES)
+          && !stall()) begin
         fill_valid <= 1'b1;
 
         // A later frame starts from what the previous frame drained
@@ -347,12 +407,20 @@ module lane_tb;
   end
 
   // DRAIN PORT
+  localparam int RESET_SWEEP = 48;
+
   int drain_pair = 0;
   int drain_word = 0;
+  longint pair_one_drain = 0;   // cycles from cfg_start to pair 1's first drain word
+  bit pair_one_seen = 1'b0;
   int footprint_errors = 0;
   longint last_drain = 0;
 
   always @(posedge clk) begin
+    if (drain_valid && drain_pair == 1 && drain_word == 0 && layer_running && !pair_one_seen) begin
+      pair_one_drain = longint'(cycle) - started;
+      pair_one_seen = 1'b1;
+    end
     if (drain_valid && drain_ready) begin
       logic [63:0] expected;
       if (drain_pair >= total_pairs) begin
@@ -405,6 +473,60 @@ module lane_tb;
     end
   end
 
+  // WRITE LIMIT AGAINST THE RULE
+  // Build row 2 HELD_PAIR cannot start before its pair is filled, and the gather takes at most one
+  // pixel a cycle. The furthest pixel that it can have passed therefore bounds lb_limit from above,
+  // for the two rows of that pair. GATHER_LEAD covers the lane's own pipeline.
+  localparam int GATHER_LEAD = 8;
+
+  function automatic int pixel_column(input int row, input int pixel);
+    int j;
+    longint fine;
+    j = 16 * lane_number + pixel / 16;
+    fine = (longint'(anchor_u[row][j]) <<< 4)
+           + longint'(pixel % 16) * longint'(anchor_u[row][j + 1] - anchor_u[row][j]);
+    return int'(fine >>> (SUBPIXEL_BITS + 4));
+  endfunction
+
+  function automatic int lowest_row(input int row);
+    return row < anchor_rows ? footprint_lo[row] : identity_row(row, 0);
+  endfunction
+
+  function automatic longint limit_bound(input int furthest);
+    int row;
+    int pixel;
+    int column;
+    int beats;
+    row = 2 * HELD_PAIR + furthest / 256;
+    pixel = furthest % 256;
+    if (pixel == 255) begin
+      return longint'(lowest_row(row + 1) + 8) * 256;
+    end
+
+    // Beats below the next pixel's column, and every beat outside the window, are passed
+    column = pixel_column(row, pixel + 1);
+    beats = column < 0 ? 0 : column > 1023 ? 256 : column / 4;
+    if (beats < first_beat) begin
+      beats = first_beat;
+    end
+    if (beats >= first_beat + 128) begin
+      return longint'(lowest_row(row + 1) + 8) * 256;
+    end
+    return longint'(lowest_row(row) + 8) * 256 + beats;
+  endfunction
+
+  always @(posedge clk) begin
+    if (layer_running && held_filled >= 0 && 2 * HELD_PAIR + 2 < anchor_rows) begin
+      longint furthest;
+      furthest = longint'(cycle) - held_filled + GATHER_LEAD;
+      if (furthest < 512 && longint'(lb_limit) > limit_bound(int'(furthest))) begin
+        fail($sformatf("lb_limit %0d (row %0d beat %0d) at cycle %0d, %0d cycles after pair %0d was filled, above %0d",
+                       lb_limit, lb_limit >> 8, lb_limit[7:0], cycle, longint'(cycle) - held_filled, HELD_PAIR,
+                       limit_bound(int'(furthest))));
+      end
+    end
+  end
+
   // PORT ASSERTIONS
   // Drain words and their tags hold until taken, as in "SystemVerilog Assertion (SVA) 全面详解", section 7.2.
   a_drain_stable: assert property (@(posedge clk) disable iff (!rst_n)
@@ -429,18 +551,20 @@ module lane_tb;
     between_layers |-> !band_fill_open)
     else $error("BENCH FAIL band_fill_open for frame %0d pair %0d outside a layer", band_fill_frame, band_fill_pair);
 
+  a_no_drain_between_layers: assert property (@(posedge clk) disable iff (!rst_n)
+    between_layers |-> !drain_valid && !evt_footprint)
+    else $error("BENCH FAIL drain_valid or evt_footprint outside a layer");
+
   a_outputs_known: assert property (@(posedge clk) disable iff (!rst_n)
     !$isunknown({drain_valid, fill_ready, lb_anc_ready, band_fill_open, band_done, evt_footprint}))
     else $error("BENCH FAIL unknown lane control output");
 
   // LAYER RUN
-  longint started = 0;
-
   function automatic int random_below(input int limit);
     return int'(xorshift(random_state) % limit);
   endfunction
 
-  task automatic run_layer(input bit whole, input int layer_frames, input int reset_after);
+  task automatic run_layer(input bit whole, input int layer_frames, input int reset_after, input bit from_reset);
     layer_running = 1'b0;
     whole_run = whole;
     frames = layer_frames;
@@ -451,6 +575,9 @@ module lane_tb;
     pixel_beat = 0;
     fill_pair = 0;
     fill_word = 0;
+    blocked_cycles = 0;
+    held_filled = -1;
+    pair_one_seen = 1'b0;
     drain_pair = 0;
     drain_word = 0;
     footprint_errors = 0;
@@ -460,7 +587,7 @@ module lane_tb;
     total_pairs = whole ? 512 * frames : pairs;
     anchor_total = whole ? 1024 * frames : anchor_rows;
     watchdog = longint'(cycle) + (whole ? 300_000 * frames : 512 * source_rows + 40_000);
-    configure();
+    configure(from_reset);
     if (band_done !== 1'b0) begin
       fail("band_done still set after cfg_start");
     end
@@ -474,7 +601,6 @@ module lane_tb;
         repeat (4) @(posedge clk);
         rst_n <= 1'b1;
         between_layers = 1'b1;
-        repeat (2) @(posedge clk);
         return;
       end
       @(posedge clk);
@@ -512,17 +638,49 @@ module lane_tb;
     load(case_name);
     lane_id = 2'(lane_number);
 
-    repeat (8) @(posedge clk);
+    // The lane registers its reset once more, so its own assertions are held off until the reset
+    // has reached every flop: a random start state means nothing before that.
+    $assertoff;
+    repeat (4) @(posedge clk);
+    $asserton;
+    repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
-    run_layer(whole_layer != 0, frames, -1);
+
+    // Settings written before a reset must not outlive it
+    repeat (2) @(posedge clk);
+    for (int address = 6'h04; address <= 6'h18; address++) begin
+      logic [31:0] noise;
+      if (address == 6'h07 || (address >= 6'h0C && address < 6'h10)) begin
+        continue;
+      end
+      noise = xorshift(random_state);
+      @(posedge clk);
+      cfg_valid <= 1'b1;
+      cfg_addr <= 6'(address);
+      cfg_data <= reset_value(6'(address)) ^ {noise[31:12], 12'h5A8};
+    end
+    @(posedge clk);
+    cfg_valid <= 1'b0;
+    rst_n <= 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+    run_layer(whole_layer != 0, frames, -1, 1'b1);
 
     // A second layer, with another frame count, must start from pair 0 of frame 0 again, and so
     // must a layer after a reset in mid-traffic.
     if (whole_layer != 0) begin
-      run_layer(1'b0, 1, -1);
-      run_layer(1'b0, 1, 1500 + random_below(1000));
-      run_layer(1'b0, 1, -1);
+      run_layer(1'b0, 1, -1, 1'b0);
+      run_layer(1'b0, 1, 1500 + random_below(1000), 1'b0);
+      run_layer(1'b0, 1, -1, 1'b1);
+
+      // The layers after a reset repeat cycle for cycle, so a reset can be placed on each of the
+      // cycles in which the last pixels of pair 1 are still in the pipeline.
+      for (int lead = 1; lead <= RESET_SWEEP; lead++) begin
+        run_layer(1'b0, 1, int'(pair_one_drain) - lead, 1'b1);
+      end
+      run_layer(1'b0, 1, -1, 1'b1);
     end
 
     $display("FIGURE cycles %0d", cycle);

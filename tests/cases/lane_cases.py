@@ -24,7 +24,7 @@ class LaneCase:
     lane_base: tuple
     rows: int = 1024
     frames: int = 1
-    pairs: int = 6         # row pairs with listed words, from pair 4 on built over filled words
+    pairs: int = 6         # row pairs with listed words, built over filled words in a partial layer
     whole_layer: bool = False
     mask_rows: int = 2
 
@@ -67,7 +67,7 @@ def preload_words(case, pair):
             if generator.randrange(4) == 0:
                 integral = model.MAX_INTEGRAL - generator.randrange(4096)
             else:
-                integral = generator.randrange(1 << 19)
+                integral = generator.randrange(1 << 20)
             halves.append((maximum << 20) | integral)
         words.append(halves[0] | (halves[1] << 32))
     return words
@@ -118,7 +118,8 @@ def source_rows(layout, case):
 
 def write_case(case):
     layer = layer_of(case)
-    preloads = {pair: preload_words(case, pair) for pair in range(4, case.pairs)}
+    # Every tile SRAM starts from full-range words, so that each bit of a read word reaches a sum.
+    preloads = {} if case.whole_layer else {pair: preload_words(case, pair) for pair in range(case.pairs)}
     drained, errors, layout = expected_pairs(case, layer, preloads)
     if case.whole_layer:
         drained = whole_layer_pairs(case, layer)
