@@ -2,7 +2,7 @@
 package oti_pkg;
 
   // SIZING
-  localparam int SUBPIXEL_BITS = 6;
+  localparam int SUBPIXEL_BITS = 7;
   localparam int COORD_W = 14 + SUBPIXEL_BITS;   // signed, SUBPIXEL_BITS fraction bits
   localparam int ROW_W = 20;                     // source row, numbered over the layer
   localparam int BEAT_W = 8;

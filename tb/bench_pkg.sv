@@ -5,7 +5,7 @@ package bench_pkg;
   // PARTITION PORT SIZES
   // The benches keep their own copy, because a netlist simulation has no RTL package. The case files
   // carry SUBPIXEL_BITS as the RTL package sets it, and the benches stop on a difference.
-  localparam int SUBPIXEL_BITS = 6;
+  localparam int SUBPIXEL_BITS = 7;
   localparam int COORD_W = 14 + SUBPIXEL_BITS;
   localparam int ROW_W = 20;
   localparam int BEAT_W = 8;

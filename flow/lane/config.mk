@@ -33,13 +33,14 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # FLOORPLAN
-# Synthesis gives 2,549 um2 of cells besides the SRAMs. With 15% for scan, repair and hold
-# buffers and eight SRAMs of 702.24 um2, 53% utilization needs 16,130 um2. Four SRAM pairs
-# around 12 um channels set the width at 181.764 um (whole sites), and a core of 88.29 um
-# (327 rows) gives 16,048 um2. The core top, where the SRAMs end, is a multiple of 2.16 um.
-# One empty row at the top and the bottom keeps the edge rails and their vias inside the die.
-export DIE_AREA = 0 0 181.764 88.83
-export CORE_AREA = 0 0.27 181.764 88.56
+# With SUBPIXEL_BITS at 7 the placed lane has 3,159 um2 of cells, 64 um2 of taps and eight
+# SRAMs of 702.24 um2, so 53% utilization needs 16,681 um2. The height stays at 327 rows
+# (88.29 um) to keep the lane stack of the floorplan, and 3,498 sites (188.892 um) give
+# 16,677 um2. The four SRAM pin channels are then 13.78 um wide. The core top, where the SRAMs
+# end, is a multiple of 2.16 um, and one empty row at the top and the bottom keeps the edge
+# rails and their vias inside the die.
+export DIE_AREA = 0 0 188.892 88.83
+export CORE_AREA = 0 0.27 188.892 88.56
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
