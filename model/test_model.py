@@ -190,7 +190,7 @@ def test_correction_and_sample_limits():
     assert model.bilinear_pixel(8, 8, 8, 8, 0, 0) == 1
     assert model.bilinear_pixel(7, 7, 7, 7, 0, 0) == 0
     assert model.bilinear_pixel(65535, 65535, 65535, 65535, 17, 41) == 4095
-    assert model.bilinear_pixel(0, 1600, 0, 1600, 32, 5) == 50
+    assert model.bilinear_pixel(0, 1600, 0, 1600, 1 << (model.SUBPIXEL_BITS - 1), 5) == 50
 
 
 def test_integral_saturates():
