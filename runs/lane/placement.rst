@@ -16,10 +16,12 @@ run    change                              WNS (ps)   TNS (ps)    hold (ps)  uti
 2      new RTL, core inset one row          -60.1      -1,145       -2.3      54.3%   19,453  2.6%
 3      scan_en setup untimed in the flow    -57.2      -1,278       -2.5      54.2%   19,371  2.4%
 4      drain_ready registered in the RTL    +13.3         0         -2.6      54.2%   19,418  0.0%
+5      SUBPIXEL_BITS 7, same outline        +16.1         0         -2.2      55.1%   20,419  0.0%
+6      SUBPIXEL_BITS 7, 188.892 um wide      +1.0         0         -1.9      53.0%   20,413  0.0%
 =====  ==================================  =========  ==========  =========  ======  ======  =====
 
 WNS and TNS are those of the functional mode (scan_en low). Cells are placed cells without
-taps. Synthesis gave 18,650, 19,376, 19,428 and 19,633 cells.
+taps. Synthesis gave 18,650, 19,376, 19,428, 19,633, 20,583 and 20,583 cells.
 
 Long path
 ---------
@@ -62,3 +64,14 @@ Not checked
   hold with 2,967 hold buffers, for 25,254 cells and 57.6% utilization. The SRAM clock pins
   still hang on the macro tree, and the port registers' distance from the mean latency is
   not checked.
+
+Sub-pixel width
+---------------
+
+Runs 4 and 5 choose SUBPIXEL_BITS. The flow synthesized the same RTL at 6, 7 and 8 fraction
+bits to 19,633, 20,583 and 21,277 cells. Placement at 6 gave 19,418 cells and at 7 gave
+20,419, so 7 is nearest the plan's 20,000 placed cells, and 8 would place near 21,000. Run 5
+met setup with 16.1 ps to spare but filled 55.1% of the core. Run 6 keeps the 327 rows, so
+the lane stack of the floorplan stays as it was, and widens the core to 3,498 sites, which
+gives 53.0%. The SRAM pin channels grow from 12.0 to 13.78 um. Its worst setup path has
+1.0 ps to spare, and no path fails.
