@@ -29,7 +29,9 @@ Findings
        H = (2 x lane height + 12 um + margins) / 0.9, about 230 um, with the
        width about twice that. The front end is as tall as the stack, and the
        east column is sized for the top's cells after the change.
-     - floorplan check on the placed top in both outlines (planned)
+     - floorplan check on top-level placement run4, base outline, passed.
+       The die width must be set again for the wider placed lane, and the
+       revised outline is not placed yet.
    * - 2
      - A two-beat read buffer a lane, with an AR only when it has room, allows
        one burst in flight. At 400 cycles of latency a 4 KB fill takes about
@@ -37,11 +39,16 @@ Findings
        needs drain and fill inside one tile, about 1,424 cycles at half
        bandwidth.
      - high
-     - Fill reads land in the lane's tile SRAM, with AR credit from drained
-       words and up to 32 bursts a lane in flight, round-robin over the lanes.
-       Each tile SRAM is handed over by itself after its two rows, so it is free
-       for 1,536 cycles. The write side holds three beats a lane.
-     - axi, workload
+     - Fill reads land in the lane's tile SRAM. Burst b is read once burst b
+       of the SRAM's last tenant has its AW, reads run one row pair ahead, up
+       to 32 bursts a lane are in flight, and a fill word wins the SRAM's port
+       over a drain read. Each tile SRAM is handed over by itself after its
+       two rows, so it is free for 1,536 cycles. The write side holds three
+       beats a lane.
+     - workload, 262,227 cycles a frame, and axi, 314,981 cycles with
+       latency about 400 and back-pressure. At exactly half bandwidth and
+       400 cycles of latency the frame takes 265,368 cycles, 603 over the
+       limit, which is open.
    * - 3
      - With ROWS 1024 and FRAMES 2, tile 0 of the second frame is filled while
        the first frame still runs, so a zero fill "in the first frame" decided
@@ -71,7 +78,8 @@ Findings
      - Row r replaces row r - 8 at column c only if r - 8 is below the next
        build row's lowest row and the current row's gather has passed c. Case 17
        completes this rule.
-     - dvdy (case dvdy_slow)
+     - dvdy (cases dvdy_slow and half_step) and the lane bench's lane_slow
+       run
    * - 6
      - With rows numbered within a frame, rows 0 to 7 of frame f + 1 have no
        row r - 8, so they overwrite rows 1016 to 1023 of frame f while its last
@@ -116,28 +124,33 @@ Findings
      - Partitions are sized from the synthesized area plus growth. SRAM clock
        pins are taken 40 to 50 ps ahead of their registers. SUBPIXEL_BITS is set
        against the placed count.
-     - trial synthesis and placed lane run (planned)
+     - lane placement runs 4 to 6 and the choice of SUBPIXEL_BITS 7, with
+       20,413 placed cells at 53.0% in a lane of 188.892 x 88.83 um. A first
+       clock tree on run 4 added 2,967 hold buffers (57.6%), and the SRAM
+       clock pins are not yet taken early.
    * - 11
      - SRAMs rotated to put their pin edge toward the logic need 168 um for four
        in half a lane, and unrotated pairs in 165 um leave 7.8 um channels for
        278 nets and their hold buffers.
      - medium
      - The SRAMs stand unrotated in R0 and MY pairs around shared channels of at
-       least 12 um, and the lanes are about 185 x 95 um.
-     - floorplan check and placed lane run (planned)
+       least 12 um, and the lanes are about 189 x 89 um.
+     - lane placement runs 2 to 6, with 13.78 um pin channels and no logic
+       in them, and the floorplan check
    * - 12
      - A 512-column window from a base on a multiple of 8 holds 255 du/dx + 2
        columns only for du/dx up to 1.97, not 2.
      - low
      - The bound is stated as (512 - 8) / 255.
-     - window check of the case generator (planned)
+     - window check of the case generator
    * - 13
      - Top scan chains stitched by location mix ``clk`` and ``apb_clk`` flops,
        and shift paths between the asynchronous clocks go untimed.
      - low
      - The top has one chain for each clock domain.
-     - scan stitching script, floorplan check of the chains and scan shift
-       simulation (planned)
+     - scan stitching by the odb script at placement, and the floorplan check
+       of the chains on top-level placement run4. The scan shift simulation
+       is planned.
 
 The review also noted that where dv/dy varies over the frame by more than about
 4%, the lanes wait for ingress in the steeper part and a frame takes more than
@@ -169,8 +182,8 @@ from the findings.
      - high
      - Still open and listed. The specification now states the condition as a
        bound on the drift of the needed row against the arriving row, with the
-       frame-time formula. The tilt run measures the shortfall, which must be
-       settled with the customer.
+       frame-time formula. The tilt run measures 268,214 cycles a frame. The
+       shortfall must be settled with the customer.
      - tilt
    * - 15
      - A beat lost in row 100 of frame 5 either shifts every later frame by four

@@ -93,7 +93,9 @@ Both outlines are delivered until the chip floorplan settles.
        the same order on the new edge
 
 The partitions are the same in both. Only the top is placed and routed again,
-from the same netlist. The outlines are fixed at RTL freeze.
+from the same netlist. The outlines are fixed at RTL freeze. Until then the
+width can still grow by up to about 20 um, because it is set again from the
+partitions' final sizes.
 
 Hand-off views
 --------------
@@ -131,17 +133,18 @@ Frame timing for software
 
 Every frame is resampled onto exactly 1024 build rows, whatever ROWS is, and a
 lane makes one build pixel per cycle. A frame therefore takes at least 262,144
-cycles (247.2 us) of accumulation, plus the lanes' overhead of a few cycles a
-row (to be measured by the workload run). Ingress of one frame takes
+cycles (247.2 us) of accumulation. The workload run measures 262,227 cycles
+with frame memory at 100 cycles of latency. Ingress of one frame takes
 (MASK_ROWS + ROWS) x 256 cycles when ``ing_valid`` stays high. The frame period
 is the longer of the two, and where the block is the slower one it holds the
 receiver off with ``ing_ready``.
 
 A homography that lets the needed source row run ahead of the arriving one
 slows the frame further, so a tilted camera can miss the frame rate even when
-it uses one source row per build row on average. The condition, and the
-latency and bandwidth of frame memory that full rate needs, are in *Layer
-integrator specification*, section Throughput.
+it uses one source row per build row on average. Frame memory that is ready
+only half of the time at 400 cycles of latency also makes the frame slightly
+longer than the specification's limit. The conditions and the measured frame
+times are in *Layer integrator specification*, section Throughput.
 
 A layer runs as follows.
 
@@ -153,7 +156,7 @@ A layer runs as follows.
    the rest of a frame already under way is discarded.
 4. After FRAMES frames, the last row pairs drain to frame memory. DONE is set
    once the last write response has returned, which is about 512 cycles plus
-   the memory's write latency after the last build row (to be measured). BUSY
+   the memory's write latency after the last build row (not yet measured). BUSY
    then clears and ``irq`` rises if DONE is enabled.
 5. Read the images from frame memory. Build pixel (x, y) is the 32-bit word at
    ACC_BASE + 4 (1024 y + x), with the maximum in bits [31:20] and the

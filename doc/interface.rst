@@ -494,7 +494,7 @@ core.
      - MASK_ROWS
      - RW
      - 1
-     - [3:0] masked rows a frame, 1, 2, 4 or 8
+     - [3:0] masked rows a frame, 1, 2, 4 or 8 only
    * - 0x018
      - FRAMES
      - RW
@@ -546,7 +546,9 @@ order listed.
   has drained its last row pair and the last write response has returned.
 - ``irq`` is a ``clk`` flop and follows (STATUS & IRQ_ENABLE) one cycle later.
 - Values outside the ranges given for ROWS, MASK_ROWS, FRAMES and LANE_BASE are
-  stored but not checked, and the results of such a layer are undefined.
+  stored but not checked, and the results of such a layer are undefined. The
+  front end takes the highest set bit of MASK_ROWS as the masked row count, so
+  any other MASK_ROWS value leaves the black level and the framing undefined.
 
 Access timing and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -630,8 +632,10 @@ below, or the order is stated to be free.
        drain has returned, so the fill always reads the drained data. A fill
        in frame 0 reads nothing and fills zeros.
    * - Fill and drain of one tile SRAM
-     - Drain reads and fill writes interleave word by word, and word i is
-       filled only after word i has been drained.
+     - A waiting fill word wins the SRAM's port and drain reads take the other
+       cycles. Word i is filled only after word i has been drained. The tile
+       mover reads burst b of a fill only after the AW of burst b of the row
+       pair that last used the SRAM has been issued.
    * - Line-buffer write and gather read on one bank in one cycle
      - The write wins, and the read waits for the next free cycle of the bank.
    * - Line-buffer write of source row r over row r - 8 against a gather that
@@ -653,8 +657,12 @@ Partition ports
 ---------------
 
 Every partition port is on ``clk``. Every partition output is driven from a
-flop, and every input is registered before use, except ``rst_n`` and
-``scan_en``. ``rst_n`` is synchronous and active low.
+flop, and every input is registered before use, except ``rst_n``, ``scan_en``
+and the lane's ``drain_ready``. ``rst_n`` is synchronous and active low. The
+front end and the lanes register it once more before their logic, so their
+logic enters and leaves reset one cycle after the port, while the input flops
+of the configuration, pixel and anchor buses and the ``ing_ready`` flop use
+the port reset. A bus transfer in the first cycle after reset is taken.
 
 Front end
 ~~~~~~~~~
@@ -734,7 +742,8 @@ Front end
    * - ``anc_u``, ``anc_v``
      - out
      - COORD_W
-     - anchor coordinates, signed, SUBPIXEL_BITS fraction bits
+     - anchor coordinates, signed, SUBPIXEL_BITS fraction bits (21 bits with
+       7 fraction bits)
    * - ``anc_end``
      - out
      - 1
@@ -787,7 +796,8 @@ Lane
    * - ``pix_valid``, ``pix_data``, ``pix_row``, ``pix_beat``, ``pix_last``
      - in
      - 1, 64, 20, 8, 1
-     - pixel bus, no back-pressure
+     - pixel bus, no back-pressure. ``pix_last`` is not used, because rows are
+       numbered over the layer and the write front covers the frame's end.
    * - ``anc_valid``, ``anc_index``, ``anc_u``, ``anc_v``, ``anc_end``
      - in
      - 1, 7, COORD_W, COORD_W, 1
@@ -795,17 +805,19 @@ Lane
    * - ``anc_lo``, ``anc_hi``
      - in
      - 20
-     - this lane's footprint
+     - this lane's footprint. ``anc_hi`` is not used, because the window check
+       needs only ``anc_lo``.
    * - ``lb_limit``
      - out
      - 28
      - every pixel-bus beat whose position ``pix_row`` x 256 + ``pix_beat`` is
-       below this value is accepted, never decreases during a layer
+       below this value is accepted, never decreases during a layer, all ones
+       after the layer's last gather
    * - ``lb_anc_ready``
      - out
      - 1
-     - next-row anchor buffer free, falls in the cycle after ``anc_valid`` with
-       ``anc_index`` = 0 is seen
+     - next-row anchor buffer free, low from the second cycle after the cycle
+       in which ``anc_valid`` with ``anc_index`` = 0 is on the bus
    * - ``drain_valid``, ``drain_data``
      - out
      - 1, 64
@@ -813,7 +825,8 @@ Lane
    * - ``drain_ready``
      - in
      - 1
-     - drain word accepted
+     - drain word accepted, drives only the select of the drain slice's next
+       state
    * - ``fill_valid``, ``fill_data``
      - in
      - 1, 64
@@ -839,7 +852,8 @@ Lane
      - out
      - 9
      - words (0 to 256) of the open fill pair that may be filled now, the drained
-       count of that SRAM, 256 for an SRAM that holds nothing
+       count of that SRAM, 256 for an SRAM that holds nothing. The lane gates
+       ``fill_ready`` with it, and the top does not use it.
    * - ``band_done``
      - out
      - 1

@@ -28,24 +28,33 @@ Levels and names
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own cells, estimate
+     - Own cells, measured
      - SRAMs
    * - top
      - ``integrator``
      - one
      - 10,000
+     - 22,630 synthesized, 23,236 placed (top-level placement run4)
      - none
    * - front end
      - ``frontend``
      - ``u_frontend``
      - 22,000
+     - 31,111 placed (front-end placement run 4)
      - 1
    * - lane
      - ``lane``
      - ``u_lane_0`` to ``u_lane_3``
      - 20,000 each
+     - 20,413 placed (lane placement run 6)
      - 8 each
 
+- The top's own logic is more than twice the estimate. Most of the difference is
+  the buffering that this plan sizes: three drain beats and two fill beats a
+  lane, five AXI skid slices and the registered burst addresses.
+- The front end's figure is from the delay-mapping synthesis script, and it
+  is being placed again (see Sizes).
 - The block has about 112,000 placed cells and 33 SRAMs. Every SRAM is the
   kit's ``fakeram_256x64`` (256 words of 64 bits, one read/write port, no write
   mask, 218 ps clock to output). It has a typical view only, so every timing
@@ -96,6 +105,15 @@ a synchronous reset, because the kit's scan flip-flops have no asynchronous
 reset. Assertion therefore also takes effect only after two edges of the
 receiving clock. The top registers the synchronized core reset once more for
 each partition (five flops) and drives the partition's ``rst_n`` port from it.
+
+The front end and the lanes register their port reset once more and run their
+logic on that copy, because the port reset has the same 650 ps budget as any
+other partition input and must reach every flop. A partition's logic therefore
+enters and leaves reset one cycle after its port. The flops that take a valid
+from another partition (the configuration, pixel and anchor buses) and the
+``ing_ready`` flop stay on the port reset. A transfer in the first cycle after
+reset is then still taken, and ``ing_ready`` falls in the first cycle of a
+reset.
 
 Each reset is also synchronized into the other domain. Either reset clears both
 halves of every crossing between ``apb_clk`` and ``clk``, so that no handshake
@@ -173,9 +191,10 @@ domain, ``apb_clk``, which both resets must reach.
      - 10
      - 100
 
-The core leaves reset within four ``clk`` cycles of ``rst_n`` rising, and the
-APB domain sees that only two to three ``apb_clk`` periods later, so the APB
-side never treats the core as ready before it is.
+The partitions' logic leaves reset within five ``clk`` cycles (4.7 ns) of
+``rst_n`` rising, and the APB domain sees the release only two to three
+``apb_clk`` periods later. The APB side therefore never treats the core as
+ready before it is.
 
 Data flow
 ---------
@@ -239,11 +258,15 @@ rows a frame, and a layer has FRAMES frames (1 to 1023).
   allowed), followed by ``anc_end``, which carries each lane's footprint, the
   lowest and highest source row that the row touches in that lane. Coordinates
   are linear between anchors, so these extremes lie on anchors.
-- One anchor per cycle is four times the rate needed, so the front end works
-  one build row ahead of the lanes. It starts a row only when all four
-  ``lb_anc_ready`` are high, checked at least two cycles after the previous
-  ``anc_end``. Rows go in order, y = 0 to 1023 of frame 0, then of frame 1, and
-  so on.
+- Anchors go out one every other cycle, because the reciprocal and the
+  coordinate multipliers are each shared between two steps. A row of 65
+  anchors takes about 146 cycles against the 256 cycles of a build row, so the
+  front end works one build row ahead of the lanes. It starts a row only
+  when all four ``lb_anc_ready`` are high, checked at least two cycles after
+  the previous ``anc_end``. Rows go in order, y = 0 to 1023 of frame 0, then
+  of frame 1, and so on.
+- A lane takes the anchor bus into registers first, so its ``lb_anc_ready``
+  falls two cycles after anchor 0 of a row is on the bus.
 
 Line buffer
 ~~~~~~~~~~~
@@ -297,6 +320,16 @@ position (row x 256 + beat) below which it accepts every pixel-bus beat. It
 never decreases during a layer. A lane starts a build row when the write front
 passes its LANE_BASE, so the lanes run staggered by up to about 200 cycles.
 
+- lo_next is registered before it enters the limit, to keep the selection and
+  the add off the compare. A row's lowest row never falls during a layer, so a
+  value one cycle old can only hold the limit back.
+- The layer's last build row (frame FRAMES - 1, row 1023) has no next row.
+  Behind its gather every row may be written, and once its gather has passed
+  the window ``lb_limit`` is all ones. It stays all ones after the last gather
+  of the layer. Without this the front end could not finish the last frame.
+  With v = 10 + 0.98 y, for example, source rows 1021 to 1023 are never read
+  and could never be written.
+
 The homography must have du/dx > 0 and dv/dy > 0 and keep each build row within
 eight source rows. Over the layer every lane's columns ui to ui + 1 must lie
 within its window. The window starts on a multiple of 8, so du/dx is at most
@@ -335,9 +368,18 @@ ping high (s1), pong low (s2) and pong high (s3).
   512 cycles.
 - The SRAM is then filled with the next row pair that uses it, pair
   (p + 4) mod 512 (frame + 1 on the wrap), if that pair is still in the layer.
-  Fill word i is accepted only after word i has been drained, and drain reads
-  and fill writes interleave word by word. The fill ends about one memory
-  latency after the drain, well inside the 1,536 free cycles.
+  Fill word i is accepted only after word i has been drained. The fill ends
+  about one memory latency after the drain, well inside the 1,536 free
+  cycles.
+- A waiting fill word wins the SRAM's port, and drain reads take the other
+  cycles, so drain and fill can each run at one word a cycle. The fill goes
+  first because a fill word held behind a drain read stops the shared R
+  channel for every lane, while a held drain read delays only its own lane.
+  The drain cannot be starved, since a fill word exists only after its word
+  was drained.
+- The drain port ends in a two-entry output slice. ``drain_ready`` only
+  selects between the port flops and a skid entry, and the tags travel with
+  each word, so no counter depends on ``drain_ready``.
 - At the start of a layer, pairs 0 to 3 of frame 0 are opened for fill in
   order, since every SRAM is free.
 - The lane starts a row pair only when its SRAM has been refilled.
@@ -358,19 +400,25 @@ ACC_BASE + 4 (1024 y + x), with the integral in bits [19:0] and the maximum in
 - Drained word a (0 to 255) of pair p of lane l is build row 2 p + (a >> 7) and
   build columns x and x + 1 with x = 256 l + 2 (a & 127).
 - The write side holds three beats for each lane, so that the drain port runs
-  at one word per cycle. An AW is issued only with its whole burst buffered.
-  AWs go round-robin over the lanes, and W beats follow AW order.
+  at one word per cycle. An AW is issued only with its whole burst buffered,
+  together with the burst's first W beat, so W beats follow AW order.
+- Each lane registers its burst address. The write grant goes round-robin
+  over the lanes and is chosen one cycle ahead from registered requests, and
+  the W data select is a one-hot register.
 - Every fill and drain carries its tag (frame, row pair). A fill whose tag is
   frame 0 is zero-filled, with no read issued. The zero fill is decided by tag,
   not by time, because pairs of frame 1 are opened while frame 0 still runs.
-- A lane's fill credit (``band_fill_credit``) is the number of words of the
-  open fill pair that have been drained. An AR is issued only when the credit
-  covers its eight words, up to 32 bursts a lane can be in flight, and ARs go
-  round-robin over the lanes.
-- A fill's reads wait for every write response of the same row pair's drain in
-  the previous frame, so that the fill never reads memory that is still being
-  written. Write responses are counted for each lane, since responses of one ID
-  return in order.
+- Reads run one row pair ahead of the fill port within a frame, never across
+  a frame boundary. Reading one pair at a time would cost a memory latency
+  and a pair's fill time, more than the 512 cycles of a row pair.
+- Burst b of the fill of pair p is read once the AW of burst b of pair p - 4,
+  the last tenant of the same SRAM, has been issued, and every write response
+  of pair p in the previous frame is in. The fill then never reads memory that
+  is still being written. Write responses are counted for each lane, since
+  responses of one ID return in order.
+- At most 32 read bursts a lane are in flight, and ARs go round-robin over
+  the lanes. The top does not use ``band_fill_credit``, but the lane still
+  gates ``fill_ready`` with it.
 - The read side holds two beats for each lane to match a 256-bit beat to the
   64-bit fill port. ``axi_rready`` falls briefly while the addressed lane's
   buffer is full.
@@ -596,15 +644,18 @@ Pipelines
 ---------
 
 Each partition output is driven straight from a flop, and each partition input
-is registered before use, except ``rst_n`` and ``scan_en``. The stage tables
-below follow the RTL, with the module of each stage.
+is registered before use, except ``rst_n``, ``scan_en`` and the lane's
+``drain_ready``. ``drain_ready`` drives only the select of a 2:1 mux in front
+of each flop of the drain slice. The stage tables below follow the RTL, with
+the module of each stage.
 
 Ingress to line buffer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Edge 0 is the edge at which the beat is accepted (``ing_valid`` and
 ``ing_ready`` high). The line-buffer write must come at most 10 edges later,
-and the RTL takes 5.
+and the RTL takes 5. The front-end bench measures the beat on the pixel bus
+four cycles after the cycle of acceptance, which is the flop loaded at edge 3.
 
 .. list-table::
    :header-rows: 1
@@ -639,43 +690,34 @@ accepted right behind it is corrected.
 Anchors
 ~~~~~~~
 
-Anchors are issued every other cycle, because the reciprocal and the coordinate
-multiply each share their multipliers between two steps. A row's 65 anchors
-take 130 cycles, well inside the 256 cycles of a build row.
+Anchors are issued every other cycle (see Anchors and build rows). The stages
+below are in order. Their cycle counts are being changed while the front end's
+multipliers are pipelined further.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycle
-     - Module
+   * - Module
      - Step
-   * - issue
-     - ``fe_homography``
+   * - ``fe_homography``
      - W stepped by 16 H20, or loaded with the row's start value
-   * - 2 and 3 after ``w_valid``
-     - ``fe_reciprocal``
-     - clamp, normalize and seed, then the first iteration (M x T, then
-       T x (2 - P0))
-   * - 4 and 5
-     - ``fe_reciprocal``
-     - M x R1 in two halves, then their sum P1
-   * - 7 and 8
-     - ``fe_reciprocal``
-     - R1 x (2 - P1) in two halves, then their sum R
-   * - issue + 9
-     - ``fe_homography``
+   * - ``fe_reciprocal``
+     - clamp, normalize and seed
+   * - ``fe_reciprocal``
+     - first iteration, M x T and then T x (2 - P0)
+   * - ``fe_reciprocal``
+     - second iteration, M x R1 and then R1 x (2 - P1)
+   * - ``fe_homography``
      - NU and NV stepped, late by the reciprocal's latency so that they meet R
        without a delay line
-   * - 0 and 1 after ``coordinate_valid``
-     - ``fe_anchor_out``
-     - NUT x R and then NVT x R in two halves each, sum and scaling
-   * - 2 and 3
-     - ``fe_anchor_out``
-     - rounding and saturation of u and then v, ``anc_u`` registered, then
-       ``anc_v`` with ``anc_valid``
-   * - after anchor 64
-     - ``fe_anchor_out``
-     - footprints clamped and offset by the frame, ``anc_end`` one cycle later
+   * - ``fe_anchor_out``
+     - NUT x R and then NVT x R in slices, sum with the rounding half, scaling
+   * - ``fe_anchor_out``
+     - saturation of u and then v, ``anc_u`` registered, then ``anc_v`` with
+       ``anc_valid``
+   * - ``fe_anchor_out``
+     - after anchor 64, footprints clamped and offset by the frame,
+       ``anc_end`` one cycle later
 
 Gather to accumulator write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -745,12 +787,16 @@ Top
      - a two-entry skid slice (``top_axi_slice``) on each of the five channels,
        so every AXI output is a flop and every input is registered once
    * - drain word to W beat
-     - word written into the lane's beat buffer (``top_drain_buffer``), AW and
-       first W beat issued together once a whole burst is buffered, second beat
-       in the next accepted cycle, then the W slice
+     - word written into the lane's beat buffer (``top_drain_buffer``), burst
+       request and address registered there, grant chosen a cycle ahead, AW
+       and first W beat issued together, second beat in the next accepted
+       cycle, then the AW and W slices
+   * - fill read
+     - burst address registered in the lane's fill buffer
+       (``top_fill_buffer``), round-robin choice, then the AR slice
    * - R beat to fill word
-     - R slice, the lane's two-beat buffer (``top_fill_buffer``), then one word
-       a cycle to the fill port
+     - R slice, the lane's two-beat buffer, then one word a cycle to the fill
+       port
    * - APB access to the core
      - request toggle, two-stage synchronizer and edge detect in the core,
        command and reply, acknowledge toggle, two stages back and the
@@ -816,7 +862,46 @@ and S = 24. T is then 256 x 1048 = 268,288 cycles before the lanes' own
 overhead, above the 264,765-cycle limit. The same figure follows from build
 row 512 alone. It needs source row 537, which arrives 536 rows after the first
 accumulator write, and the 512 build rows from there on take at least
-512 x 256 cycles. The tilt run measures this case (to be measured).
+512 x 256 cycles. The tilt run measures 268,214 cycles, which is 3,449 over
+the limit. This case is open and must be settled with the customer.
+
+Measured
+~~~~~~~~
+
+The top-level bench reports the time from the first to the last accumulator
+write of a frame after the first, on the RTL at SUBPIXEL_BITS 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frame memory
+     - Cycles
+     - Against 264,765
+   * - workload
+     - latency 100, always ready
+     - 262,227
+     - met
+   * - workload, ``+ready=50 +latency=400``
+     - latency 400, ready or valid half of the time on every channel
+     - 265,368
+     - 603 over
+   * - axi
+     - latency about 400 with jitter, ready or valid half of the time,
+       IDs interleaved, one error response each way
+     - 314,981
+     - not checked
+   * - tilt
+     - latency 100, always ready
+     - 268,214
+     - 3,449 over
+
+- The workload's 83 cycles over 262,144 put the lanes' overhead o below 0.1
+  cycle a row.
+- At exactly half bandwidth and 400 cycles of latency the frame is 603 cycles
+  over, so the memory condition stated at the top of this section is not quite
+  sufficient. This is an open weakness of the plan. With ready always high the
+  frame took 262,223 cycles at 20, 100 and 400 cycles of latency.
 
 Sub-pixel fraction width
 ------------------------
@@ -824,33 +909,42 @@ Sub-pixel fraction width
 SUBPIXEL_BITS (S) sets the fraction bits of the anchors, the interpolation
 (S + 4) and the weights, and so the widths of the lane's interpolators and
 bilinear multipliers. It moves the lane's size more than anything else, and
-throughput does not depend on it. It is planned at 6, and 5 to 8 are allowed.
+throughput does not depend on it. It was planned at 6, with 5 to 8 allowed.
 Every width in the RTL follows it through ``oti_pkg``.
 
-We set it after the first synthesis, from the synthesized lane count and the
-growth that the first placement shows (scan, repair and hold buffers). The value
-chosen is the one that brings the placed lane nearest 20,000 cells.
+SUBPIXEL_BITS is 7, so COORD_W is 21. We chose the value whose placed lane
+comes nearest 20,000 cells. The first count below is the lane RTL's own
+synthesis before scan, and the others come from the flow's synthesis and
+placement.
 
 .. list-table::
    :header-rows: 1
 
    * - SUBPIXEL_BITS
-     - Synthesized lane cells
-     - Placed lane cells
+     - Synthesized before scan
+     - Synthesized in the flow
+     - Placed (lane placement run)
    * - 5
-     - to be measured
-     - to be measured
+     - 16,674
+     - not run
+     - not run
    * - 6
-     - to be measured
-     - to be measured
+     - 17,339
+     - 19,633
+     - 19,418 (run 4)
    * - 7
-     - to be measured
-     - to be measured
+     - not run
+     - 20,583
+     - 20,419 (run 5), 20,413 (run 6)
    * - 8
-     - to be measured
-     - to be measured
+     - 18,440
+     - 21,277
+     - not run
 
-The value chosen is to be filled after the trial synthesis.
+- At 7 the lane keeps its 327 rows and is widened to hold 53% utilization
+  (see Sizes). Run 6 meets setup at the slow corner with 1.0 ps to spare.
+- At 8 the flow's synthesis is 694 cells above 7, so the placed lane would be
+  near 21,000 cells.
 
 Floorplan
 ---------
@@ -878,24 +972,27 @@ one tenth of the height.
 Sizes
 ~~~~~
 
-Each partition is sized as (synthesized cell area + hold and repair growth +
-SRAM area) / utilization, with 53% for the lanes and 52% for the front end. The
-SRAM is 16.72 x 42 um. The sizes below are those of the present floorplan, and
-the synthesized areas and growth that they must hold are to be measured by the
-placed runs.
+Each partition is sized as (placed cell area + taps + SRAM area) /
+utilization, with 53% for the lanes and 52% for the front end. The SRAM is
+16.72 x 42 um (702.24 um^2). Every partition has one empty row at its top and
+bottom edges, which keeps the edge rails and their vias inside the die.
 
-- Lane width. Four SRAM pairs of 2 x 16.72 um around a 12 um channel need
-  4 x 45.44 = 181.8 um, so the lane is 185.76 um wide on the placement grid.
-- Lane height. At 95.04 um the lane is 17,655 um^2. At 53% with the eight SRAMs
-  (5,618 um^2) counted it leaves 3,739 um^2 for placed standard cells, which is
-  0.187 um^2 a cell at 20,000 cells.
-- Front end. It is a column as tall as the lane stack, 47.30 x 201.96 um, or
-  9,554 um^2. At 52% with its SRAM counted it leaves 4,266 um^2, which is
-  0.19 um^2 a cell at 22,000 cells.
+- Lane width. Four SRAM pairs of 2 x 16.72 um, each around a pin channel of
+  13.78 um, take 4 x 47.22 = 188.88 um, so the lane is 188.892 um wide
+  (3,498 sites).
+- Lane height. The core is 327 rows (88.29 um), and the lane is 88.83 um tall.
+  In lane placement run 6 the core of 16,677 um^2 holds 3,159 um^2 of cells,
+  64 um^2 of taps and 5,618 um^2 of SRAM, which is 53.0%. That is 0.155 um^2
+  a cell at 20,413 cells.
+- Front end. It is a column as tall as the lane stack in whole rows,
+  189.54 um. It was placed 47.088 um wide with the delay-mapping script
+  (front-end placement run 4). With its multipliers split over pipeline stages
+  the area script serves again, and the column is 37.8 x 189.54 um, sized from
+  the new synthesis with 15% growth. It is being placed again at that size.
 
-The die height H follows from the partition stack, because the stack and its
-margins must fit in the northern nine tenths. The margins are the 1.08 um core
-margin at the north edge and about 1.9 um on either side of the stack.
+The die was sized when the lane was planned at 95.04 um tall. The stack and its
+margins must fit in the northern nine tenths, with the 1.08 um core margin at
+the north edge and about 1.9 um on either side of the stack.
 
 ::
 
@@ -903,11 +1000,34 @@ margin at the north edge and about 1.9 um on either side of the stack.
     H     = (stack + 4.96) / 0.9         = 230.04 um
     band  = H / 10                       =  23.00 um
 
-Across the die, the core margins, the front end, two lanes and the two channels
-of at most 12 um leave an east column of about 35 um for the AXI register slices
-and the tile mover, and for the south band's cells after the change. That gives
-a die of 480.24 x 230.04 um, about twice as wide as tall. The die is fixed at
-RTL freeze.
+The placed lanes are 88.83 um tall, so the stack is 2 x 88.83 + 12 = 189.66 um.
+Between the band (23.00 um) and the core top (228.96 um) it leaves 16.3 um,
+which the floorplan script splits evenly above and below the stack.
+
+Across the die, the front end, two lanes and two channels of at most 12 um
+leave an east column for the AXI register slices and the tile mover, and for
+the south band's cells after the change. The channels are snapped down to the
+0.144 um pin grid, so they stay below 12 um. The top-level placement runs use
+a die of 480.24 x 230.04 um, about twice as wide as tall, whose east column was
+46.0 um against the planned partitions.
+
+::
+
+    lanes end = 1.152 + 37.8 + 11.88 + 188.892 + 11.988 + 188.892 = 440.604 um
+    east      = 479.16 (core edge) - 440.604                      =  38.56 um
+
+The top's own logic placed at 4,694 um^2 in top-level placement run4. After the
+late change the east column alone holds it, which is 59% of a 38.56 um column
+and 78% of the 29.2 um column that is left with the front end at 47.088 um.
+The die width must therefore be set again from the partitions' final sizes,
+with a 46.0 um east column (50% full), once the front end is placed at its new
+size.
+
+::
+
+    W = 1.152 + front end + 2 x 188.892 + 24 + 46.0 + 1.08 (core margin)
+
+The die is fixed at RTL freeze.
 
 Placement
 ~~~~~~~~~
@@ -925,9 +1045,9 @@ Placement
   band pins at the east end, and clock, reset and scan pins in the middle.
 - The SRAM's 139 signal pins are all on its west edge on M4, and it blocks M1
   to M4. Inside a lane the SRAMs stand unrotated in pairs, R0 and MY, pin edge
-  to pin edge around a shared channel of at least 12 um, along the edge away
-  from the spine. The line-buffer pairs are at the west end and the tile pairs
-  at the east end. Only buffers are placed in the pin channels.
+  to pin edge around a shared pin channel (13.78 um in the placed lane), along
+  the edge away from the spine. The line-buffer pairs are at the west end and
+  the tile pairs at the east end. Only buffers are placed in the pin channels.
 - The top's own cells are in the east column (AXI register slices at the pins,
   then the tile mover) and in the south band. The spine and the channels hold
   only repeaters.
@@ -956,12 +1076,12 @@ Late change
 
 After base sign-off the south edge moves north by one tenth of the die height
 (23.00 um), because the frame-memory controller below grows. The south band is
-exactly that tenth. In the revised outline (480.24 x 207.04 um) the band is
-removed, the south pins keep their order on the new edge, and the north, west
-and east pins keep their exact positions. The partitions stay as they are, and
-the top is placed and routed again from the same netlist and partition views,
-with the band's cells moving into the east column. The east column is sized for
-that. Both outlines are delivered.
+exactly that tenth. In the revised outline (207.04 um tall, same width) the
+band is removed, the south pins keep their order on the new edge, and the
+north, west and east pins keep their exact positions. The partitions stay as
+they are, and the top is placed and routed again from the same netlist and
+partition views, with the band's cells moving into the east column. The east
+column is sized for that. Both outlines are delivered.
 
 Power and layers
 ----------------
@@ -1061,8 +1181,10 @@ Scan and clock gating
   and anchor buffers.
 
 Each partition has two chains and the top two, one for each clock, so the top
-has twelve chains. Their scan ports are listed in *Ports and registers*.
-Chain lengths are to be measured after stitching.
+has twelve chains. Their scan ports are listed in *Ports and registers*. The
+floorplan check on top-level placement run4 found all twelve chains joined from
+``scan_in`` to ``scan_out``, with all 8,711 scan flops on them and chain 11 on
+``apb_clk`` alone. Chain lengths are not reported yet.
 
 Verification
 ------------
@@ -1081,7 +1203,9 @@ case's homography against the conditions of the Line buffer section.
   build row's checksum after the layer.
 - The lane and the front end have short benches of their own
   (``tb/lane_tb.sv``, ``tb/frontend_tb.sv``), so that mutants at those levels
-  run in seconds.
+  run in seconds. The lane bench runs lane_basic, lane_edge, lane_half_step,
+  lane_slow and lane_layer, and the front-end bench runs frontend_pixels,
+  frontend_clamp and frontend_framing.
 - Assertions cover valid/ready stability on ingress, the five AXI channels and
   APB, one-hot line-buffer bank selects, one access per SRAM per cycle, and the
   merge of both samples into one accumulator word. They use the concurrent
@@ -1102,7 +1226,8 @@ gives the activity for power.
        100 cycles
      - checksums, ``FIGURE frame_cycles`` at most 264,765
    * - edges
-     - v reaching [1023, 1024) and u reaching column 1023
+     - v reaching [1023, 1024) and u reaching column 1023, every coefficient
+       scaled by 0.8 so that w = 0.8 and the reciprocal takes E = 1
      - out-of-frame samples dropped, DONE sets
    * - dvdy
      - cases dvdy_slow (v = 10 + 0.98 y) and half_step (v = y + 0.5,
@@ -1128,7 +1253,7 @@ gives the activity for power.
      - port values during reset, access in the first cycle after each reset,
        block works again
    * - apb
-     - accesses during a running layer
+     - accesses in the first rows of a layer, which a core reset then abandons
      - reset values, START and OFFSET_HI while busy, unmapped addresses,
        ``apb_pstrb``, W1C, interrupt enables
    * - framing
@@ -1136,12 +1261,46 @@ gives the activity for power.
      - FRAMING_ERR, FRAMES frames completed, DONE
    * - tilt
      - v = 1.1 y / (1 + 0.1 y / 1024)
-     - checksums, ``FIGURE tilt_frame_cycles`` (about 268,288 expected)
+     - checksums, ``FIGURE tilt_frame_cycles``, not held to the limit
 
-Results of every run are to be measured. Sign-off runs the benches on RTL and
-on netlists, with mutants from the first landing whose testbench passes and
-coverage from RTL freeze on. Besides the sign-off command, our own scripts
-cover a scan shift simulation through every chain, a four-state simulation
-(Icarus) in which no control output is unknown after reset, flat timing across
-the hierarchy, and a floorplan check of utilization, keep-outs, pin sides,
-macro orientation, chains and routing layers.
+Every top-level run and every lane and front-end run passes on the RTL at
+SUBPIXEL_BITS 7. The frame times are in the Throughput section. The apb run
+takes 27,570 cycles, since it no longer waits for a whole layer.
+
+Sign-off runs the benches on RTL and on netlists, with mutants from the first
+landing whose testbench passes and coverage from RTL freeze on. The mutant and
+coverage figures below were taken at SUBPIXEL_BITS 6 and have not been repeated
+at 7. The sign-off bar is 85% of 30 mutants (26) and 70% of 20 control mutants
+(14), so the integrator's 24 is below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants caught
+     - Control mutants caught
+     - Lines covered
+     - Branches covered
+   * - lane
+     - 28 of 30
+     - 15 of 20
+     - 98.2%
+     - 96.8%
+   * - front end
+     - 27 of 30
+     - 19 of 20
+     - 97.8%
+     - 96.9%
+   * - integrator
+     - 24 of 30
+     - 17 of 20
+     - 98.6%
+     - 98.0%
+
+Besides the sign-off command, our own scripts cover a floorplan check of
+utilization, keep-outs, pin sides, macro orientation, chains and routing
+layers (``scripts/check_floorplan.py``) and a check that no logic stands in the
+SRAM pin channels (``scripts/check_placed.sh``). A scan shift simulation through
+every chain, a four-state simulation (Icarus) in which no control output is
+unknown after reset, and flat timing across the hierarchy are not written
+yet.
