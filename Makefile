@@ -30,9 +30,10 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call level_stages,$
 lane-global-place:
 	flow/run.sh lane 3_3_place_gp NUM_CORES=$(JOBS)
 
-# The top's netlist needs no partition views, unlike its database.
+# The top's netlist needs no partition views, unlike its database. ORFS knows the netlist by the
+# path that flow/run.sh builds from the working directory, which may differ from CURDIR.
 integrator-netlist:
-	flow/run.sh integrator $(CURDIR)/$(call results,integrator)/1_2_yosys.v NUM_CORES=$(JOBS)
+	flow/run.sh integrator $(shell pwd)/$(call results,integrator)/1_2_yosys.v NUM_CORES=$(JOBS)
 
 # The top is floorplanned against the partitions' abstracts.
 $(addprefix integrator-,floorplan place cts route final): lane-views frontend-views

@@ -380,6 +380,42 @@ def check_chains(block, expected, level, allow_unstitched, report):
         report.item("scan", not mixed, "chain 11 holds apb_clk flops and the others clk flops" + (f"; {mixed}" if mixed else ""))
 
 
+# MACROS AND SUPPLIES
+def check_macros(block, report):
+    die = block.getDieArea()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    problems = []
+    for index, inst in enumerate(macros):
+        box = inst.getBBox()
+        if not inst.isFixed():
+            problems.append(f"{inst.getName()} not fixed")
+        if box.xMin() < die.xMin() or box.yMin() < die.yMin() or box.xMax() > die.xMax() or box.yMax() > die.yMax():
+            problems.append(f"{inst.getName()} outside the die")
+        for other in macros[index + 1:]:
+            obox = other.getBBox()
+            if overlap(box.xMin(), box.xMax(), obox.xMin(), obox.xMax()) and \
+               overlap(box.yMin(), box.yMax(), obox.yMin(), obox.yMax()):
+                problems.append(f"{inst.getName()} overlaps {other.getName()}")
+    report.item("macros", not problems, f"{len(macros)} macros fixed inside the die, none overlapping"
+                + (f"; {problems[:4]}" if problems else ""))
+
+
+def check_supplies(block, report):
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != iterm.getSigType():
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    gridless = [net.getName() for net in block.getNets()
+                if net.getSigType() in ("POWER", "GROUND") and not net.getSWires()]
+    report.item("supplies", not loose and not gridless, "every supply pin on its net, every supply net on a grid"
+                + (f"; loose: {loose[:4]} of {len(loose)}" if loose else "")
+                + (f"; no grid: {gridless}" if gridless else ""))
+
+
 # ROUTING LAYERS
 def check_layers(block, settings, wanted, report):
     given = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
@@ -418,6 +454,8 @@ def main(argv):
     check_srams(block, level, report)
     if level == "integrator":
         check_partitions(block, report)
+    check_macros(block, report)
+    check_supplies(block, report)
     check_chains(block, rules["chains"], level, "--unstitched" in argv, report)
     check_layers(block, settings, rules["layers"], report)
 

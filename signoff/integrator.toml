@@ -40,7 +40,12 @@ name = "shift"
 sdc = ["flow/integrator/integrator_shift.sdc"]
 
 # PORT BUDGETS
-# Scan ports in the functional mode and all ports in shift mode, beside the specification's budgets.
+# Budgets for the scan ports, and for every port while shifting
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = "scan_in[11]"
 input_ns = [0.0, 5.0]
@@ -50,15 +55,10 @@ name = "scan_out[11]"
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
-name = "scan_en"
-modes = ["func"]
-input_ns = [0.0, 0.0]
-
-[[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.471]
-output_ns = [0.0, 0.471]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 
 [[timing.port]]
 name = "scan_*"

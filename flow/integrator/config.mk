@@ -64,10 +64,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/post_detail_place.tcl
 
 # CLOCK TREE AND REPAIR
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5

@@ -50,14 +50,16 @@ set_output_delay {*}$register -max 4500 $apb_out
 set_output_delay {*}$register -min 0 $apb_out
 
 # SCAN PORTS
-# scan_en is static in every mode, so it is timed from the clock edge and its tree does not compete with real paths.
+# scan_en is static in every mode, so it is timed from the clock edge and its tree does not compete
+# with real paths. The scan data is blocked while scan_en is low, and its 300 ps leave room for
+# the wires from the south pins to the east column.
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay {*}$core -max 471 $core_scan_in
+set_input_delay {*}$core -max 300 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 471 $core_scan_out
+set_output_delay {*}$core -max 300 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$register -max 5000 [get_ports {scan_in[11]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[11]}]

@@ -104,3 +104,6 @@ dict for {clock chain} $chains {
   $buffer setPlacementStatus PLACED
   utl::info FLW 922 "scan: chain $chain holds [llength $order] $clock flops"
 }
+
+# Buffers from timing-driven placement and the port buffers above have no supply yet.
+global_connect
