@@ -10,3 +10,6 @@ set_channel_blockages 1
 hold_channel_buffers PLACED
 check_placement -verbose
 estimate_parasitics -placement
+
+# Buffers added by repair join the supply nets.
+global_connect
