@@ -81,14 +81,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +latency=400",
       "+test=edges",
       "+test=dvdy",
       "+test=mask1",
       "+test=gaps",
       "+test=short",
       "+test=axi",
-      "+test=resets",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=apb",
       "+test=framing",
       "+test=tilt"
