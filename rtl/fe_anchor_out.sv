@@ -23,10 +23,10 @@ module fe_anchor_out
 );
 
   localparam int S = SUBPIXEL_BITS;
-  localparam int QUOTIENT_W = 18 + S;             // product shifted right by 38 - S - E
+  localparam int QUOTIENT_W = 18 + S;             // rounded product shifted right by 39 - S - E
   localparam int ROW_PART_W = COORD_W - S;        // integer part of a coordinate
 
-  // The u and v coordinates of an anchor share one multiplier and one rounding stage in
+  // The u and v coordinates of an anchor share the multipliers and the rounding stage in
   // consecutive cycles. Cycle numbers below count from the coordinate_valid pulse.
 
   // ITEM PULSES
@@ -58,44 +58,51 @@ module fe_anchor_out
     index_1 <= coordinate_index;
   end
 
-  // PRODUCT HALVES (CYCLES 1 AND 2)
-  logic signed [12:0] reciprocal_low;
-  logic signed [11:0] reciprocal_high;
-  logic signed [43:0] product_low;
-  logic signed [42:0] product_high;
+  // PRODUCT SLICES (CYCLES 1 AND 2)
+  // The reciprocal is cut into four slices of six bits, so each product is a shallow tree and
+  // the slices are added in the next cycle.
+  logic [3:0][5:0]    reciprocal_slice;
+  logic signed [37:0] slice_product [4];
   logic               exponent_late;
   logic [6:0]         index_2;
 
-  assign reciprocal_low = {1'b0, reciprocal[11:0]};
-  assign reciprocal_high = {1'b0, reciprocal[22:12]};
+  assign reciprocal_slice = {1'b0, reciprocal};
+
+  for (genvar k = 0; k < 4; k++) begin : g_slice
+    always_ff @(posedge clk) begin
+      slice_product[k] <= numerator * $signed({1'b0, reciprocal_slice[k]});
+    end
+  end
 
   always_ff @(posedge clk) begin
-    product_low <= numerator * reciprocal_low;
-    product_high <= numerator * reciprocal_high;
     exponent_late <= exponent;
     index_2 <= index_1;
   end
 
-  // SUM AND SCALING (CYCLES 2 AND 3)
-  logic [54:0]           product_sum;
-  logic [QUOTIENT_W-1:0] quotient;
+  // SUM, ROUNDING AND SCALING (CYCLES 2 AND 3)
+  // The rounding half, 2^(sh - 1), enters the sum as a fifth row, so the next stage only
+  // saturates before the lane row extremes are compared.
+  logic signed [54:0]    half;
+  logic signed [54:0]    product_sum;
+  logic [QUOTIENT_W-1:0] unsaturated;
   logic [6:0]            index_3;
 
-  assign product_sum = {{11{product_low[43]}}, product_low} + {product_high, 12'd0};
+  assign half = exponent_late ? 55'(1) <<< (37 - S) : 55'(1) <<< (38 - S);
+  assign product_sum = 55'(slice_product[0]) + (55'(slice_product[1]) <<< 6)
+                     + (55'(slice_product[2]) <<< 12) + (55'(slice_product[3]) <<< 18) + half;
 
   always_ff @(posedge clk) begin
-    quotient <= exponent_late ? product_sum[54:37-S] : {product_sum[54], product_sum[54:38-S]};
+    if (exponent_late) begin
+      unsaturated <= {product_sum[54], product_sum[54:38-S]};
+    end else begin
+      unsaturated <= {{2{product_sum[54]}}, product_sum[54:39-S]};
+    end
     index_3 <= index_2;
   end
 
-  // ROUNDING AND SATURATION (CYCLES 3 AND 4)
-  logic [QUOTIENT_W:0]          rounded;
-  logic [QUOTIENT_W-1:0]        unsaturated;
+  // SATURATION (CYCLES 3 AND 4)
   logic [COORD_W-1:0]           coordinate;
   logic signed [ROW_PART_W-1:0] v_row;
-
-  assign rounded = {quotient[QUOTIENT_W-1], quotient} + 1'b1;
-  assign unsaturated = rounded[QUOTIENT_W:1];
 
   always_comb begin
     if (unsaturated[QUOTIENT_W-1:COORD_W-1] == '0 || unsaturated[QUOTIENT_W-1:COORD_W-1] == '1) begin

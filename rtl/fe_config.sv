@@ -4,6 +4,7 @@ module fe_config
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             bus_rst_n,
   input  logic             scan_en,
   input  logic             cfg_valid,
   input  logic [5:0]       cfg_addr,
@@ -25,7 +26,7 @@ module fe_config
   logic [31:0] write_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bus_rst_n) begin
       write_valid <= 1'b0;
       layer_start <= 1'b0;
     end else begin

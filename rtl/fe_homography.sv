@@ -21,8 +21,8 @@ module fe_homography
 );
 
   // Cycles from an issue of W to the step of NU and NV for the same anchor. The reciprocal
-  // takes nine cycles, and fe_anchor_out registers the numerators once before its multiply.
-  localparam int NUMERATOR_DELAY = 7;
+  // takes ten cycles, and fe_anchor_out registers the numerators once before its multiply.
+  localparam int NUMERATOR_DELAY = 8;
 
   // ROW SEQUENCER
   typedef enum logic [1:0] {
@@ -226,19 +226,22 @@ module fe_homography
   logic [43:0] numerator_step;
   logic [43:0] numerator_sum;
 
-  always_comb begin
-    if (nu_advance) begin
-      numerator_base = nu_value;
-      numerator_step = nu_anchor_step;
-    end else if (nv_advance) begin
-      numerator_base = nv_value;
-      numerator_step = nv_anchor_step;
-    end else if (nu_row_advance) begin
-      numerator_base = nu_row;
-      numerator_step = nu_row_step;
+  // The adder operands are chosen a cycle ahead from the earlier taps of the delay line, so
+  // that no select sits in front of the adder. No operand register is written in the cycle
+  // before its use.
+  always_ff @(posedge clk) begin
+    if (delayed[NUMERATOR_DELAY-2][3]) begin
+      numerator_base <= nu_value;
+      numerator_step <= nu_anchor_step;
+    end else if (delayed[NUMERATOR_DELAY-1][3]) begin
+      numerator_base <= nv_value;
+      numerator_step <= nv_anchor_step;
+    end else if (delayed[NUMERATOR_DELAY][1]) begin
+      numerator_base <= nu_row;
+      numerator_step <= nu_row_step;
     end else begin
-      numerator_base = nv_row;
-      numerator_step = nv_row_step;
+      numerator_base <= nv_row;
+      numerator_step <= nv_row_step;
     end
   end
 

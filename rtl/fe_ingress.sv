@@ -4,6 +4,7 @@ module fe_ingress
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    bus_rst_n,
   input  logic                    ing_valid,
   input  logic                    ing_sof,
   input  logic                    ing_eol,
@@ -109,8 +110,9 @@ module fe_ingress
   assign next_clear = ahead[1] ? ahead_clear[2] : ahead_clear[{1'b0, ahead[0]}];
   assign ready_next = room && !filling && !early_start && next_clear;
 
+  // ing_ready keeps the port reset, so that it falls in the first cycle of a reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bus_rst_n) begin
       ing_ready <= 1'b0;
     end else begin
       ing_ready <= ready_next;

@@ -42,6 +42,17 @@ module frontend
   // Chains are stitched in the layout.
   assign scan_out = 2'b00;
 
+  // RESET
+  // The port reset is registered once, so that it meets the clock gates' early clock pins and
+  // reaches every flop with a whole cycle. The configuration bus flops and ing_ready keep the
+  // port reset, so that a write in the first cycle after reset is still taken and ingress
+  // stops taking beats as soon as a reset starts.
+  logic frontend_rst_n;
+
+  always_ff @(posedge clk) begin
+    frontend_rst_n <= rst_n;
+  end
+
   // CONFIGURATION
   logic            layer_start;
   logic [10:0]     rows;
@@ -54,7 +65,8 @@ module frontend
 
   fe_config u_config (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (frontend_rst_n),
+    .bus_rst_n     (rst_n),
     .scan_en       (scan_en),
     .cfg_valid     (cfg_valid),
     .cfg_addr      (cfg_addr),
@@ -83,7 +95,8 @@ module frontend
 
   fe_ingress u_ingress (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (frontend_rst_n),
+    .bus_rst_n   (rst_n),
     .ing_valid   (ing_valid),
     .ing_sof     (ing_sof),
     .ing_eol     (ing_eol),
@@ -96,7 +109,7 @@ module frontend
     .head_eol    (head_eol),
     .head_pixels (head_pixels),
     .head_read   (head_read),
-    .ahead_clear      (ahead_clear),
+    .ahead_clear (ahead_clear),
     .frame_open  (frame_open),
     .filling     (filling)
   );
@@ -114,7 +127,7 @@ module frontend
 
   fe_framing u_framing (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (frontend_rst_n),
     .layer_start   (layer_start),
     .rows          (rows),
     .mask_rows_log (mask_rows_log),
@@ -125,7 +138,7 @@ module frontend
     .head_eol      (head_eol),
     .head_pixels   (head_pixels),
     .head_read     (head_read),
-    .ahead_clear        (ahead_clear),
+    .ahead_clear   (ahead_clear),
     .frame_open    (frame_open),
     .filling       (filling),
     .read_enable   (read_enable),
@@ -155,7 +168,7 @@ module frontend
 
   fe_offset u_offset (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (frontend_rst_n),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .write_enable  (offset_write),
@@ -173,7 +186,7 @@ module frontend
 
   fe_correct u_correct (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (frontend_rst_n),
     .beat_active      (beat_active),
     .beat_last        (beat_last),
     .beat_pixels      (beat_pixels),
@@ -190,7 +203,7 @@ module frontend
 
   fe_pixel_bus u_pixel_bus (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (frontend_rst_n),
     .corrected_valid  (corrected_valid),
     .corrected_last   (corrected_last),
     .corrected_pixels (corrected_pixels),
@@ -216,7 +229,7 @@ module frontend
 
   fe_homography u_homography (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (frontend_rst_n),
     .scan_en          (scan_en),
     .layer_start      (layer_start),
     .rows             (rows),
@@ -235,7 +248,7 @@ module frontend
 
   fe_reciprocal u_reciprocal (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (frontend_rst_n),
     .w_valid    (w_valid),
     .w_value    (w_value),
     .reciprocal (reciprocal),
@@ -244,7 +257,7 @@ module frontend
 
   fe_anchor_out u_anchor_out (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (frontend_rst_n),
     .scan_en          (scan_en),
     .rows             (rows),
     .frame_base       (frame_base),
@@ -266,7 +279,7 @@ module frontend
   // ASSERTIONS
   // A beat goes out only below the lowest lane limit, which never falls during a layer.
   // Concurrent assertion with disable iff, "SystemVerilog Assertion (SVA) 全面详解", 5.2.
-  pixel_below_limit: assert property (@(posedge clk) disable iff (!rst_n)
+  pixel_below_limit: assert property (@(posedge clk) disable iff (!frontend_rst_n)
     !pix_valid || {pix_row, pix_beat} < limit);
 
 endmodule
