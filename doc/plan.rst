@@ -41,7 +41,7 @@ Levels and names
      - ``frontend``
      - ``u_frontend``
      - 22,000
-     - 31,111 placed (front-end placement run 4)
+     - 26,805 placed (front-end placement run 10)
      - 1
    * - lane
      - ``lane``
@@ -985,10 +985,10 @@ bottom edges, which keeps the edge rails and their vias inside the die.
   64 um^2 of taps and 5,618 um^2 of SRAM, which is 53.0%. That is 0.155 um^2
   a cell at 20,413 cells.
 - Front end. It is a column as tall as the lane stack in whole rows,
-  189.54 um. It was placed 47.088 um wide with the delay-mapping script
-  (front-end placement run 4). With its multipliers split over pipeline stages
-  the area script serves again, and the column is 37.8 x 189.54 um, sized from
-  the new synthesis with 15% growth. It is being placed again at that size.
+  189.54 um. With its multipliers cut into registered slices and the
+  delay-mapping script, front-end placement run 10 holds 3,292 um^2 of cells,
+  49 um^2 of taps and the 702 um^2 SRAM in a 41.472 um wide column, which is
+  51.6% of its core, at 26,805 cells.
 
 The die was sized when the lane was planned at 95.04 um tall. The stack and its
 margins must fit in the northern nine tenths, with the 1.08 um core margin at
@@ -1013,15 +1013,14 @@ a die of 480.24 x 230.04 um, about twice as wide as tall, whose east column was
 
 ::
 
-    lanes end = 1.152 + 37.8 + 11.88 + 188.892 + 11.988 + 188.892 = 440.604 um
-    east      = 479.16 (core edge) - 440.604                      =  38.56 um
+    lanes end = 1.152 + 41.472 + 11.88 + 188.892 + 11.988 + 188.892 = 444.276 um
+    east      = 479.16 (core edge) - 444.276                        =  34.88 um
 
 The top's own logic placed at 4,694 um^2 in top-level placement run4. After the
-late change the east column alone holds it, which is 59% of a 38.56 um column
-and 78% of the 29.2 um column that is left with the front end at 47.088 um.
-The die width must therefore be set again from the partitions' final sizes,
-with a 46.0 um east column (50% full), once the front end is placed at its new
-size.
+late change the east column alone holds it, which is 65% of the 34.88 um column
+left with the front end at 41.472 um. The die width must therefore be set again
+from the partitions' final sizes, with a 46.0 um east column (50% full), which
+gives about 491.4 um.
 
 ::
 
