@@ -59,6 +59,8 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_detail_place.tcl
 export SCAN_CHAINS = 2
 
 # CLOCK TREE AND REPAIR
+export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)

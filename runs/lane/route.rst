@@ -1,0 +1,153 @@
+Lane clock tree and routing
+===========================
+
+The lane goes from the placed database (SUBPIXEL_BITS 7, 188.892 x 88.83 um, +1.0 ps at
+placement) through the clock tree, global and detailed routing on M2 to M5, fill and GDS.
+Setup is read at the slow corner and hold at the fast corner, both with the derates and
+uncertainty of the functional constraints. The SRAM has a typical view only, so every figure
+that passes through it is an estimate.
+
+Clock tree
+----------
+
+The tree is built without the SRAMs. cts_pre.tcl estimates clock wires on M5 and
+takes the eight SRAM clock pins off the clock net, and the builder uses BUFx12 only. After
+the tree, post_cts.tcl reads the constraints again so that the port budgets count from the
+mean arrival, hangs each SRAM on the register tree through a BUFx4 of its own, and repairs
+setup and hold with a hold margin of 5 ps. The SRAM is meant to be clocked 40 to 50 ps
+ahead of the registers, which the read path can afford, so that its inputs need no hold
+buffers.
+
+In the first run the SRAM buffer stood beside the driver of the chosen tree net, and the
+delay was taken as 20 ps plus 0.1 ps/um. The buffer then drives about 45 um of wire into the
+25 fF SRAM pin, and every SRAM came out late instead of early::
+
+    [INFO FLW-0941] u_line_buffer.u_bank_00.u_sram.u_macro clocked -75.5 ps ahead of the registers' mean of 250.4 ps
+    [INFO FLW-0941] u_tiles.u_tile_3.u_sram.u_macro clocked -171.8 ps ahead of the registers' mean of 250.4 ps
+    [INFO RSZ-0032] Inserted 2015 hold buffers.
+
+A second try kept the buffer there and took only tree nets within 80 um of the pin, measuring
+the arrival after each choice. The tiles still came out 37 to 102 ps late, because the taps
+near them are leaves, and that run was stopped before repair.
+
+The buffer now stands beside the SRAM pin, so that the long wire is on the tree net and
+loaded by one buffer input. The delay is modelled as 20 ps plus a term in the square of the
+distance, and the tap is chosen again from the measured arrival for up to four rounds. All
+eight SRAMs are then early, the tiles at the east end by less than planned because no tree
+net near them arrives early enough::
+
+    [INFO FLW-0941] u_line_buffer.u_bank_00.u_sram.u_macro clocked 40.0 ps ahead of the registers' mean of 250.4 ps
+    [INFO FLW-0941] u_line_buffer.u_bank_11.u_sram.u_macro clocked 60.4 ps ahead of the registers' mean of 250.4 ps
+    [INFO FLW-0941] u_tiles.u_tile_3.u_sram.u_macro clocked 14.9 ps ahead of the registers' mean of 250.4 ps
+    [INFO RSZ-0032] Inserted 867 hold buffers.
+
+RSZ-0032 counts insertions, and some insert a string of buffers. Counted in the database
+(instances named hold*), the first run has 5,171 hold buffers and the second 2,017. None of
+the 2,017 drives an SRAM pin. They sit on register-to-register paths, and the worst endpoints
+in the repair log are scan inputs (SI) of the anchor lists, whose registers are clocked behind
+their own clock gates.
+
+Routing
+-------
+
+Global routing on M2 to M5 has no overflow, with 20% of the derated tracks in use (M2 27%,
+M3 28%, M4 15%, M5 6%) and 177,610 um of wire::
+
+    Total          1203358        240701           20.00%             0 /  0 /  0
+
+The repair at global route inserts 33 buffers for slew and 88 hold insertions (488 buffers),
+and leaves one output path short::
+
+    tns max -16.13
+    wns max -16.13
+
+That path is u_handover.band_fill_credit[5] to its pin. Once extracted it meets by 49 ps at
+sign-off, so it needed no change. Antenna repair finds nothing, because the kit has no rules.
+Detailed routing takes seven iterations and 49 minutes on a loaded machine and ends clean::
+
+    [INFO DRT-0199]   Number of violations = 7783.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+
+The violations per iteration were 7,783, 964, 695, 73, 8, 4, 4 and 0. The routed lane has
+140,322 um of wire and 228,410 vias. Fill, the final report and the GDS (6_final.gds) follow
+with no error. The final report, with one SPEF for both corners, reads -0.87 ps of setup
+and +0.28 ps of hold.
+
+Results
+-------
+
+=============  ========  ========  ========  ========  =====  ======  =====  ======  =====  ======
+stage          WNS (ps)  TNS (ps)  hold      overflow  DRC    cells   area   hold    skew   insert
+                                   (ps)                               (um2)  bufs    (ps)   (ps)
+=============  ========  ========  ========  ========  =====  ======  =====  ======  =====  ======
+placed         +1.0      0         -1.9                       20,413  3,159  0
+clock tree     +7.1      0         +4.8                       23,210  3,438  2,017   27.3   268
+global route   -16.1     -16       +5.0      0                23,732         2,505
+detail route                                           0
+sign-off       -13.2     -212      +1.0      0         0      23,732  3,482  2,505   38.1   239
+=============  ========  ========  ========  ========  =====  ======  =====  ======  =====  ======
+
+Setup is at the slow corner and hold at the fast corner. The clock tree row is read with
+placement parasitics and clock wires on M5, the global route row is the flow's own report,
+and the sign-off row comes from the sign-off run on the extracted layout. Cells leave out
+taps and fill. Skew is the spread of register clock arrivals and insertion their mean
+arrival, both at the slow corner. At sign-off the port registers lie within 23.9 ps of the
+mean (the limit is 47.2 ps), the worst clock pin slew is 20.8 ps, and the static drop is
+0.72% on VSS and 0.24% on VDD.
+
+Sign-off
+--------
+
+The whole sign-off ran on 6_final.odb, 6_final.gds and the synthesized netlist, and ends in
+SIGNOFF FAIL with 22 checks passed. Routing, DRC, LVS, placement, grid, IR drop, clocks,
+constraints, equivalence with the synthesized netlist, the bench and mutants pass. Each
+failing item stands in signoff/pending.
+
+==============  ======================================================================
+check           result
+==============  ======================================================================
+slack           setup -13.2 ps at SS, 30 of 9,664 endpoints, -212 ps in all
+electrical      slew over 0.32 ns on 78 pins at SS (87 at FF), worst 0.418 ns
+electrical      port_buffers: scan_out[1] has no buffer
+structure       42 unread inputs with no reason given
+gatesim         lane_layer stops on the final netlist (512 of 1024 row pairs drained)
+rtl             43 registers differ, 1,489 points unmatched
+record          no row for the lane in runs/signoff.csv
+==============  ======================================================================
+
+Every setup miss starts at drain_ready::
+
+    fail setup/func/SS: -0.013231 ns (at least 0), drain_ready to u_handover.drain_data[63]$_DFFE_PP_/D;
+    30 of 9664 endpoints miss, by 0.2121 ns in all
+
+drain_ready passes an input buffer, an OR2 and a BUFx10 that fans out to the 64 enables of
+u_handover.drain_data, 229 ps from the pin to the register. With 650 ps outside and 28 ps of
+uncertainty, that would meet if the capturing register were clocked with the port reference
+(258 ps at SS). It is clocked 29 ps earlier, within the skew window. The flow's own final
+report reads -0.87 ps on the same path. The RTL should register drain_ready before that
+fanout, or those registers need a later clock.
+
+The slew misses are all loads of three nets of 65 to 108 pins behind buffers from placement
+(place2263, place1820, place2261). Repair judged them on estimated wires and the extracted
+ones are longer. A slew margin in repair_design at placement and global route, or a split of
+those nets, should clear them, but it needs the lane routed again.
+
+scan_out[1] hangs on the QN net of u_handover.band_fill_credit[5], which is both a port
+register and the last flop of chain 1, so the port has no buffer of its own.
+
+The gate-level lane_layer case stops on the final netlist from all four starts and passes on
+the synthesized netlist, although equiv finds the two equal with scan_en low. The rtl check
+finds 43 registers of u_anchors.list_u differing and most other points unmatched. Neither
+cause has been found, and both must be read together with the netlist's register names.
+
+Not checked
+-----------
+
+- No fix was routed after sign-off. Routing took 49 minutes on a loaded machine, and the
+  misses above need RTL or repair changes first.
+- Clock slew at the SRAM pins and the SRAM hold figures rest on the SRAM's typical view.
+- The tap choice for the SRAM clocks models only the slow corner. The lead at the fast corner
+  was not read.
+- The east tiles (u_tile_2, u_tile_3) are clocked 15 to 21 ps ahead at the tree stage, not
+  the planned 40 to 50 ps. They need no hold buffers at that lead, so no earlier tap was built.
