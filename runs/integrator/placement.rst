@@ -43,6 +43,7 @@ run2   scan_en timed from the clock edge         detailed placement  -288.4     
 run3   partitions' own views, newer top RTL      detailed placement  -176.7     -5,867.4       0.6        22,387   4,487
 run4   top RTL with the AW and fill cuts         detailed placement  -1.5       -1.5           0.4        23,236   4,694
 run5   wider lane, scan data at 300 ps           detailed placement  +37.0      0              1.0        23,138   4,667
+run6   front end 41.472 um wide, its new RTL     detailed placement  +36.0      0              0.6        23,229   4,680
 =====  ========================================  ==================  =========  =============  =========  =======  ========
 
 Cells and area are the top's own (synthesized for run1, placed for the others). The only miss of
@@ -128,3 +129,16 @@ What was not checked
   cells while the south band exists, but not its 4,667 um2 after the late change. The outline must
   be set again from the partitions' final sizes (W = 1.15 + front end + 2 lanes + 24 + 46.0 +
   1.08, which is 497.0 um with the views of run5).
+
+Run6
+----
+
+Run6 places the top again with the front end's pipelined RTL and its 41.472 um view (front-end
+placement run 10), through ``flow/run.sh integrator place``. The east column grows from 29.2 to
+34.9 um. Setup has 36.0 ps to spare and hold 0.6 ps at ideal clocks, no cell is SLVT, and the
+floorplan check passes on the placed database (orientation, channels at most 12 um, pins,
+keep-outs, layers, supplies, 12 chains holding all 8,711 scan flops)::
+
+   PASS  channels     channels between partitions at most 12.000 um
+   PASS  scan         8711 of 8711 scan flops on a chain
+   FLOORPLAN PASS

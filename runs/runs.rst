@@ -1,0 +1,48 @@
+Runs
+====
+
+Every flow run that decided something, at every level. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates (10% on the SRAMs), 28 ps setup uncertainty, scan flops and
+clock gates in; hold is at the fast corner. Before the clock tree the clocks are ideal and the
+parasitics are estimated from placement, and hold is not yet repaired. Area is the cell area
+without taps and SRAMs. Overflow and DRC count are given once a run reaches global and
+detailed routing. The record of each level (placement.rst, route.rst) has the diagnosis and
+the fix of each run.
+
+========================  ==================  =========  ==========  =========  ========  =====  =========  ======
+run                       stage reached       WNS (ps)   TNS (ps)    hold (ps)  overflow  DRC    area um2   cells
+========================  ==================  =========  ==========  =========  ========  =====  =========  ======
+lane 1                    placement           -51.0      -508        -2.2       n/a       n/a    2,896      18,872
+lane 2                    placement           -60.1      -1,145      -2.3       n/a       n/a    n/a        19,453
+lane 3                    placement           -57.2      -1,278      -2.5       n/a       n/a    n/a        19,371
+lane 4                    placement           +13.3      0           -2.6       n/a       n/a    n/a        19,418
+lane 5                    placement           +16.1      0           -2.2       n/a       n/a    3,159      20,419
+lane 6                    placement           +1.0       0           -1.9       n/a       n/a    3,159      20,413
+lane 7, clock tree        clock tree          +7.1       0           +4.8       n/a       n/a    3,438      23,210
+lane 7, global route      global route        -16.1      -16         +5.0       0         n/a    n/a        23,732
+lane 7, final             detailed route      -0.87      -0.96       +0.28      0         0      n/a        23,732
+lane 7, sign-off          extracted, GDS      -13.2      -212        +1.0       0         0      3,482      23,732
+front end 1               placement           -95.7      -24,742     -13.9      n/a       n/a    n/a        24,032
+front end 2               placement           -10.2      n/a         n/a        n/a       n/a    n/a        32,055
+front end 3               placement           -16.7      -735        -7.4       n/a       n/a    n/a        31,547
+front end 4               placement           -9.8       -126        -14.0      n/a       n/a    n/a        31,111
+front end 5               floorplan repair    (-85.5)    n/a         n/a        n/a       n/a    n/a        n/a
+front end 6               placement           -55.4      -1,626      -14.1      n/a       n/a    n/a        24,059
+front end 7               placement           -84.9      -2,353      -14.0      n/a       n/a    n/a        24,388
+front end 8               placement repair    (-89.0)    n/a         n/a        n/a       n/a    n/a        n/a
+front end 9               placement           -6.5       -32.9       -14.4      n/a       n/a    3,317      27,108
+front end 10              placement           -0.8       -1.6        -14.1      n/a       n/a    3,292      26,805
+top 1                     global placement    -929.9     -1,269,215  n/a        n/a       n/a    4,070      28,075
+top 2                     placement           -288.4     -2,882.5    +0.7       n/a       n/a    4,494      21,819
+top 3                     placement           -176.7     -5,867.4    +0.6       n/a       n/a    4,487      22,387
+top 4                     placement           -1.5       -1.5        +0.4       n/a       n/a    4,694      23,236
+top 5                     placement           +37.0      0           +1.0       n/a       n/a    4,667      23,138
+top 6                     placement           +36.0      0           +0.6       n/a       n/a    4,680      23,229
+========================  ==================  =========  ==========  =========  ========  =====  =========  ======
+
+Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
+runs/lane/route.rst: the final row is the flow's own report with one SPEF for both corners,
+the sign-off row the whole sign-off run on the extracted layout and its GDS. Figures in
+parentheses are the last that repair printed before the run was stopped. The top's runs use estimated
+partition views (runs 1 and 2) or the partitions' placed views (runs 3 to 6); its cells are
+its own, the partitions aside. n/a marks a figure that the run's report did not give.
