@@ -37,3 +37,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops after the floorplan and stitched by location after global placement, and the RTL ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["anc_hi", "pix_last"]
+reason = "rows are numbered over the layer, so the window check needs only the footprint's lowest row and the write front needs no frame marker; the bus is shared with the other lanes, which take the same wires"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[31]", "cfg_data[30]", "cfg_data[29]", "cfg_data[28]", "cfg_data[27]", "cfg_data[26]", "cfg_data[25]", "cfg_data[24]", "cfg_data[23]", "cfg_data[22]", "cfg_data[21]", "cfg_data[20]", "cfg_data[19]", "cfg_data[18]", "cfg_data[17]", "cfg_data[16]", "cfg_data[15]", "cfg_data[14]", "cfg_data[13]", "cfg_data[12]", "cfg_data[11]"]
+reason = "the lane's settings (ROWS, FRAMES, LANE_BASE) are at most 11 bits wide; the configuration bus is 32 bits for the front end's coefficients"

@@ -141,6 +141,16 @@ the synthesized netlist, although equiv finds the two equal with scan_en low. Th
 finds 43 registers of u_anchors.list_u differing and most other points unmatched. Neither
 cause has been found, and both must be read together with the netlist's register names.
 
+Unread inputs
+-------------
+
+The 42 unread inputs are now listed under [[allow]] in signoff/lane.toml with their reasons
+(anc_hi and pix_last are not needed because rows are numbered over the layer, and the lane's
+settings use 11 of the 32 bits of cfg_data). A structure run on the same layout then passes::
+
+    PASS  structure    7 of 7 items passed, 34 s
+            note: unread inputs that are listed: 42
+
 Not checked
 -----------
 

@@ -64,8 +64,8 @@ Closed at this commit:
 Open, each with its figure in `signoff/pending` or the run records:
 
 - The lane's sign-off misses: setup -13.2 ps on the drain_ready fanout, slew on 78 pins,
-  no port buffer on scan_out[1], 42 unread inputs without a listed reason, gatesim on the
-  final netlist, the rtl check, and no recorded figures yet.
+  no port buffer on scan_out[1], gatesim on the final netlist, the rtl check, and no
+  recorded figures yet.
 - The front end and the top have not been taken past placement, so their clock trees,
   routing, GDS and sign-off, the top's bump map and IR drop, the abstracts with a typical
   Liberty, and the revised outline are still to come.
