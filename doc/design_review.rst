@@ -125,9 +125,11 @@ Findings
        pins are taken 40 to 50 ps ahead of their registers. SUBPIXEL_BITS is set
        against the placed count.
      - lane placement runs 4 to 6 and the choice of SUBPIXEL_BITS 7, with
-       20,413 placed cells at 53.0% in a lane of 188.892 x 88.83 um. A first
-       clock tree on run 4 added 2,967 hold buffers (57.6%), and the SRAM
-       clock pins are not yet taken early.
+       20,413 placed cells at 53.0% in a lane of 188.892 x 88.83 um. The
+       lane's clock tree (lane run 7) hangs each SRAM 15 to 60 ps ahead of the
+       registers and needs 2,017 hold buffers after the tree, none of them on
+       SRAM inputs (5,171 with the SRAMs late); the routed lane has 23,732
+       cells.
    * - 11
      - SRAMs rotated to put their pin edge toward the logic need 168 um for four
        in half a lane, and unrotated pairs in 165 um leave 7.8 um channels for
