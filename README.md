@@ -41,7 +41,7 @@ through an SRAM rests on its typical-only view, so they are estimates.
 | layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | flow settings M2 to M5 and M2 to M7, held by the floorplan check | CI |
 | outline | about twice as wide as tall, fixed at RTL freeze | 480.24 x 230.04 um (not yet fixed) | top run 6 |
 | static IR drop | at most 3% per rail (1% in a partition) | lane 0.72%; top not run | lane run 7 (sign-off) |
-| mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, front end 26 and 19, top 27 and 17 | lane at 59ee085, front end at 8374238, top at 58cb6b9 |
+| mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, front end 26 and 19, top 27 and 17 | CI run on commit 375b742 |
 | coverage | 90% of lines and branches | lane 98.2 / 96.8%, front end 97.8 / 96.9%, top 98.6 / 98.0% | at SUBPIXEL_BITS 6, before RTL freeze |
 | DRC, LVS, antennas, power | clean | lane: routing, DRC, LVS, grid, IR drop (0.72%) pass; front end and top not routed | lane run 7 (sign-off) |
 
