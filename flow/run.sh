@@ -41,7 +41,7 @@ if [ "$target" = views ]; then
     stage=$1
     shift
   fi
-  corners="slow fast"
+  corners="slow typical fast"
   case $stage in
     2_*) corners=none ;;
   esac
