@@ -657,8 +657,8 @@ Partition ports
 ---------------
 
 Every partition port is on ``clk``. Every partition output is driven from a
-flop, and every input is registered before use, except ``rst_n``, ``scan_en``
-and the lane's ``drain_ready``. ``rst_n`` is synchronous and active low. The
+flop, and every input is registered before use, except ``rst_n`` and
+``scan_en``. ``rst_n`` is synchronous and active low. The
 front end and the lanes register it once more before their logic, so their
 logic enters and leaves reset one cycle after the port, while the input flops
 of the configuration, pixel and anchor buses and the ``ing_ready`` flop use
@@ -825,8 +825,9 @@ Lane
    * - ``drain_ready``
      - in
      - 1
-     - drain word accepted, drives only the select of the drain slice's next
-       state
+     - drain word accepted one cycle later: a word is taken in a cycle in
+       which ``drain_valid`` is high and ``drain_ready`` was high in the cycle
+       before, and the word and its tags hold until then
    * - ``fill_valid``, ``fill_data``
      - in
      - 1, 64

@@ -377,9 +377,13 @@ ping high (s1), pong low (s2) and pong high (s3).
   channel for every lane, while a held drain read delays only its own lane.
   The drain cannot be starved, since a fill word exists only after its word
   was drained.
-- The drain port ends in a two-entry output slice. ``drain_ready`` only
-  selects between the port flops and a skid entry, and the tags travel with
-  each word, so no counter depends on ``drain_ready``.
+- The drain port ends in a two-entry output slice. The lane registers
+  ``drain_ready`` before use, so a word is taken in a cycle in which
+  ``drain_valid`` is high and ``drain_ready`` was high in the cycle before.
+  The registered copy only selects between the port flops and a skid entry,
+  and the tags travel with each word, so no counter depends on it. The top's
+  drain buffer keeps ``drain_ready`` high only while it has room for two more
+  words.
 - At the start of a layer, pairs 0 to 3 of frame 0 are opened for fill in
   order, since every SRAM is free.
 - The lane starts a row pair only when its SRAM has been refilled.
@@ -644,9 +648,7 @@ Pipelines
 ---------
 
 Each partition output is driven straight from a flop, and each partition input
-is registered before use, except ``rst_n``, ``scan_en`` and the lane's
-``drain_ready``. ``drain_ready`` drives only the select of a 2:1 mux in front
-of each flop of the drain slice. The stage tables below follow the RTL, with
+is registered before use, except ``rst_n`` and ``scan_en``. The stage tables below follow the RTL, with
 the module of each stage.
 
 Ingress to line buffer

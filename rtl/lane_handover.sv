@@ -230,10 +230,12 @@ module lane_handover
   end
 
   // OUTPUT SLICE
-  // drain_ready only selects between two next states that are already settled, so the port sees a
-  // 2:1 mux in front of each slice flop. Counters and tags follow slice_push, which is free of it.
+  // drain_ready is registered before it reaches the slice, so a word is taken in a cycle in which
+  // drain_valid is high and drain_ready was high in the cycle before. The top counts words the same
+  // way and lowers drain_ready early enough to take the word that is already on its way.
   localparam int ENTRY_W = FRAME_W + PAIR_W + 64;
 
+  logic               ready_seen;   // drain_ready of the previous cycle
   logic               taken_valid;
   logic               held_valid;
   logic               held_skid_valid;
@@ -252,6 +254,10 @@ module lane_handover
   assign held_entry = slice_valid ? port_entry : entry;
 
   always_ff @(posedge clk) begin
+    ready_seen <= drain_ready;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_valid <= 1'b0;
       slice_valid <= 1'b0;
@@ -261,14 +267,14 @@ module lane_handover
       slice_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      drain_valid <= drain_ready ? taken_valid : held_valid;
-      slice_valid <= drain_ready ? taken_valid : held_valid;
-      skid_valid <= drain_ready ? 1'b0 : held_skid_valid;
+      drain_valid <= ready_seen ? taken_valid : held_valid;
+      slice_valid <= ready_seen ? taken_valid : held_valid;
+      skid_valid <= ready_seen ? 1'b0 : held_skid_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    {band_drain_frame, band_drain_pair, drain_data} <= drain_ready ? taken_entry : held_entry;
+    {band_drain_frame, band_drain_pair, drain_data} <= ready_seen ? taken_entry : held_entry;
     if (slice_push) begin
       skid_entry <= entry;
     end

@@ -27,8 +27,10 @@ module top_drain_buffer
 );
 
   logic         push;
+  logic         ready_sent;                     // drain_ready of the previous cycle
   logic [2:0]   write_slot;                     // one-hot
   logic [3:0]   write_word;                     // one-hot
+  logic [3:0]   write_word_next;
   logic [2:0]   read_slot;                      // one-hot
   logic [1:0]   full_beats;
   logic [1:0]   full_beats_next;
@@ -38,10 +40,11 @@ module top_drain_buffer
   logic [255:0] beats [3];
   logic         tag_clk;
 
-  assign push = drain_valid && drain_ready;
+  assign push = drain_valid && ready_sent;
   assign beat_complete = push && write_word[3];
   assign burst_complete = push && word_index[2:0] == 3'd7;
   assign full_beats_next = full_beats + 2'(beat_complete) - 2'(beat_pop);
+  assign write_word_next = push ? {write_word[2:0], write_word[3]} : write_word;
 
   // STORAGE
   for (genvar slot = 0; slot < 3; slot++) begin : g_slot
@@ -70,7 +73,17 @@ module top_drain_buffer
                    | (beats[2] & {256{selected && read_slot[2]}});
 
   // POINTERS
-  // drain_ready is registered, so it falls while one slot is still free.
+  // The lane registers drain_ready before use, so a word is taken while drain_valid is high and
+  // drain_ready was high in the cycle before. drain_ready therefore stays high only while the buffer
+  // has room for two more words, the one that may come now and the one after it.
+  logic room_for_two;
+
+  assign room_for_two = full_beats_next < 2'd2 || (full_beats_next == 2'd2 && !(drain_ready && write_word_next[3]));
+
+  always_ff @(posedge clk) begin
+    ready_sent <= drain_ready;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= 3'b001;
@@ -80,8 +93,8 @@ module top_drain_buffer
       word_index <= 8'd0;
       drain_ready <= 1'b0;
     end else begin
+      write_word <= write_word_next;
       if (push) begin
-        write_word <= {write_word[2:0], write_word[3]};
         word_index <= word_index + 8'd1;
       end
       if (beat_complete) begin
@@ -91,7 +104,7 @@ module top_drain_buffer
         read_slot <= {read_slot[1:0], read_slot[2]};
       end
       full_beats <= full_beats_next;
-      drain_ready <= full_beats_next != 2'd3;
+      drain_ready <= room_for_two;
     end
   end
 

@@ -55,6 +55,7 @@ module lane_tb;
   logic               drain_valid;
   logic [63:0]        drain_data;
   logic               drain_ready = 1'b0;
+  logic               drain_ready_before = 1'b0;   // drain_ready of the previous cycle
   logic               fill_valid = 1'b0;
   logic [63:0]        fill_data = 64'd0;
   logic               fill_ready;
@@ -407,6 +408,8 @@ module lane_tb;
   end
 
   // DRAIN PORT
+  // The lane registers drain_ready before use, so a word is taken in a cycle in which drain_valid
+  // is high and drain_ready was high in the cycle before.
   localparam int RESET_SWEEP = 48;
 
   int drain_pair = 0;
@@ -421,7 +424,7 @@ module lane_tb;
       pair_one_drain = longint'(cycle) - started;
       pair_one_seen = 1'b1;
     end
-    if (drain_valid && drain_ready) begin
+    if (drain_valid && drain_ready_before) begin
       logic [63:0] expected;
       if (drain_pair >= total_pairs) begin
         fail($sformatf("pair %0d drained, but it was never filled", band_drain_pair));
@@ -467,6 +470,7 @@ module lane_tb;
                        band_fill_credit, pair, drained[(pair + 4) % MAX_PAIRS], pair - 4, cycle));
       end
     end
+    drain_ready_before <= drain_ready;
     drain_ready <= layer_running && !stall();
     if (layer_running && evt_footprint) begin
       footprint_errors++;
@@ -530,7 +534,7 @@ module lane_tb;
   // PORT ASSERTIONS
   // Drain words and their tags hold until taken, as in "SystemVerilog Assertion (SVA) 全面详解", section 7.2.
   a_drain_stable: assert property (@(posedge clk) disable iff (!rst_n)
-    drain_valid && !drain_ready |=> drain_valid && $stable({drain_data, band_drain_frame, band_drain_pair}))
+    drain_valid && !drain_ready_before |=> drain_valid && $stable({drain_data, band_drain_frame, band_drain_pair}))
     else $error("BENCH FAIL drain word changed before drain_ready");
 
   a_fill_stable: assert property (@(posedge clk) disable iff (!rst_n)
