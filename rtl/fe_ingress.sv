@@ -120,8 +120,7 @@ module fe_ingress
   end
 
   // ASSERTIONS
-  // Overflow check as in "SystemVerilog Assertion (SVA) 全面详解", 7.1, written without an
-  // implication operator so that Icarus can read the file.
+  // Overflow check as in "SystemVerilog Assertion (SVA) 全面详解", section 7.1
   no_overwrite: assert property (@(posedge clk) disable iff (!rst_n) !accept || !entry_valid[write_pointer]);
 
 endmodule

@@ -596,8 +596,7 @@ module integrator
 
   // AXI OUTPUT STABILITY
   // An output may change only after its handshake ("SystemVerilog Assertion (SVA) 全面详解",
-  // sections 5.2, 6 and 7.2). The checks are written without implication so that Icarus can
-  // parse them, and they are off in core reset, which may withdraw a valid.
+  // sections 5.2, 6 and 7.2). The checks are off in core reset, which may withdraw a valid.
   aw_stable: assert property (@(posedge clk) disable iff (!core_rst_n)
     !$past(axi_awvalid && !axi_awready) || (axi_awvalid && $stable({axi_awid, axi_awaddr, axi_awlen,
     axi_awsize, axi_awburst, axi_awlock, axi_awcache, axi_awprot, axi_awqos})));

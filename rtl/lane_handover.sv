@@ -88,15 +88,8 @@ module lane_handover
   // FILL WRITES
   logic        pending_valid;
   logic [63:0] pending_word;
-  logic [1:0]  fifo_count;
-  logic [63:0] fifo_word [2];
-  logic        fifo_head;
-  logic        fifo_tail;
   logic [1:0]  write_tile;
   logic [7:0]  write_word;
-  logic        fill_want;
-
-  assign fill_want = (fifo_count != 2'd0) | pending_valid;
 
   // SHARED TILE
   // A waiting fill word wins the tile and the drain reads in every other cycle, so each port can
@@ -106,13 +99,13 @@ module lane_handover
   logic same_tile;
 
   assign same_tile = read_tile == write_tile;
-  assign drain_read = drain_want & !(fill_want & same_tile);
-  assign fill_write = fill_want;
+  assign drain_read = drain_want & !(pending_valid & same_tile);
+  assign fill_write = pending_valid;
   assign drain_tile = read_tile;
   assign drain_addr = read_word;
   assign fill_tile = write_tile;
   assign fill_addr = write_word;
-  assign fill_word = (fifo_count != 2'd0) ? fifo_word[fifo_head] : pending_word;
+  assign fill_word = pending_word;
   assign pair_read = drain_read & (read_word == 8'd255);
   assign pair_filled = fill_write & (write_word == 8'd255);
 
@@ -301,17 +294,11 @@ module lane_handover
   logic               fill_open;
   logic [8:0]         credit;
   logic [9:0]         taken;
-  logic [1:0]         fifo_next;
-  logic               fifo_push;
-  logic               fifo_pop;
 
   assign pair_accepted = pending_valid & (accepted == 8'd255);
   // The end is kept in a flag, because the next layer's FRAMES may be written before its cfg_start.
   assign fill_open = running & !fill_finished & (fill_gap < 3'd4);
   assign taken = {2'b00, accepted} + 10'(pending_valid);
-  assign fifo_push = pending_valid & !((fifo_count == 2'd0) & fill_write);
-  assign fifo_pop = fill_write & (fifo_count != 2'd0);
-  assign fifo_next = fifo_count + 2'(pending_valid) - 2'(fill_write);
 
   // A tile that held pair - 4 gives credit as its words are read out.
   always_comb begin
@@ -332,9 +319,6 @@ module lane_handover
       fill_frame <= '0;
       fill_pair <= '0;
       fill_finished <= 1'b0;
-      fifo_count <= '0;
-      fifo_head <= 1'b0;
-      fifo_tail <= 1'b0;
     end else if (layer_start) begin
       fill_ready <= 1'b0;
       pending_valid <= 1'b0;
@@ -342,13 +326,9 @@ module lane_handover
       fill_frame <= '0;
       fill_pair <= '0;
       fill_finished <= 1'b0;
-      fifo_count <= '0;
-      fifo_head <= 1'b0;
-      fifo_tail <= 1'b0;
     end else begin
-      fill_ready <= fill_open & (taken + 10'(fill_ready) + 10'd1 <= {1'b0, credit}) & (3'(fifo_next) + 3'(fill_ready) <= 3'd1);
+      fill_ready <= fill_open & (taken + 10'(fill_ready) + 10'd1 <= {1'b0, credit});
       pending_valid <= fill_valid & fill_ready;
-      fifo_count <= fifo_next;
       if (pending_valid) begin
         accepted <= accepted + 8'd1;
       end
@@ -361,20 +341,11 @@ module lane_handover
           end
         end
       end
-      if (fifo_pop) begin
-        fifo_head <= !fifo_head;
-      end
-      if (fifo_push) begin
-        fifo_tail <= !fifo_tail;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     pending_word <= fill_data;
-    if (fifo_push) begin
-      fifo_word[fifo_tail] <= pending_word;
-    end
   end
 
   // FILL TAGS
@@ -400,7 +371,6 @@ module lane_handover
   buffer_count_range: assert property (@(posedge clk) disable iff (!rst_n) buffer_count <= 2'd2);
   skid_behind_port: assert property (@(posedge clk) disable iff (!rst_n) !skid_valid || slice_valid);
   port_copy: assert property (@(posedge clk) disable iff (!rst_n) drain_valid == slice_valid);
-  fifo_room: assert property (@(posedge clk) disable iff (!rst_n) fifo_count <= 2'd2);
   fill_behind_drain: assert property (@(posedge clk) disable iff (!rst_n)
     !(fill_write && drain_backlog != 3'd0 && write_tile == read_tile) || (write_word < read_word));
 

@@ -241,6 +241,8 @@ module lane_tb;
     endcase
   endfunction
 
+  // The initial process and its tasks drive the lane's inputs at the falling edge. Verilator runs
+  // their non-blocking assignments as blocking ones, which at the rising edge race the lane's flops.
   // After a reset, settings that equal their reset value are left out and the rest go in reverse order,
   // the first in the cycle after the reset ends.
   task automatic configure(input bit from_reset);
@@ -259,21 +261,21 @@ module lane_tb;
     end
 
     if (!from_reset) begin
-      repeat (2) @(posedge clk);
+      repeat (2) @(negedge clk);
     end
     foreach (writes[i]) begin
-      @(posedge clk);
+      @(negedge clk);
       cfg_valid <= 1'b1;
       cfg_addr <= writes[i].address;
       cfg_data <= writes[i].data;
     end
-    @(posedge clk);
+    @(negedge clk);
     cfg_valid <= 1'b0;
     cfg_start <= 1'b1;
     between_layers = 1'b0;
-    @(posedge clk);
+    @(negedge clk);
     cfg_start <= 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     layer_running = 1'b1;
   endtask
 
@@ -602,12 +604,12 @@ module lane_tb;
         $display("%s: reset at cycle %0d while pair %0d drains", case_name, cycle, drain_pair);
         rst_n <= 1'b0;
         layer_running = 1'b0;
-        repeat (4) @(posedge clk);
+        repeat (4) @(negedge clk);
         rst_n <= 1'b1;
         between_layers = 1'b1;
         return;
       end
-      @(posedge clk);
+      @(negedge clk);
     end
     if (drain_pair < total_pairs) begin
       fail($sformatf("watchdog: %0d of %0d pairs drained (pair %0d word %0d) by cycle %0d, limit %0d, pixel row %0d",
@@ -615,7 +617,7 @@ module lane_tb;
     end
 
     // Nothing more may leave, because no later pair was filled
-    repeat (600) @(posedge clk);
+    repeat (600) @(negedge clk);
     if (band_done !== whole) begin
       fail($sformatf("band_done is %0d after the last drained pair", band_done));
     end
@@ -645,31 +647,31 @@ module lane_tb;
     // The lane registers its reset once more, so its own assertions are held off until the reset
     // has reached every flop: a random start state means nothing before that.
     $assertoff;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     $asserton;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
 
     // Settings written before a reset must not outlive it
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
     for (int address = 6'h04; address <= 6'h18; address++) begin
       logic [31:0] noise;
       if (address == 6'h07 || (address >= 6'h0C && address < 6'h10)) begin
         continue;
       end
       noise = xorshift(random_state);
-      @(posedge clk);
+      @(negedge clk);
       cfg_valid <= 1'b1;
       cfg_addr <= 6'(address);
       cfg_data <= reset_value(6'(address)) ^ {noise[31:12], 12'h5A8};
     end
-    @(posedge clk);
+    @(negedge clk);
     cfg_valid <= 1'b0;
     rst_n <= 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     run_layer(whole_layer != 0, frames, -1, 1'b1);
 
     // A second layer, with another frame count, must start from pair 0 of frame 0 again, and so

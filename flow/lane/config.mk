@@ -30,6 +30,7 @@ export ASAP7_USE_VT = LVT SLVT
 
 # SYNTHESIS
 export SYNTH_SCRIPT = $(COMMON_DIR)/synth.tcl
+export SYNTH_CANONICALIZE_TCL = $(COMMON_DIR)/synth_canonicalize.tcl
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
