@@ -7,7 +7,7 @@ STAGES := synth floorplan place cts route final
 JOBS ?= 4
 SIGNOFF ?= signoff
 OPENROAD ?= openroad
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 TEST_DIR ?= build/test
 results = build/$(1)/results/asap7/$(1)/base
@@ -50,7 +50,7 @@ views: $(addsuffix -views,$(LEVELS))
 
 # TEST
 .PHONY: test-function test-early test-floorplan test-floorplan-bad
-test: test-function test-early test-floorplan test-floorplan-bad
+test: test-function test-early test-floorplan test-floorplan-bad test-fourstate
 
 define level_function
 .PHONY: test-function-$(1)
@@ -88,6 +88,18 @@ test-floorplan-bad: lane-global-place
 .PHONY: check-floorplan-integrator
 check-floorplan-integrator:
 	$(check_floorplan) integrator $(call results,integrator)/3_place.odb flow/integrator/config.mk
+
+# FOUR-STATE SIMULATION
+# The bad input is a copy of the AXI slice whose out_valid has lost its reset.
+.PHONY: test-fourstate test-fourstate-good test-fourstate-bad
+test-fourstate: test-fourstate-good test-fourstate-bad
+
+test-fourstate-good:
+	scripts/fourstate.sh --out $(TEST_DIR)/fourstate
+
+test-fourstate-bad:
+	! scripts/fourstate.sh --bad --out $(TEST_DIR)/fourstate-bad > /dev/null
+	grep "^UNKNOWN  axi_awvalid " $(TEST_DIR)/fourstate-bad/fourstate.log
 
 # SIGN-OFF
 # Every level is rebuilt to GDS first, the partitions ahead of the top.
