@@ -30,7 +30,10 @@ module apb_master (
   end
 
   // ACCESS
-  // An APB reset abandons the access, because the master shares the reset of its domain.
+  // An APB reset abandons the access, because the master shares the reset of its domain. The master
+  // drives in the low phase of apb_clk, at once if the clock is low and else at its falling edge,
+  // because Verilator runs these non-blocking assignments as blocking ones, which at the rising edge
+  // race the slave's flops.
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                         input logic [3:0] strobe, output logic [31:0] read_data, output bit error,
                         output bit aborted, output int waits);
@@ -42,6 +45,9 @@ module apb_master (
     waits = 0;
 
     // Setup phase
+    if (apb_clk) begin
+      @(negedge apb_clk);
+    end
     psel <= 1'b1;
     penable <= 1'b0;
     pwrite <= write;
@@ -55,6 +61,7 @@ module apb_master (
 
     // Access phase
     if (!aborted) begin
+      @(negedge apb_clk);
       penable <= 1'b1;
       forever begin
         @(posedge apb_clk);
@@ -76,6 +83,7 @@ module apb_master (
       error = pslverr;
     end
 
+    @(negedge apb_clk);
     psel <= 1'b0;
     penable <= 1'b0;
     busy = 1'b0;

@@ -94,7 +94,12 @@ module ingress_driver (
   endfunction
 
   // BENCH CONTROL
+  // Start and stop change the stream in the low phase of clk. At the rising edge the stream block
+  // may or may not have run yet, so the first or last beat would move by a cycle.
   task automatic start(input int layer_seed, input int layer_frames, input int layer_rows, input int layer_mask_rows);
+    if (clk) begin
+      @(negedge clk);
+    end
     if (running || ing_valid) begin
       fail("ingress stream started while the previous one is still open");
     end
@@ -115,9 +120,12 @@ module ingress_driver (
 
   // The beat on the bus is never withdrawn, so stopping waits for its handshake.
   task automatic stop(input int timeout_cycles);
+    if (clk) begin
+      @(negedge clk);
+    end
     running = 1'b0;
     for (int i = 0; i < timeout_cycles && ing_valid; i++) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     if (ing_valid) begin
       fail($sformatf("ingress beat not taken within %0d cycles of a stop", timeout_cycles));

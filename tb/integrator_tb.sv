@@ -28,6 +28,7 @@ module integrator_tb;
 
   // TIMING
   localparam real RESET_NS = 100.0;         // the specification's minimum reset length
+  localparam real EDGE_CLEAR_NS = 0.1;      // from a waking edge to a reset edge
   localparam int CORE_RESET_SETTLE = 4;     // clk edges from rst_n low to quiet ports
   localparam int APB_RESET_SETTLE = 3;      // apb_clk edges from apb_rst_n low to apb_pready low
   localparam int APB_SETTLE = 8;            // apb_clk edges after apb_rst_n before zero-wait accesses
@@ -399,12 +400,14 @@ module integrator_tb;
     apb_request(APB_EXPECT, address, expected, 4'd0, what);
   endtask
 
+  // Tests resume at falling edges, so that whatever they drive or read next is clear of the
+  // rising edge that the design's flops take.
   task automatic wait_apb(input int count);
-    repeat (count) @(posedge apb_clk);
+    repeat (count) @(negedge apb_clk);
   endtask
 
   task automatic wait_core(input int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   task automatic expect_irq(input logic expected, input string what);
@@ -704,7 +707,11 @@ module integrator_tb;
   endtask
 
   // RESET CONTROL
+  // Both clocks sample both resets, so every reset edge comes after a delay of its own. A falling
+  // edge of one clock can fall in the time step of a rising edge of the other, and a reset driven
+  // by a process woken there would race that clock's flops.
   task automatic pulse_resets(input bit core, input bit apb_domain, input real length_ns);
+    #(EDGE_CLEAR_NS);
     if (core) begin
       rst_n = 1'b0;
     end
@@ -938,11 +945,16 @@ module integrator_tb;
     check_strobes();
     check_unmapped();
 
-    // Refused and deferred accesses during a layer, whose third active row carries an extra beat
+    // Refused and deferred accesses during a layer, whose third active row carries an extra beat.
+    // The fourth row lacks one, so the rows realign and FRAMING_ERR is raised once. Left misaligned,
+    // every row end raises it again and the checks after clearing it race the row ends.
     load_case(name);
     ingress.extra_frame = 0;
     ingress.extra_row = case_mask_rows + 2;
     ingress.extra_beat = 100;
+    ingress.missing_frame = 0;
+    ingress.missing_row = case_mask_rows + 3;
+    ingress.missing_beat = 50;
     start_layer(32'd0, 0);
     expect_register(STATUS, BUSY, "STATUS while busy");
     write_refused(CTRL, 32'd1, "START while busy");
@@ -996,6 +1008,7 @@ module integrator_tb;
     expect_irq(1'b0, "FRAMING_ERR cleared");
     write_ok(IRQ_ENABLE, 32'd0);
     ingress.extra_frame = -1;
+    ingress.missing_frame = -1;
 
     // A core reset abandons the layer and keeps the next layer's configuration
     pulse_resets(1'b1, 1'b0, RESET_NS);
@@ -1033,7 +1046,6 @@ module integrator_tb;
 
   task automatic reset_during(input bit core, input bit apb_domain, input int delay_cycles);
     wait_core(delay_cycles);
-    #0.1;
     pulse_resets(core, apb_domain, RESET_NS);
   endtask
 
@@ -1047,7 +1059,7 @@ module integrator_tb;
       bit aborted;
       read_ok(OFFSET_INDEX, previous);
       write_ok(OFFSET_LO, 32'h0010_0020 + delay);
-      @(posedge apb_clk);
+      @(negedge apb_clk);
       fork
         apb_request(APB_WRITE, OFFSET_HI, 32'h0030_0040 + delay, 4'hF, "");
         reset_during(core, apb_domain, delay);
@@ -1083,7 +1095,7 @@ module integrator_tb;
       longint reset_cycle;
       longint release_cycle;
       longint done_cycle;
-      @(posedge apb_clk);
+      @(negedge apb_clk);
       fork
         begin
           apb_request(APB_WRITE, CTRL, 32'd1, 4'hF, "");
@@ -1092,7 +1104,7 @@ module integrator_tb;
         end
         begin
           wait_core(delay);
-          #0.1;
+          #(EDGE_CLEAR_NS);
           reset_cycle = longint'(cycle);
           rst_n = 1'b0;
           #(RESET_NS);
@@ -1151,7 +1163,7 @@ module integrator_tb;
     // Core reset alone while idle
     write_ok(ROWS, 32'd8);
     check_core_access(32'h1D, "core access before the core reset");
-    #(0.1 * random_below(200));
+    #(EDGE_CLEAR_NS + 0.1 * random_below(200));
     rst_n = 1'b0;
     fork
       begin
@@ -1180,7 +1192,8 @@ module integrator_tb;
     fork
       apb_request(APB_WRITE, IRQ_ENABLE, 32'h1D, 4'hF, "");
       begin
-        wait_apb(1);
+        // From the setup edge of the write to just past its access edge
+        @(posedge apb_clk);
         #(0.1 * random_below(100));
         pulse_resets(1'b0, 1'b1, RESET_NS);
       end
@@ -1195,6 +1208,7 @@ module integrator_tb;
     check_core_access(32'h04, "core access after the APB reset");
 
     // Both resets, overlapping in either order
+    #(EDGE_CLEAR_NS);
     rst_n = 1'b0;
     #30.0 apb_rst_n = 1'b0;
     #70.0 rst_n = 1'b1;
@@ -1202,6 +1216,7 @@ module integrator_tb;
     expect_register(ID, ID_VALUE, "first access after both resets");
     settle_after_reset();
     check_core_access(32'h10, "core access after both resets");
+    #(EDGE_CLEAR_NS);
     apb_rst_n = 1'b0;
     #45.0 rst_n = 1'b0;
     #55.0 apb_rst_n = 1'b1;
@@ -1217,7 +1232,7 @@ module integrator_tb;
     check_core_access(32'h01, "core access after both resets together");
 
     // Length of an undisturbed OFFSET_HI and START
-    @(posedge apb_clk);
+    @(negedge apb_clk);
     started = longint'(cycle);
     write_ok(OFFSET_HI, 32'h0);
     offset_span = access_cycles(started) + 2;
@@ -1227,7 +1242,7 @@ module integrator_tb;
     for (int variant = 1; variant <= 3; variant++) begin
       sweep_offset(variant[0], variant[1], offset_span);
     end
-    @(posedge apb_clk);
+    @(negedge apb_clk);
     started = longint'(cycle);
     write_ok(CTRL, 32'd1);
     start_span = access_cycles(started) + 2;
@@ -1244,6 +1259,7 @@ module integrator_tb;
       wait_core(16);
     end
     $display("core reset at cycle %0d after %0d W beats", cycle, memory.w_total);
+    #(EDGE_CLEAR_NS);
     rst_n = 1'b0;
     fork
       begin
@@ -1319,7 +1335,7 @@ module integrator_tb;
     // included, are held off until the reset has reached every flop, because a random start state
     // means nothing before that.
     $assertoff;
-    repeat (16) @(posedge clk);
+    repeat (16) @(negedge clk);
     $asserton;
     #(RESET_NS - $realtime);
     rst_n = 1'b1;
