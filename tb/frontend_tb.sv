@@ -121,6 +121,14 @@ module frontend_tb;
   logic signed [15:0] offsets [1024];
   bit framing_case = 1'b0;
 
+  typedef struct {
+    int frame;
+    int row;                // counted from the first masked row
+    int beat;
+  } stream_position_t;
+
+  stream_position_t extra_beats [$];
+
   task automatic load(input string name);
     int file;
     string key;
@@ -173,9 +181,7 @@ module frontend_tb;
         end
         "extra": begin
           void'($fscanf(file, "%d %d %d", a, b, c));
-          ingress.extra_frame = a;
-          ingress.extra_row = b;
-          ingress.extra_beat = c;
+          extra_beats.push_back('{frame: a, row: b, beat: c});
           framing_case = 1'b1;
         end
         "black": begin
@@ -210,11 +216,15 @@ module frontend_tb;
   endtask
 
   // SETTINGS
-  logic [31:0] random_state = 32'h5EED_1234;
   bit layer_running = 1'b0;
+  logic [31:0] config_random = 32'h5EED_1234;   // noise between configuration writes
+  logic [31:0] limit_random = 32'h5EED_5678;
+  logic [31:0] ready_random = 32'h5EED_9ABC;
 
-  function automatic int random_below(input int limit);
-    return int'(xorshift(random_state) % limit);
+  // Every process draws from its own state, so that the stimulus does not follow the order in
+  // which the simulator runs the processes of one clock edge.
+  function automatic int random_below(ref logic [31:0] state, input int limit);
+    return int'(xorshift(state) % limit);
   endfunction
 
   // LANE WRITE LIMITS
@@ -222,7 +232,7 @@ module frontend_tb;
   // while, so that ingress must close exactly at the slowest lane's limit.
   int limit [LANES];
   int frozen [LANES];
-  int pixel_front = 0;
+  int pixel_front = 0;   // registered, so the lane limits see it an edge late
 
   always @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
@@ -231,11 +241,11 @@ module frontend_tb;
         frozen[l] = 0;
       end else if (frozen[l] > 0) begin
         frozen[l]--;
-      end else if (random_below(1000) < 3) begin
-        frozen[l] = 100 + random_below(1500);
+      end else if (random_below(limit_random, 1000) < 3) begin
+        frozen[l] = 100 + random_below(limit_random, 1500);
       end else begin
         int target;
-        target = pixel_front + 1 + random_below(600);
+        target = pixel_front + 1 + random_below(limit_random, 600);
         limit[l] = target > limit[l] ? target : limit[l];
       end
       lb_limit[POS_W * l +: POS_W] <= POS_W'(limit[l]);
@@ -266,7 +276,7 @@ module frontend_tb;
         anchor_delay[l] = 0;
         lb_anc_ready[l] <= 1'b0;
       end else if (anc_valid && anc_index == 7'd0) begin
-        anchor_delay[l] = anchors_checked < anchor_rows ? 20 + random_below(280) : 4;
+        anchor_delay[l] = anchors_checked < anchor_rows ? 20 + random_below(ready_random, 280) : 4;
         lb_anc_ready[l] <= 1'b0;
       end else if (anchor_delay[l] > 0) begin
         anchor_delay[l]--;
@@ -362,6 +372,9 @@ module frontend_tb;
   endfunction
 
   always @(posedge clk) begin
+    if (!layer_running) begin
+      pixel_front <= 0;
+    end
     if (rst_n && evt_framing) begin
       framing_errors++;
     end
@@ -409,7 +422,27 @@ module frontend_tb;
         frames_seen++;
       end
       pixel_count++;
-      pixel_front = position + 1;
+      pixel_front <= position + 1;
+    end
+  end
+
+  // EXTRA BEATS
+  // The ingress driver repeats one beat at a time, so the next one is armed at the falling edge after
+  // the driver has moved past the previous one.
+  int extra_armed = -1;
+
+  function automatic int stream_index(input int frame, input int row, input int beat);
+    return (frame * (mask_rows + rows) + row) * 256 + beat;
+  endfunction
+
+  always @(negedge clk) begin
+    if (extra_beats.size() > 0 && stream_index(ingress.frame, ingress.row, ingress.beat) > extra_armed) begin
+      stream_position_t next;
+      next = extra_beats.pop_front();
+      ingress.extra_frame = next.frame;
+      ingress.extra_row = next.row;
+      ingress.extra_beat = next.beat;
+      extra_armed = stream_index(next.frame, next.row, next.beat);
     end
   end
 
@@ -433,6 +466,8 @@ module frontend_tb;
     else $error("BENCH FAIL unknown front-end control output");
 
   // LAYER START
+  // The initial process and its tasks drive the front end at the falling edge. Verilator runs their
+  // non-blocking assignments as blocking ones, which at the rising edge race the front end's flops.
   task automatic start_layer();
     anchors_checked = 0;
     anchor_next = 0;
@@ -443,29 +478,28 @@ module frontend_tb;
     frames_seen = 0;
     framing_errors = 0;
     latency = -1;
-    pixel_front = 0;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
 
     // Configuration, offset table included, then the layer start. Idle cycles between writes carry
     // noise on cfg_addr and cfg_data, which the front end must ignore.
     foreach (cfg_writes[i]) begin
-      repeat (xorshift(random_state) % 3) begin
+      repeat (xorshift(config_random) % 3) begin
         cfg_valid <= 1'b0;
-        cfg_addr <= 6'(xorshift(random_state));
-        cfg_data <= xorshift(random_state);
-        @(posedge clk);
+        cfg_addr <= 6'(xorshift(config_random));
+        cfg_data <= xorshift(config_random);
+        @(negedge clk);
       end
       cfg_valid <= 1'b1;
       cfg_addr <= cfg_writes[i].address;
       cfg_data <= cfg_writes[i].data;
-      @(posedge clk);
+      @(negedge clk);
     end
     cfg_valid <= 1'b0;
     cfg_start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     cfg_start <= 1'b0;
     layer_running = 1'b1;
-    repeat (8) @(posedge clk);
+    repeat (8) @(negedge clk);
     ingress.start(seed, frames + 1, rows, mask_rows);
   endtask
 
@@ -478,7 +512,9 @@ module frontend_tb;
     run_seed = 1;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", run_seed));
-    random_state = seed_state(run_seed, 21);
+    config_random = seed_state(run_seed, 21);
+    limit_random = seed_state(run_seed, 23);
+    ready_random = seed_state(run_seed, 24);
     ingress.random_state = seed_state(run_seed, 22);
     ingress.masked_bumps = 1'b1;
     if ($test$plusargs("gaps")) begin
@@ -487,20 +523,20 @@ module frontend_tb;
     end
     load(case_name);
 
-    repeat (8) @(posedge clk);
+    repeat (8) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     start_layer();
 
     // A reset in the middle of the first frame, after which the layer runs again from the start
     if ($test$plusargs("reset")) begin
       while (pixel_count < 1500) begin
-        @(posedge clk);
+        @(negedge clk);
       end
       $display("%s: reset at cycle %0d after %0d pixel beats", case_name, cycle, pixel_count);
       rst_n <= 1'b0;
       layer_running = 1'b0;
-      repeat (4) @(posedge clk);
+      repeat (4) @(negedge clk);
       rst_n <= 1'b1;
       ingress.stop(4096);
       start_layer();
@@ -509,13 +545,13 @@ module frontend_tb;
     limit_cycles = longint'(cycle) + 40_000 * frames + 20_000;
     while ((frames_seen < frames || anchors_checked < anchor_rows || ingress.frame <= frames)
            && longint'(cycle) < limit_cycles) begin
-      @(posedge clk);
+      @(negedge clk);
     end
     if (frames_seen < frames || anchors_checked < anchor_rows || ingress.frame <= frames) begin
       fail($sformatf("watchdog: %0d of %0d frames, %0d of %0d anchor rows, ingress at frame %0d row %0d",
                      frames_seen, frames, anchors_checked, anchor_rows, ingress.frame, ingress.row));
     end
-    repeat (100) @(posedge clk);
+    repeat (100) @(negedge clk);
     if (framing_errors != expected_errors) begin
       fail($sformatf("%0d framing errors, expected %0d", framing_errors, expected_errors));
     end

@@ -25,15 +25,16 @@ class FrontEndCase:
     homography: tuple      # h00 h01 h02 h10 h11 h12 h20 h21 h22 in pixel units
     anchor_rows: int
     missing: tuple = None  # (frame, row counted from the first masked row, beat)
-    extra: tuple = None
+    extra: tuple = ()      # positions sent twice, in stream order
 
 
 CASES = [
     FrontEndCase("frontend_pixels", 31, 16, 2, 2, (0.97, 0.02, 1.5, -0.01, 1.1, 3.25, 0.00004, 0.00009, 1.02), 12),
     # w starts above 2 from row 5 on and falls below 0.5 along every row, where u saturates
     FrontEndCase("frontend_clamp", 43, 8, 8, 1, (7.9, 0, 3.0, 0, 1, 0.5, -0.0018, 0.002, 1.99), 10),
+    # Two repeated beats leave two stray beats ahead of the sof of frame 2, which count as one error.
     FrontEndCase("frontend_framing", 59, 8, 1, 3, (1, 0, 0, 0, 1, 0, 0, 0, 1), 4,
-                 missing=(0, 3, 40), extra=(1, 4, 100)),
+                 missing=(0, 3, 40), extra=((1, 4, 100), (1, 6, 17))),
 ]
 
 
@@ -76,12 +77,21 @@ def stream(case, layer):
             position = (frame, index // model.BEATS, index % model.BEATS)
             if position == case.missing:
                 continue
-            if position == case.extra:
+            if position in case.extra:
                 yield sof, False, data
             yield sof, eol, data
 
 
+def check_extra(case):
+    # The bench arms the next repeat only after the driver has passed the previous one, so a repeat
+    # on the very next beat would go out once with its ing_eol.
+    indices = [(frame * (case.mask_rows + case.rows) + row) * model.BEATS + beat for frame, row, beat in case.extra]
+    if any(later - earlier < 2 for earlier, later in zip(indices, indices[1:])):
+        raise ValueError(f"{case.name}: repeated beats must be in stream order and two beats apart")
+
+
 def write_case(case):
+    check_extra(case)
     layer = layer_of(case)
     frames, errors = model.ingress_frames(layer, stream(case, layer))
     if len(frames) != case.frames:
@@ -94,9 +104,10 @@ def write_case(case):
     for address, data in model.layer_writes(layer):
         if address != model.ADDR_ACC_BASE:
             lines.append(f"cfg {address >> 2:02x} {data & 0xFFFFFFFF:08x}")
-    for position, kind in ((case.missing, "missing"), (case.extra, "extra")):
-        if position is not None:
-            lines.append(f"{kind} {position[0]} {position[1]} {position[2]}")
+    if case.missing is not None:
+        lines.append("missing {} {} {}".format(*case.missing))
+    for position in case.extra:
+        lines.append("extra {} {} {}".format(*position))
     for frame, (masked, active) in enumerate(frames):
         clean = int((active == model.raw_active(layer.seed, frame, layer.rows)).all())
         lines.append(f"black {frame} {model.black_level(masked)} {clean}")
