@@ -116,5 +116,27 @@ proc chain_end {port net} {
   if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
     odb::dbNet_destroy $tie_net
   }
-  $sink connect $net
+  if {$sink ne $port} {
+    $sink connect $net
+    return
+  }
+
+  # buffer_ports leaves out a port that the RTL ties low, so the chain's last flop would drive
+  # the pin straight. The port gets a buffer of its own at the nearest point of the core. It is
+  # marked do not touch only after global_connect, which skips such instances.
+  set block [ord::get_db_block]
+  set index [regsub -all {[^0-9]} [$port getName] ""]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_out_buffer_$index]
+  set port_net [odb::dbNet_create $block scan_out_port_$index]
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::scan_port_buffers $buffer
 }

@@ -62,6 +62,10 @@ export PRE_DETAIL_PLACE_TCL = $(COMMON_DIR)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_detail_place.tcl
 export SCAN_CHAINS = 2
 
+# Extracted wires gave about 30% more slew than repair estimated on the drain path's select
+# nets of 65 to 108 loads, so repair aims 30% under the limit at every stage.
+export SLEW_MARGIN = 30
+
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
