@@ -41,7 +41,7 @@ $(addprefix integrator-,floorplan place cts route final): lane-views frontend-vi
 # HAND-OFF VIEWS
 define level_views
 .PHONY: $(1)-views
-$(1)-views:
+$(1)-views: $(1)-final
 	flow/run.sh $(1) views NUM_CORES=$(JOBS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
@@ -106,14 +106,19 @@ test-fourstate-bad:
 define level_signoff
 .PHONY: signoff-$(1)
 signoff-$(1): $(1)-final
-	$(SIGNOFF) run signoff/$(1).toml -j $(JOBS)
+	$(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --record
 	$(check_floorplan) $(1) $(call results,$(1))/6_final.odb flow/$(1)/config.mk
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_signoff,$(level))))
 
 integrator-final: lane-final frontend-final
 signoff-integrator: signoff-lane signoff-frontend
+
+# The project's own checks read the sign-off outputs of every level.
+include scripts/checks.mk
+
 signoff: signoff-integrator
+	$(MAKE) -k checks test-fourstate
 
 clean-test:
 	rm -rf $(TEST_DIR)

@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+usage() {
+  echo "usage: scripts/check_targets.sh [--lane DIR] [--frontend DIR] [--limits FILE] [--sdc MODE=FILE] --out DIR LEVEL DIR" >&2
+  exit 2
+}
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+partitions=()
+overrides=()
+limits=""
+out=""
+while [ $# -gt 0 ]; do
+  case $1 in
+    --lane|--frontend) partitions+=("$1" "$2"); shift 2 ;;
+    --sdc) overrides+=("$1" "$2"); shift 2 ;;
+    --limits) limits=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
+    -*) usage ;;
+    *) break ;;
+  esac
+done
+[ $# -eq 2 ] && [ -n "$out" ] || usage
+level=$1
+folder=$2
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+rm -rf "$out/timing" "$out/floorplan.log" "$out/timing.log"
+started=$(date +%s)
+status=0
+
+# LIMITS
+export SLVT_MAX_PCT=32
+export SRAM_LEAD_MIN_PS=40
+export SRAM_LEAD_MAX_PS=50
+if [ -n "$limits" ]; then
+  [ -s "$limits" ] || { echo "TARGETS FAIL: $limits is missing"; exit 1; }
+  source "$limits"
+fi
+
+# FLOORPLAN TARGETS
+# Utilization, channels, pin sides, SRAM orientation, chains and routing layers.
+database=$folder/layout/final.odb
+openroad -python -no_splash -exit "$root/scripts/check_floorplan.py" "$level" "$database" "$root/flow/$level/config.mk" \
+  > "$out/floorplan.log" 2>&1 || true
+grep -E "^(PASS|FAIL|FLOORPLAN)" "$out/floorplan.log" || true
+grep -q "^FLOORPLAN PASS" "$out/floorplan.log" || status=1
+
+# CLOCK PATH SLEW LIMIT
+# Only an SDC that sets set_max_transition -clock_path gives a limit. The level's SDC folder
+# is searched too, because a mode's SDC may source a shared one.
+sdc_files=("$root/flow/$level"/*.sdc)
+for (( index = 1; index < ${#overrides[@]}; index += 2 )); do
+  sdc_files+=("${overrides[$index]#*=}")
+done
+clock_slew=$(grep -h -E "^\s*set_max_transition\b.*-clock_path" "${sdc_files[@]}" 2>/dev/null \
+  | grep -o -E "\s[0-9]+(\.[0-9]+)?(\s|$)" | sort -g | head -1 | tr -d ' ' || true)
+export CLOCK_SLEW_PS=$clock_slew
+sessions=(--modes func --corners slow)
+if [ -z "$clock_slew" ]; then
+  echo "TARGET NONE clock slew: no SDC of $level sets set_max_transition -clock_path, so there is no limit to judge against"
+else
+  echo "clock slew limit $clock_slew ps from the SDC, measured in every mode at every corner"
+  sessions=()
+fi
+
+# TIMING SESSIONS
+# The SLVT share and the SRAM clock lead are read in the functional mode at the slow corner.
+"$root/scripts/flat_timing.sh" "${partitions[@]}" "${overrides[@]}" "${sessions[@]}" \
+  --extra "$root/scripts/check_targets.tcl" --out "$out/timing" "$level" "$folder" > "$out/timing.log" 2>&1 || true
+for log in "$out"/timing/*_*.log; do
+  [ -e "$log" ] || continue
+  grep -E "^(slvt|TARGET)" "$log" || true
+done
+sessions_run=$(cat "$out"/timing/*_*.log 2>/dev/null | grep -c "^TARGETS DONE" || true)
+expected=$([ -n "$clock_slew" ] && echo 6 || echo 1)
+if [ "$sessions_run" -ne "$expected" ]; then
+  echo "TARGETS ERROR: $sessions_run of $expected timing sessions finished, see $out/timing.log"
+  grep -E "^FLAT ERROR" "$out/timing.log" || true
+  status=1
+fi
+if grep -q -h "^TARGET FAIL" "$out"/timing/*_*.log 2>/dev/null; then
+  status=1
+fi
+
+echo "targets of $level took $(( $(date +%s) - started )) s"
+if [ $status -ne 0 ]; then
+  echo "TARGETS FAIL: $level"
+  exit 1
+fi
+echo "TARGETS PASS: $level"

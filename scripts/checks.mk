@@ -1,0 +1,58 @@
+# PROJECT CHECKS
+# Each check reads the sign-off output folders of the levels it needs.
+LANE_SIGNOFF ?= build/signoff/lane
+FRONTEND_SIGNOFF ?= build/signoff/frontend
+INTEGRATOR_SIGNOFF ?= build/signoff/integrator
+CHECKS_DIR ?= build/checks
+BAD_SIGNOFF ?= $(LANE_SIGNOFF)
+
+partition_folders = --lane $(LANE_SIGNOFF) --frontend $(FRONTEND_SIGNOFF)
+
+.PHONY: checks check-flat-timing check-flat-timing-bad check-scan-shift-bad check-targets-bad
+checks: check-flat-timing check-flat-timing-bad check-scan-shift-bad check-targets-bad
+
+# FLAT TIMING
+check-flat-timing:
+	scripts/flat_timing.sh $(partition_folders) --out $(CHECKS_DIR)/flat-timing integrator $(INTEGRATOR_SIGNOFF)
+
+# A core clock 243 ps tighter must fail on slack, not on a broken session.
+check-flat-timing-bad:
+	mkdir -p $(CHECKS_DIR)
+	! scripts/flat_timing.sh $(partition_folders) --sdc func=tests/cases/flat_timing_tight.sdc --modes func --corners slow \
+	  --out $(CHECKS_DIR)/flat-timing-bad integrator $(INTEGRATOR_SIGNOFF) > $(CHECKS_DIR)/flat-timing-bad.log
+	grep "^FLAT FAIL func slow" $(CHECKS_DIR)/flat-timing-bad.log
+
+# SCAN SHIFT AND TARGETS BY LEVEL
+define level_checks
+.PHONY: check-scan-shift-$(1) check-targets-$(1)
+check-scan-shift-$(1):
+	scripts/scan_shift.sh $(3) --out $(CHECKS_DIR)/scan-shift-$(1) $(1) $(2)
+
+check-targets-$(1):
+	scripts/check_targets.sh $(3) --out $(CHECKS_DIR)/targets-$(1) $(1) $(2)
+
+checks: check-scan-shift-$(1) check-targets-$(1)
+endef
+$(eval $(call level_checks,lane,$(LANE_SIGNOFF)))
+$(eval $(call level_checks,frontend,$(FRONTEND_SIGNOFF)))
+$(eval $(call level_checks,integrator,$(INTEGRATOR_SIGNOFF),$(partition_folders)))
+
+# A netlist with one scan link cut, and one with two links swapped, must each mismatch.
+check-scan-shift-bad:
+	mkdir -p $(CHECKS_DIR)
+	! scripts/scan_shift.sh --break cut --out $(CHECKS_DIR)/scan-shift-cut lane $(BAD_SIGNOFF) > $(CHECKS_DIR)/scan-shift-cut.log
+	grep "^SCAN MISMATCH" $(CHECKS_DIR)/scan-shift-cut.log
+	! scripts/scan_shift.sh --break swap --out $(CHECKS_DIR)/scan-shift-swap lane $(BAD_SIGNOFF) > $(CHECKS_DIR)/scan-shift-swap.log
+	grep "^SCAN MISMATCH" $(CHECKS_DIR)/scan-shift-swap.log
+
+# Limits that no layout meets must fail the SLVT share and the SRAM clock lead, and a clock
+# slew limit of 10 ps must fail where the SDC sets it.
+check-targets-bad:
+	mkdir -p $(CHECKS_DIR)
+	! scripts/check_targets.sh --limits tests/cases/targets_tight.sh --out $(CHECKS_DIR)/targets-tight \
+	  lane $(BAD_SIGNOFF) > $(CHECKS_DIR)/targets-tight.log
+	grep "^TARGET FAIL .* slvt share" $(CHECKS_DIR)/targets-tight.log
+	grep "^TARGET FAIL .* sram lead" $(CHECKS_DIR)/targets-tight.log
+	! scripts/check_targets.sh --sdc func=tests/cases/targets_clock_slew.sdc --out $(CHECKS_DIR)/targets-clock-slew \
+	  lane $(BAD_SIGNOFF) > $(CHECKS_DIR)/targets-clock-slew.log
+	grep "^TARGET FAIL func slow clock slew" $(CHECKS_DIR)/targets-clock-slew.log

@@ -1,0 +1,128 @@
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report $::env(FLAT_REPORT)
+set_cmd_units -time ps -capacitance fF
+suppress_msg 1212
+
+# LIBRARIES
+foreach library $::env(FLAT_LIBERTY) {
+  read_liberty $library
+}
+
+# NETLISTS
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# PARASITICS
+# The SDC asks for the mean clock arrival, so the wires must be known before it is read. Its
+# set_load then reaches only nets whose parasitics are read again after it.
+proc read_parasitics {} {
+  foreach {instance spef} $::env(FLAT_SPEF) {
+    if {$instance eq "-"} {
+      read_spef $spef
+    } else {
+      read_spef -path $instance $spef
+    }
+  }
+}
+read_parasitics
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+cd $::env(FLAT_ROOT)
+source $::env(FLAT_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+
+# The top's SDC has no SRAM of its own, so the partitions' SRAMs get their typical-view derate here.
+set srams [get_lib_cells -quiet */fakeram_256x64]
+if {[llength $srams]} {
+  set_timing_derate -cell_delay -early 0.90 $srams
+  set_timing_derate -cell_delay -late 1.10 $srams
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+read_parasitics
+
+# ANNOTATION
+# A block's SPEF read under the wrong path leaves its nets bare and its paths optimistic. Drivers
+# without a load (unread inputs, the tree's dummy loads) have no wire and are left out.
+proc loads {name} {
+  if {[catch {sta::get_port_pins_error pins $name} pins]} {
+    return 1
+  }
+  set count 0
+  foreach pin $pins {
+    foreach vertex [$pin vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        if {[[$edges next] role] eq "wire"} {
+          incr count
+        }
+      }
+      $edges finish
+    }
+  }
+  return $count
+}
+set text [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+  puts "FLAT ERROR $mode $corner: report_parasitic_annotation not understood"
+  exit 1
+}
+set bare {}
+set listed 0
+foreach line [lrange [split $text \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  incr listed
+  if {[loads $name] > 0} {
+    lappend bare $name
+  }
+}
+
+# SLACK
+set failed 0
+foreach {side check} {max setup min hold} {
+  set worst [sta::worst_slack_cmd $side]
+  set total [sta::total_negative_slack_cmd $side]
+  set count [sta::endpoint_violation_count $side]
+  if {$worst > 1e20} {
+    puts "FLAT ERROR $mode $corner: no $check path"
+    exit 1
+  }
+  puts [format "FLAT %-6s %-8s %-5s worst %9.2f ps  total %10.2f ps  failing %d" \
+          $mode $corner $check [sta::time_sta_ui $worst] [sta::time_sta_ui $total] $count]
+  if {$worst < 0} {
+    set failed 1
+  }
+}
+puts [format "FLAT %-6s %-8s wires unannotated drivers %d with loads, %d without" \
+        $mode $corner [llength $bare] [expr {$listed - [llength $bare]}]]
+if {[llength $bare]} {
+  puts "FLAT ERROR $mode $corner: no parasitics on [lrange $bare 0 4]"
+  exit 1
+}
+
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap} -digits 2 > $report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap} -digits 2 >> $report
+
+# EXTRA CHECKS
+if {$::env(FLAT_EXTRA) ne ""} {
+  source $::env(FLAT_EXTRA)
+}
+
+if {$failed} {
+  puts "FLAT FAIL $mode $corner"
+} else {
+  puts "FLAT PASS $mode $corner"
+}
+exit 0
