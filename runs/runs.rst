@@ -22,6 +22,10 @@ lane 7, clock tree        clock tree          +7.1       0           +4.8       
 lane 7, global route      global route        -16.1      -16         +5.0       0         n/a    n/a        23,732
 lane 7, final             detailed route      -0.87      -0.96       +0.28      0         0      n/a        23,732
 lane 7, sign-off          extracted, GDS      -13.2      -212        +1.0       0         0      3,482      23,732
+lane 8, clock tree        clock tree          +18.8      0           +5.0       n/a       n/a    3,420      23,127
+lane 8, global route      global route        +13.9      0           +5.0       0         n/a    3,451      23,446
+lane 8, sign-off timing   extracted           +12.1      0           +0.6       0         0      3,451      23,446
+lane 9, sign-off          extracted, GDS      +36.4      0           +2.7       0         0      3,396      23,197
 front end 1               placement           -95.7      -24,742     -13.9      n/a       n/a    n/a        24,032
 front end 2               placement           -10.2      n/a         n/a        n/a       n/a    n/a        32,055
 front end 3               placement           -16.7      -735        -7.4       n/a       n/a    n/a        31,547

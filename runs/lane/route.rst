@@ -161,3 +161,155 @@ Not checked
   was not read.
 - The east tiles (u_tile_2, u_tile_3) are clocked 15 to 21 ps ahead at the tree stage, not
   the planned 40 to 50 ps. They need no hold buffers at that lead, so no earlier tap was built.
+
+Run 8: registered drain_ready, slew margin and scan port buffers
+-----------------------------------------------------------------
+
+Run 8 takes the lane from synthesis to detailed routing again, at SUBPIXEL_BITS 7 on the same
+188.892 x 88.83 um outline, with three changes that answer the misses of run 7. The RTL is
+that of commit 9f28240, which still holds the lane's two-word fill FIFO.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+drain_ready was the lane's only input used before a register. It selected the next state of
+the drain slice, so the port drove about 90 mux selects through an OR2 and a BUFx10. The lane
+now registers it (ready_seen in u_handover), and a word is taken in a cycle in which
+drain_valid is high and drain_ready was high in the cycle before. The top's drain buffer
+counts words the same way and keeps drain_ready high only with room for two more words, the
+one that may be on its way and the next. The workload's second frame takes 262,226 cycles
+(262,221 before), and the lane and top benches and the lane's mutants pass.
+
+The slew misses were on the SRAM read-select nets of the drain path (u_handover.read_2_tile,
+behind place2263 and place2261) and on the old drain_ready fanout (place1820). Repair at global
+route judged them under 0.32 ns on its own estimate, and the extracted wires gave about 30%
+more. The lane's config.mk now sets SLEW_MARGIN to 30, so every repair_design aims at
+0.224 ns. At global route it found 36 nets to mend::
+
+    repair_design -verbose -slew_margin 30
+    [INFO RSZ-0034] Found 36 slew violations.
+    [INFO RSZ-0038] Inserted 75 buffers in 36 nets.
+
+The RTL ties scan_out low, so buffer_ports leaves both scan ports alone, and after stitching
+the port hung on the QN net of the chain's last flop. scan_out[0] had a buffer only because
+repair had put one there. The stitch (flow/common/scan.tcl) now gives every scan_out port
+without a buffer a BUFx4 of its own, placed at the nearest point of the core and marked do
+not touch after global_connect::
+
+    [INFO FLW-0915] scan: 2 scan_out ports buffered
+
+Stages
+~~~~~~
+
+Global routing has no overflow, 19.93% of the tracks in use and 176,517 um of wire. Setup
+repair there mended eight endpoints at the enable of u_anchors.u_list_gate, and the stage
+ends at +13.9 ps of setup and +5.0 ps of hold. Detailed routing took 67 minutes on a loaded
+machine, with 7,060, 783, 534, 17, 2, 2 and 0 violations per iteration.
+
+=============  ========  ========  ========  ========  =====  ======  =====  ======
+stage          WNS (ps)  TNS (ps)  hold      overflow  DRC    cells   area   hold
+                                   (ps)                               (um2)  bufs
+=============  ========  ========  ========  ========  =====  ======  =====  ======
+placed         >= +5     0                                    20,332  3,142  0
+clock tree     +18.8     0         +5.0                       23,127  3,420  2,016
+global route   +13.9     0         +5.0      0                23,446  3,451  2,260
+detail route                                           0
+extracted      +12.1     0         +0.6      0         0      23,446  3,451  2,260
+=============  ========  ========  ========  ========  =====  ======  =====  ======
+
+The placed row is the repair's own finding (no endpoint below its 5 ps margin). The clock
+tree row is read with placement parasitics and clock wires on M5, the global route row with
+the router's estimate, and the extracted row by the sign-off command's timing groups on the
+routed and filled database. The SRAM clock taps come out as in run 7: six SRAMs 34.7 to 42.4 ps ahead of
+the registers' mean of 251.3 ps, and the east tiles (u_tile_2, u_tile_3) 21.1 and 15.3 ps.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The sign-off figures of run 7 against those of run 8, both at the slow corner for setup and
+slew and at the fast corner for hold::
+
+    fail setup/func/SS: -0.013231 ns (at least 0), drain_ready to u_handover.drain_data[63]$_DFFE_PP_/D
+    pass setup/func/SS: 0.012101 ns (at least 0), u_accumulator.merge_pair[9]$_DFF_P_/QN to u_accumulator.write_data[34]$_DFF_P_/D
+    pass slew/func/SS: 0 pins over; worst _31121_/B 0.241 ns (at most 0.32)
+    pass port_buffers: 0 ports meet logic with no buffer or pad between
+
+====================  ==============================  ====================
+figure                run 7                           run 8
+====================  ==============================  ====================
+setup at SS           -13.2 ps, 30 endpoints, -212    +12.1 ps, 0
+hold at FF            +1.0 ps                         +0.6 ps
+slew over 0.32 ns     78 pins, worst 0.418 ns         0, worst 0.241 ns
+worst capacitance     22.83 fF of 23.04               13.06 fF
+scan_out buffers      scan_out[1] has none            both buffered
+cells                 23,732                          23,446
+cell area             3,482 um2                       3,451 um2
+hold buffers          2,505                           2,260
+wire, vias            140,322 um, 228,410             138,429 um, 223,296
+clock skew, latency   38.1 ps, 239 ps                 30.6 ps, 242 ps
+port register skew    23.9 ps                         19.5 ps
+====================  ==============================  ====================
+
+Not checked
+~~~~~~~~~~~
+
+- Run 8 was judged by the sign-off command's placement, routing, corners, parasitics, slack,
+  clocks and electrical groups only. Function, equivalence, DRC, LVS, power and IR drop were
+  not run on it.
+- Its RTL predates the removal of the fill FIFO and its synthesis the mapping of register
+  arrays, so the lane is routed again from synthesis, and the whole sign-off and the recorded
+  run belong to that database.
+- Hold at the fast corner is +0.6 ps, on the port path from pix_beat[2] to its input register,
+  with the port's minimum delay at 0. Flat timing at the top can read it a few picoseconds
+  worse.
+- The picture runs/lane/6_final.png is run 8 before fill.
+
+Run 9: the frozen RTL, signed off
+---------------------------------
+
+Run 9 rebuilds the lane from synthesis on the RTL of commit 3ec4d32, with the flow of run 8.
+Two changes reach the netlist. The fill FIFO of u_handover is gone, because a fill word always
+wins the tile and the FIFO's count never left zero (the coverage report's two unreachable
+lines). Synthesis now maps register arrays to flops before the rest
+(flow/common/synth_canonicalize.tcl). Yosys had widened list_u of u_anchors into two memory
+words of eight entries, so the netlist's list_u[1] held entries 8 to 15 and the rtl check
+paired it with entry 1::
+
+    Widening base width of memory list_u ... by factor 8
+
+The gate-level miss of run 7 was in the lane bench, not in the layout. Its initial process
+drove cfg_* and rst_n right after the rising edge, Verilator ran those assignments as
+blocking ones, and on the routed netlist u_config.write_valid took the old cfg_valid while
+the address and data took the new ones. The FRAMES write was lost, the lane closed the layer
+after one frame and the bench's watchdog fired at cycle 600,038. The bench now drives at the
+falling edge.
+
+The whole sign-off run on this database passes every check (build/signoff/lane, recorded in
+runs/signoff.csv)::
+
+    PASS  slack        36 of 36 items passed
+    PASS  gatesim      12 of 12 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+====================  ==============================  ==============================
+figure                run 8                           run 9 (sign-off)
+====================  ==============================  ==============================
+synthesized cells     20,577                          19,558
+setup at SS           +12.1 ps                        +36.4 ps (fill_data[40] input)
+hold at FF            +0.6 ps                         +2.7 ps (scan path in u_anchors)
+slew, capacitance     worst 0.241 ns, 13.06 fF        worst 0.248 ns, 18.13 fF
+cells, cell area      23,446, 3,451 um2               23,197, 3,396 um2
+hold buffers          2,260                           2,077 after the tree, 553 at global route
+detailed route        67 min, 7 iterations            63 min, 0 violations after 7 iterations
+IR drop               not run                         VDD 0.19%, VSS 0.99% (limit 1%)
+power at TT           not run                         55.5 mW (lane_basic run)
+====================  ==============================  ==============================
+
+Not checked
+~~~~~~~~~~~
+
+- The SRAM clock lead of the routed lane is 51.7 to 93.1 ps by the project's target check on
+  run 8, above the plan's 40 to 50 ps; run 9's figure comes from the same check in make signoff.
+- VSS drop is 0.99% against a partition share of 1%, so little margin is left.
