@@ -85,17 +85,16 @@ Both outlines are delivered until the chip floorplan settles.
      - Size
      - Pins
    * - base
-     - about 480 x 230 um
+     - 491.616 x 230.04 um
      - as above
    * - revised
-     - about 480 x 207 um
+     - 491.616 x 207.036 um
      - north, west and east pins at their exact base positions, south pins in
        the same order on the new edge
 
 The partitions are the same in both. Only the top is placed and routed again,
-from the same netlist. The outlines are fixed at RTL freeze. Until then the
-width can still grow by up to about 20 um, because it is set again from the
-partitions' final sizes.
+from the same netlist. Both outlines were fixed at RTL freeze (commit
+``3ec4d32``), from the partitions' final sizes.
 
 Hand-off views
 --------------

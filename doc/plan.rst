@@ -1020,15 +1020,35 @@ a die of 480.24 x 230.04 um, about twice as wide as tall, whose east column was
 
 The top's own logic placed at 4,694 um^2 in top-level placement run4. After the
 late change the east column alone holds it, which is 65% of the 34.88 um column
-left with the front end at 41.472 um. The die width must therefore be set again
-from the partitions' final sizes, with a 46.0 um east column (50% full), which
-gives about 491.4 um.
+left with the front end at 41.472 um. The die width is therefore set from the
+partitions' final sizes with a 46.0 um east column (50% full).
 
 ::
 
-    W = 1.152 + front end + 2 x 188.892 + 24 + 46.0 + 1.08 (core margin)
+    W = 1.152 + 41.472 + 2 x 188.892 + 24 + 46.0 + 1.08 (core margin) = 491.488 um
 
-The die is fixed at RTL freeze.
+The width is rounded up to 491.616 um, a multiple of 0.432 um, so that the die
+edge lies on the 0.054 um site grid and on the 0.144 um grid of the partitions'
+pins. With the channels snapped down to 11.952 and 11.988 um, the east column
+is 46.188 um.
+
+The outline is fixed at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Die
+     - South band
+     - East column
+   * - base
+     - 491.616 x 230.04 um
+     - 23.004 um
+     - 46.188 um
+   * - revised
+     - 491.616 x 207.036 um
+     - none
+     - 46.188 um
 
 Placement
 ~~~~~~~~~
@@ -1076,8 +1096,8 @@ Late change
 ~~~~~~~~~~~
 
 After base sign-off the south edge moves north by one tenth of the die height
-(23.00 um), because the frame-memory controller below grows. The south band is
-exactly that tenth. In the revised outline (207.04 um tall, same width) the
+(23.004 um), because the frame-memory controller below grows. The south band is
+exactly that tenth. In the revised outline (207.036 um tall, same width) the
 band is removed, the south pins keep their order on the new edge, and the
 north, west and east pins keep their exact positions. The partitions stay as
 they are, and the top is placed and routed again from the same netlist and
@@ -1298,10 +1318,38 @@ at 7. The sign-off bar is 85% of 30 mutants (26) and 70% of 20 control mutants
      - 98.6%
      - 98.0%
 
-Besides the sign-off command, our own scripts cover a floorplan check of
-utilization, keep-outs, pin sides, macro orientation, chains and routing
-layers (``scripts/check_floorplan.py``) and a check that no logic stands in the
-SRAM pin channels (``scripts/check_placed.sh``). A scan shift simulation through
-every chain, a four-state simulation (Icarus) in which no control output is
-unknown after reset, and flat timing across the hierarchy are not written
-yet.
+Besides the sign-off command, our own scripts cover what it does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+   * - ``scripts/check_floorplan.py``
+     - utilization, keep-outs, pin sides, SRAM orientation, channels, chains,
+       supplies and routing layers of a database
+   * - ``scripts/check_placed.sh``
+     - no logic in the SRAM pin channels
+   * - ``scripts/check_targets.sh``
+     - the floorplan check on the final database, SLVT share (at most 32%),
+       SRAM clock lead (40 to 50 ps), clock-path slew where an SDC limits it
+   * - ``scripts/scan_shift.sh``
+     - a pattern shifted through every chain of a final netlist, with the
+       inversions that the chain's QN links give
+   * - ``scripts/fourstate.sh``
+     - the top RTL in Icarus from unknown flops: no control output unknown
+       after either reset
+   * - ``scripts/flat_timing.sh``
+     - setup and hold across the hierarchy, every level's final netlist and
+       SPEF, every mode and corner
+
+Each is run once on a bad input that must fail, from ``make test`` (four-state
+simulation, floorplan check) or ``make signoff`` (the others).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3ec4d32``. Later commits change benches, flow and
+documents only. From here an RTL change needs a reason from a report, a review
+finding or a failing test, and it is recorded with that reason. The outline of
+the Floorplan section was fixed with it.
