@@ -1,10 +1,12 @@
-include = "signoff/integrator.limits.toml"
+include = ["signoff/integrator.limits.toml", "flow/integrator/bumps.toml"]
 design = "designs/integrator.json"
 patience = 4
 
 [vars]
 lane_views = "build/lane/views"
 frontend_views = "build/frontend/views"
+lane_gds = "build/lane/results/asap7/lane/base/6_final.gds"
+frontend_gds = "build/frontend/results/asap7/frontend/base/6_final.gds"
 results = "build/integrator/results/asap7/integrator/base"
 layout = "6_final"
 
@@ -21,13 +23,13 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "lane"
 lef = "$lane_views/lane.lef"
-gds = "build/lane/results/asap7/lane/base/6_final.gds"
+gds = "$lane_gds"
 lib = { slow = "$lane_views/lane_slow.lib", typical = "$lane_views/lane_typical.lib", fast = "$lane_views/lane_fast.lib" }
 
 [[macro]]
 name = "frontend"
 lef = "$frontend_views/frontend.lef"
-gds = "build/frontend/results/asap7/frontend/base/6_final.gds"
+gds = "$frontend_gds"
 lib = { slow = "$frontend_views/frontend_slow.lib", typical = "$frontend_views/frontend_typical.lib", fast = "$frontend_views/frontend_fast.lib" }
 
 # MODES

@@ -48,10 +48,16 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # FLOORPLAN
-# The lane stack and its margins fill the northern nine tenths, above a south band of 23.004 um.
-# The east column is wide enough to hold all of the top's cells once that band is given up.
-export DIE_AREA = 0 0 480.24 230.04
-export CORE_AREA = 1.08 1.08 479.16 228.96
+# The outline is fixed at RTL freeze. The height holds the lane stack and its margins in the
+# northern nine tenths, above a south band of 23.004 um (230.04 / 10). Across the die:
+#   1.152 (edge) + 41.472 (front end) + 2 x 188.892 (lanes) + 24 (two channels)
+#   + 46.0 (east column) + 1.08 (core margin) = 491.488 um
+# The width is rounded up to 491.616 um, a multiple of 0.432 um, so that the die edge lies on both
+# the 0.054 um site grid and the 0.144 um grid of the partitions' pins. The channels are snapped
+# down to that pin grid (11.952 and 11.988 um), so the east column comes out at 46.188 um, which
+# must hold every top cell once the south band is ceded.
+export DIE_AREA = 0 0 491.616 230.04
+export CORE_AREA = 1.08 1.08 490.536 228.96
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -67,11 +73,20 @@ export POST_RESIZE_TCL = $(COMMON_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/post_detail_place.tcl
 
 # CLOCK TREE AND REPAIR
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than through its view.
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
+
+# GDS
+# The top's GDS holds the partitions' own layouts, merged in by the flow.
+LANE_GDS ?= $(PROJECT_DIR)/build/lane/results/asap7/lane/base/6_final.gds
+FRONTEND_GDS ?= $(PROJECT_DIR)/build/frontend/results/asap7/frontend/base/6_final.gds
+export ADDITIONAL_GDS = $(LANE_GDS) $(FRONTEND_GDS)

@@ -60,9 +60,12 @@ set frontend_x [expr {ceil($core_left / $column_pitch) * $column_pitch}]
 set west_x [snap [expr {$frontend_x + $frontend_width + $channel}] $column_pitch]
 set east_x [snap [expr {$west_x + $lane_width + $channel}] $column_pitch]
 set east_column [expr {$core_right - $east_x - $lane_width}]
-if {$east_column < 15.0} {
-  utl::error FLW 4 "east column of [format %.2f $east_column] um is too narrow for the AXI slices"
+# After the late change the east column alone holds the top's cells, which needs 46.0 um.
+if {$east_column < 46.0} {
+  utl::error FLW 4 "east column of [format %.3f $east_column] um is narrower than 46.0 um"
 }
+utl::info FLW 11 [format "die %.3f x %.3f um, south band %.3f um, east column %.3f um" \
+  $die_width $die_height [expr {$band_top - [um [$die yMin]]}] $east_column]
 set frontend_y [snap [expr {$stack_bottom + ($stack_height - $frontend_height) / 2.0}] 0.048]
 
 # Lanes 0 and 1 form the west column and 2 and 3 the east. The southern lanes are mirrored so that every lane's pins face the spine.

@@ -55,6 +55,11 @@ set_output_delay {*}$register -min 0 $apb_out
 # the wires from the south pins to the east column.
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+# In the flow alone scan_en is free, and its input delay then carries the whole insertion delay of the
+# top's tree into the 943 ps bound on clk to apb_clk paths. Repair must not work on that static net.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$core -max 300 $core_scan_in

@@ -5,8 +5,16 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_partitions.tcl]
+
+# Port budgets follow the new mean arrival.
+read_sdc $::env(LEVEL_SDC)
+estimate_parasitics -placement
+
 # REPAIR
-repair_timing_helper
+# Hold repair stopped on the default buffer limit (RSZ-0060) in a top whose chains crossed
+# between clock gates, so the limit is raised.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 global_connect
 check_placement -verbose

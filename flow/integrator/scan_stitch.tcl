@@ -1,6 +1,7 @@
 # The partitions' chains 0 to 9 are wired in the RTL. The top's own scan flops form one chain a
-# clock domain, stitched by location: chain 10 takes the clk flops and chain 11 the apb_clk flops.
-# Each chain snakes from north to south, so that its last flop sits near its scan_out pin.
+# clock domain: chain 10 takes the clk flops and chain 11 the apb_clk flops. A chain visits the
+# flops of one clock gate together, each group snaking from north to south, because a shift path
+# between the gated and the free branches of the tree needs several hold buffers.
 proc clock_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -70,11 +71,29 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
-  dict lappend members $source [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  set gate [[[$inst findITerm CLK] getNet] getName]
+  dict lappend members $source [list $row [expr {$row % 2 ? -$x : $x}] $inst $gate]
 }
 
+# Groups go from north to south by their mean row, and each snakes inside itself.
 dict for {clock chain} $chains {
-  set order [lsort -integer -decreasing -index 0 [lsort -integer -index 1 [dict get $members $clock]]]
+  set groups [dict create]
+  foreach entry [dict get $members $clock] {
+    dict lappend groups [lindex $entry 3] $entry
+  }
+  set group_rows {}
+  dict for {gate entries} $groups {
+    set total 0
+    foreach entry $entries {
+      incr total [lindex $entry 0]
+    }
+    lappend group_rows [list [expr {double($total) / [llength $entries]}] $gate]
+  }
+  set order {}
+  foreach group [lsort -real -decreasing -index 0 $group_rows] {
+    set entries [dict get $groups [lindex $group 1]]
+    lappend order {*}[lsort -integer -decreasing -index 0 [lsort -integer -index 1 $entries]]
+  }
   if {[llength $order] == 0} {
     utl::error FLW 921 "scan: no $clock flop for chain $chain"
   }
@@ -102,7 +121,7 @@ dict for {clock chain} $chains {
   set pin [[lindex [$port getBPins] 0] getBBox]
   $buffer setLocation [$pin xMin] [expr {max([$pin yMin], [[$block getCoreArea] yMin])}]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 922 "scan: chain $chain holds [llength $order] $clock flops"
+  utl::info FLW 922 "scan: chain $chain holds [llength $order] $clock flops in [dict size $groups] clock gate groups"
 }
 
 # Buffers from timing-driven placement and the port buffers above have no supply yet.

@@ -1,0 +1,222 @@
+Top-level clock tree and routing
+================================
+
+Run 7 takes the top from the fixed outline through its own clock tree and global routing on M2
+to M7, and was stopped in detailed routing. Run 8 repeats placement, the tree and global routing
+with the scan chains ordered by clock gate. Setup is read at the slow corner and hold at the fast
+corner, with the derates and uncertainty of the functional constraints. The partitions are timed by
+their views, and the views of this run are stand-ins (see the last section), so every figure
+here is an estimate.
+
+Outline
+-------
+
+The partitions are final in size (lane 188.892 x 88.83 um, front end 41.472 x 189.54 um), so
+the die width is set from them with a 46.0 um east column, as config.mk derives. The width is
+rounded up to a multiple of 0.432 um, which keeps the die edge on the site grid and on the
+partitions' 0.144 um pin grid. The floorplan script prints the result::
+
+   [INFO FLW-0011] die 491.616 x 230.040 um, south band 23.004 um, east column 46.188 um
+
+============  ==================  ==================
+quantity      run 6               run 7
+============  ==================  ==================
+die           480.24 x 230.04 um  491.616 x 230.04 um
+south band    23.004 um           23.004 um
+east column   34.88 um            46.188 um
+============  ==================  ==================
+
+Every west and east pin stays in the northern nine tenths and the south pins keep their order.
+Placement on the new outline gives +13.0 ps of setup at the slow corner and +0.55 ps of hold at
+the fast corner with ideal clocks, against +36.0 and +0.6 ps in run 6. The longer wires from the
+south pins and the spine to the wider east column take the difference.
+
+Power grid and bumps
+--------------------
+
+M8 and M9 straps (1.6 um) of each net now repeat every 10.8 um instead of 21.6 um, so that a
+16 um bump always covers at least one strap of its own net. flow/integrator/bump_map.tcl finds
+the M9 straps in the floorplan database and writes flow/integrator/bumps.toml, which sign-off
+includes as its power sources. The bumps stand on a 36 um checkerboard, centred in the northern
+nine tenths so that all of them survive the late change, and each feeds five points along every
+strap of its net under the pad::
+
+   [INFO FLW-0032] 42 VDD and 42 VSS bumps, 270 and 285 source points
+
+Clock tree
+----------
+
+The partitions' clock pins are taken off the clock net before the tree (cts_pre.tcl), so that
+the builder clocks only the top's registers and clock gates. After the tree,
+clock_partitions.tcl gives the partitions a branch of their own: a root buffer, one buffer
+between the lanes for the four lane leaves, and a leaf buffer outside each clock pin. Each
+partition's latency is the midpoint of the shortest and longest clock tree path in its slow
+Liberty, and its pin must arrive that much ahead of the top registers' mean.
+
+The first version delayed the register tree with a chain and then padded each leaf with a chain
+of assumed 14 ps buffers. The placed front-end view gave its clock pin 813 fF, so its branch
+arrived late, the register tree got 21 delay buffers (mean 1,042 ps) and the lanes still ended
+283 ps early::
+
+   [INFO FLW-0053] top registers' mean clock arrival 1042.1 ps at the slow corner, 21 buffers of delay ahead of their tree
+   [INFO FLW-0054] u_lane_0/clk at 553.9 ps, latency 204.6 ps, registers -283.5 ps from the top's mean
+
+The run was stopped. The script now looks for the latest buffer output of the register tree that
+leaves no partition late, moves the partition root there, and pads early partitions with a chain
+whose step is measured after each try. In run 7 the search ended back on the port net, so the
+lanes were padded by chains alone. All five partitions land within 14 ps::
+
+   [INFO FLW-0053] top registers' mean clock arrival 542.4 ps at the slow corner, partition root on clk
+   [INFO FLW-0054] u_frontend/clk at 550.4 ps, latency 0.0 ps, registers +8.0 ps from the top's mean
+   [INFO FLW-0054] u_lane_0/clk at 324.3 ps, latency 204.6 ps, registers -13.5 ps from the top's mean
+
+The top's own tree is deep. The builder keeps the 143 clock gates on a tree of their own,
+balances it against the free registers with delay buffers, and builds a tree below each gate,
+so the registers' mean arrival is 542 ps at the slow corner. Three builder settings were tried
+on the placed database (BUFx12 only with -balance_levels, the same with 50 um buffer spacing
+and 40 um clusters, and -no_insertion_delay). None brought the worst hold skew at the fast
+corner below 158 ps. In the paths we read, the free branch is bound by long leaf wires and the
+gated one by cells, so the two part at the fast corner. We kept BUFx12 with -balance_levels.
+
+Two constraint problems showed once the clocks were real:
+
+- scan_en carries the tree's whole insertion delay into the 943 ps bound between clk and
+  apb_clk, and repair worked on 8,000 scan enable pins at -335 ps. In the flow alone, where
+  scan_en is free, its setup paths are now false. Sign-off holds it low by case analysis and
+  never reads that exception.
+- Hold repair at 15 ps margin stopped on the buffer limit after 6,302 buffers (RSZ-0060). The
+  margin is now 8 ps, which covers the 4 to 6 ps that flat timing adds, and repair may use up to
+  40% buffers.
+
+Repair after the tree then inserts 8,612 hold buffers, nearly all on scan shift paths between
+the gated and the free branches.
+
+Scan chains by clock gate
+-------------------------
+
+The hold buffers of run 7 sit on scan shift paths, because chain 10 was stitched by location
+alone and so stepped between the branches of different clock gates at almost every flop. The
+stitching script now keeps the flops of one clock gate together (85 groups on clk, 60 on
+apb_clk) and snakes each group from north to south. Run 8 places and builds the tree again with
+that order and nothing else changed::
+
+   [INFO FLW-0922] scan: chain 10 holds 8231 clk flops in 85 clock gate groups
+   [INFO FLW-0053] top registers' mean clock arrival 564.7 ps at the slow corner, partition root on net8289
+   [INFO FLW-0054] u_frontend/clk at 552.2 ps, latency 0.0 ps, registers -12.5 ps from the top's mean
+   [INFO FLW-0054] u_lane_0/clk at 363.6 ps, latency 204.6 ps, registers +3.5 ps from the top's mean
+
+=======================================  =======  =======
+after the tree                           run 7    run 8
+=======================================  =======  =======
+hold endpoints before repair (8 ps)      5,730    826
+worst hold before repair (ps)            -98.2    -78.9
+hold buffers inserted                    8,612    2,270
+setup endpoints left (clock gates)       1        5
+=======================================  =======  =======
+
+The worst hold paths are now the AXI read data inputs into u_r_slice.skid_data, whose registers
+are clocked about 80 ps after the mean at the fast corner. The partition root moved to a tap of
+the register tree this time, and all partitions land within 13 ps.
+
+Global routing of run 8 needs 10 extra iterations instead of 30 and ends with no overflow and
+578,404 um of wire. Repair leaves nine clock gate enables short by up to 22.7 ps and needs only
+76 more hold buffers::
+
+   final |       5 |     214 |       26 |      0 |    21 |    +0.0% |  -22.688 |    -1102.6 |      -68.7 |      9 | u_mover.g_lane\[0\].u_fill.u_output_gate.u_cell/ENA
+   [INFO RSZ-0032] Inserted 76 hold buffers.
+
+Run 8 was not taken into detailed routing, because it could not have ended before sign-off.
+
+Routing
+-------
+
+Global routing on M2 to M7 needs 30 extra iterations and ends with no overflow, 557,038 um of
+wire and 11.3% of the derated tracks in use. Repair at global route leaves clock gate enables
+short and inserts 1,712 more hold buffers::
+
+   final |      10 |     388 |       30 |      0 |    24 |    +0.0% | -159.668 |    -1110.2 |    -1934.5 |     32 | u_r_slice.u_main_gate.u_cell/ENA
+   [INFO RSZ-0032] Inserted 1712 hold buffers.
+
+Every setup miss ends on the enable of a clock gate. The gates sit high in the tree, about 250 ps
+ahead of the registers whose state drives their enables, and the AXI slices' gates take their
+enables from input ports whose budget counts from the registers' mean.
+
+Detailed routing was stopped 21 minutes into its first iteration, at 20% of the die, because
+at that pace it could not end in time for sign-off. It was slowing down in the east column, which
+holds the top's logic and all 10,324 hold buffers::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       Completing 20% with 237 violations.
+
+Clock arrivals
+--------------
+
+On the globally routed database of run 7, with placement parasitics and one corner a session,
+the lanes' registers stay within 9 ps of the top registers' mean at both corners. The front
+end's stand-in view has no latency, so its row shows the branch alone.
+
+==========  ============  ========  ==========  ========  ==========
+partition   latency SS    pin SS    registers   pin FF    registers
+            (ps)          (ps)      SS (ps)     (ps)      FF (ps)
+==========  ============  ========  ==========  ========  ==========
+u_lane_0    204.6         424.3     -1.7        308.5     +8.7
+u_lane_3    204.6         422.8     -3.2        307.2     +7.4
+u_frontend  0             625.4     -5.2        405.7     -34.5
+==========  ============  ========  ==========  ========  ==========
+
+The top registers' mean is 630.6 ps at the slow corner and 440.2 ps at the fast corner with the
+platform's clock wire model, and 542.4 ps with clock wires on M5 as the tree was built. The lane's
+fast latency is 140.4 ps. The registers column is pin arrival plus latency minus the mean.
+
+Checks
+------
+
+The floorplan check passes on the placed databases of runs 7 and 8 (FLOORPLAN PASS, all 8,711
+scan flops on 12 chains, no chain on a synchronizer stage, west and east pins in the northern
+nine tenths). The early sign-off run on the globally routed database of each run passes every
+check that it makes (run 7 shown)::
+
+   PASS  constrained  19 of 19 items passed, 102 s
+   PASS  exceptions   3 of 3 items passed, 102 s
+   PASS  sdc          21 of 21 items passed, 103 s
+   SIGNOFF PARTIAL integrator (not signed off): 5 passed
+
+With the front end's placed view in its place, sdc failed on the 10% derate of a typical-only
+view, because that view's typical Liberty was a copy of its slow one. The early run above uses
+the front end's routed views.
+
+Results
+-------
+
+============  ========  ========  =====  ========  =====  ======  =====  ======
+stage         WNS (ps)  TNS (ps)  hold   overflow  DRC    cells   area   hold
+                                  (ps)                            (um2)  bufs
+============  ========  ========  =====  ========  =====  ======  =====  ======
+placed        +13.0     0         +0.55                   25,957  4,781  0
+clock tree    n/a       n/a       +8.0                                   8,612
+global route  -159.8    -1,952    -1.5   0                38,509  5,933  10,324
+run 8 placed  +13.1     0         +0.6                    26,106  4,794  0
+run 8 tree    n/a       n/a       +8.0                                   2,270
+run 8 global  -22.8     -75.7     +8.1   0                30,699  5,360  2,346
+============  ========  ========  =====  ========  =====  ======  =====  ======
+
+Setup is at the slow corner and hold at the fast corner, each from the flow's own report at that
+stage. The clock tree stage has no report after repair. Its setup repair started at -271.4 ps on
+clock gate enables and ended with one of them still failing, and its hold figure is repair's
+last. Cells and area leave out the 3,651 taps and the partitions. Hold buffers are counted from
+the start of each run.
+
+What was not checked
+--------------------
+
+- The lane's final views were not ready. The lane is represented by views written from its
+  routed run 7 database (one corner a session) and that run's GDS, and the front end by its
+  placed views with the clock pin's capacitance set to 15 fF and its clock tree path to 0,
+  because a placed view has ideal clocks. The top's netlist is that of run 6, from before the
+  lane registered drain_ready.
+- No top has been routed, so sign-off has judged only the constraints and taps (early run). Slack
+  with extracted parasitics, clocks, electrical rules, routing, power, IR drop at the bumps, DRC,
+  LVS and the GDS merge are unchecked, and there is no layout picture of a final top.
+- The tap search of clock_partitions.tcl moves the root buffer to the tap, which changes the
+  branches' own delays. It settled in run 8 and fell back to the port net in run 7.
