@@ -36,17 +36,38 @@ front end 7               placement           -84.9      -2,353      -14.0      
 front end 8               placement repair    (-89.0)    n/a         n/a        n/a       n/a    n/a        n/a
 front end 9               placement           -6.5       -32.9       -14.4      n/a       n/a    3,317      27,108
 front end 10              placement           -0.8       -1.6        -14.1      n/a       n/a    3,292      26,805
+front end 11, clock tree  clock tree          +5.4       0           +5.0       n/a       n/a    3,433      28,111
+front end 11, routing     global route        +5.0       0           +5.0       0         n/a    n/a        28,227
+front end 11, final       detailed route      +15.8      0           +2.6       0         0      n/a        28,227
+front end 11, sign-off    extracted, GDS      +16.9      0           +2.6       0         0      3,447      28,227
+front end 12, clock tree  clock tree          +4.9       0           +4.6       n/a       n/a    3,439      28,198
+front end 12, routing     global route        +4.9       0           +5.0       0         n/a    n/a        28,305
+front end 12, final       detailed route      +18.2      0           +0.5       0         0      n/a        28,305
+front end 12, sign-off    extracted, GDS      +18.2      0           +0.5       0         0      3,452      28,305
 top 1                     global placement    -929.9     -1,269,215  n/a        n/a       n/a    4,070      28,075
 top 2                     placement           -288.4     -2,882.5    +0.7       n/a       n/a    4,494      21,819
 top 3                     placement           -176.7     -5,867.4    +0.6       n/a       n/a    4,487      22,387
 top 4                     placement           -1.5       -1.5        +0.4       n/a       n/a    4,694      23,236
 top 5                     placement           +37.0      0           +1.0       n/a       n/a    4,667      23,138
 top 6                     placement           +36.0      0           +0.6       n/a       n/a    4,680      23,229
+top 7                     placement           +13.0      0           +0.6       n/a       n/a    4,781      25,957
+top 7, clock tree         clock tree          n/a        n/a         +8.0       n/a       n/a    n/a        n/a
+top 7, global route       global route        -159.8     -1,952      -1.5       0         n/a    5,933      38,509
+top 8                     placement           +13.1      0           +0.6       n/a       n/a    4,794      26,106
+top 8, clock tree         clock tree          n/a        n/a         +8.0       n/a       n/a    n/a        n/a
+top 8, global route       global route        -22.8      -75.7       +8.1       0         n/a    5,360      30,699
 ========================  ==================  =========  ==========  =========  ========  =====  =========  ======
 
 Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
 runs/lane/route.rst: the final row is the flow's own report with one SPEF for both corners,
-the sign-off row the whole sign-off run on the extracted layout and its GDS. Figures in
+the sign-off row the whole sign-off run on the extracted layout and its GDS. Lane 8 is the
+second routing of runs/lane/route.rst, with drain_ready registered in the RTL; its last row
+comes from the sign-off command's layout and timing groups alone, without GDS. Lane 9 is
+the lane of the frozen RTL, signed off whole (SIGNOFF PASS). Front end 11 and 12
+are the routed front end of runs/frontend/route.rst (run 12 with the SRAM grid's smaller
+halo): their final rows are read in one session for each corner from the SPEF, and their
+sign-off rows come from the whole sign-off run. Figures in
 parentheses are the last that repair printed before the run was stopped. The top's runs use estimated
-partition views (runs 1 and 2) or the partitions' placed views (runs 3 to 6); its cells are
+partition views (runs 1 and 2), the partitions' placed views (runs 3 to 6) or the
+stand-ins of runs/integrator/route.rst (runs 7 and 8); its cells are
 its own, the partitions aside. n/a marks a figure that the run's report did not give.

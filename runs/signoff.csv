@@ -1,4 +1,17 @@
 name,figure,value
+frontend,bench_cycles,20284
+frontend,cell_area_um2,3452.11
+frontend,core_area_um2,7838.21
+frontend,die_area_um2,7860.6
+frontend,excepted_endpoints,0
+frontend,exceptions,2
+frontend,hold_slack_ns,0.000543
+frontend,period_ns,0.943
+frontend,power_mw,15.9991
+frontend,setup_slack_ns,0.018187
+frontend,synth_cells,26475
+frontend,timed_endpoints,10298
+frontend,wire_length_um,115687
 lane,bench_cycles,43236
 lane,cell_area_um2,3395.62
 lane,core_area_um2,16677.3

@@ -44,3 +44,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops after the floorplan and stitched by location after global placement, and the RTL ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ing_data[15]", "ing_data[14]", "ing_data[13]", "ing_data[12]", "ing_data[31]", "ing_data[30]", "ing_data[29]", "ing_data[28]", "ing_data[47]", "ing_data[46]", "ing_data[45]", "ing_data[44]", "ing_data[63]", "ing_data[62]", "ing_data[61]", "ing_data[60]"]
+reason = "each pixel is 12 bits in a 16-bit field of the ingress beat, and the interface leaves the top four bits of every field unused"

@@ -50,7 +50,7 @@ export CORE_AREA = 0 0.27 41.472 189.27
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
-export PDN_TCL = $(COMMON_DIR)/pdn_partition.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/post_floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
@@ -65,8 +65,13 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/post_detail_place.tcl
 export SCAN_CHAINS = 2
 
 # CLOCK TREE AND REPAIR
+export PRE_CTS_TCL = $(COMMON_DIR)/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 5
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
