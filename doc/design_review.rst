@@ -5,8 +5,7 @@ The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it in three classes: ordinary
 operation, limits and errors with mode changes, and budgets. Each finding below
 has a failing case, and the plan was fixed before the specification was written.
-Every high and medium finding is covered by a testbench run or a flow run. Runs
-that do not exist yet are marked as planned.
+Every high and medium finding is covered by a testbench run or a flow run.
 
 Findings
 --------
@@ -29,8 +28,8 @@ Findings
        H = (2 x lane height + 12 um + margins) / 0.9, about 230 um, with the
        width about twice that. The front end is as tall as the stack, and the
        east column is sized for the top's cells after the change.
-     - floorplan check on top-level placement run4, base outline, passed.
-       The die width must be set again for the wider placed lane, and the
+     - floorplan check on top runs 7 and 8 on the base outline fixed at RTL
+       freeze (491.616 x 230.04 um, a 46.188 um east column), passed. The
        revised outline is not placed yet.
    * - 2
      - A two-beat read buffer a lane, with an AR only when it has room, allows
@@ -45,8 +44,8 @@ Findings
        over a drain read. Each tile SRAM is handed over by itself after its
        two rows, so it is free for 1,536 cycles. The write side holds three
        beats a lane.
-     - workload, 262,227 cycles a frame, and axi, 314,981 cycles with
-       latency about 400 and back-pressure. At exactly half bandwidth and
+     - workload, 262,226 cycles a frame, and axi, 316,492 cycles with
+       latency about 400 and back-pressure (CI on commit f322f95). At exactly half bandwidth and
        400 cycles of latency the frame takes 265,368 cycles, 603 over the
        limit, which is open.
    * - 3
@@ -128,8 +127,9 @@ Findings
        20,413 placed cells at 53.0% in a lane of 188.892 x 88.83 um. The
        lane's clock tree (lane run 7) hangs each SRAM 15 to 60 ps ahead of the
        registers and needs 2,017 hold buffers after the tree, none of them on
-       SRAM inputs (5,171 with the SRAMs late); the routed lane has 23,732
-       cells.
+       SRAM inputs (5,171 with the SRAMs late). The signed-off lane (run 9)
+       has 23,197 cells with 2,630 hold buffers at 54.4%, and its SRAMs lead by
+       52.7 to 91.9 ps after routing, over the planned 40 to 50 ps (listed).
    * - 11
      - SRAMs rotated to put their pin edge toward the logic need 168 um for four
        in half a lane, and unrotated pairs in 165 um leave 7.8 um channels for
@@ -150,9 +150,9 @@ Findings
        and shift paths between the asynchronous clocks go untimed.
      - low
      - The top has one chain for each clock domain.
-     - scan stitching by the odb script at placement, and the floorplan check
-       of the chains on top-level placement run4. The scan shift simulation
-       is planned.
+     - scan stitching by the odb script at placement, the floorplan check of
+       the chains on top runs 7 and 8, and the scan shift simulation
+       (scripts/scan_shift.sh) through the 12 chains of the placed top.
 
 The review also noted that where dv/dy varies over the frame by more than about
 4%, the lanes wait for ingress in the steeper part and a frame takes more than
@@ -184,7 +184,7 @@ from the findings.
      - high
      - Still open and listed. The specification now states the condition as a
        bound on the drift of the needed row against the arriving row, with the
-       frame-time formula. The tilt run measures 268,214 cycles a frame. The
+       frame-time formula. The tilt run measures 268,219 cycles a frame. The
        shortfall must be settled with the customer.
      - tilt
    * - 15

@@ -864,14 +864,15 @@ and S = 24. T is then 256 x 1048 = 268,288 cycles before the lanes' own
 overhead, above the 264,765-cycle limit. The same figure follows from build
 row 512 alone. It needs source row 537, which arrives 536 rows after the first
 accumulator write, and the 512 build rows from there on take at least
-512 x 256 cycles. The tilt run measures 268,214 cycles, which is 3,449 over
+512 x 256 cycles. The tilt run measures 268,219 cycles, which is 3,454 over
 the limit. This case is open and must be settled with the customer.
 
 Measured
 ~~~~~~~~
 
 The top-level bench reports the time from the first to the last accumulator
-write of a frame after the first, on the RTL at SUBPIXEL_BITS 7.
+write of a frame after the first, on the frozen RTL (CI on commit ``f322f95``
+for the listed runs; the half-bandwidth figure is from an earlier RTL).
 
 .. list-table::
    :header-rows: 1
@@ -880,9 +881,9 @@ write of a frame after the first, on the RTL at SUBPIXEL_BITS 7.
      - Frame memory
      - Cycles
      - Against 264,765
-   * - workload
-     - latency 100, always ready
-     - 262,227
+   * - workload, ``+latency=400``
+     - latency 400, always ready
+     - 262,226
      - met
    * - workload, ``+ready=50 +latency=400``
      - latency 400, ready or valid half of the time on every channel
@@ -891,14 +892,14 @@ write of a frame after the first, on the RTL at SUBPIXEL_BITS 7.
    * - axi
      - latency about 400 with jitter, ready or valid half of the time,
        IDs interleaved, one error response each way
-     - 314,981
+     - 316,492
      - not checked
    * - tilt
      - latency 100, always ready
-     - 268,214
-     - 3,449 over
+     - 268,219
+     - 3,454 over
 
-- The workload's 83 cycles over 262,144 put the lanes' overhead o below 0.1
+- The workload's 82 cycles over 262,144 put the lanes' overhead o below 0.1
   cycle a row.
 - At exactly half bandwidth and 400 cycles of latency the frame is 603 cycles
   over, so the memory condition stated at the top of this section is not quite
@@ -1288,11 +1289,10 @@ Every top-level run and every lane and front-end run passes on the RTL at
 SUBPIXEL_BITS 7. The frame times are in the Throughput section. The apb run
 takes 27,570 cycles, since it no longer waits for a whole layer.
 
-Sign-off runs the benches on RTL and on netlists, with mutants from the first
-landing whose testbench passes and coverage from RTL freeze on. The mutant and
-coverage figures below were taken at SUBPIXEL_BITS 6 and have not been repeated
-at 7. The sign-off bar is 85% of 30 mutants (26) and 70% of 20 control mutants
-(14), so the integrator's 24 is below it.
+Sign-off runs the benches on RTL and on netlists, with mutants and coverage
+in CI. The sign-off bar is 85% of 30 mutants (26) and 70% of 20 control
+mutants (14). The figures below come from CI on commit ``f322f95``, on the
+frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1303,20 +1303,20 @@ at 7. The sign-off bar is 85% of 30 mutants (26) and 70% of 20 control mutants
      - Lines covered
      - Branches covered
    * - lane
-     - 28 of 30
-     - 15 of 20
-     - 98.2%
-     - 96.8%
-   * - front end
      - 27 of 30
+     - 15 of 20
+     - 99.7%
+     - 99.6%
+   * - front end
+     - 26 of 30
      - 19 of 20
-     - 97.8%
-     - 96.9%
+     - 97.9%
+     - 97.1%
    * - integrator
-     - 24 of 30
+     - 27 of 30
      - 17 of 20
-     - 98.6%
-     - 98.0%
+     - 99.9%
+     - 99.8%
 
 Besides the sign-off command, our own scripts cover what it does not measure:
 
