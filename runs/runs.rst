@@ -56,6 +56,8 @@ top 7, global route       global route        -159.8     -1,952      -1.5       
 top 8                     placement           +13.1      0           +0.6       n/a       n/a    4,794      26,106
 top 8, clock tree         clock tree          n/a        n/a         +8.0       n/a       n/a    n/a        n/a
 top 8, global route       global route        -22.8      -75.7       +8.1       0         n/a    5,360      30,699
+top 9, placed             placement           n/a        n/a         n/a        n/a       n/a    4,695      23,217
+top 9, clock tree         clock tree          -66.2      -1,112      -26.7      n/a       n/a    5,247      27,783
 ========================  ==================  =========  ==========  =========  ========  =====  =========  ======
 
 Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
@@ -69,5 +71,6 @@ halo): their final rows are read in one session for each corner from the SPEF, a
 sign-off rows come from the whole sign-off run. Figures in
 parentheses are the last that repair printed before the run was stopped. The top's runs use estimated
 partition views (runs 1 and 2), the partitions' placed views (runs 3 to 6) or the
-stand-ins of runs/integrator/route.rst (runs 7 and 8); its cells are
+stand-ins of runs/integrator/route.rst (runs 7 and 8), and run 9 the signed-off partitions'
+views; its cells are
 its own, the partitions aside. n/a marks a figure that the run's report did not give.

@@ -207,10 +207,39 @@ clock gate enables and ended with one of them still failing, and its hold figure
 last. Cells and area leave out the 3,651 taps and the partitions. Hold buffers are counted from
 the start of each run.
 
+Run 9: final partition views
+----------------------------
+
+Run 9 starts again from synthesis on the frozen RTL, with the signed-off lane (lane run 9) and
+front end (front-end run 12) as views, and the flow of run 8. Synthesis gives 22,659 cells and
+placement 23,217 without taps (4,695 um2), and the clock tree with its repair brings it to
+27,783 (5,247 um2). The views' clock latencies are 171.5 ps for
+the lane and 212.3 ps for the front end, against the 204.6 ps and 0 of the stand-ins. With them
+the partition branch lands late::
+
+   [INFO FLW-0053] top registers' mean clock arrival 538.9 ps at the slow corner, partition root on delaynet_35_clk
+   [INFO FLW-0054] u_frontend/clk at 406.8 ps, latency 212.3 ps, registers +80.2 ps from the top's mean
+   [INFO FLW-0054] u_lane_0/clk at 419.4 ps, latency 171.5 ps, registers +52.1 ps from the top's mean
+
+clock_partitions.tcl chooses the tap from the branch delay measured before the move, and then
+pads early partitions with delay chains. It has no step for a branch that arrives late after
+the root buffer is moved, and it reports the miss without stopping. Repair after the tree then
+leaves both checks short::
+
+    final |       3 |     200 |       14 |      0 |    21 |    +0.0% |  -66.213 |    -1111.9 |     -334.1 |      7 | u_mover.g_lane\[0\].u_fill.requests\[5\]$_SDFF_PP0_/D
+    final |       0 |    2444 |            0 |    +0.2% | -26.721 | -641.409 | u_frontend/ing_valid
+   [INFO RSZ-0032] Inserted 2444 hold buffers.
+
+The hold misses are the top's registers that drive partition inputs, since the partitions'
+registers now sample 52 to 80 ps after them. The branch must be rebuilt so that the root is
+taken from a tap early enough for the latest partition after the move, with the others padded,
+before this run can go further. Global routing of run 9 needed more than ten extra iterations to
+remove overflow, and the run was not taken to detailed routing.
+
 What was not checked
 --------------------
 
-- The lane's final views were not ready. The lane is represented by views written from its
+- Runs 7 and 8 use stand-in views. The lane is represented by views written from its
   routed run 7 database (one corner a session) and that run's GDS, and the front end by its
   placed views with the clock pin's capacitance set to 15 fF and its clock tree path to 0,
   because a placed view has ideal clocks. The top's netlist is that of run 6, from before the
