@@ -58,6 +58,7 @@ top 8, clock tree         clock tree          n/a        n/a         +8.0       
 top 8, global route       global route        -22.8      -75.7       +8.1       0         n/a    5,360      30,699
 top 9, placed             placement           n/a        n/a         n/a        n/a       n/a    4,695      23,217
 top 9, clock tree         clock tree          -66.2      -1,112      -26.7      n/a       n/a    5,247      27,783
+top 9, global route       global route        -156.3     -1,190      (-33.2)    0         n/a    n/a        n/a
 ========================  ==================  =========  ==========  =========  ========  =====  =========  ======
 
 Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of

@@ -233,8 +233,17 @@ leaves both checks short::
 The hold misses are the top's registers that drive partition inputs, since the partitions'
 registers now sample 52 to 80 ps after them. The branch must be rebuilt so that the root is
 taken from a tap early enough for the latest partition after the move, with the others padded,
-before this run can go further. Global routing of run 9 needed more than ten extra iterations to
-remove overflow, and the run was not taken to detailed routing.
+before this run can go further.
+
+Global routing ends with no overflow, 12.0% of the tracks in use and 589,734 um of wire. Setup
+repair there ends at -156.3 ps on the AXI read slice's clock gate, and hold repair stalls at
+-33.2 ps on the front end's ingress inputs, whose registers sample after the top's::
+
+    final |      86 |     287 |       34 |      2 |    43 |    -0.0% | -156.278 |    -1190.2 |    -1275.5 |     23 | u_r_slice.u_main_gate.u_cell/ENA
+     1200 |       0 |     580 |            0 |    +0.1% | -33.229 | -1835.558 | u_frontend/ing_data[52]
+
+The run was stopped in that hold repair, since buffers cannot make up a clock that is 80 ps
+late, and it was not taken to detailed routing.
 
 What was not checked
 --------------------

@@ -27,8 +27,8 @@ parasitics. Every path through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top not routed, -66.2 ps after its clock tree (open) | lane run 9, front-end run 12 (sign-off); top run 9 (flow report) |
-| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top -26.7 ps after hold repair at its clock tree (open) | as above |
+| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top not routed, -156.3 ps at global route (open) | lane run 9, front-end run 12 (sign-off); top run 9 (flow report) |
+| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top -33.2 ps in hold repair at global route (open) | as above |
 | sustained rate | second frame at most 264,765 cycles | 262,226 cycles | bench run workload (memory latency 400), CI at `f322f95` |
 | ingress to line-buffer write | at most 10 cycles | 5 edges | front-end bench, lane RTL |
 | lane cells | about 20,000 placed | 19,558 synthesized, 23,197 routed with 2,630 hold buffers | lane run 9 |
@@ -69,7 +69,8 @@ Open, each with its figure in `signoff/pending` or the run records:
   `runs/integrator/route.rst`) its own clock tree puts the registers' mean at 539 ps, and
   the partitions' clock branch arrives 51 to 80 ps after it, so hold repair at the clock tree
   stops at -26.7 ps on partition inputs and setup stays at -66.2 ps on clock-gate enables of
-  the tile mover. Detailed routing of an earlier run (run 7, stand-in views) was stopped at 20%
+  the tile mover. Global routing has no overflow, but setup falls to -156.3 ps there and hold
+  repair stalled at -33.2 ps, so the run was stopped before detailed routing. Detailed routing of an earlier run (run 7, stand-in views) was stopped at 20%
   of the die. The top's bump map, grid to M9 and clock scripts are in place, but IR drop,
   DRC, LVS and extracted timing at the top, the flat timing across all levels, the scan shift
   simulation of the final top and the levels check have not been run.
