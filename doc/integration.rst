@@ -99,32 +99,43 @@ from the same netlist. Both outlines were fixed at RTL freeze (commit
 Hand-off views
 --------------
 
-The Makefile will build these views for each outline from the signed-off
-databases. None exists yet.
+``make views`` builds the views of each level from its final database, and
+``make signoff`` rebuilds and signs off every level first. The partitions'
+views exist for the signed-off lane (lane run 9) and front end (front-end run
+12). The top's own views wait for a routed top, and so do both outlines'
+hand-off.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Use
-     - Status
+     - Lane and front end
+     - Top
    * - GDS
      - layout
+     - ``6_final.gds`` of the flow
      - to come
    * - LEF
      - abstract with pins and blockages
+     - ``build/LEVEL/views/LEVEL.lef``
      - to come
    * - Liberty
-     - timing model, slow and fast corners
+     - timing model at SS, TT and FF, each written in a session of its own
+       from constraints without a driving cell
+     - ``build/LEVEL/views/LEVEL_{slow,typical,fast}.lib``
      - to come
    * - netlist
-     - Verilog of the top and partitions
+     - Verilog of the final database
+     - ``6_final.v`` of the flow
      - to come
    * - SPEF
      - extracted parasitics
+     - ``6_final.spef`` of the flow, and sign-off's own at each corner
      - to come
    * - SDC
      - constraints of both modes
+     - ``flow/LEVEL/LEVEL_func.sdc`` and ``LEVEL_shift.sdc``
      - to come
 
 Frame timing for software
@@ -132,8 +143,8 @@ Frame timing for software
 
 Every frame is resampled onto exactly 1024 build rows, whatever ROWS is, and a
 lane makes one build pixel per cycle. A frame therefore takes at least 262,144
-cycles (247.2 us) of accumulation. The workload run measures 262,227 cycles
-with frame memory at 100 cycles of latency. Ingress of one frame takes
+cycles (247.2 us) of accumulation. The workload run measures 262,226 cycles
+with frame memory at 400 cycles of latency. Ingress of one frame takes
 (MASK_ROWS + ROWS) x 256 cycles when ``ing_valid`` stays high. The frame period
 is the longer of the two, and where the block is the slower one it holds the
 receiver off with ``ing_ready``.
