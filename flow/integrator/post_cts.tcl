@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] clock_partitions.tcl]
 
 # Port budgets follow the new mean arrival.
@@ -14,6 +15,11 @@ estimate_parasitics -placement
 # REPAIR
 # Hold repair stopped on the default buffer limit (RSZ-0060) in a top whose chains crossed
 # between clock gates, so the limit is raised.
+repair_timing_helper -max_buffer_percent 40
+
+# Clock gates whose enables repair left short are clocked later, and repair runs again for the
+# hold time that this takes from the paths into their registers.
+source [file join [file dirname [info script]] clock_gate_skew.tcl]
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 global_connect
