@@ -56,8 +56,16 @@ set stack_bottom [expr {ceil(($band_top + $north_room / 2.0) / $row_pitch) * $ro
 set south_row $stack_bottom
 set north_row [expr {$stack_bottom + $lane_height + $spine}]
 
-set frontend_x [expr {ceil($core_left / $column_pitch) * $column_pitch}]
-set west_x [snap [expr {$frontend_x + $frontend_width + $channel}] $column_pitch]
+# The ingress ports on the west edge face the front end's pins, and each port needs a buffer.
+# With the front end against the core's edge the buffers stood east of it, and every ingress net
+# crossed the front end twice (top run 10: 197 ps from ing_data[1] to its pin at the slow corner).
+# A column of rows is left between the core's edge and the front end for them, taken from the
+# channel between the front end and the lanes, so that the lanes and the east column keep
+# their places.
+set port_column 4.032
+set frontend_left [expr {ceil($core_left / $column_pitch) * $column_pitch}]
+set frontend_x [expr {$frontend_left + $port_column}]
+set west_x [snap [expr {$frontend_left + $frontend_width + $channel}] $column_pitch]
 set east_x [snap [expr {$west_x + $lane_width + $channel}] $column_pitch]
 set east_column [expr {$core_right - $east_x - $lane_width}]
 # After the late change the east column alone holds the top's cells, which needs 46.0 um.

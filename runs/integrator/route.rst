@@ -245,6 +245,73 @@ repair there ends at -156.3 ps on the AXI read slice's clock gate, and hold repa
 The run was stopped in that hold repair, since buffers cannot make up a clock that is 80 ps
 late, and it was not taken to detailed routing.
 
+Runs 10 to 12: the top's clock rebuilt
+--------------------------------------
+
+Runs 10 to 12 start from the placed database of run 9 and change only the clock scripts that
+run after the tree.
+
+Leaves. The builder balances the register tree by levels, not delays. On run 9's tree the
+leaves of the free registers nearest the root, in the south band, drove their registers 80 to
+100 ps before those at the far end of the east column, and that skew set the worst setup path
+(-68.2 ps from u_fill.in_flight[5] to u_fill.requests[5]: launched at 600 ps, captured at 439 ps).
+clock_leaves.tcl pads each leaf buffer or clock gate that drives only registers, and whose
+output arrives more than 12 ps before the registers' 80th percentile, with delay buffers ahead
+of its input, sized in two passes from the step each chain measured::
+
+   [INFO FLW-0060] 495 of 911 clock leaves padded with 723 buffers to 589.2 ps; leaves now 572.1 to 641.3 ps at the slow corner
+
+Partitions. clock_partitions.tcl now hangs each group (the four lanes, and the front end) on a
+tap of its own, reached by a repeated trunk (a buffer at the start and every 60 um), walks to
+earlier taps while the group is late, and pads it with delay buffers for the smallest miss at
+either corner. The last buffer's size is chosen from five to trim the step. The partitions'
+latency shrinks from the slow to the fast corner about as the top's tree does (lane 171.5 to
+109.3 ps, front end 212.3 to 132.6 ps, top mean 559 to 357 ps), so both corners can be met
+together.
+
+Run 10 fed the four lane leaves from one spine buffer with four unrepeated 100 um wires. After
+the tree the lanes were within 17 ps on placement parasitics, but global routing gave those
+wires (74 fF) about 150 ps where placement estimated 60, and the lanes' registers then sampled
+81 to 96 ps after the top's mean (467 and 452 ps at the pins against 371 planned; top mean
+570.5 ps, registers' 5th to 95th percentile 550 to 604 ps). The lane leaves now hang on one
+branch buffer for each column of lanes, fed from the spine through repeated trunks. Run 12
+places them so::
+
+   [INFO FLW-0053] top registers' mean clock arrival 560.3 ps at the slow and 357.4 ps at the fast corner
+   [INFO FLW-0054] u_frontend/clk slow: pin 347.7 ps, latency 212.3 ps, registers -0.3 ps; fast: pin 211.0 ps, latency 132.6 ps, registers -13.8 ps from the top's mean
+   [INFO FLW-0054] u_lane_0/clk slow: pin 390.7 ps, latency 171.5 ps, registers +1.9 ps; fast: pin 250.9 ps, latency 109.3 ps, registers +2.8 ps from the top's mean
+
+Clock gates. A gate is clocked about 100 ps before its registers, so its enable has that
+much less time. clock_gate_skew.tcl runs after repair and delays the clock of each gate whose
+enable is still short, by a chain of buffers ahead of its clock pin, as far as the setup slack
+of the paths from the gate's registers allows; repair then runs again for hold. In run 12 the
+AXI read slice's two gates took three buffers each::
+
+   [INFO FLW-0062] u_r_slice.u_main_gate.u_cell: enable -55.5 ps, 3 buffers ahead of its clock, enable now 20.4 ps, its registers' paths 174.6 ps
+   [INFO FLW-0062] u_r_slice.u_skid_gate.u_cell: enable -40.6 ps, 3 buffers ahead of its clock, enable now 33.4 ps, its registers' paths 619.9 ps
+       final |       0 |       0 |        0 |      0 |     1 |    +0.0% |    5.025 |    -1063.9 |        0.0 |      0 | clone_1_u_mover.g_lane\[1\].u_drain.u_tag_gate.u_cell/ENA
+       final |       0 |    1325 |            0 |    +0.1% |   8.024 |   0.000 | u_mover.g_lane[0].u_fill.read_address[1]$_DFF_P_/SI
+
+=======================================  ==========  ==========  ==========
+after the tree and its repair            run 9       run 10      run 12
+=======================================  ==========  ==========  ==========
+setup WNS (ps, flow report)              -66.2       -35.6       +5.0
+hold WNS (ps, flow report)               -26.7       +8.0        +8.0
+hold buffers                             2,444       2,234       3,542
+=======================================  ==========  ==========  ==========
+
+Global routing of run 10 ended with no overflow (12.3% of the tracks, 600,691 um) and setup at
+-198.1 ps, 17 endpoints, all on paths from the late lanes or into the front end's ingress
+pins; hold was met with 449 more buffers.
+
+Ingress ports. The ingress ports on the west edge face the front end's pins 1.15 um away, but
+each port needs a buffer, and with the front end against the core's edge the buffers stood east
+of it. Every ingress net crossed the front end twice: in run 10, 197 ps from ing_data[1] to the
+front end's pin at the slow corner (setup -55.9 ps there). The floorplan now leaves a column of
+rows 4.032 um wide between the core's edge and the front end for the port buffers, taken from the
+channel between the front end and the lanes (now 7.920 um), so that the lanes, the east column and
+the outline keep their places. Run 13 places the top again with it.
+
 What was not checked
 --------------------
 
