@@ -5,7 +5,16 @@
 # paths that start at the gate's registers allow, since those lose what the enable gains. Hold
 # repair then covers the paths into the gate's registers, which gain hold time they must keep.
 # This file is sourced inside the flow's hook procedure, so the names that its procedures share
-# are global.
+# are global. An ECO on extracted parasitics sets ::gate_parasitics to an empty command, so that
+# they are kept.
+
+proc gate_update_parasitics {} {
+  if {[info exists ::gate_parasitics]} {
+    eval $::gate_parasitics
+  } else {
+    estimate_parasitics -placement
+  }
+}
 
 proc gate_slack {pin} {
   return [get_property [get_pins $pin] slack_max]
@@ -39,7 +48,7 @@ proc gate_launch_slack {gate} {
 
 set gate_margin 10.0
 set gate_step 25.0
-estimate_parasitics -placement
+gate_update_parasitics
 set gate_moves 0
 foreach gate_inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$gate_inst getMaster] getName]]} continue
@@ -72,7 +81,7 @@ foreach gate_inst [[ord::get_db_block] getInsts] {
   }
   $gate_clock disconnect
   $gate_clock connect $gate_net
-  estimate_parasitics -placement
+  gate_update_parasitics
   utl::info FLW 62 [format "%s: enable %.1f ps, %d buffers ahead of its clock, enable now %.1f ps, its registers' paths %.1f ps" \
     $gate_name $gate_enable $gate_count [gate_slack $gate_name/ENA] [gate_launch_slack $gate_inst]]
   incr gate_moves

@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# One ECO round on a routed level: flow/LEVEL/eco.tcl on SOURCE's 6_final.odb, written as the
+# flow variant VARIANT's 6_1_fill.odb, then the flow's final report and merged GDS for it.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+if [ $# -lt 3 ]; then
+  echo "usage: scripts/eco.sh LEVEL SOURCE_VARIANT VARIANT [VAR=VALUE ...]" >&2
+  exit 2
+fi
+level=$1
+source_variant=$2
+variant=$3
+shift 3
+
+results=$root/build/$level/results/asap7/$level
+if [ ! -f "$results/$source_variant/6_final.odb" ]; then
+  echo "eco.sh: $results/$source_variant/6_final.odb not found" >&2
+  exit 1
+fi
+for kind in results logs reports objects; do
+  mkdir -p "$root/build/$level/$kind/asap7/$level/$variant"
+done
+cp "$results/$source_variant/6_final.odb" "$results/$variant/eco_source.odb"
+cp "$results/$source_variant/6_final.sdc" "$results/$variant/eco_source.sdc"
+# The final stages look for the routed database and its constraints of their own variant.
+for file in 1_2_yosys.v 1_2_yosys.sdc 5_route.sdc; do
+  if [ -f "$results/$source_variant/$file" ]; then cp "$results/$source_variant/$file" "$results/$variant/"; fi
+done
+cp -a "$root/build/$level/objects/asap7/$level/$source_variant/." "$root/build/$level/objects/asap7/$level/$variant/"
+
+"$root/flow/run.sh" "$level" run FLOW_VARIANT="$variant" RUN_SCRIPT="$root/flow/$level/eco.tcl" \
+  RUN_LOG_NAME_STEM=6_0_eco "$@"
+"$root/flow/run.sh" "$level" do-6_final.sdc FLOW_VARIANT="$variant" "$@"
+"$root/flow/run.sh" "$level" do-6_report FLOW_VARIANT="$variant" "$@"
+"$root/flow/run.sh" "$level" do-gds FLOW_VARIANT="$variant" "$@"
