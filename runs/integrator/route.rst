@@ -312,6 +312,51 @@ rows 4.032 um wide between the core's edge and the front end for the port buffer
 channel between the front end and the lanes (now 7.920 um), so that the lanes, the east column and
 the outline keep their places. Run 13 places the top again with it.
 
+Run 13: placed again with the port column
+-----------------------------------------
+
+Run 13 repeats floorplan, placement, the tree and global routing from run 9's netlist with
+the port column and the clock scripts of run 12. The front end stands at (5.184, 31.344) and the
+lanes where they were::
+
+   [INFO FLW-0010] u_frontend R0 at (5.184, 31.344) to (46.656, 220.884)
+   [INFO FLW-0010] u_lane_0 R0 at (54.576, 132.150) to (243.468, 220.980)
+
+Placement ends at +5.7 ps of setup and +0.57 ps of hold with ideal clocks (flow metrics). After
+the tree::
+
+   [INFO FLW-0060] 704 of 907 clock leaves padded with 1088 buffers to 622.4 ps; leaves now 611.2 to 689.0 ps at the slow corner
+   [INFO FLW-0053] top registers' mean clock arrival 594.3 ps at the slow and 376.1 ps at the fast corner
+   [INFO FLW-0054] u_frontend/clk slow: pin 385.0 ps, latency 212.3 ps, registers +3.0 ps; fast: pin 232.5 ps, latency 132.6 ps, registers -10.9 ps from the top's mean
+   [INFO FLW-0054] u_lane_0/clk slow: pin 422.2 ps, latency 171.5 ps, registers -0.5 ps; fast: pin 269.3 ps, latency 109.3 ps, registers +2.5 ps from the top's mean
+   [INFO FLW-0062] u_r_slice.u_main_gate.u_cell: enable -68.0 ps, 4 buffers ahead of its clock, enable now 29.3 ps, its registers' paths 238.8 ps
+   [INFO FLW-0063] 3 clock gates delayed for their enables
+       final |       0 |       1 |        0 |      0 |     1 |    +0.0% |    5.624 |    -1104.1 |        0.0 |      0 | clone_1_u_mover.g_lane\[1\].u_drain.u_tag_gate.u_cell/ENA
+
+Global routing needs no extra iterations (4 minutes, against 22 extra iterations and 24 minutes in run 12) and ends with no
+overflow, 11.85% of the tracks and 582,738 um of wire. Repair leaves two clock gate enables of
+lane 1's fill slots short, and hold is met::
+
+       final |       9 |      29 |        2 |      0 |     6 |    -0.0% |   -7.947 |    -1131.9 |      -13.3 |      2 | u_mover.g_lane\[1\].u_fill.g_slot\[0\].u_gate.u_cell/ENA
+       final |       0 |     652 |            0 |    +0.1% |   8.022 |   0.000 | u_mover.written_through[96]$_SDFF_PN1_/D
+
+On the global-route parasitics the top registers' mean is 610.9 ps (slow) and 385.0 ps (fast),
+their 5th to 95th percentile 578 to 674 ps, the lanes' registers +10 ps from the mean and the
+front end's 0 ps at the slow corner.
+
+=====================================  ==========  ==========  ==========
+global route                           run 10      run 12      run 13
+=====================================  ==========  ==========  ==========
+setup WNS (ps, flow report)            -198.1      -92.0       -7.9
+violating endpoints                    17          22          2
+hold WNS (ps)                          +8.0        +8.0        +8.0
+overflow                               0           0           0
+extra iterations                       19          22          0
+=====================================  ==========  ==========  ==========
+
+Run 12 was not routed further, since its worst paths were the ingress nets that the port column
+shortens. Run 13 went on to detailed routing with 11 threads.
+
 What was not checked
 --------------------
 
