@@ -59,6 +59,13 @@ top 8, global route       global route        -22.8      -75.7       +8.1       
 top 9, placed             placement           n/a        n/a         n/a        n/a       n/a    4,695      23,217
 top 9, clock tree         clock tree          -66.2      -1,112      -26.7      n/a       n/a    5,247      27,783
 top 9, global route       global route        -156.3     -1,190      (-33.2)    0         n/a    n/a        n/a
+top 10, clock tree        clock tree          -35.6      -55.3       +8.0       n/a       n/a    n/a        n/a
+top 10, global route      global route        -198.1     -1,306      +8.0       0         n/a    n/a        n/a
+top 12, clock tree        clock tree          +5.0       0           +8.0       n/a       n/a    n/a        n/a
+top 12, global route      global route        -92.0      -931.7      +8.0       0         n/a    n/a        n/a
+top 13, placed            placement           +5.7       0           +0.57      n/a       n/a    4,695      23,181
+top 13, clock tree        clock tree          +5.6       0           +8.0       n/a       n/a    5,527      31,109
+top 13, global route      global route        -7.9       -13.3       +8.0       0         n/a    5,589      31,806
 ========================  ==================  =========  ==========  =========  ========  =====  =========  ======
 
 Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
@@ -74,4 +81,7 @@ parentheses are the last that repair printed before the run was stopped. The top
 partition views (runs 1 and 2), the partitions' placed views (runs 3 to 6) or the
 stand-ins of runs/integrator/route.rst (runs 7 and 8), and run 9 the signed-off partitions'
 views; its cells are
-its own, the partitions aside. n/a marks a figure that the run's report did not give.
+its own, the partitions aside. Runs 10 and 12 start from run 9's placement with the new clock
+scripts, and run 13 places again with the port column (runs/integrator/route.rst). From top
+run 10 on, TNS is the endpoint TNS of the flow's repair report (earlier top rows give its
+start-point figure). n/a marks a figure that the run's report did not give.

@@ -82,6 +82,9 @@ export LEVEL_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
 
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 
