@@ -27,17 +27,17 @@ parasitics. Every path through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top not routed, -156.3 ps at global route (open) | lane run 9, front-end run 12 (sign-off); top run 9 (flow report) |
-| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top -33.2 ps in hold repair at global route (open) | as above |
+| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top -7.9 ps at global route, not yet routed in detail (open) | lane run 9, front-end run 12 (sign-off); top run 13 (flow report) |
+| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top +8.0 ps at global route (open until sign-off) | as above |
 | sustained rate | second frame at most 264,765 cycles | 262,226 cycles | bench run workload (memory latency 400), CI at `f322f95` |
 | ingress to line-buffer write | at most 10 cycles | 5 edges | front-end bench, lane RTL |
 | lane cells | about 20,000 placed | 19,558 synthesized, 23,197 routed with 2,630 hold buffers | lane run 9 |
 | front-end cells | about 22,000 | 26,475 synthesized, 28,305 routed with 956 hold buffers | front-end run 12 |
-| top's own cells | about 10,000 | 22,659 synthesized, 23,217 placed, 27,783 after the clock tree with 2,444 hold buffers | top run 9 |
+| top's own cells | about 10,000 | 22,659 synthesized, 23,181 placed, 31,806 at global route, with 1,088 leaf delay buffers in the clock tree and 5,328 hold buffers | top run 13 |
 | SRAMs | 33 | 33 (eight a lane, one in the front end) | synthesis |
 | SLVT share | at most 32% | lane 0.96%, front end 1.6% | lane run 9 (target check), front-end run 12 |
 | utilization | lanes 53%, front end 52% | lane 54.4%, front end 53.6% after routing (53.0% and 51.6% placed) | floorplan check on lane run 9, front-end run 12 |
-| channels between partitions | at most 12 um | 11.952 and 11.988 um | top floorplan (FLW-0011) |
+| channels between partitions | at most 12 um | 7.920 um (front end to lanes) and 11.988 um (between the lanes) | top floorplan of run 13 (FLW-0010) |
 | layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | partitions route M2 to M5 (sign-off routing check); top M2 to M7 with straps on M8 and M9 | lane run 9, front-end run 12; top flow |
 | outline | about twice as wide as tall, fixed at RTL freeze | 491.616 x 230.04 um, south band 23.004 um, east column 46.188 um (fixed) | top floorplan, run 8 onward |
 | static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21% VDD, 0.34% VSS; top not run | lane run 9, front-end run 12 (sign-off) |
@@ -65,15 +65,16 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top is not routed and not signed off. On the final partition views (top run 9,
-  `runs/integrator/route.rst`) its own clock tree puts the registers' mean at 539 ps, and
-  the partitions' clock branch arrives 51 to 80 ps after it, so hold repair at the clock tree
-  stops at -26.7 ps on partition inputs and setup stays at -66.2 ps on clock-gate enables of
-  the tile mover. Global routing has no overflow, but setup falls to -156.3 ps there and hold
-  repair stalled at -33.2 ps, so the run was stopped before detailed routing. Detailed routing of an earlier run (run 7, stand-in views) was stopped at 20%
-  of the die. The top's bump map, grid to M9 and clock scripts are in place, but IR drop,
-  DRC, LVS and extracted timing at the top, the flat timing across all levels, the scan shift
-  simulation of the final top and the levels check have not been run.
+- The top is not routed in detail and not signed off. Top run 13 (`runs/integrator/route.rst`)
+  places the top on the final partition views with a column of rows for the ingress port
+  buffers west of the front end, builds its clock with the project's leaf balancing, partition
+  branches and clock-gate skew, and ends global routing with no overflow, setup -7.9 ps on two
+  clock-gate enables and hold met (flow report). Its detailed routing left 20,463 violations
+  after the first pass, mostly on M2 to M4 in the east column, and had not ended at this
+  commit; run 14 repeats global routing with less of the low layers. IR drop, DRC, LVS and
+  extracted timing at the top, the flat timing across all levels, the scan shift simulation of
+  the final top and the levels check have not been run. An ECO stage (`scripts/eco.sh`) is
+  written for the last misses on the routed top and has not yet been run.
 - The SRAM clock lead is 52.7 to 91.9 ps in the routed lane and 52.3 ps in the front end
   (target check on lane run 9 and front-end run 12), above the plan's 40 to 50 ps. Sign-off timing passes with it, but the tap placement in post_cts.tcl is
   aimed on placement parasitics and drifts after routing.
