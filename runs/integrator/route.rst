@@ -357,6 +357,36 @@ extra iterations                       19          22          0
 Run 12 was not routed further, since its worst paths were the ingress nets that the port column
 shortens. Run 13 went on to detailed routing with 11 threads.
 
+Detailed routing of run 13 (11 threads) took 60 minutes for its first pass and left 20,463
+violations, nearly all on M2 to M4, with 511,025 um of wire (M2 121,833 um, M3 123,613 um, M4
+131,611 um, M5 to M7 133,966 um)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0    871      0    279      0    237      0     30      0     11      0      3
+   Metal Spacing      141    539      0   1113      0    768      0    204      0    106      0     20
+   Short                0   2109    127    830     24    597     32    109      7    105      2     14
+   eolKeepOut           0   4386      0   1009      0   1230      0    153      0     50      0      9
+
+Its second pass stood at 11,449 violations at 70% of the die after 50 minutes, and the run was
+stopped there: at that pace it could not have ended, and been extracted and signed off, within
+the session.
+
+Run 14: less of the low layers
+------------------------------
+
+Global routing had used 23% of M2's derated tracks and 3 to 9% of M5 to M7's, on the platform's
+flat derate of a quarter. Run 14 repeats global routing from run 13's tree with adjustments of
+0.6 on M2, 0.45 on M3, 0.35 on M4 and 0.15 on M5 to M7 (flow/integrator/pre_global_route.tcl).
+M2's demand falls from 236,203 to 131,834 tracks and M3's from 233,188 to 174,242, and M5 to M7
+take the difference; the wire grows from 582,738 to 631,912 um. Routing needs 13 extra
+iterations and ends with no overflow. Repair starts at -80.1 ps on 63 endpoints and ends with
+setup and hold met::
+
+       final |      48 |      63 |        9 |      1 |     6 |    -0.0% |    5.248 |    -1150.5 |        0.0 |      0 | u_w_slice.u_main_gate.u_cell/ENA
+       final |       0 |       2 |            0 |    +0.0% |   7.418 |   0.000 | u_mover.g_lane[1].u_drain.g_slot[1].g_word[2].value[24]$_DFF_P_/SI
+
+Run 14 then went into detailed routing with 12 threads.
+
 What was not checked
 --------------------
 
