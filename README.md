@@ -27,8 +27,8 @@ parasitics. Every path through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top -7.9 ps at global route, not yet routed in detail (open) | lane run 9, front-end run 12 (sign-off); top run 13 (flow report) |
-| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top +8.0 ps at global route (open until sign-off) | as above |
+| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top +5.2 ps at global route, not routed in detail (open) | lane run 9, front-end run 12 (sign-off); top run 14 (flow report) |
+| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top +7.4 ps at global route (open until sign-off) | as above |
 | sustained rate | second frame at most 264,765 cycles | 262,226 cycles | bench run workload (memory latency 400), CI at `f322f95` |
 | ingress to line-buffer write | at most 10 cycles | 5 edges | front-end bench, lane RTL |
 | lane cells | about 20,000 placed | 19,558 synthesized, 23,197 routed with 2,630 hold buffers | lane run 9 |
@@ -65,16 +65,19 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top is not routed in detail and not signed off. Top run 13 (`runs/integrator/route.rst`)
-  places the top on the final partition views with a column of rows for the ingress port
-  buffers west of the front end, builds its clock with the project's leaf balancing, partition
-  branches and clock-gate skew, and ends global routing with no overflow, setup -7.9 ps on two
-  clock-gate enables and hold met (flow report). Its detailed routing left 20,463 violations
-  after the first pass, mostly on M2 to M4 in the east column, and had not ended at this
-  commit; run 14 repeats global routing with less of the low layers. IR drop, DRC, LVS and
-  extracted timing at the top, the flat timing across all levels, the scan shift simulation of
-  the final top and the levels check have not been run. An ECO stage (`scripts/eco.sh`) is
-  written for the last misses on the routed top and has not yet been run.
+- The top is not routed in detail and not signed off, so it has no GDS. Top run 13
+  (`runs/integrator/route.rst`) places the top on the final partition views with a column of
+  rows for the ingress port buffers west of the front end, builds its clock with the project's
+  leaf balancing, partition branches and clock-gate skew, and ends global routing with no
+  overflow, setup -7.9 ps on two clock-gate enables and hold met (flow report). Its detailed
+  routing left 20,463 violations after the first pass, nearly all on M2 to M4, and was stopped
+  in the second pass (11,449 at 70% of the die). Run 14 repeats global routing from the same
+  tree with less of M2 to M4: M2's demand falls by 44%, and setup (+5.2 ps) and hold (+7.4 ps)
+  are met at global route (flow report). Its detailed routing was started and has not ended at
+  this commit. IR drop, DRC, LVS and extracted timing at the top, the flat timing across all
+  levels, the scan shift simulation of the final top and the levels check have not been run.
+  An ECO stage (`scripts/eco.sh`) is written for the last misses on the routed top and has not
+  yet been run, so it is untested.
 - The SRAM clock lead is 52.7 to 91.9 ps in the routed lane and 52.3 ps in the front end
   (target check on lane run 9 and front-end run 12), above the plan's 40 to 50 ps. Sign-off timing passes with it, but the tap placement in post_cts.tcl is
   aimed on placement parasitics and drifts after routing.
