@@ -1033,6 +1033,13 @@ edge lies on the 0.054 um site grid and on the 0.144 um grid of the partitions'
 pins. With the channels snapped down to 11.952 and 11.988 um, the east column
 is 46.188 um.
 
+The front end then stood against the core's edge, so that the ingress ports'
+buffers stood east of it and every ingress net crossed it twice (top run 10:
+197 ps from ing_data[1] to its pin at the slow corner). From top run 13 the
+front end moves 4.032 um east, leaving a column of rows for those buffers, and
+its channel to the lanes narrows to 7.920 um. The lanes, the east column and
+the outline are unchanged.
+
 The outline is fixed at RTL freeze:
 
 .. list-table::
