@@ -385,7 +385,19 @@ setup and hold met::
        final |      48 |      63 |        9 |      1 |     6 |    -0.0% |    5.248 |    -1150.5 |        0.0 |      0 | u_w_slice.u_main_gate.u_cell/ENA
        final |       0 |       2 |            0 |    +0.0% |   7.418 |   0.000 | u_mover.g_lane[1].u_drain.g_slot[1].g_word[2].value[24]$_DFF_P_/SI
 
-Run 14 then went into detailed routing with 12 threads.
+Run 14 then went into detailed routing with 14 threads. Its first pass, against run 13's at the
+same share of the die (the router's own counts)::
+
+   ==========  ==========================  ==========================
+   share       run 13 (11 threads)         run 14 (14 threads)
+   ==========  ==========================  ==========================
+   30%         5,467 (7.1 min)             3,356 (5.3 min)
+   50%         5,579 (19.5 min)            3,451 (13.2 min)
+   70%         10,673 (27.5 min)           6,163 (18.6 min)
+   80%         13,434 (39.5 min)           7,972 (27.9 min)
+   ==========  ==========================  ==========================
+
+The session ended with run 14 in that first pass, so it has no final count, GDS or sign-off run.
 
 What was not checked
 --------------------
