@@ -24,10 +24,24 @@ proc eco_report {label} {
 eco_extract
 eco_report "routed"
 
-# Snapshot of every instance's master and place, to find what the round changes.
+# Snapshot of every instance's master and place, and of every net's pins, to find what the
+# round changes. Repair can remove a buffer and join its nets without moving any cell.
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+  return [lsort $pins]
+}
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set net_pins {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
+  dict set net_pins [$net getName] [eco_net_pins $net]
 }
 
 remove_fillers
@@ -37,10 +51,29 @@ set ::gate_parasitics {}
 source [file join [file dirname [info script]] clock_gate_skew.tcl]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+# Only new and resized cells move in legalization: the others are locked around it.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+utl::info FLW 72 "[llength $locked] unchanged cells held in legalization"
 
-# Nets on instances that are new, resized or moved lose their wires and are routed again.
+# Nets on instances that are new, resized or moved, and nets whose pins changed, lose their
+# wires and are routed again.
 set touched {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $net_pins $name] && [dict get $net_pins $name] eq [eco_net_pins $net]} continue
+  dict set touched $name $net
+}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
