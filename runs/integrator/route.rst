@@ -397,7 +397,25 @@ same share of the die (the router's own counts)::
    80%         13,434 (39.5 min)           7,972 (27.9 min)
    ==========  ==========================  ==========================
 
-The session ended with run 14 in that first pass, so it has no final count, GDS or sign-off run.
+That first attempt ended with the session. Detailed routing of run 14 was started again from
+its global-route database with 14 threads. Its passes (the router's counts and times)::
+
+   ==========  ====================  ==========  ==========================
+   iteration   violations after it   elapsed     note
+   ==========  ====================  ==========  ==========================
+   0           14,465                54 min      run 13: 20,463 in 60 min
+   1           2,373                 105 min
+   2           1,805                 46 min
+   3           91                    37 min
+   4           30                    55 min      guide-tile pass
+   5           19 at 70% of the die  over 20 min guide-tile pass, under way
+   ==========  ====================  ==========  ==========================
+
+After the first pass the violations stood on M2 (eolKeepOut 2,703, recheck 2,379, short 679),
+M3 and M4; after the third, 438 of 1,805 were eolKeepOut on M2. From the fourth pass on, most
+of each pass runs on one thread (about 90% of one core), waiting for a few windows with
+violations, so the router's time no longer falls with its count. Run 14 had not ended detailed
+routing at the last commit, so it has no GDS and no sign-off run.
 
 What was not checked
 --------------------
