@@ -408,7 +408,9 @@ its global-route database with 14 threads. Its passes (the router's counts and t
    2           1,805                 46 min
    3           91                    37 min
    4           30                    55 min      guide-tile pass
-   5           19 at 70% of the die  over 20 min guide-tile pass, under way
+   5           19                    29 min      guide-tile pass
+   6           19                    26 min      guide-tile pass
+   7           under way                         stubborn-tile pass
    ==========  ====================  ==========  ==========================
 
 After the first pass the violations stood on M2 (eolKeepOut 2,703, recheck 2,379, short 679),
@@ -416,6 +418,18 @@ M3 and M4; after the third, 438 of 1,805 were eolKeepOut on M2. From the fourth 
 of each pass runs on one thread (about 90% of one core), waiting for a few windows with
 violations, so the router's time no longer falls with its count. Run 14 had not ended detailed
 routing at the last commit, so it has no GDS and no sign-off run.
+
+The router's report after its sixth pass (reports/.../5_route_drc.rpt-5.rpt of run 14) puts all
+19 violations in the east column: 14 at x 458.8 to 469.5 um, y 143.3 to 168.4 um, among the
+tile mover's drain-slot clock gates (the gated clocks of u_mover.g_lane[0] and [2], their
+tree nets on M3 to M5 against signal nets), one at (476.6, 167.4) and two at (487.3, 97.7)
+on M3 beside a VSS strap. The cell area of the global-route database, counted in 10 um bins
+(taps and fill left out, read by an ad-hoc OpenROAD script), is highest in just these places:
+0.86 to 0.90 of the bin along the east edge at y 40 to 100 um (the AXI register slices at their
+pins), 0.86 at x 470 to 480, y 130 to 140, and 0.74 to 0.81 around x 450 to 470, y 130 to 170,
+against the placement's target density of 0.55. Hold buffers and the clock tree's cells were
+added there after global placement. Relieving these bins (padding or a local density limit in
+the east column, judged at global route) is the next change to the top's placement.
 
 What was not checked
 --------------------
