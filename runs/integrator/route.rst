@@ -419,7 +419,7 @@ of each pass runs on one thread (about 90% of one core), waiting for a few windo
 violations, so the router's time no longer falls with its count. Run 14 had not ended detailed
 routing at the last commit, so it has no GDS and no sign-off run.
 
-The router's report after its sixth pass (reports/.../5_route_drc.rpt-5.rpt of run 14) puts all
+The router's report after its sixth pass (runs/integrator/route_drc_r14.txt) puts all
 19 violations in the east column: 14 at x 458.8 to 469.5 um, y 143.3 to 168.4 um, among the
 tile mover's drain-slot clock gates (the gated clocks of u_mover.g_lane[0] and [2], their
 tree nets on M3 to M5 against signal nets), one at (476.6, 167.4) and two at (487.3, 97.7)
