@@ -427,9 +427,42 @@ on M3 beside a VSS strap. The cell area of the global-route database, counted in
 (taps and fill left out, read by an ad-hoc OpenROAD script), is highest in just these places:
 0.86 to 0.90 of the bin along the east edge at y 40 to 100 um (the AXI register slices at their
 pins), 0.86 at x 470 to 480, y 130 to 140, and 0.74 to 0.81 around x 450 to 470, y 130 to 170,
-against the placement's target density of 0.55. Hold buffers and the clock tree's cells were
-added there after global placement. Relieving these bins (padding or a local density limit in
-the east column, judged at global route) is the next change to the top's placement.
+against the placement's target density of 0.55. The same bins read 0.54 to 0.59 after global
+and detailed placement (3_3_place_gp and 3_place of run 14) and 0.76 to 0.90 after the clock
+tree step (4_cts), so the clock tree and its repair pack them. In the east-edge strip (x 480 to
+490 um, y 40 to 100 um) that step left 2,275 hold buffers (BUFx2, 166 um2) before the
+AXI read-channel slice's registers, about nine for each input; among the mover's drain slots
+(x 450 to 480 um, y 130 to 170 um) 1,455 scan flops, 251 leaf delay buffers and the gated
+clocks' own trees.
+
+Run 15: delay cells for hold
+----------------------------
+
+The flow's list of cells not to use bars every cell with xp in its name, and with it the
+delay cells HB1xp67 to HB4xp67. Run 15 repeats the clock tree step from run 14's placement
+with those four cells free (the other xp cells stay barred; make's command line names the
+list). Against run 14's clock tree (the same as run 13's), from the flow's repair reports and
+a count of the databases:
+
+=====================================  ==============  ==============
+after the clock tree step              run 14          run 15
+=====================================  ==============  ==============
+hold cells                             4,676 (341 um2) 2,258 (231 um2)
+cells, without taps                    31,109          28,659
+cell area, without taps                5,526.9 um2     5,412.4 um2
+setup WNS at SS                        +5.6 ps         -10.0 ps
+hold WNS at FF                         +8.0 ps         +5.4 ps
+densest 10 um bin in the east column   0.90            0.82
+east-edge strip, hold cells            2,275 BUFx2     841 HB4xp67
+=====================================  ==============  ==============
+
+The delay cells halve the hold cells and their area, and the east edge's densest bin falls from
+0.90 to 0.78; the mover's bins fall less (0.86 to 0.82). Setup after the tree is 15.6 ps worse
+(two paths into u_mover.g_lane[0].u_fill.requests), and hold stops at +5.4 ps on an ingress
+pin of the front end, short of the 8 ps margin. Run 15 was not routed. The AXI slices' hold
+buffers come from the input budgets' zero minimum at the clock's mean arrival against
+registers whose clock arrives later; an earlier clock for those registers, within the clocks
+check's window, would cut them further and has not been tried.
 
 What was not checked
 --------------------
