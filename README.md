@@ -74,9 +74,12 @@ Open, each with its figure in `signoff/pending` or the run records:
   in the second pass (11,449 at 70% of the die). Run 14 repeats global routing from the same
   tree with less of M2 to M4: M2's demand falls by 44%, and setup (+5.2 ps) and hold (+7.4 ps)
   are met at global route (flow report). Its detailed routing (14 threads) left 14,465
-  violations after the first pass (run 13: 20,463), 91 after the fourth and 30 after the
-  fifth, and had not ended at this commit, five hours in: from the fourth pass on, each pass
-  waits about 40 minutes on a few windows on one thread. IR drop, DRC, LVS and extracted timing at the top, the flat timing across all
+  violations after the first pass (run 13: 20,463), 91 after the fourth and 19 after the
+  sixth and seventh, and had not ended at this commit, six hours in: from the fourth pass on,
+  each pass waits 25 to 55 minutes on a few windows on one thread. The last violations stand
+  in the east column's densest bins, which the clock tree step packs with hold buffers; run 15
+  (clock tree only) halves the hold cells with the kit's delay cells
+  (`runs/integrator/route.rst`). IR drop, DRC, LVS and extracted timing at the top, the flat timing across all
   levels, the scan shift simulation of the final top and the levels check have not been run.
   An ECO stage (`scripts/eco.sh`) is written for the last misses on the routed top and has not
   yet been run, so it is untested.
