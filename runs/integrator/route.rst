@@ -410,14 +410,17 @@ its global-route database with 14 threads. Its passes (the router's counts and t
    4           30                    55 min      guide-tile pass
    5           19                    29 min      guide-tile pass
    6           19                    26 min      guide-tile pass
-   7           under way                         stubborn-tile pass
+   7           0                     74 min      stubborn-tile pass
    ==========  ====================  ==========  ==========================
 
 After the first pass the violations stood on M2 (eolKeepOut 2,703, recheck 2,379, short 679),
 M3 and M4; after the third, 438 of 1,805 were eolKeepOut on M2. From the fourth pass on, most
 of each pass runs on one thread (about 90% of one core), waiting for a few windows with
-violations, so the router's time no longer falls with its count. Run 14 had not ended detailed
-routing at the last commit, so it has no GDS and no sign-off run.
+violations, so the router's time no longer falls with its count. Detailed routing ended with
+no violation after 7 hours 7 minutes (7 hours 11 minutes with pin access and the database),
+with 545,258 um of wire (M2 72,915 um, M3 102,421, M4 132,406, M5 62,346, M6 112,770, M7
+62,396) and 406,753 vias, at a peak of 25 GB. Its fill, final report and GDS were started at
+once; they and the sign-off run had not ended at the last commit.
 
 The router's report after its sixth pass (runs/integrator/route_drc_r14.txt) puts all
 19 violations in the east column: 14 at x 458.8 to 469.5 um, y 143.3 to 168.4 um, among the

@@ -27,7 +27,7 @@ parasitics. Every path through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top +5.2 ps at global route, not routed in detail (open) | lane run 9, front-end run 12 (sign-off); top run 14 (flow report) |
+| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top +5.2 ps at global route; routed in detail with no violation, not yet extracted (open) | lane run 9, front-end run 12 (sign-off); top run 14 (flow report) |
 | hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top +7.4 ps at global route (open until sign-off) | as above |
 | sustained rate | second frame at most 264,765 cycles | 262,226 cycles | bench run workload (memory latency 400), CI at `f322f95` |
 | ingress to line-buffer write | at most 10 cycles | 5 edges | front-end bench, lane RTL |
@@ -65,7 +65,7 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top is not routed in detail and not signed off, so it has no GDS. Top run 13
+- The top is routed in detail (run 14) but not signed off, and has no GDS at this commit. Top run 13
   (`runs/integrator/route.rst`) places the top on the final partition views with a column of
   rows for the ingress port buffers west of the front end, builds its clock with the project's
   leaf balancing, partition branches and clock-gate skew, and ends global routing with no
@@ -74,9 +74,10 @@ Open, each with its figure in `signoff/pending` or the run records:
   in the second pass (11,449 at 70% of the die). Run 14 repeats global routing from the same
   tree with less of M2 to M4: M2's demand falls by 44%, and setup (+5.2 ps) and hold (+7.4 ps)
   are met at global route (flow report). Its detailed routing (14 threads) left 14,465
-  violations after the first pass (run 13: 20,463), 91 after the fourth and 19 after the
-  sixth and seventh, and had not ended at this commit, six hours in: from the fourth pass on,
-  each pass waits 25 to 55 minutes on a few windows on one thread. The last violations stand
+  violations after the first pass (run 13: 20,463), 91 after the fourth, 19 after the sixth
+  and seventh, and none after the eighth, in 7 hours 7 minutes: from the fourth pass on, each
+  pass waits 25 to 75 minutes on a few windows on one thread. Its fill, final report, GDS and
+  sign-off run had not ended at this commit. The last violations stood
   in the east column's densest bins, which the clock tree step packs with hold buffers; run 15
   (clock tree only) halves the hold cells with the kit's delay cells
   (`runs/integrator/route.rst`). IR drop, DRC, LVS and extracted timing at the top, the flat timing across all
