@@ -69,6 +69,7 @@ top 13, global route      global route        -7.9       -13.3       +8.0       
 top 13, detailed route    stopped             n/a        n/a         n/a        0         20,463 n/a        n/a
 top 14, global route      global route        +5.2       0           +7.4       0         n/a    n/a        n/a
 top 14, detailed route    detailed route      n/a        n/a         n/a        0         0      n/a        n/a
+top 14, final (flow)      GDS                 -74.4      -900.8      -57.9      0         0      n/a        n/a
 top 15, clock tree         clock tree          -10.0      -10.0       +5.4       n/a       n/a    5,412      28,659
 ========================  ==================  =========  ==========  =========  ========  =====  =========  ======
 

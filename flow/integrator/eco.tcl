@@ -49,6 +49,8 @@ global_route -start_incremental
 
 set ::gate_parasitics {}
 source [file join [file dirname [info script]] clock_gate_skew.tcl]
+# The routed top breaks the SDC's slew limit where hold buffers drive long wires (run 14: 110 pins).
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
 # Only new and resized cells move in legalization: the others are locked around it.

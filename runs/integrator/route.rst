@@ -419,8 +419,26 @@ of each pass runs on one thread (about 90% of one core), waiting for a few windo
 violations, so the router's time no longer falls with its count. Detailed routing ended with
 no violation after 7 hours 7 minutes (7 hours 11 minutes with pin access and the database),
 with 545,258 um of wire (M2 72,915 um, M3 102,421, M4 132,406, M5 62,346, M6 112,770, M7
-62,396) and 406,753 vias, at a peak of 25 GB. Its fill, final report and GDS were started at
-once; they and the sign-off run had not ended at the last commit.
+62,396) and 406,753 vias, at a peak of 25 GB. Fill, the flow's final report and the merged
+GDS followed (6 minutes for the report). The flow's final report (runs/integrator/final_r14.txt,
+the flow's own extraction, one SPEF for both corners) reads:
+
+- setup WNS -74.4 ps and TNS -900.8 ps: the worst path runs from axi_rdata[105] through eight
+  BUFx2 hold buffers, two of them driving 10.8 and 12.0 fF of routed wire, into the read
+  slice's register u_r_slice.out_data[105];
+- hold -57.9 ps at the slow corner, from u_lane_2's band_fill_pair[2] (the lane's clock pin at
+  283.3 ps, its output at 599.6 ps) to u_mover.g_lane[2].u_fill.pair_seen[2], clocked at
+  659.7 ps;
+- 110 pins over the SDC's 320 ps slew limit (the worst 422.8 ps, on placement buffers of the
+  mover), no capacitance or fanout violation.
+
+At global route the same database met setup (+5.2 ps) and hold (+7.4 ps, flow reports), so
+routing costs the top about 80 ps of setup and 65 ps of hold on these paths. The layout
+picture of the routed top is runs/integrator/6_final.png (cells and fill, from the DEF of the
+final database). An ECO round (scripts/eco.sh integrator r14 eco1, with repair_design added
+ahead of repair) was started on it; its own extraction read setup -24.0 ps and hold -89.4 ps
+before repair. It and the sign-off run had not ended at the last commit, so run 14 is
+not signed off and its flow figures are not sign-off's.
 
 The router's report after its sixth pass (runs/integrator/route_drc_r14.txt) puts all
 19 violations in the east column: 14 at x 458.8 to 469.5 um, y 143.3 to 168.4 um, among the

@@ -27,7 +27,7 @@ parasitics. Every path through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top +5.2 ps at global route; routed in detail with no violation, not yet extracted (open) | lane run 9, front-end run 12 (sign-off); top run 14 (flow report) |
+| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top -74.4 ps after routing (open; +5.2 ps at global route) | lane run 9, front-end run 12 (sign-off); top run 14 (flow's final report) |
 | hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top +7.4 ps at global route (open until sign-off) | as above |
 | sustained rate | second frame at most 264,765 cycles | 262,226 cycles | bench run workload (memory latency 400), CI at `f322f95` |
 | ingress to line-buffer write | at most 10 cycles | 5 edges | front-end bench, lane RTL |
@@ -43,7 +43,7 @@ parasitics. Every path through an SRAM rests on its typical-only view.
 | static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21% VDD, 0.34% VSS; top not run | lane run 9, front-end run 12 (sign-off) |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, front end 26 and 19, top 27 and 17 | CI on `f322f95` |
 | coverage | 90% of lines and branches | lane 99.7 / 99.6%, front end 97.9 / 97.1%, top 99.9 / 99.8% | CI on `f322f95` |
-| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top not routed | lane run 9, front-end run 12 |
+| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top routed with no router violation (run 14), not yet judged by sign-off | lane run 9, front-end run 12 |
 
 ## Status
 
@@ -65,7 +65,7 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top is routed in detail (run 14) but not signed off, and has no GDS at this commit. Top run 13
+- The top is routed in detail with a GDS (run 14) but misses timing and is not signed off. Top run 13
   (`runs/integrator/route.rst`) places the top on the final partition views with a column of
   rows for the ingress port buffers west of the front end, builds its clock with the project's
   leaf balancing, partition branches and clock-gate skew, and ends global routing with no
@@ -76,8 +76,11 @@ Open, each with its figure in `signoff/pending` or the run records:
   are met at global route (flow report). Its detailed routing (14 threads) left 14,465
   violations after the first pass (run 13: 20,463), 91 after the fourth, 19 after the sixth
   and seventh, and none after the eighth, in 7 hours 7 minutes: from the fourth pass on, each
-  pass waits 25 to 75 minutes on a few windows on one thread. Its fill, final report, GDS and
-  sign-off run had not ended at this commit. The last violations stood
+  pass waits 25 to 75 minutes on a few windows on one thread. The flow's final report on the
+  routed top reads setup -74.4 ps (AXI read inputs through long hold-buffer chains), hold
+  -57.9 ps at the slow corner (lane 2 to the tile mover) and 110 slew violations, and the flow
+  merged its GDS; an ECO round and the sign-off run had not ended at this commit. The last
+  violations stood
   in the east column's densest bins, which the clock tree step packs with hold buffers; run 15
   (clock tree only) halves the hold cells with the kit's delay cells
   (`runs/integrator/route.rst`). IR drop, DRC, LVS and extracted timing at the top, the flat timing across all
