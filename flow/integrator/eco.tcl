@@ -45,6 +45,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 remove_fillers
+# The flow's own layer adjustments, without which incremental global routing reads the top as
+# congested and stops (GRT-0116, first ECO round on run 14).
+source [file join [file dirname [info script]] pre_global_route.tcl]
 global_route -start_incremental
 
 set ::gate_parasitics {}

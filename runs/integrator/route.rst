@@ -435,10 +435,16 @@ the flow's own extraction, one SPEF for both corners) reads:
 At global route the same database met setup (+5.2 ps) and hold (+7.4 ps, flow reports), so
 routing costs the top about 80 ps of setup and 65 ps of hold on these paths. The layout
 picture of the routed top is runs/integrator/6_final.png (cells and fill, from the DEF of the
-final database). An ECO round (scripts/eco.sh integrator r14 eco1, with repair_design added
-ahead of repair) was started on it; its own extraction read setup -24.0 ps and hold -89.4 ps
-before repair. It and the sign-off run had not ended at the last commit, so run 14 is
-not signed off and its flow figures are not sign-off's.
+final database). The first ECO round (scripts/eco.sh integrator r14 eco1, with repair_design added
+ahead of repair) was the stage's first run. Its own extraction (one model for both corners)
+read setup -24.0 ps and hold -89.4 ps before repair; setup repair ended at -11.3 ps on
+ing_ready, and hold repair inserted 10 buffers and stopped at -53.9 ps on
+u_control.cfg_data[9] with 1,026 endpoints short. 31,575 unchanged cells were held in
+legalization and 626 nets lost their wires. Incremental global routing then stopped with
+GRT-0116 (congestion): the round's session had not applied the flow's layer adjustments, so it
+wrote no database. The stage now sources pre_global_route.tcl ahead of incremental routing,
+and a second round from run 14 (moved to the base variant) was started; it had not ended at
+the last commit. Run 14 is not signed off and its figures are the flow's, not sign-off's.
 
 The router's report after its sixth pass (runs/integrator/route_drc_r14.txt) puts all
 19 violations in the east column: 14 at x 458.8 to 469.5 um, y 143.3 to 168.4 um, among the

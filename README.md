@@ -85,8 +85,9 @@ Open, each with its figure in `signoff/pending` or the run records:
   (clock tree only) halves the hold cells with the kit's delay cells
   (`runs/integrator/route.rst`). IR drop, DRC, LVS and extracted timing at the top, the flat timing across all
   levels, the scan shift simulation of the final top and the levels check have not been run.
-  An ECO stage (`scripts/eco.sh`) is written for the last misses on the routed top and has not
-  yet been run, so it is untested.
+  The ECO stage (`scripts/eco.sh`) ran once on run 14 and stopped in incremental global
+  routing (GRT-0116) before writing a database; the fixed stage had not ended a round at this
+  commit.
 - The SRAM clock lead is 52.7 to 91.9 ps in the routed lane and 52.3 ps in the front end
   (target check on lane run 9 and front-end run 12), above the plan's 40 to 50 ps. Sign-off timing passes with it, but the tap placement in post_cts.tcl is
   aimed on placement parasitics and drifts after routing.
