@@ -71,7 +71,7 @@ foreach gate_inst [[ord::get_db_block] getInsts] {
     regsub -all {[^A-Za-z0-9_]} $gate_buffer_name _ gate_buffer_name
     set gate_buffer [odb::dbInst_create [ord::get_db_block] \
       [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $gate_buffer_name]
-    set gate_output [odb::dbNet_create [ord::get_db_block] $gate_buffer_name]
+    set gate_output [odb::dbNet_create [ord::get_db_block] ${gate_buffer_name}_out]
     $gate_output setSigType CLOCK
     [$gate_buffer findITerm A] connect $gate_net
     [$gate_buffer findITerm Y] connect $gate_output

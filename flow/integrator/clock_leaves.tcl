@@ -107,7 +107,7 @@ proc pad_leaf {inst count} {
     set name leafpad_[$inst getName]_$index
     regsub -all {[^A-Za-z0-9_]} $name _ name
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output

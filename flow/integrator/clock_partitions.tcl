@@ -36,7 +36,7 @@ proc partition_latency {master {corner slow}} {
 proc add_buffer {name master_name input_net x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
@@ -189,7 +189,7 @@ if {[llength $lanes]} {
   set spine_x [expr {$lane_x / [llength $lanes]}]
   set spine_y [expr {$lane_y / [llength $lanes]}]
   set spine [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_lane_spine]
-  set spine_net [odb::dbNet_create $block clock_lane_spine]
+  set spine_net [odb::dbNet_create $block clock_lane_spine_out]
   $spine_net setSigType CLOCK
   [$spine findITerm Y] connect $spine_net
   $spine setLocation [expr {round($spine_x)}] [expr {round($spine_y)}]
