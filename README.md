@@ -85,9 +85,10 @@ Open, each with its figure in `signoff/pending` or the run records:
   (clock tree only) halves the hold cells with the kit's delay cells
   (`runs/integrator/route.rst`). IR drop, DRC, LVS and extracted timing at the top, the flat timing across all
   levels, the scan shift simulation of the final top and the levels check have not been run.
-  The ECO stage (`scripts/eco.sh`) ran once on run 14 and stopped in incremental global
-  routing (GRT-0116) before writing a database; the fixed stage had not ended a round at this
-  commit.
+  The ECO stage (`scripts/eco.sh`) ran twice on run 14 and stopped both times in incremental
+  global routing (GRT-0116) before writing a database. Sign-off's power and IR checks on run 14
+  stop on its netlist, where the clock scripts gave an added buffer and its net one name; the
+  scripts are fixed for the next run.
 - The SRAM clock lead is 52.7 to 91.9 ps in the routed lane and 52.3 ps in the front end
   (target check on lane run 9 and front-end run 12), above the plan's 40 to 50 ps. Sign-off timing passes with it, but the tap placement in post_cts.tcl is
   aimed on placement parasitics and drifts after routing.
