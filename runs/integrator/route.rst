@@ -443,8 +443,33 @@ u_control.cfg_data[9] with 1,026 endpoints short. 31,575 unchanged cells were he
 legalization and 626 nets lost their wires. Incremental global routing then stopped with
 GRT-0116 (congestion): the round's session had not applied the flow's layer adjustments, so it
 wrote no database. The stage now sources pre_global_route.tcl ahead of incremental routing,
-and a second round from run 14 (moved to the base variant) was started; it had not ended at
-the last commit. Run 14 is not signed off and its figures are the flow's, not sign-off's.
+and a second round from run 14 (moved to the base variant) stopped in the same place with the
+same error, so the congestion that incremental routing reads is not the adjustments alone. The
+stage has still not written a database.
+
+Sign-off on run 14, each group with --only and its own folder: the layout group passes
+placement and grid, and its power and ir checks stop in Yosys on the final netlist ("Cannot
+add cell clock_delay_lanes_0 because a signal with the same name was already created"). The
+project's clock scripts (clock_partitions.tcl, clock_leaves.tcl, clock_gate_skew.tcl) created
+each added buffer and its output net under one name, which OpenDB allows and Verilog does not.
+The scripts now name the net NAME_out; run 14's database keeps the old names, and its nets
+must be renamed before its netlist is written again. The first checks of the timing group
+(build/signoff/integrator-timing) read, on sign-off's own extraction with the partitions'
+Liberty views:
+
+- slack: setup/func/SS -45.1 ps (axi_rdata[105] to u_r_slice.out_data[105], 13 endpoints,
+  206.5 ps in all); hold/func/FF -54.3 ps (u_lane_2/band_fill_pair[2] to
+  u_mover.g_lane[2].u_fill.pair_seen[2], 677 endpoints), hold at SS -57.9 ps (47 endpoints)
+  and TT -55.6 ps (212); the shift mode's hold the same; 23 of 30 items pass;
+- electrical: 110, 29 and 45 pins over the 320 ps slew limit at SS, TT and FF, in both modes;
+- parasitics: 1,108 of 32,084 loaded nets without full parasitics at each corner, the first
+  named being leafpad_* nets of the clock scripts (the name clash is the likely cause; not
+  yet shown);
+- corners: pass.
+
+The rest of the timing group (clocks, sdc, constrained, exceptions) had not ended at the last
+commit, and the other groups (function, logic, decks, project) were not run on run 14. Run 14
+is not signed off.
 
 The router's report after its sixth pass (runs/integrator/route_drc_r14.txt) puts all
 19 violations in the east column: 14 at x 458.8 to 469.5 um, y 143.3 to 168.4 um, among the

@@ -27,8 +27,8 @@ parasitics. Every path through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top -74.4 ps after routing (open; +5.2 ps at global route) | lane run 9, front-end run 12 (sign-off); top run 14 (flow's final report) |
-| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top +7.4 ps at global route (open until sign-off) | as above |
+| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top -45.1 ps after routing (open; +5.2 ps at global route) | lane run 9, front-end run 12 (sign-off); top run 14 (sign-off, timing checks only) |
+| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top -54.3 ps after routing, 677 endpoints (open; +7.4 ps at global route) | as above |
 | sustained rate | second frame at most 264,765 cycles | 262,226 cycles | bench run workload (memory latency 400), CI at `f322f95` |
 | ingress to line-buffer write | at most 10 cycles | 5 edges | front-end bench, lane RTL |
 | lane cells | about 20,000 placed | 19,558 synthesized, 23,197 routed with 2,630 hold buffers | lane run 9 |
