@@ -467,9 +467,23 @@ Liberty views:
   yet shown);
 - corners: pass.
 
-The rest of the timing group (clocks, sdc, constrained, exceptions) had not ended at the last
-commit, and the other groups (function, logic, decks, project) were not run on run 14. Run 14
-is not signed off.
+Those runs were stopped. flow/integrator/rename_nets.tcl then renamed the 1,127 nets of run
+14's 6_final.odb that shared a buffer's name to NAME_out (the database before it is kept outside
+the repository), and the timing and layout groups were run again
+(build/signoff/integrator-timing2, -layout2):
+
+- parasitics: pass at all three corners, so the 1,108 nets were the name clash;
+- slack: setup/func/SS -42.0 ps (axi_rdata[105] to u_r_slice.out_data[105], 13 endpoints,
+  161 ps in all); hold/func/FF -13.3 ps (u_aw_slice.out_data[27] to u_w_slice.out_data[8]/SI,
+  133 endpoints, 274.6 ps in all); hold at SS -0.5 ps (2 endpoints) and TT -4.0 ps (1); the
+  shift mode's hold the same; 23 of 30 items pass. The earlier hold figures (-54 to -58 ps)
+  came from clock nets without parasitics;
+- electrical: the slew misses are unchanged (110, 29 and 45 pins at SS, TT and FF);
+- corners: pass; layout: placement, grid and macros pass.
+
+The rest of the timing group (clocks, sdc, constrained, exceptions), the rest of the layout
+group, and the function, logic, decks and project groups had not ended or were not run on run
+14 at the last commit. Run 14 is not signed off.
 
 The router's report after its sixth pass (runs/integrator/route_drc_r14.txt) puts all
 19 violations in the east column: 14 at x 458.8 to 469.5 um, y 143.3 to 168.4 um, among the

@@ -27,8 +27,8 @@ parasitics. Every path through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top -45.1 ps after routing (open; +5.2 ps at global route) | lane run 9, front-end run 12 (sign-off); top run 14 (sign-off, timing checks only) |
-| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top -54.3 ps after routing, 677 endpoints (open; +7.4 ps at global route) | as above |
+| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top -42.0 ps after routing, 13 endpoints (open; +5.2 ps at global route) | lane run 9, front-end run 12 (sign-off); top run 14 (sign-off, timing checks only) |
+| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top -13.3 ps after routing, 133 endpoints (open; +7.4 ps at global route) | as above |
 | sustained rate | second frame at most 264,765 cycles | 262,226 cycles | bench run workload (memory latency 400), CI at `f322f95` |
 | ingress to line-buffer write | at most 10 cycles | 5 edges | front-end bench, lane RTL |
 | lane cells | about 20,000 placed | 19,558 synthesized, 23,197 routed with 2,630 hold buffers | lane run 9 |
@@ -87,8 +87,10 @@ Open, each with its figure in `signoff/pending` or the run records:
   levels, the scan shift simulation of the final top and the levels check have not been run.
   The ECO stage (`scripts/eco.sh`) ran twice on run 14 and stopped both times in incremental
   global routing (GRT-0116) before writing a database. Sign-off's power and IR checks on run 14
-  stop on its netlist, where the clock scripts gave an added buffer and its net one name; the
-  scripts are fixed for the next run.
+  stopped on its netlist, where the clock scripts gave an added buffer and its net one name;
+  the scripts are fixed, and `flow/integrator/rename_nets.tcl` renamed run 14's nets. Sign-off's
+  timing checks on run 14 then read setup -42.0 ps (13 endpoints), hold -13.3 ps at FF (133)
+  and 110 slew misses at SS; the rest of its sign-off had not been run at this commit.
 - The SRAM clock lead is 52.7 to 91.9 ps in the routed lane and 52.3 ps in the front end
   (target check on lane run 9 and front-end run 12), above the plan's 40 to 50 ps. Sign-off timing passes with it, but the tap placement in post_cts.tcl is
   aimed on placement parasitics and drifts after routing.
