@@ -479,11 +479,16 @@ the repository), and the timing and layout groups were run again
   shift mode's hold the same; 23 of 30 items pass. The earlier hold figures (-54 to -58 ps)
   came from clock nets without parasitics;
 - electrical: the slew misses are unchanged (110, 29 and 45 pins at SS, TT and FF);
-- corners: pass; layout: placement, grid and macros pass.
+- corners, sdc, constrained and exceptions: pass;
+- clocks: port skew at SS 84.8 ps against 47.15 ps (523 of 853 port registers over, the
+  worst u_r_slice.out_data[171] at 646.3 ps against a mean of 561.5 ps), at TT 57.5 ps (89);
+- layout group: placement, grid, macros and power pass; routing has one Corner_Spacing
+  violation on M4 at (488.0, 70.7) um, between _01517_ and net7488 in the east-edge strip;
+  antenna is not applicable (the kit has no antenna rules); ir fails with 4.51% on VDD and
+  4.89% on VSS against 2%, the worst at (28.5, 122.3) um inside the front end.
 
-The rest of the timing group (clocks, sdc, constrained, exceptions), the rest of the layout
-group, and the function, logic, decks and project groups had not ended or were not run on run
-14 at the last commit. Run 14 is not signed off.
+The function, logic, decks (DRC, LVS) and project groups were not run on run 14. Run 14 is not
+signed off.
 
 The router's report after its sixth pass (runs/integrator/route_drc_r14.txt) puts all
 19 violations in the east column: 14 at x 458.8 to 469.5 um, y 143.3 to 168.4 um, among the

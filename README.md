@@ -40,7 +40,7 @@ parasitics. Every path through an SRAM rests on its typical-only view.
 | channels between partitions | at most 12 um | 7.920 um (front end to lanes) and 11.988 um (between the lanes) | top floorplan of run 13 (FLW-0010) |
 | layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | partitions route M2 to M5 (sign-off routing check); top M2 to M7 with straps on M8 and M9 | lane run 9, front-end run 12; top flow |
 | outline | about twice as wide as tall, fixed at RTL freeze | 491.616 x 230.04 um, south band 23.004 um, east column 46.188 um (fixed) | top floorplan, run 8 onward |
-| static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21% VDD, 0.34% VSS; top not run | lane run 9, front-end run 12 (sign-off) |
+| static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21% VDD, 0.34% VSS; top 4.51% VDD, 4.89% VSS (open) | lane run 9, front-end run 12 (sign-off); top run 14 (sign-off, layout checks only) |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, front end 26 and 19, top 27 and 17 | CI on `f322f95` |
 | coverage | 90% of lines and branches | lane 99.7 / 99.6%, front end 97.9 / 97.1%, top 99.9 / 99.8% | CI on `f322f95` |
 | DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top routed with no router violation (run 14), not yet judged by sign-off | lane run 9, front-end run 12 |
@@ -90,7 +90,9 @@ Open, each with its figure in `signoff/pending` or the run records:
   stopped on its netlist, where the clock scripts gave an added buffer and its net one name;
   the scripts are fixed, and `flow/integrator/rename_nets.tcl` renamed run 14's nets. Sign-off's
   timing checks on run 14 then read setup -42.0 ps (13 endpoints), hold -13.3 ps at FF (133)
-  and 110 slew misses at SS; the rest of its sign-off had not been run at this commit.
+  and 110 slew misses at SS, port-register clock skew of 84.8 ps against 47.15 ps, IR drop of
+  4.5% (VDD) and 4.9% (VSS) against 2% with the worst inside the front end, and one M4 spacing
+  violation; DRC, LVS and the function and logic groups had not been run on it at this commit.
 - The SRAM clock lead is 52.7 to 91.9 ps in the routed lane and 52.3 ps in the front end
   (target check on lane run 9 and front-end run 12), above the plan's 40 to 50 ps. Sign-off timing passes with it, but the tap placement in post_cts.tcl is
   aimed on placement parasitics and drifts after routing.
