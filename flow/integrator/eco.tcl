@@ -1,14 +1,8 @@
 # ECO ON THE ROUTED TOP
-# One round on a routed database, copied by scripts/eco.sh into this run's results folder as
-# eco_source.odb and eco_source.sdc: extract, delay the clock of gates whose enables are short
-# (clock_gate_skew.tcl), repair setup and hold, legalize, reroute only the nets whose pins were
-# added, resized or moved, fill, and write 6_1_fill.odb and its SDC for the flow's final report
-# and GDS stages.
+# scripts/eco.sh copies the routed database and its SDC in as eco_source.odb and eco_source.sdc.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_source.odb eco_source.sdc
 set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
 
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X
@@ -21,8 +15,23 @@ proc eco_report {label} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
+proc eco_paths {label} {
+  puts "ECO PATHS $label"
+  report_checks -path_delay max -group_path_count 3 -format end
+  report_checks -path_delay min -group_path_count 3 -format end
+  report_check_types -max_slew -violators
+}
+
+# The port budgets are measured against the mean clock arrival, so the constraints are read
+# again once the wires are extracted.
 eco_extract
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+# Nets that repair changes are estimated from their Steiner trees, and the others keep their
+# extracted parasitics.
+est::set_parasitics_src placement
 eco_report "routed"
+eco_paths "routed"
 
 # Snapshot of every instance's master and place, and of every net's pins, to find what the
 # round changes. Repair can remove a buffer and join its nets without moving any cell.
@@ -45,17 +54,53 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 remove_fillers
-# The flow's own layer adjustments, without which incremental global routing reads the top as
-# congested and stops (GRT-0116, first ECO round on run 14).
-source [file join [file dirname [info script]] pre_global_route.tcl]
-global_route -start_incremental
 
 set ::gate_parasitics {}
 source [file join [file dirname [info script]] clock_gate_skew.tcl]
-# The routed top breaks the SDC's slew limit where hold buffers drive long wires (run 14: 110 pins).
+
+# CLOCK SINK SLEW
+# A few branches of lane 1's mover end in long wires (run 14: 52 register clock pins over the
+# 60 ps clock slew at TT, the worst 165 ps behind wire7953). Each such net gets a buffer amid
+# its loads, which costs those registers about 20 ps of latency.
+set slow_clock_nets {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 50} {
+    set net [get_nets -of_objects $pin]
+    dict set slow_clock_nets [get_full_name $net] $net
+  }
+}
+dict for {name net} $slow_clock_nets {
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {$x / [llength $loads] / double($dbu)}]
+  set y [expr {$y / [llength $loads] / double($dbu)}]
+  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -load_pins $loads -location [list $x $y] \
+    -buffer_name clock_slew -net_name clock_slew_out]
+  utl::info FLW 73 [format "clock net %s: %d loads, %s at (%.1f, %.1f)" $name [llength $loads] \
+    [[sta::sta_to_db_inst $buffer] getName] $x $y]
+}
+
+# The scan-enable tree and the routed hold buffers break the slew limit (run 14: 110 pins at SS),
+# and slews on scan_en are only propagated while it is free, so this runs in the flow's view.
 repair_design
+
+# Sign-off holds scan_en low in the function mode, so its static net gets no timing repair. The
+# first ECO rounds on run 14 spent their hold effort on scan-enable pins that sign-off never times.
+set_case_analysis 0 [get_ports scan_en]
+eco_report "function mode"
+eco_paths "function mode"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+eco_report "repaired"
+eco_paths "repaired"
+unset_case_analysis [get_ports scan_en]
 # Only new and resized cells move in legalization: the others are locked around it.
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -89,13 +134,60 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set touched [$net getName] $net
   }
 }
+# Sign-off's deck found a corner spacing on M4 between these two nets that the router had not
+# flagged (run 14 at 488.0, 70.7 um), so they are routed again as well.
+foreach name {_01517_ net7488} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
+}
+# Incremental global routing on the restored top stops on the east column's congestion
+# (GRT-0116, first ECO rounds on run 14), so the touched nets get guides of their own: their
+# pins' bounding box, two global-routing cells wider, on every layer from M1 to M7.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set gcell 570
+set guide_layers {}
+foreach name {M1 M2 M3 M4 M5 M6 M7} { lappend guide_layers [$tech findLayer $name] }
+proc eco_snap {value step} { return [expr {$value / $step * $step}] }
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  $net clearGuides
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { lappend xs $x; lappend ys $y }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} continue
+  set x0 [expr {max(0, [eco_snap [tcl::mathfunc::min {*}$xs] $gcell] - 2 * $gcell)}]
+  set y0 [expr {max(0, [eco_snap [tcl::mathfunc::min {*}$ys] $gcell] - 2 * $gcell)}]
+  set x1 [expr {min([[$block getDieArea] xMax], [eco_snap [tcl::mathfunc::max {*}$xs] $gcell] + 3 * $gcell)}]
+  set y1 [expr {min([[$block getDieArea] yMax], [eco_snap [tcl::mathfunc::max {*}$ys] $gcell] + 3 * $gcell)}]
+  set box [odb::new_Rect $x0 $y0 $x1 $y1]
+  for {set index 0} {$index < 7} {incr index} {
+    set layer [lindex $guide_layers $index]
+    set above [lindex $guide_layers [expr {min($index + 1, 6)}]]
+    odb::dbGuide_create $net $layer $above $box 0
+  }
 }
 utl::info FLW 71 "[dict size $touched] nets rerouted"
-
-global_route -end_incremental
+set sizes {}
+dict for {name net} $touched {
+  lappend sizes [list [expr {[$net getITermCount] + [$net getBTermCount]}] $name]
+}
+set sizes [lsort -integer -decreasing -index 0 $sizes]
+utl::info FLW 74 "largest rerouted nets: [lrange $sizes 0 19]"
+# A dry round stops here and keeps the unrouted database for inspection.
+if {[info exists ::env(ECO_DRY)]} {
+  orfs_write_db $::env(RESULTS_DIR)/eco_unrouted.odb
+  exit
+}
 # The flow's detailed routing arguments.
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1

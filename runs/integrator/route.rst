@@ -535,6 +535,90 @@ buffers come from the input budgets' zero minimum at the clock's mean arrival ag
 registers whose clock arrives later; an earlier clock for those registers, within the clocks
 check's window, would cut them further and has not been tried.
 
+Run 14: whole sign-off
+----------------------
+
+The whole configuration was then run on run 14 with its nets renamed (signoff run
+signoff/integrator.toml -j 8, folder build/signoff/integrator-full, 85 minutes, most of it
+DRC). DRC (3 of 3), LVS, the gate-level simulations, equivalence, mutants, coverage,
+crossings, parasitics, corners, power, the grid and the SDC checks pass. The verdict is
+SIGNOFF FAIL:
+
+=============  ==========================================================================
+check          result on run 14
+=============  ==========================================================================
+structure      94 constant outputs (the tied AXI4 burst fields, address bits 5:0 and write
+               strobes) and the unread axi_rlast, which the RTL ties and leaves unread by
+               design; listed under [[allow]] since, and --only structure passes (7 of 7)
+slack          setup -42.0 ps at SS (13 endpoints, axi_rdata into u_r_slice); hold -13.3 ps
+               at FF (133), -4.0 ps at TT (1), -0.5 ps at SS (2), the same in both modes
+clocks         port-register skew 84.8 ps at SS against 47.15 ps (523 of 853 registers),
+               57.5 ps at TT (89); clock slew 165.4 ps against 60 ps at TT (52 pins)
+electrical     110, 29 and 45 pins over the 320 ps slew limit at SS, TT and FF
+ir             4.51% (VDD) and 4.89% (VSS) against 2%
+routing        one Corner_Spacing on M4 at (488.0, 70.7) um (_01517_ and net7488)
+levels         passes but for the pending row that named it, which is removed
+record         runs/signoff.csv had no row for the top
+=============  ==========================================================================
+
+The 523 port registers over the window are exactly those of u_r_slice, whose clocks arrive at
+610 to 646 ps against a mean of 561.5 ps (flat timing session at the slow corner; the window
+ends at 608.6 ps). The clock-gate skew step delayed the slice's main gate by four BUFx4 (about
+98 ps) and its skid gate by three, because their enables come from lane 0's fill_ready across
+the die. With the delay the main gate's enable keeps +21.1 ps, so the gate cannot simply be
+clocked earlier, and the late capture clock is also why the AXI read inputs carry eight or
+nine hold buffers each (the setup miss).
+
+The 52 clock pins over the slew limit sit on six nets of lane 1's mover branch: two leaves
+of u_fill.output_clk, two of issue_clk, and net7951 and net7952 behind the buffers that repair
+put on that branch (wire7953 drives 165 ps at its far registers while its own output is
+7 ps).
+
+The IR figure is read at a partition's own supply node. The solver feeds each instance's
+current through one node joined to the centre of each of its pin shapes, so a partition's
+whole current enters at a few points. The partitions' nodes read 2.9 to 3.2%, the front end
+4.5%, while the worst standard cell reads 1.95% (east column) and the cells beside the front
+end 1.1%.
+
+The flow and sign-off measure the input budgets from different registers. The flow's
+6_final.sdc takes u_mover.g_lane[1].u_drain.g_slot[0].g_word[3].value[39] as the register at
+the mean, whose clock arrives at 588.5 ps (SS) and 384.5 ps (FF) in a flat session, while
+sign-off picks registers at 561.5 ps and 357.3 ps. The flow therefore reads every input 27 ps
+later than sign-off: its setup on the AXI read inputs is that much worse (-74.4 against
+-42.0 ps), and its hold on them that much better.
+
+ECO rounds on run 14
+--------------------
+
+Three more rounds of scripts/eco.sh ran on run 14 (variants eco2 to eco4). Each changes little
+and then cannot be routed:
+
+=======================================  =========  =====================
+eco3, own extraction at SS and FF        before     after repair
+=======================================  =========  =====================
+setup WNS                                -34.0 ps   -14.7 ps (ing_ready)
+hold WNS                                 -53.2 ps   -5.9 ps
+slew violations                          10 nets    8 buffers added
+hold buffers added                                  360
+nets rerouted                                       772 (largest 59 pins)
+=======================================  =========  =====================
+
+The round now reads the constraints after extraction, holds scan_en low for timing repair as
+sign-off does (the first rounds spent their hold effort on scan-enable pins that sign-off
+never times), repairs slew in the flow's view and estimates changed nets from Steiner trees.
+Incremental global routing on a restored top stops on the east column (GRT-0116) unless
+congestion is allowed (eco2). From eco3 on, the round gives each rerouted net a guide box of
+its own and leaves incremental global routing out.
+
+In every round the detailed router's first pass stood at about 86,000 violations at a fifth of
+the die (eco2 85,349, eco3 86,461), and the runs were stopped. The same router on the
+unchanged run 14 database reads 15 violations at that point, so it does keep routed nets as
+they are. Routing the unrouted database of the dry round eco4 with global_connect (86,461)
+or with fillers placed first (86,468) changes nothing. Only 11 cells were resized and 2
+moved; the cause sits with the new cells or the reworked nets and was not found. No ECO
+round has written a routed database. Its clock-slew step found no clock net over 50 ps in the
+round's own view, where sign-off reads up to 165 ps, so that step is not shown to work either.
+
 What was not checked
 --------------------
 
@@ -543,8 +627,8 @@ What was not checked
   placed views with the clock pin's capacitance set to 15 fF and its clock tree path to 0,
   because a placed view has ideal clocks. The top's netlist is that of run 6, from before the
   lane registered drain_ready.
-- No top has been routed, so sign-off has judged only the constraints and taps (early run). Slack
-  with extracted parasitics, clocks, electrical rules, routing, power, IR drop at the bumps, DRC,
-  LVS and the GDS merge are unchecked, and there is no layout picture of a final top.
+- The ECO rounds' timing views differ from sign-off's (hold -53 ps at u_control.cfg_data and
+  the front end's ing_data pins before repair, where sign-off reads at worst -13.3 ps), and no
+  round has been judged by sign-off.
 - The tap search of clock_partitions.tcl moves the root buffer to the tap, which changes the
   branches' own delays. It settled in run 8 and fell back to the port net in run 7.
