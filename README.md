@@ -11,11 +11,11 @@ into ping-pong tiles. The top moves the tiles to and from frame memory over 256-
 east edge and holds the APB register file, layer control and the interrupt. The block is built
 in ASAP7 at 1.06 GHz (943 ps) and makes four build pixels per cycle, one in each lane.
 
-![Routed lane, run 9](runs/lane/6_final.png)
+![Routed top, run 14](runs/integrator/6_final.png)
 
-The picture is the routed lane of run 9 (runs/lane/route.rst), signed off: the eight SRAMs along
-the north edge in R0/MY pairs around their pin channels, the line-buffer banks at the west end and
-the accumulator tiles at the east end, with the logic below them facing the spine.
+The picture is the routed top of run 14 (runs/integrator/route.rst), which misses sign-off: the
+front end at the west edge, the four lanes with the southern two mirrored, and the top's own
+logic in the south band and the east column, densest before the AXI ports.
 
 ## Targets and results
 
@@ -27,8 +27,9 @@ parasitics. Every path through an SRAM rests on its typical-only view.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top -42.0 ps after routing, 13 endpoints (open; +5.2 ps at global route) | lane run 9, front-end run 12 (sign-off); top run 14 (sign-off, timing checks only) |
-| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top -13.3 ps after routing, 133 endpoints (open; +7.4 ps at global route) | as above |
+| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top -42.0 ps after routing, 13 endpoints (open; +5.2 ps at global route) | lane run 9, front-end run 12, top run 14 (whole sign-off runs) |
+| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top -13.3 ps after routing, 133 endpoints, and -4.0 ps at TT, -0.5 ps at SS (open; +7.4 ps at global route) | as above |
+| port-register clock arrival | within 47.15 ps of the mean | lane and front end pass; top 84.8 ps late at SS on u_r_slice (open) | as above |
 | sustained rate | second frame at most 264,765 cycles | 262,226 cycles | bench run workload (memory latency 400), CI at `f322f95` |
 | ingress to line-buffer write | at most 10 cycles | 5 edges | front-end bench, lane RTL |
 | lane cells | about 20,000 placed | 19,558 synthesized, 23,197 routed with 2,630 hold buffers | lane run 9 |
@@ -40,10 +41,10 @@ parasitics. Every path through an SRAM rests on its typical-only view.
 | channels between partitions | at most 12 um | 7.920 um (front end to lanes) and 11.988 um (between the lanes) | top floorplan of run 13 (FLW-0010) |
 | layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | partitions route M2 to M5 (sign-off routing check); top M2 to M7 with straps on M8 and M9 | lane run 9, front-end run 12; top flow |
 | outline | about twice as wide as tall, fixed at RTL freeze | 491.616 x 230.04 um, south band 23.004 um, east column 46.188 um (fixed) | top floorplan, run 8 onward |
-| static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21% VDD, 0.34% VSS; top 4.51% VDD, 4.89% VSS (open) | lane run 9, front-end run 12 (sign-off); top run 14 (sign-off, layout checks only) |
+| static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21% VDD, 0.34% VSS; top 4.51% VDD, 4.89% VSS at the front end's supply node, 1.95% at the worst standard cell (open) | lane run 9, front-end run 12, top run 14 (whole sign-off runs) |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, front end 26 and 19, top 27 and 17 | CI on `f322f95` |
 | coverage | 90% of lines and branches | lane 99.7 / 99.6%, front end 97.9 / 97.1%, top 99.9 / 99.8% | CI on `f322f95` |
-| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top routed with no router violation (run 14), not yet judged by sign-off | lane run 9, front-end run 12 |
+| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top: DRC, LVS and grid pass, one M4 corner spacing in the routing check (open) | lane run 9, front-end run 12, top run 14 (whole sign-off runs) |
 
 ## Status
 
@@ -65,34 +66,27 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top is routed in detail with a GDS (run 14) but misses timing and is not signed off. Top run 13
-  (`runs/integrator/route.rst`) places the top on the final partition views with a column of
-  rows for the ingress port buffers west of the front end, builds its clock with the project's
-  leaf balancing, partition branches and clock-gate skew, and ends global routing with no
-  overflow, setup -7.9 ps on two clock-gate enables and hold met (flow report). Its detailed
-  routing left 20,463 violations after the first pass, nearly all on M2 to M4, and was stopped
-  in the second pass (11,449 at 70% of the die). Run 14 repeats global routing from the same
-  tree with less of M2 to M4: M2's demand falls by 44%, and setup (+5.2 ps) and hold (+7.4 ps)
-  are met at global route (flow report). Its detailed routing (14 threads) left 14,465
-  violations after the first pass (run 13: 20,463), 91 after the fourth, 19 after the sixth
-  and seventh, and none after the eighth, in 7 hours 7 minutes: from the fourth pass on, each
-  pass waits 25 to 75 minutes on a few windows on one thread. The flow's final report on the
-  routed top reads setup -74.4 ps (AXI read inputs through long hold-buffer chains), hold
-  -57.9 ps at the slow corner (lane 2 to the tile mover) and 110 slew violations, and the flow
-  merged its GDS; an ECO round and the sign-off run had not ended at this commit. The last
-  violations stood
-  in the east column's densest bins, which the clock tree step packs with hold buffers; run 15
-  (clock tree only) halves the hold cells with the kit's delay cells
-  (`runs/integrator/route.rst`). IR drop, DRC, LVS and extracted timing at the top, the flat timing across all
-  levels, the scan shift simulation of the final top and the levels check have not been run.
-  The ECO stage (`scripts/eco.sh`) ran twice on run 14 and stopped both times in incremental
-  global routing (GRT-0116) before writing a database. Sign-off's power and IR checks on run 14
-  stopped on its netlist, where the clock scripts gave an added buffer and its net one name;
-  the scripts are fixed, and `flow/integrator/rename_nets.tcl` renamed run 14's nets. Sign-off's
-  timing checks on run 14 then read setup -42.0 ps (13 endpoints), hold -13.3 ps at FF (133)
-  and 110 slew misses at SS, port-register clock skew of 84.8 ps against 47.15 ps, IR drop of
-  4.5% (VDD) and 4.9% (VSS) against 2% with the worst inside the front end, and one M4 spacing
-  violation; DRC, LVS and the function and logic groups had not been run on it at this commit.
+- The top is routed with a GDS (run 14) and has had a whole sign-off run, which is not a pass.
+  Run 14 places the top on the final partition views, builds its clock with the project's leaf
+  balancing, partition branches and clock-gate skew, and meets setup (+5.2 ps) and hold
+  (+7.4 ps) at global route with less of M2 to M4 given to the router. Detailed routing (14
+  threads) took 7 hours to reach no router violation, most of it waiting on a few windows in the
+  east column, where the clock tree step packs about nine hold buffers before each AXI read
+  input. The whole sign-off run on it (`runs/integrator/route.rst`) passes DRC, LVS, the
+  gate-level simulations, equivalence, crossings, power and the grid, and misses setup by
+  42.0 ps on the AXI read inputs, hold by 13.3 ps at FF (133 endpoints), the port-register skew
+  (84.8 ps against 47.15 ps, all of u_r_slice, whose clock gates wait for an enable from lane 0),
+  clock slew at TT on six nets of lane 1's mover branch, the 320 ps slew limit on 110 pins, the
+  2% IR drop (4.5% and 4.9%, read at the partitions' supply nodes; 1.95% at the worst standard
+  cell) and one M4 corner spacing. Each miss has its row in `signoff/pending`.
+- The ECO stage (`scripts/eco.sh`) repairs timing in its own view but cannot yet route: the
+  detailed router reaches about 86,000 violations at a fifth of its first pass after a round,
+  against 15 on the unchanged database, and the cause is not found. The flow also measures the
+  input budgets from a register 27 ps later than sign-off's, so it reads the AXI inputs 27 ps
+  worse for setup and better for hold.
+- Run 16 repeats the clock tree and global routing from run 14's placement with the kit's delay
+  cells free for hold repair (run 15 halved the hold cells that way); it had not reached
+  detailed routing at this commit.
 - The SRAM clock lead is 52.7 to 91.9 ps in the routed lane and 52.3 ps in the front end
   (target check on lane run 9 and front-end run 12), above the plan's 40 to 50 ps. Sign-off timing passes with it, but the tap placement in post_cts.tcl is
   aimed on placement parasitics and drifts after routing.
