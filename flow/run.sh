@@ -23,10 +23,11 @@ mkdir -p "$work"
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
 dont_use='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
-# The top's hold repair also takes the kit's delay cells HB1xp67 to HB4xp67, so its list names
-# every other xp cell of the library. Top run 15 needed 2,258 hold cells with them against
-# 4,676 without, and the east column's densest bin fell from 0.90 to 0.82.
-if [ "$level" = integrator ]; then
+# With HOLD_DELAY_CELLS=1 the top's hold repair also takes the kit's delay cells HB1xp67 to
+# HB4xp67, and the list names every other xp cell of the library. Top runs 15 and 16 used it:
+# the clock tree step needed 2,258 hold cells against 4,676, but global routing read setup
+# -49.3 ps against +5.2 ps (run 14, without them).
+if [ "$level" = integrator ] && [ "${HOLD_DELAY_CELLS:-0}" = 1 ]; then
   library=$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
   [ -s "$library" ] || { echo "run.sh: $library not found" >&2; exit 1; }
   xp_cells=$(sed -n 's/^MACRO \([A-Za-z0-9]*xp[0-9]*\)_ASAP7_75t_R$/\1_ASAP7*/p' "$library" | grep -v '^HB' | sort -u | tr '\n' ' ')

@@ -72,6 +72,7 @@ top 14, detailed route    detailed route      n/a        n/a         n/a        
 top 14, final (flow)      GDS                 -74.4      -900.8      -57.9      0         0      n/a        n/a
 top 14, sign-off          GDS                 -42.0      -161.0      -13.3      n/a       1      n/a        n/a
 top 15, clock tree         clock tree          -10.0      -10.0       +5.4       n/a       n/a    5,412      28,659
+top 16, global route      global route        -49.3      -221.6      +2.9       0         n/a    n/a        28,844
 ========================  ==================  =========  ==========  =========  ========  =====  =========  ======
 
 Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
@@ -90,4 +91,4 @@ views; its cells are
 its own, the partitions aside. Runs 10 and 12 start from run 9's placement with the new clock
 scripts, and run 13 places again with the port column (runs/integrator/route.rst). From top
 run 10 on, TNS is the endpoint TNS of the flow's repair report (earlier top rows give its
-start-point figure). The DRC count of top 13 is the detailed router's count after its first pass, and that of top 14 its count at the end of detailed routing (runs/integrator/route.rst). The sign-off row of top 14 is the whole sign-off run on its GDS after its nets were renamed: setup at SS, hold at FF, and in the DRC column the routing check's one M4 corner spacing (the deck's DRC passes). Top 15 is run 14's placement with the delay cells HB1xp67 to HB4xp67 free for repair, taken to the clock tree only (runs/integrator/route.rst); the area and cells of top 14's clock tree are those of top 13. n/a marks a figure that the run's report did not give.
+start-point figure). The DRC count of top 13 is the detailed router's count after its first pass, and that of top 14 its count at the end of detailed routing (runs/integrator/route.rst). The sign-off row of top 14 is the whole sign-off run on its GDS after its nets were renamed: setup at SS, hold at FF, and in the DRC column the routing check's one M4 corner spacing (the deck's DRC passes). Top 15 is run 14's placement with the delay cells HB1xp67 to HB4xp67 free for repair, taken to the clock tree only, and top 16 the same setting taken through global routing with the renamed clock nets (runs/integrator/route.rst); the area and cells of top 14's clock tree are those of top 13. n/a marks a figure that the run's report did not give.

@@ -619,6 +619,20 @@ moved; the cause sits with the new cells or the reworked nets and was not found.
 round has written a routed database. Its clock-slew step found no clock net over 50 ps in the
 round's own view, where sign-off reads up to 165 ps, so that step is not shown to work either.
 
+Run 16: delay cells through global routing
+------------------------------------------
+
+Run 16 takes run 14's placement through the clock tree and global routing with the delay cells
+free for repair (HOLD_DELAY_CELLS=1 flow/run.sh integrator grt FLOW_VARIANT=r16), and with the clock scripts that name
+their nets apart from their buffers. The tree step inserted 1,573 and then 54 hold buffers
+(run 14: 4,676 hold cells), and global routing ends with no overflow and 641,351 um of wire.
+Repair at global route then removed 301 buffers, and the flow's report reads setup -49.3 ps
+(TNS -221.6 ps) and hold +2.9 ps against run 14's +5.2 ps and +7.4 ps. The worst path is
+u_control.cfg_data[31] into the front end's cfg_data[31] through a BUFx3 that drives 86 fF
+with 526 ps of wire delay and a 1,582 ps slew. Whether the buffer removal or the delay cells
+left that net so was not examined. Run 16 is worse than run 14 at the same stage and was not
+routed further, and the flow keeps the delay cells barred unless HOLD_DELAY_CELLS=1 is set.
+
 What was not checked
 --------------------
 

@@ -50,7 +50,10 @@ parasitics. Every path through an SRAM rests on its typical-only view.
 
 The lane and the front end are signed off: a whole `signoff run` on each, recorded in
 `runs/signoff.csv`, ends in `SIGNOFF PASS` (lane run 9 and front-end run 12, both on the frozen
-RTL). The top is not signed off, so the block as a whole is not.
+RTL). The top has a GDS (run 14) and a whole sign-off run on it, recorded in
+`runs/signoff.csv`, which ends in `SIGNOFF OPEN` with every miss on the pending list, so the
+top and the block as a whole are not signed off. The top's figures below come from that run,
+made with the configuration and pending list of commit `893d308`.
 
 Closed at this commit:
 
@@ -63,6 +66,9 @@ Closed at this commit:
   through global placement with the floorplan check and its bad input.
 - The project's own scripts (flat timing, scan shift simulation, target checks), each seen to
   fail on its bad input, run from `make signoff`.
+- The top from synthesis to GDS with both modes and all three corners signed off where they
+  pass: DRC, LVS, structure, crossings, equivalence, the gate-level simulations and the grid.
+  The scan shift simulation passes on the routed top (12 chains, 70,918 bits compared).
 
 Open, each with its figure in `signoff/pending` or the run records:
 
@@ -85,8 +91,9 @@ Open, each with its figure in `signoff/pending` or the run records:
   input budgets from a register 27 ps later than sign-off's, so it reads the AXI inputs 27 ps
   worse for setup and better for hold.
 - Run 16 repeats the clock tree and global routing from run 14's placement with the kit's delay
-  cells free for hold repair (run 15 halved the hold cells that way); it had not reached
-  detailed routing at this commit.
+  cells free for hold repair (run 15 halved the hold cells that way). It ends global routing
+  with no overflow but setup -49.3 ps against run 14's +5.2 ps, on an unbuffered wire into the
+  front end, and was not routed further.
 - The SRAM clock lead is 52.7 to 91.9 ps in the routed lane and 52.3 ps in the front end
   (target check on lane run 9 and front-end run 12), above the plan's 40 to 50 ps. Sign-off timing passes with it, but the tap placement in post_cts.tcl is
   aimed on placement parasitics and drifts after routing.
