@@ -611,12 +611,26 @@ congestion is allowed (eco2). From eco3 on, the round gives each rerouted net a 
 its own and leaves incremental global routing out.
 
 In every round the detailed router's first pass stood at about 86,000 violations at a fifth of
-the die (eco2 85,349, eco3 86,461), and the runs were stopped. The same router on the
-unchanged run 14 database reads 15 violations at that point, so it does keep routed nets as
-they are. Routing the unrouted database of the dry round eco4 with global_connect (86,461)
-or with fillers placed first (86,468) changes nothing. Only 11 cells were resized and 2
-moved; the cause sits with the new cells or the reworked nets and was not found. No ECO
-round has written a routed database. Its clock-slew step found no clock net over 50 ps in the
+the die (eco2 85,349, eco3 86,461, eco5 618,598 at three tenths), and the runs were stopped.
+Single first passes on variations of the database, read at a fifth of the die (the commands
+are those of flow/integrator/route_probe.tcl, whose PROBE_UNROUTE list
+flow/integrator/probe_unroute_eco4.txt holds the 400 nets that eco4 left unrouted and run 14
+has; each probe ran as a script of its own before that file was written):
+
+=====================================================================  ==========
+database routed                                                        violations
+=====================================================================  ==========
+run 14 unchanged                                                       15
+run 14, the 400 reworked nets that it has unrouted, old guides kept    35
+the same with the fillers removed                                      35
+eco4 unrouted (new and resized cells, 772 nets), global_connect        86,461
+the same with fillers placed first                                     86,468
+the same with guides on M2 to M7 and M1 only at the pins               86,447
+=====================================================================  ==========
+
+The router keeps routed nets as they are, and neither the reworked nets, their guides nor the
+fillers explain the count, which leaves the 380 new and 11 resized cells. No ECO round has
+written a routed database. Its clock-slew step found no clock net over 50 ps in the
 round's own view, where sign-off reads up to 165 ps, so that step is not shown to work either.
 
 Run 16: delay cells through global routing

@@ -87,7 +87,8 @@ Open, each with its figure in `signoff/pending` or the run records:
   cell) and one M4 corner spacing. Each miss has its row in `signoff/pending`.
 - The ECO stage (`scripts/eco.sh`) repairs timing in its own view but cannot yet route: the
   detailed router reaches about 86,000 violations at a fifth of its first pass after a round,
-  against 15 on the unchanged database, and the cause is not found. The flow also measures the
+  against 15 on the unchanged database and 35 with the same nets unrouted, so the new cells
+  are the suspects, and the cause is not found. The flow also measures the
   input budgets from a register 27 ps later than sign-off's, so it reads the AXI inputs 27 ps
   worse for setup and better for hold.
 - Run 16 repeats the clock tree and global routing from run 14's placement with the kit's delay
