@@ -576,7 +576,7 @@ put on that branch (wire7953 drives 165 ps at its far registers while its own ou
 
 The IR figure is read at a partition's own supply node. The solver feeds each instance's
 current through one node joined to the centre of each of its pin shapes, so a partition's
-whole current enters at a few points. The partitions' nodes read 2.9 to 3.2%, the front end
+whole current enters at a few points. The lanes' nodes read 2.8 to 3.2% on VDD, the front end
 4.5%, while the worst standard cell reads 1.95% (east column) and the cells beside the front
 end 1.1%.
 
