@@ -66,9 +66,10 @@ Closed at this commit:
   through global placement with the floorplan check and its bad input.
 - The project's own scripts (flat timing, scan shift simulation, target checks), each seen to
   fail on its bad input, run from `make signoff`.
-- The top from synthesis to GDS with both modes and all three corners signed off where they
-  pass: DRC, LVS, structure, crossings, equivalence, the gate-level simulations and the grid.
-  The scan shift simulation passes on the routed top (12 chains, 70,918 bits compared).
+- The top from synthesis to GDS (run 14), with a whole sign-off run in both modes at all three
+  corners in which DRC, LVS, structure, crossings, equivalence, the gate-level simulations and
+  the grid pass. The scan shift simulation passes on the routed top (12 chains, 70,918 bits
+  compared).
 
 Open, each with its figure in `signoff/pending` or the run records:
 
@@ -84,7 +85,9 @@ Open, each with its figure in `signoff/pending` or the run records:
   (84.8 ps against 47.15 ps, all of u_r_slice, whose clock gates wait for an enable from lane 0),
   clock slew at TT on six nets of lane 1's mover branch, the 320 ps slew limit on 110 pins, the
   2% IR drop (4.5% and 4.9%, read at the partitions' supply nodes; 1.95% at the worst standard
-  cell) and one M4 corner spacing. Each miss has its row in `signoff/pending`.
+  cell) and one M4 corner spacing. The flat timing check reads the same hold misses and setup
+  -65.8 ps, and the target check fails only on the partitions' SRAM clock lead. Each miss has
+  its row in `signoff/pending`.
 - The ECO stage (`scripts/eco.sh`) repairs timing in its own view but cannot yet route: the
   detailed router reaches about 86,000 violations at a fifth of its first pass after a round,
   against 15 on the unchanged database and 35 with the same nets unrouted, so the new cells
