@@ -3,6 +3,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_source.odb eco_source.sdc
 set ::clock_tree_built 1
+# The flow's stages bar their cells themselves, and load_design does not. Without this the
+# ECO rounds on run 14 put in HB4xp67 hold buffers and an SDFHx4 that the flow bars.
+set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X

@@ -629,8 +629,13 @@ the same with guides on M2 to M7 and M1 only at the pins               86,447
 =====================================================================  ==========
 
 The router keeps routed nets as they are, and neither the reworked nets, their guides nor the
-fillers explain the count, which leaves the 380 new and 11 resized cells. No ECO round has
-written a routed database. Its clock-slew step found no clock net over 50 ps in the
+fillers explain the count, which leaves the 372 new and 11 resized cells. Those rounds had run
+repair without the flow's list of barred cells, which load_design does not apply: the hold
+buffers were HB4xp67 and one scan flop became SDFHx4. Round eco7 applies the list and puts in
+866 BUFx2-class hold buffers (hold +8.0 ps and setup -14.7 ps in its own view, 1,534 nets
+rerouted), and its first pass still reads 86,255 violations at a fifth of the die, so the
+barred cells are not the cause either. The pin access of new cells beside routed neighbours is
+the next suspect. No ECO round has written a routed database. Its clock-slew step found no clock net over 50 ps in the
 round's own view, where sign-off reads up to 165 ps, so that step is not shown to work either.
 
 Run 16: delay cells through global routing
