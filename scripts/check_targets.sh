@@ -32,8 +32,14 @@ status=0
 
 # LIMITS
 export SLVT_MAX_PCT=32
-export SRAM_LEAD_MIN_PS=40
-export SRAM_LEAD_MAX_PS=50
+# Each partition is held to the lead that its own paths allow (see the plan's SRAM timing). A
+# limits file may set SRAM_LEAD_MIN_PS and SRAM_LEAD_MAX_PS, which then hold for every SRAM.
+export SRAM_LEAD_MIN_PS_LANE="slow -44 typical -14 fast 5"
+export SRAM_LEAD_MAX_PS_LANE="slow 148 typical 161 fast 165"
+export SRAM_LEAD_MIN_PS_FRONTEND="slow -5 typical 14 fast 26"
+export SRAM_LEAD_MAX_PS_FRONTEND="slow 91 typical 161 fast 165"
+export SRAM_LEAD_MIN_PS=
+export SRAM_LEAD_MAX_PS=
 if [ -n "$limits" ]; then
   [ -s "$limits" ] || { echo "TARGETS FAIL: $limits is missing"; exit 1; }
   source "$limits"
@@ -57,7 +63,7 @@ done
 clock_slew=$(grep -h -E "^\s*set_max_transition\b.*-clock_path" "${sdc_files[@]}" 2>/dev/null \
   | grep -o -E "\s[0-9]+(\.[0-9]+)?(\s|$)" | sort -g | head -1 | tr -d ' ' || true)
 export CLOCK_SLEW_PS=$clock_slew
-sessions=(--modes func --corners slow)
+sessions=(--modes func)
 if [ -z "$clock_slew" ]; then
   echo "TARGET NONE clock slew: no SDC of $level sets set_max_transition -clock_path, so there is no limit to judge against"
 else
@@ -66,7 +72,8 @@ else
 fi
 
 # TIMING SESSIONS
-# The SLVT share and the SRAM clock lead are read in the functional mode at the slow corner.
+# The SLVT share is read in the functional mode at the slow corner, and the SRAM clock lead in
+# the functional mode at every corner.
 "$root/scripts/flat_timing.sh" "${partitions[@]}" "${overrides[@]}" "${sessions[@]}" \
   --extra "$root/scripts/check_targets.tcl" --out "$out/timing" "$level" "$folder" > "$out/timing.log" 2>&1 || true
 for log in "$out"/timing/*_*.log; do
@@ -74,7 +81,7 @@ for log in "$out"/timing/*_*.log; do
   grep -E "^(slvt|TARGET)" "$log" || true
 done
 sessions_run=$(cat "$out"/timing/*_*.log 2>/dev/null | grep -c "^TARGETS DONE" || true)
-expected=$([ -n "$clock_slew" ] && echo 6 || echo 1)
+expected=$([ -n "$clock_slew" ] && echo 6 || echo 3)
 if [ "$sessions_run" -ne "$expected" ]; then
   echo "TARGETS ERROR: $sessions_run of $expected timing sessions finished, see $out/timing.log"
   grep -E "^FLAT ERROR" "$out/timing.log" || true

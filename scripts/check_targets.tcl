@@ -17,12 +17,32 @@ proc level_of {name} {
   return $::env(FLAT_TOP)
 }
 
+# A lead bound is one value for every corner, or a list of corners and values. A bound without a
+# partition's suffix holds for every SRAM.
+proc lead_bound {name level} {
+  global corner
+  set kind [expr {[string match *frontend* $level] ? "FRONTEND" : "LANE"}]
+  set value $::env($name)
+  if {$value eq ""} {
+    set name ${name}_$kind
+    set value $::env($name)
+  }
+  if {[llength $value] == 1} {
+    return $value
+  }
+  if {![dict exists $value $corner]} {
+    puts "TARGET FAIL $::mode $corner sram lead: $name gives no bound for $corner"
+    set ::target_failed 1
+    return ""
+  }
+  return [dict get $value $corner]
+}
+
 # SLVT SHARE
 if {$mode eq "func" && $corner eq "slow"} {
   set cells 0
   set cells_by_level {}
   set slvt_by_level {}
-  set arrivals_by_level {}
   set slvt 0
   foreach instance [sta::network_leaf_instances] {
     set cell [[$instance cell] name]
@@ -43,10 +63,15 @@ if {$mode eq "func" && $corner eq "slow"} {
   }
   set share [expr {100.0 * $slvt / $cells}]
   target [expr {$share <= $::env(SLVT_MAX_PCT)}] [format "slvt share %.2f%% of %d cells, at most %s%%" $share $cells $::env(SLVT_MAX_PCT)]
+}
 
-  # SRAM CLOCK LEAD
-  # Arrivals are taken midway between early and late, as for the registers' mean of the port budgets.
+# SRAM CLOCK LEAD
+# Arrivals are taken midway between early and late, as for the registers' mean of the port budgets.
+# The range differs by corner, because the tree and the flops scale with the corner and the SRAM
+# view does not.
+if {$mode eq "func"} {
   set srams {}
+  set arrivals_by_level {}
   foreach pin [all_registers -clock_pins] {
     set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
     set name [get_full_name $pin]
@@ -61,6 +86,11 @@ if {$mode eq "func" && $corner eq "slow"} {
     puts "TARGET NONE $mode $corner sram lead: no SRAM at this level"
   }
   foreach level [lsort -unique [lmap sram $srams { lindex $sram 0 }]] {
+    set lead_min [lead_bound SRAM_LEAD_MIN_PS $level]
+    set lead_max [lead_bound SRAM_LEAD_MAX_PS $level]
+    if {$lead_min eq "" || $lead_max eq ""} {
+      continue
+    }
     set times [dict get $arrivals_by_level $level]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set leads {}
@@ -73,13 +103,13 @@ if {$mode eq "func" && $corner eq "slow"} {
       set lead [expr {$mean - $arrival}]
       lappend leads $lead
       puts [format "sram %-40s clock at %7.2f ps, %6.2f ps ahead" $name $arrival $lead]
-      if {$lead < $::env(SRAM_LEAD_MIN_PS) || $lead > $::env(SRAM_LEAD_MAX_PS)} {
+      if {$lead < $lead_min || $lead > $lead_max} {
         lappend outside [format "%s %.1f" $name $lead]
       }
     }
     target [expr {![llength $outside]}] [format "sram lead %s: %d SRAMs %.1f to %.1f ps ahead of the registers' mean of %.1f ps, within %s to %s ps%s" \
       $level [llength $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $mean \
-      $::env(SRAM_LEAD_MIN_PS) $::env(SRAM_LEAD_MAX_PS) [expr {[llength $outside] ? "; outside: [lrange $outside 0 3]" : ""}]]
+      $lead_min $lead_max [expr {[llength $outside] ? "; outside: $outside" : ""}]]
   }
 }
 

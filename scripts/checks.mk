@@ -56,3 +56,6 @@ check-targets-bad:
 	! scripts/check_targets.sh --sdc func=tests/cases/targets_clock_slew.sdc --out $(CHECKS_DIR)/targets-clock-slew \
 	  lane $(BAD_SIGNOFF) > $(CHECKS_DIR)/targets-clock-slew.log
 	grep "^TARGET FAIL func slow clock slew" $(CHECKS_DIR)/targets-clock-slew.log
+	! scripts/check_targets.sh --limits tests/cases/targets_lead_fast.sh --out $(CHECKS_DIR)/targets-lead-fast \
+	  lane $(BAD_SIGNOFF) > $(CHECKS_DIR)/targets-lead-fast.log
+	grep "^TARGET FAIL func fast sram lead" $(CHECKS_DIR)/targets-lead-fast.log

@@ -23,3 +23,8 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw.fakeram_256x64 = 3.0
+
+# Outline fixed at RTL freeze (41.472 x 189.54 um).
+[[goal]]
+figure = "die_area_um2"
+max = 7861

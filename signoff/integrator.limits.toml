@@ -66,3 +66,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_frame_cycles"
 max = 264765
+
+# Outline fixed at RTL freeze (491.616 x 230.04 um); the revised outline lies inside it.
+[[goal]]
+figure = "die_area_um2"
+max = 113092
