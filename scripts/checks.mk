@@ -8,8 +8,25 @@ BAD_SIGNOFF ?= $(LANE_SIGNOFF)
 
 partition_folders = --lane $(LANE_SIGNOFF) --frontend $(FRONTEND_SIGNOFF)
 
-.PHONY: checks check-flat-timing check-flat-timing-bad check-scan-shift-bad check-targets-bad
-checks: check-flat-timing check-flat-timing-bad check-scan-shift-bad check-targets-bad
+.PHONY: checks check-flat-timing check-flat-timing-bad check-scan-shift-bad check-targets-bad check-ir check-ir-bad
+checks: check-flat-timing check-flat-timing-bad check-scan-shift-bad check-targets-bad check-ir check-ir-bad
+
+# PARTITION IR DROP
+# The ir check draws a partition's whole current at the midpoints of its M5 pins. This estimate
+# spreads it along the straps and adds each partition's own drop from its sign-off run.
+partition_views = --lef lane=build/lane/views/lane.lef --lef frontend=build/frontend/views/frontend.lef
+check-ir:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/ir_partition.py $(INTEGRATOR_SIGNOFF) $(partition_views) \
+	  --own lane=$(LANE_SIGNOFF) --own frontend=$(FRONTEND_SIGNOFF) > $(CHECKS_DIR)/ir.log
+	tail -n 3 $(CHECKS_DIR)/ir.log
+
+# Partitions moved 1.08 um east of the grid must stop the estimate.
+check-ir-bad:
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/ir_partition.py $(INTEGRATOR_SIGNOFF) --def tests/cases/ir_partition_shifted.def \
+	  $(partition_views) > $(CHECKS_DIR)/ir-bad.log 2>&1
+	grep "^IR ERROR u_frontend" $(CHECKS_DIR)/ir-bad.log
 
 # FLAT TIMING
 check-flat-timing:

@@ -17,6 +17,12 @@ set rows [expr {int(($die_height - $band - $pad) / $pitch) + 1}]
 set x0 [expr {($die_width - ($columns - 1) * $pitch) / 2.0}]
 set y0 [expr {$band + ($die_height - $band - ($rows - 1) * $pitch) / 2.0}]
 
+# The revised outline starts at the band's top edge, and a pad needs 2 um clear of it.
+set margin 2.0
+if {$y0 - $pad / 2.0 < $band + $margin} {
+  utl::error FLW 33 [format "lowest bump row at %.3f um is within %.1f um of the band at %.3f um" $y0 $margin $band]
+}
+
 # M9 STRAPS
 proc m9_straps {net_name} {
   set block [ord::get_db_block]
@@ -36,8 +42,9 @@ proc m9_straps {net_name} {
 }
 
 # SOURCE POINTS
-# A bump feeds every strap of its own net under the pad, at five points along each. One point a
-# bump reads the drop of a single cut through thin M9, not of the pad.
+# A bump feeds every strap of its own net that lies under the pad, over the whole overlap. Each
+# point stands for a 1.6 um square, so the points are laid on a 1.6 um lattice and touch.
+set cell 1.6
 set points [dict create VDD {} VSS {}]
 set bumps [dict create VDD 0 VSS 0]
 foreach net_name {VDD VSS} {
@@ -50,13 +57,18 @@ foreach net_name {VDD VSS} {
       set found 0
       foreach strap $straps {
         lassign $strap left right bottom top
-        set center [expr {($left + $right) / 2.0}]
         if {$left < $x - $pad / 2.0 || $right > $x + $pad / 2.0} continue
-        foreach step {-6.0 -3.0 0.0 3.0 6.0} {
-          set point_y [expr {$y + $step}]
-          if {$point_y < $bottom || $point_y > $top} continue
-          dict lappend points $net_name [format {["M9", %.3f, %.3f]} $center $point_y]
-          incr found
+        set across [expr {max(1, int(floor(($right - $left) / $cell + 1e-6)))}]
+        set along [expr {int(floor($pad / $cell + 1e-6))}]
+        set first_x [expr {($left + $right) / 2.0 - ($across - 1) * $cell / 2.0}]
+        set first_y [expr {$y - ($along - 1) * $cell / 2.0}]
+        for {set i 0} {$i < $across} {incr i} {
+          for {set j 0} {$j < $along} {incr j} {
+            set point_y [expr {$first_y + $j * $cell}]
+            if {$point_y < $bottom || $point_y > $top} continue
+            dict lappend points $net_name [format {["M9", %.3f, %.3f]} [expr {$first_x + $i * $cell}] $point_y]
+            incr found
+          }
         }
       }
       if {!$found} {
