@@ -78,9 +78,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -bu
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export LEVEL_SDC = $(SDC_FILE)
-# Hold inside a partition reads 4 to 6 ps worse in flat timing than through its view.
-export HOLD_SLACK_MARGIN = 8
+# Routed top run 14 read hold +7.4 ps at global route and -13.3 ps at sign-off (fast corner).
+# The reference register of the port budgets and the clock slew took part of that, and are
+# mended in the scripts. The margin covers the rest, and the 4 to 6 ps by which flat timing reads a
+# partition's hold worse than its view.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 5
+# Run 14 left 110 pins over the 320 ps data slew limit at sign-off, most of them scan enable pins
+# and repeaters on long wires that routing made longer than the estimates.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/pre_global_route.tcl

@@ -7,3 +7,26 @@ set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.35
 set_global_routing_layer_adjustment M5-M7 0.15
+
+# PORT BUDGETS
+# The stage's constraints were written with the reference register that the tree step chose on
+# placement parasitics, which sat 27 ps after the mean on routed top run 14. Repair reads them again
+# on global-route parasitics, so that the budgets count from the mean as sign-off's do.
+if {[info commands stock_repair_design_helper] eq ""} {
+  rename repair_design_helper stock_repair_design_helper
+  rename repair_timing_helper stock_repair_timing_helper
+}
+
+proc repair_design_helper {} {
+  estimate_parasitics -global_routing
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  stock_repair_design_helper
+}
+
+proc repair_timing_helper {args} {
+  estimate_parasitics -global_routing
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  stock_repair_timing_helper {*}$args
+}
