@@ -112,6 +112,31 @@ if {[llength $bare]} {
   exit 1
 }
 
+# PARTITION PATHS
+# The worst path that starts and ends inside each partition, since a partition's own hold can
+# read a few picoseconds worse here than through its view.
+set clock_pins_by_part {}
+set data_pins_by_part {}
+foreach pin [all_registers -clock_pins] {
+  if {[regexp {^(u_frontend|u_lane_\d)/} [get_full_name $pin] -> part]} { dict lappend clock_pins_by_part $part $pin }
+}
+foreach pin [all_registers -data_pins] {
+  if {[regexp {^(u_frontend|u_lane_\d)/} [get_full_name $pin] -> part]} { dict lappend data_pins_by_part $part $pin }
+}
+foreach part [lsort [dict keys $clock_pins_by_part]] {
+  if {![dict exists $data_pins_by_part $part]} continue
+  foreach {side check} {max setup min hold} {
+    set paths [find_timing_paths -path_delay $side -from [dict get $clock_pins_by_part $part] \
+      -to [dict get $data_pins_by_part $part] -group_path_count 1]
+    if {![llength $paths]} {
+      puts "FLAT ERROR $mode $corner: no $check path inside $part"
+      exit 1
+    }
+    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+    puts [format "FLAT %-6s %-8s %-5s inside %-10s worst %9.2f ps" $mode $corner $check $part $slack]
+  }
+}
+
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap} -digits 2 > $report
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap} -digits 2 >> $report
 
