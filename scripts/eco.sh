@@ -29,6 +29,9 @@ for file in 1_2_yosys.v 1_2_yosys.sdc 5_route.sdc; do
 done
 cp -a "$root/build/$level/objects/asap7/$level/$source_variant/." "$root/build/$level/objects/asap7/$level/$variant/"
 
+# Extraction runs in a session of its own, because it rewrites the wires of the database it reads.
+"$root/flow/run.sh" "$level" run FLOW_VARIANT="$variant" RUN_SCRIPT="$root/flow/$level/eco.tcl" \
+  RUN_LOG_NAME_STEM=6_0_eco_spef ECO_SPEF_ONLY=1 "$@"
 "$root/flow/run.sh" "$level" run FLOW_VARIANT="$variant" RUN_SCRIPT="$root/flow/$level/eco.tcl" \
   RUN_LOG_NAME_STEM=6_0_eco "$@"
 "$root/flow/run.sh" "$level" do-6_final.sdc FLOW_VARIANT="$variant" "$@"

@@ -38,6 +38,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
+# The typical corner serves the hand-off views only.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(LANE_VIEWS)/lane_typical.lib $(FRONTEND_VIEWS)/frontend_typical.lib)
 export ASAP7_USE_VT = LVT SLVT
 
 # SYNTHESIS

@@ -7,9 +7,17 @@ set ::clock_tree_built 1
 # ECO rounds on run 14 put in HB4xp67 hold buffers and an SDFHx4 that the flow bars.
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc eco_extract {} {
+# PARASITICS
+# Extraction rewrites every routed wire in the database: it orders the segments into trees and
+# drops the router's patch shapes. Rounds eco2 to eco7 extracted ahead of repair, so their
+# router met some 86,000 violations on nets that the round had not touched. The wires are
+# therefore extracted in a session of their own (ECO_SPEF_ONLY, run first by scripts/eco.sh),
+# which writes eco_source.spef and exits, and the round itself reads that file.
+if {[info exists ::env(ECO_SPEF_ONLY)]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco_source.spef
+  exit
 }
 
 proc eco_report {label} {
@@ -26,8 +34,8 @@ proc eco_paths {label} {
 }
 
 # The port budgets are measured against the mean clock arrival, so the constraints are read
-# again once the wires are extracted.
-eco_extract
+# again once the parasitics are in.
+read_spef $::env(RESULTS_DIR)/eco_source.spef
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 # Nets that repair changes are estimated from their Steiner trees, and the others keep their
@@ -200,12 +208,17 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+set_thread_count 4
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-eco_extract
-eco_report "after the ECO"
-
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Extraction comes after the write, since it reorders the wires in the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_final.spef
+read_spef $::env(RESULTS_DIR)/eco_final.spef
+eco_report "after the ECO"
