@@ -30,6 +30,7 @@
     "rtl/lane_line_buffer.sv",
     "rtl/lane_tile.sv",
     "rtl/lane_tiles.sv",
+    "rtl/top_axi_input_stage.sv",
     "rtl/top_axi_slice.sv",
     "rtl/top_crossing.sv",
     "rtl/top_drain_buffer.sv",
@@ -91,7 +92,8 @@
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=apb",
       "+test=framing",
-      "+test=tilt"
+      "+test=tilt",
+      "+test=reorder +latency=400 +order=random"
     ]
   },
   "spec": "doc/plan.rst",

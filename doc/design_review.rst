@@ -215,3 +215,116 @@ from the findings.
        write, and the column test applies only to a row that the current build
        row still reads.
      - dvdy (case half_step)
+
+Review of the R input stage
+---------------------------
+
+The R input FIFO (``top_axi_input_stage``) was added under the RTL freeze,
+because sign-off on routed top run 14 clocked all 523 registers of the R slice
+610 to 646 ps against a mean of 561.5 ps at the slow corner (port-register
+skew 84.8 ps against 47.15 ps). The slice's clock gates take their enable from
+the lanes' fill ports across the die, and the flow delayed the gates' clock by
+about 98 ps to meet it. The AXI read inputs then carried eight or nine hold
+buffers each and missed setup by 42.0 ps. One review of the changed plan and
+RTL, from the requirements, worked cases in the same three classes. It found no
+fault in ordinary operation or in limits and mode changes: one beat a cycle is
+kept through both stages, one cycle of latency is added, ``axi_rready`` is a
+flop, and reset with both stages full clears them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 18
+     - In the first version the slots' clock gates took ``axi_rvalid`` into
+       their enable. A gate is clocked about 100 ps ahead of its 260
+       registers, so a short enable would again let the flow's clock-gate skew
+       step delay the pin registers out of the window.
+     - medium
+     - Fixed. The free slot loads in every cycle that ``in_ready`` is high, so
+       each gate's enable comes from the stage's own flops.
+     - top run 17 tree step (no delay on ``u_r_input``), sign-off clocks
+   * - 19
+     - Two ``always_ff`` blocks on different gated clocks wrote one packed
+       array (Verilator MULTIDRIVEN).
+     - low
+     - Fixed. Each slot has a register of its own, and a mux selects the head.
+     - lint
+   * - 20
+     - The stage had no assertion against a write when full or a head that
+       changes while stalled.
+     - low
+     - Fixed. ``free_slot_written`` and ``head_held`` assertions.
+     - bench runs
+   * - 21
+     - The freeze record, the README figures and the scan chain counts refer to
+       the old RTL.
+     - low
+     - The freeze section records the change and its reason. The top's figures
+       are taken again from the top runs on the new netlist.
+     - top runs on the new netlist
+
+Review of one read ID
+---------------------
+
+Every read now uses AXI ID 0, and a queue of lane numbers in AR order routes
+the beats, because with one ID for each lane an interconnect that returned the
+lanes' beats in a random order left the other lanes' fill buffers empty, and a
+frame took 309,844 to 312,062 cycles (the reorder bench run). One review of the
+changed plan and RTL, from the requirements, found no fault in ordinary
+operation: an entry is read two cycles after its AR and the earliest beat
+arrives four cycles after it, beats keep AR order, and a single R stream cannot
+deadlock. The queue holds exactly the lanes' reads in flight, at most 128, and
+its 7-bit pointers wrap there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 22
+     - The testbench's memory model still required the lane number as ARID and
+       at most 32 reads on one ID, so every run with reads failed at the first
+       AR, and the reorder run no longer exercised anything.
+     - high
+     - The model checks ARID 0 and up to 128 reads on it. The reorder run was
+       rewritten for one ID.
+     - bench, mutants, coverage
+   * - 23
+     - The queue's head and pointer were fed through the pop, a 7-bit
+       incrementer and a 128-to-1 mux behind ``r_ready``, which already carried
+       the lanes' ``fill_ready`` from across the die (-36.9 ps in the flow's
+       report of top run 14). The mover alone read 576 ps to ``r_lane``.
+     - high
+     - Fixed. Both next values of the head are read from the registered
+       pointer, so the pop only selects, and the fill buffer's
+       ``beat_space`` now comes from its flops alone.
+     - top runs on the new netlist, sign-off setup at SS
+   * - 24
+     - At latency 400 the rate now needs the interconnect to accept at least
+       about 104 reads on one ID (64 gave 411,387 cycles, 96 gave 274,392), and
+       latency spread becomes latency (500 plus 50 of spread: 279,988).
+     - medium
+     - An integration condition: the integration notes give the reads that
+       must be accepted on one ID and the worst latency, spread included.
+     - bench runs with a limit on reads for each ID
+   * - 25
+     - No test reset the core while reads were outstanding.
+     - low
+     - A core reset with reads in flight is added to the bench.
+     - resets
+   * - 26
+     - The freeze record, the pipeline table, a fill buffer comment and the
+       queue comment were out of date.
+     - low
+     - Corrected.
+     - text

@@ -249,8 +249,8 @@ AXI4 read
      - out
      - 2
      - ``clk``
-     - not defined
-     - lane number
+     - 0
+     - 0 for every read, so that the beats return in request order
    * - ``axi_araddr``
      - out
      - 32
@@ -316,7 +316,7 @@ AXI4 read
      - 2
      - ``clk``
      -
-     - lane number
+     - not used, since every read has ID 0
    * - ``axi_rdata``
      - in
      - 256
@@ -650,8 +650,10 @@ below, or the order is stated to be free.
    * - Accumulator read and write of one tile SRAM
      - Reads and writes use alternate cycles on a free-running parity, and a
        word is read only when both of its samples are available.
-   * - R beats of different IDs
-     - The order between lanes is free. Beats of one ID arrive in order.
+   * - R beats of reads to different lanes
+     - Every read has ID 0, so beats arrive in the order of the ARs, as AXI4
+       requires for one ID. The mover passes each beat to the lane of its AR.
+       Up to 128 reads (32 for each lane) are in flight on that ID.
 
 Partition ports
 ---------------

@@ -393,8 +393,12 @@ ping high (s1), pong low (s2) and pong high (s3).
 Tile mover
 ~~~~~~~~~~
 
-The tile mover is one AXI4 master with 256-bit data, 32-bit addresses and the
-lane number as ID. Build pixel (x, y) is the 32-bit word at
+The tile mover is one AXI4 master with 256-bit data and 32-bit addresses.
+Writes carry the lane number as ID, and every read uses ID 0, so that read
+beats return in request order and a queue of lane numbers routes them to the
+lanes. With one ID for each lane, an interconnect that returned the lanes'
+beats out of order left the fill buffers of the other lanes empty (the reorder
+run). Build pixel (x, y) is the 32-bit word at
 ACC_BASE + 4 (1024 y + x), with the integral in bits [19:0] and the maximum in
 [31:20]. A lane's row of a tile is 1 KB of contiguous memory.
 
@@ -424,8 +428,9 @@ ACC_BASE + 4 (1024 y + x), with the integral in bits [19:0] and the maximum in
   the lanes. The top does not use ``band_fill_credit``, but the lane still
   gates ``fill_ready`` with it.
 - The read side holds two beats for each lane to match a 256-bit beat to the
-  64-bit fill port. ``axi_rready`` falls briefly while the addressed lane's
-  buffer is full.
+  64-bit fill port. ``axi_rready`` falls briefly while the lane of the next
+  beat has no free slot. A slot that is freed takes a beat in the next cycle,
+  so that the lanes' ``fill_ready`` stays off the R channel's ready.
 - A BRESP or RRESP other than OKAY sets AXI_ERR. The data is used as is.
 
 Layer control
@@ -787,7 +792,12 @@ Top
      - Stages
    * - AXI ports
      - a two-entry skid slice (``top_axi_slice``) on each of the five channels,
-       so every AXI output is a flop and every input is registered once
+       so every AXI output is a flop and every input is registered once. The
+       R channel has a two-entry input FIFO (``top_axi_input_stage``) ahead of
+       its slice, whose pin registers load on an enable made from
+       ``axi_rvalid`` and the FIFO's own flops. The slice's load enable comes
+       from the lanes' fill ports across the die, so the registers that it
+       gates can't be clocked with the port registers' window.
    * - drain word to W beat
      - word written into the lane's beat buffer (``top_drain_buffer``), burst
        request and address registered there, grant chosen a cycle ahead, AW
@@ -797,7 +807,8 @@ Top
      - burst address registered in the lane's fill buffer
        (``top_fill_buffer``), round-robin choice, then the AR slice
    * - R beat to fill word
-     - R slice, the lane's two-beat buffer, then one word a cycle to the fill
+     - R input FIFO, R slice, lane chosen by the queue of lane numbers in AR
+       order, the lane's two-beat buffer, then one word a cycle to the fill
        port
    * - APB access to the core
      - request toggle, two-stage synchronizer and edge detect in the core,
@@ -1058,6 +1069,482 @@ The outline is fixed at RTL freeze:
      - none
      - 46.188 um
 
+Cells by unit
+^^^^^^^^^^^^^
+
+The partitions and the top's own logic are larger than their estimates. We
+counted each level's cells by unit (the RTL instance below the level's top
+module) in the flow's synthesized netlist and in the routed database, with
+``scripts/size_by_unit.py`` on the level's ``1_synth.odb`` and ``6_final.odb``:
+
+- A flop counts in the unit of its RTL name. A logic cell counts in the unit of
+  the registers and SRAMs that it feeds, and one that feeds several units in
+  the unit of the registers that drive it. Cells left between units are listed
+  as such.
+- Multipliers are the cells that feed only product registers (the bilinear
+  products, the anchor slice products and the reciprocal's sums), so they
+  include the adders of the same sum.
+- Hold cells are the repair's ``hold*`` instances. Clock cells are the clock
+  gates and every buffer and inverter between a clock port and the registers.
+  Buffers are the other BUF cells.
+- Taps, fill and the SRAMs are left out.
+
+The categories below are those of the routed database. At synthesis the flops,
+multipliers and other logic are the same within 110 cells, and the buffers and
+clock gates are 1,205 and 10 in the lane, 978 and 17 in the front end and 2,203
+and 143 in the top.
+
+Lane, synthesized and routed in lane run 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized
+     - Flops
+     - Buffers
+     - Multipliers
+     - Hold cells
+     - Clock cells
+     - Other logic
+     - Routed
+   * - ``u_accumulator``
+     - 1,135
+     - 205
+     - 15
+     - 0
+     - 6
+     - 0
+     - 855
+     - 1,081
+   * - ``u_anchors``
+     - 3,715
+     - 1,479
+     - 112
+     - 0
+     - 1,215
+     - 2
+     - 2,094
+     - 4,902
+   * - ``u_bilinear``
+     - 4,274
+     - 477
+     - 89
+     - 2,347
+     - 8
+     - 0
+     - 1,207
+     - 4,128
+   * - ``u_config``
+     - 261
+     - 60
+     - 41
+     - 0
+     - 138
+     - 0
+     - 160
+     - 399
+   * - ``u_gather``
+     - 1,469
+     - 231
+     - 22
+     - 0
+     - 35
+     - 0
+     - 1,124
+     - 1,412
+   * - ``u_handover``
+     - 2,507
+     - 488
+     - 233
+     - 0
+     - 407
+     - 0
+     - 1,826
+     - 2,954
+   * - ``u_interp``
+     - 2,593
+     - 417
+     - 31
+     - 0
+     - 180
+     - 0
+     - 2,040
+     - 2,668
+   * - ``u_limit``
+     - 608
+     - 106
+     - 33
+     - 0
+     - 37
+     - 0
+     - 431
+     - 607
+   * - ``u_line_buffer``
+     - 1,636
+     - 678
+     - 344
+     - 0
+     - 598
+     - 8
+     - 876
+     - 2,504
+   * - ``u_tiles``
+     - 1,166
+     - 256
+     - 425
+     - 0
+     - 0
+     - 0
+     - 842
+     - 1,523
+   * - ``lane`` top module
+     - 11
+     - 1
+     - 4
+     - 0
+     - 4
+     - 0
+     - 1
+     - 10
+   * - between units
+     - 183
+     - 0
+     - 100
+     - 0
+     - 2
+     - 0
+     - 170
+     - 272
+   * - clock tree
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 737
+     - 0
+     - 737
+   * - total
+     - 19,558
+     - 4,398
+     - 1,449
+     - 2,347
+     - 2,630
+     - 747
+     - 11,626
+     - 23,197
+
+Front end, synthesized and routed in front-end run 12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized
+     - Flops
+     - Buffers
+     - Multipliers
+     - Hold cells
+     - Clock cells
+     - Other logic
+     - Routed
+   * - ``u_anchor_out``
+     - 10,374
+     - 550
+     - 525
+     - 4,369
+     - 50
+     - 1
+     - 5,172
+     - 10,667
+   * - ``u_black_level``
+     - 629
+     - 25
+     - 2
+     - 0
+     - 0
+     - 0
+     - 598
+     - 625
+   * - ``u_config``
+     - 682
+     - 393
+     - 104
+     - 0
+     - 267
+     - 10
+     - 246
+     - 1,020
+   * - ``u_correct``
+     - 319
+     - 78
+     - 4
+     - 0
+     - 2
+     - 0
+     - 224
+     - 308
+   * - ``u_framing``
+     - 648
+     - 139
+     - 8
+     - 0
+     - 3
+     - 0
+     - 481
+     - 631
+   * - ``u_homography``
+     - 2,809
+     - 445
+     - 58
+     - 0
+     - 197
+     - 6
+     - 2,193
+     - 2,899
+   * - ``u_ingress``
+     - 1,308
+     - 245
+     - 179
+     - 0
+     - 415
+     - 0
+     - 1,002
+     - 1,841
+   * - ``u_offset``
+     - 280
+     - 65
+     - 16
+     - 0
+     - 0
+     - 0
+     - 199
+     - 280
+   * - ``u_pixel_bus``
+     - 1,733
+     - 94
+     - 105
+     - 0
+     - 3
+     - 0
+     - 1,603
+     - 1,805
+   * - ``u_reciprocal``
+     - 7,298
+     - 338
+     - 337
+     - 6,206
+     - 17
+     - 0
+     - 457
+     - 7,355
+   * - ``frontend`` top module
+     - 36
+     - 3
+     - 15
+     - 0
+     - 1
+     - 0
+     - 6
+     - 25
+   * - between units
+     - 359
+     - 0
+     - 54
+     - 0
+     - 1
+     - 0
+     - 361
+     - 416
+   * - clock tree
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 433
+     - 0
+     - 433
+   * - total
+     - 26,475
+     - 2,375
+     - 1,407
+     - 10,575
+     - 956
+     - 450
+     - 12,542
+     - 28,305
+
+Top, from the synthesized netlist of top runs 13 and 14 and routed in top run
+14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized
+     - Flops
+     - Buffers
+     - Multipliers
+     - Hold cells
+     - Clock cells
+     - Other logic
+     - Routed
+   * - ``u_ar_slice``
+     - 363
+     - 59
+     - 41
+     - 0
+     - 9
+     - 2
+     - 252
+     - 363
+   * - ``u_aw_slice``
+     - 362
+     - 59
+     - 53
+     - 0
+     - 3
+     - 2
+     - 251
+     - 368
+   * - ``u_b_slice``
+     - 14
+     - 6
+     - 15
+     - 0
+     - 32
+     - 1
+     - 7
+     - 61
+   * - ``u_control``
+     - 1,196
+     - 522
+     - 97
+     - 0
+     - 71
+     - 2
+     - 612
+     - 1,304
+   * - ``u_crossing``
+     - 64
+     - 26
+     - 0
+     - 0
+     - 1
+     - 0
+     - 34
+     - 61
+   * - ``u_mover``
+     - 12,884
+     - 6,546
+     - 1,362
+     - 0
+     - 1,412
+     - 76
+     - 5,711
+     - 15,107
+   * - ``u_r_slice``
+     - 1,401
+     - 523
+     - 284
+     - 0
+     - 3,204
+     - 2
+     - 533
+     - 4,546
+   * - ``u_regfile``
+     - 1,686
+     - 479
+     - 94
+     - 0
+     - 14
+     - 59
+     - 1,045
+     - 1,691
+   * - ``u_reset``
+     - 42
+     - 8
+     - 25
+     - 0
+     - 0
+     - 0
+     - 6
+     - 39
+   * - ``u_w_slice``
+     - 4,514
+     - 517
+     - 426
+     - 0
+     - 363
+     - 2
+     - 3,092
+     - 4,400
+   * - between units
+     - 128
+     - 0
+     - 275
+     - 0
+     - 0
+     - 0
+     - 129
+     - 404
+   * - clock tree
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3,232
+     - 0
+     - 3,232
+   * - total
+     - 22,654
+     - 8,745
+     - 2,672
+     - 0
+     - 5,109
+     - 3,378
+     - 11,672
+     - 31,576
+
+- In the lane the 2,630 hold cells and the 737 clock tree cells together
+  exceed the 3,197 cells above the estimate. Of the hold cells 1,215 sit on
+  the anchor lists (``u_anchors``), and the bilinear multipliers take 2,347
+  cells.
+- In the front end the multipliers take 10,575 cells, 37% of the routed count
+  (6,206 in ``u_reciprocal`` and 4,369 in ``u_anchor_out``).
+- In the top the tile mover holds 15,107 cells, of which 5,120 are the flops of
+  the lanes' drain and fill beat buffers. The top also has 5,109 hold cells,
+  3,204 of them in ``u_r_slice``, and 3,232 clock tree cells.
+
+The planned sizes are corrected to the routed counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Planned now
+     - From
+   * - lane
+     - 20,000
+     - 23,200 each
+     - lane run 9
+   * - front end
+     - 22,000
+     - 28,300
+     - front-end run 12
+   * - top's own logic
+     - 10,000
+     - 31,600
+     - top run 14
+   * - block
+     - 112,000
+     - 152,700
+     - the rows above, four lanes
+
 Placement
 ~~~~~~~~~
 
@@ -1187,12 +1674,107 @@ SRAM timing
   the macro.
 - The accumulator merge is one full cycle from the registered read word to the
   registered write word.
-- The SRAM inputs need 50 ps of hold (55 ps derated) against a register clock to
-  output of about 30 ps at FF. Each SRAM clock pin is therefore taken from the
-  clock tree about 40 to 50 ps ahead of the registers that drive it. This costs
-  the input paths as much setup time and gives it to the read path, and it
-  leaves few hold buffers. The hold buffers that remain count in the area and
-  the cell count.
+- The SRAM needs 50 ps of setup and 50 ps of hold on every input at every
+  corner, because its Liberty is one typical view. The derate of the SDC
+  applies to its access time and not to these checks.
+- Each SRAM clock pin is taken from the clock tree ahead of the registers, so
+  that the input hold is met without hold buffers. The lead costs the input
+  paths setup time and gives it to the read path. The hold buffers that remain
+  count in the area and the cell count.
+
+The lead L is the registers' mean clock arrival less the arrival at the SRAM
+clock pin, both taken midway between early and late, in the functional mode
+with the sign-off derates and uncertainty. Three checks bound it:
+
+- Input hold gives the lower bound. A register launches through its clock to
+  QN (t_cq) and the shortest logic and wire to the pin (d_min).
+- Input setup gives one upper bound, through the longest logic to the pin
+  (d_max) in a period T of 943 ps.
+- Hold at the registers that take the read word gives the other upper bound.
+  The word leaves at the early access time of 0.90 x 218 = 196.2 ps.
+
+::
+
+    L >= t_hold + U_hold - t_cq - d_min + c
+    L <= T - U_setup - t_setup - t_cq - d_max - c
+    L <= 196.2 + d_read - t_hold,reg - U_hold - c
+
+Here c collects the clock terms of the path: how far the other register's
+clock lies from the mean, the derate on the clock branches that are not
+shared, and the pessimism removed on the shared part. With 50 ps of SRAM setup
+and hold, 28 ps of setup uncertainty and 8 ps of hold uncertainty, the fixed
+terms are 58 ps for input hold and 865 ps for input setup. The read path's
+setup would allow any lead above about -580 ps, so it does not bind.
+
+Every register of the partitions is SDFHx1_ASAP7_75t_L. Its Liberty gives 52
+to 63 ps from clock to QN at SS, 36 to 45 ps at TT and 27 to 34 ps at FF, for
+clock slews of 5 to 20 ps and loads of 0.72 to 1.44 fF. The flop has no Q
+output, so every SRAM input passes at least one gate. The shortest input path in either partition is
+one INVx1 and 0.6 ps of wire, from ``u_config.offset_low[17]`` to
+``wd_in[17]`` of the front end's SRAM. We read every path into and out of the
+nine SRAMs of lane run 9 and front-end run 12 (sign-off netlist and extracted
+parasitics) at each corner and took a change in lead as an equal change in
+slack. That is slightly conservative, because the capture clock also carries
+the 0.95 or 1.05 derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Lower bound
+     - Upper bound
+     - Range held
+   * - SS
+     - -5.7 ps: 58 - 55.5 (t_cq) - 29.7 (INVx1 and wire) + 21.5 (c), on
+       the front end's ``wd_in[17]``
+     - 91.5 ps: 865 - 97.9 (t_cq) - 660.9 (19 cells and wire) - 14.7 (c), on
+       the front end's ``ce_in``, decoded from ``u_framing.continuous_row``
+     - -5 to 91 ps
+   * - TT
+     - 13.8 ps: 58 - 39.5 - 20.6 + 15.9, on the same pin
+     - 161.6 ps, read hold at ``u_tiles.u_tile_3.read_word``
+     - 14 to 161 ps
+   * - FF
+     - 25.7 ps: 58 - 29.9 - 15.3 + 12.9, on the same pin
+     - 165.4 ps: 196.6 (access and wire) - 4.8 (register hold) - 8 - 18.4
+       (c), at ``u_tiles.u_tile_3.read_word``
+     - 26 to 165 ps
+
+- The bounds are rounded inward to whole picoseconds. The table's bounds are
+  set by the front end's SRAM, and a lead from 26 to 91 ps meets all three
+  corners there.
+- The lane's own paths allow -44 to 148 ps at SS, -14 to 161 ps at TT and 5 to
+  165 ps at FF. Each partition is held to the range of its own paths, since
+  an SRAM's lead changes only the paths of its own partition.
+- A tap's lead shrinks with its branch of the tree from SS to FF. The lane's
+  east tiles lead by 52.7 ps at SS and 26.8 ps at FF. At that ratio a tap
+  aimed at the slow corner must land at about 51 ps or more there to keep
+  26 ps at FF.
+- The bounds belong to these netlists. A change to the logic at an SRAM pin
+  moves them, and they must then be read again.
+- The SRAM figures rest on its typical view, so the bounds are estimates.
+
+``scripts/check_targets.sh`` holds every SRAM of a routed level to the range
+of each corner. On lane run 9 and front-end run 12 it reads these leads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - SS
+     - TT
+     - FF
+     - Result
+   * - lane (run 9)
+     - 52.7 to 91.9 ps
+     - 35.5 to 67.8 ps
+     - 26.8 to 54.3 ps
+     - ``u_line_buffer.u_bank_11`` is 0.9 ps over at SS
+   * - front end (run 12)
+     - 52.3 ps
+     - 42.1 ps
+     - 36.4 ps
+     - within the range
 
 Scan and clock gating
 ---------------------
@@ -1360,3 +1942,27 @@ The RTL is frozen at commit ``3ec4d32``. Later commits change benches, flow and
 documents only. From here an RTL change needs a reason from a report, a review
 finding or a failing test, and it is recorded with that reason. The outline of
 the Floorplan section was fixed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - R input FIFO (``top_axi_input_stage``) ahead of the R slice, in the top
+       only
+     - Sign-off on routed top run 14: port-register skew 84.8 ps against
+       47.15 ps at the slow corner, all 523 registers of ``u_r_slice`` (clocks
+       check), and setup -42.0 ps on the AXI read inputs (slack check). The
+       slice's gates take their enable from the lanes' fill ports, and the flow
+       delayed their clock by about 98 ps. Review findings 18 to 21.
+   * - Every read on AXI ID 0, with a 128-entry queue of lane numbers in the
+       tile mover that routes the beats
+     - The reorder bench run: with one ID for each lane, an interconnect that
+       returned the lanes' beats in a random order took 309,844 to 312,062
+       cycles a frame against the limit of 264,765. Review findings 22 to 26.
+   * - The fill buffer's ``beat_space`` from its flops alone, without the
+       same-cycle slot bypass
+     - Review finding 23: the lanes' ``fill_ready`` reached ``axi_rready``
+       and, through the queue, its head register; the flow's report of top
+       run 14 already read -36.9 ps from ``u_lane_0/fill_ready`` through
+       ``r_ready``.

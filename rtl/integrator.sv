@@ -47,7 +47,9 @@ module integrator
   output logic [3:0]   axi_arqos,
   output logic         axi_arvalid,
   input  logic         axi_arready,
-  input  logic [1:0]   axi_rid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]   axi_rid,             // every read uses ID 0
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [255:0] axi_rdata,
   input  logic [1:0]   axi_rresp,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -246,11 +248,9 @@ module integrator
   logic [1:0]                    b_resp;
   logic                          ar_valid;
   logic                          ar_ready;
-  logic [1:0]                    ar_id;
   logic [25:0]                   ar_address;
   logic                          r_valid;
   logic                          r_ready;
-  logic [1:0]                    r_id;
   logic [255:0]                  r_data;
   logic [1:0]                    r_resp;
 
@@ -285,11 +285,9 @@ module integrator
     .b_resp           (b_resp),
     .ar_valid         (ar_valid),
     .ar_ready         (ar_ready),
-    .ar_id            (ar_id),
     .ar_address       (ar_address),
     .r_valid          (r_valid),
     .r_ready          (r_ready),
-    .r_id             (r_id),
     .r_data           (r_data),
     .r_resp           (r_resp),
     .write_idle       (write_idle),
@@ -333,28 +331,46 @@ module integrator
     .out_data  ({b_id, b_resp})
   );
 
-  top_axi_slice #(.WIDTH(28)) u_ar_slice (
+  top_axi_slice #(.WIDTH(26)) u_ar_slice (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .in_valid  (ar_valid),
     .in_ready  (ar_ready),
-    .in_data   ({ar_id, ar_address}),
+    .in_data   (ar_address),
     .out_valid (axi_arvalid),
     .out_ready (axi_arready),
-    .out_data  ({axi_arid, axi_araddr[31:6]})
+    .out_data  (axi_araddr[31:6])
   );
 
-  top_axi_slice #(.WIDTH(260)) u_r_slice (
+  // The read data's pin registers load on a local enable. The slice behind them takes its
+  // enable from the lanes' fill ports across the die, and so is clocked late.
+  logic         r_pin_valid;
+  logic         r_pin_ready;
+  logic [257:0] r_pin_data;
+
+  top_axi_input_stage #(.WIDTH(258)) u_r_input (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .in_valid  (axi_rvalid),
     .in_ready  (axi_rready),
-    .in_data   ({axi_rid, axi_rresp, axi_rdata}),
+    .in_data   ({axi_rresp, axi_rdata}),
+    .out_valid (r_pin_valid),
+    .out_ready (r_pin_ready),
+    .out_data  (r_pin_data)
+  );
+
+  top_axi_slice #(.WIDTH(258)) u_r_slice (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (r_pin_valid),
+    .in_ready  (r_pin_ready),
+    .in_data   (r_pin_data),
     .out_valid (r_valid),
     .out_ready (r_ready),
-    .out_data  ({r_id, r_resp, r_data})
+    .out_data  ({r_resp, r_data})
   );
 
   // Fixed burst shape: two beats of 32 bytes, incrementing, normal non-cacheable bufferable.
@@ -368,6 +384,7 @@ module integrator
   assign axi_awqos = 4'd0;
   assign axi_wstrb = '1;
   assign axi_araddr[5:0] = 6'd0;
+  assign axi_arid = 2'd0;
   assign axi_arlen = 8'd1;
   assign axi_arsize = 3'd5;
   assign axi_arburst = 2'b01;

@@ -223,13 +223,15 @@ module top_fill_buffer
     assign stored[256*slot +: 256] = value;
   end
 
-  // A beat may enter the slot whose last word goes to the lane in the same cycle. Without this
-  // the R channel loses a cycle every four words once both slots are in use.
+  // beat_space comes from this buffer's flops alone. It used to let a beat into the slot whose
+  // last word left in the same cycle, which put the lane's fill_ready, from across the die, on
+  // the R channel's ready and the read slice's clock gate (setup -36.9 ps and a 98 ps later
+  // gate clock in top run 14). A freed slot now takes a beat one cycle later.
   logic slot_freed;
 
   assign read_slot = |read_word[7:4];
   assign slot_freed = load && !zero && (read_word[3] || read_word[7]);
-  assign beat_space = !beat_full[write_slot] || (slot_freed && read_slot == write_slot);
+  assign beat_space = !beat_full[write_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -278,7 +280,7 @@ module top_fill_buffer
   end
 
   // CHECKS
-  // The open pair always catches up with the read pair, and no ID has more than 32 bursts out.
+  // The open pair always catches up with the read pair, and no lane has more than 32 bursts out.
   // Plain expressions under disable iff, "SystemVerilog Assertion (SVA) 全面详解", section 5.2.
   ahead_matches: assert property (@(posedge clk) disable iff (!rst_n)
     !(start && request_ahead) || {frame_seen, pair_seen} == {request_frame, request_pair});

@@ -38,11 +38,9 @@ module top_tile_mover
   input  logic [1:0]               b_resp,
   output logic                     ar_valid,
   input  logic                     ar_ready,
-  output logic [1:0]               ar_id,
   output logic [25:0]              ar_address,
   input  logic                     r_valid,
   output logic                     r_ready,
-  input  logic [1:0]               r_id,
   input  logic [255:0]             r_data,
   input  logic [1:0]               r_resp,
 
@@ -73,6 +71,15 @@ module top_tile_mover
   logic                     write_chosen;
   logic [1:0]               write_last_grant;
   logic [1:0]               read_grant;
+  logic [127:0][1:0]        read_lanes;         // lane of each read in flight, in AR order
+  logic [6:0]               lane_head;
+  logic [6:0]               lane_tail;
+  logic [6:0]               head_next;
+  logic                     r_second;           // the next beat is a burst's second
+  logic                     r_lane_pop;
+  logic [1:0]               r_lane;
+  logic [1:0]               lane_at_head;
+  logic [1:0]               lane_after_head;
   logic [1:0]               read_last_grant;
   logic                     first_beat;
   logic                     second_beat;
@@ -162,7 +169,7 @@ module top_tile_mover
     assign burst_issue[lane] = first_beat && write_choice == 2'(lane);
     assign beat_pop[lane] = w_valid && w_ready && beat_select[lane];
     assign read_issue[lane] = ar_valid && ar_ready && read_grant == 2'(lane);
-    assign beat_write[lane] = r_valid && r_ready && r_id == 2'(lane);
+    assign beat_write[lane] = r_valid && r_ready && r_lane == 2'(lane);
 
     // Write bursts of a lane follow one another in position {frame, pair, burst}, so the
     // position through which every response is in is the last issued one less those outstanding.
@@ -267,7 +274,6 @@ module top_tile_mover
   // READ ADDRESS
   assign read_grant = round_robin(read_ready, read_last_grant);
   assign ar_valid = |read_ready;
-  assign ar_id = read_grant;
   assign ar_address = read_address[read_grant];
 
   always_ff @(posedge clk) begin
@@ -279,8 +285,47 @@ module top_tile_mover
   end
 
   // READ DATA
-  // RREADY of the slice falls while the addressed lane has no free beat.
-  assign r_ready = beat_space[r_id];
+  // Every read uses one AXI ID, so beats return in AR order, and a queue of lane numbers in AR
+  // order routes them. With an ID for each lane, an interconnect that returned the lanes' beats
+  // out of order left the fill buffers empty, and a frame took 309,844 cycles.
+  assign r_lane_pop = r_valid && r_ready && r_second;
+  assign head_next = lane_head + 7'(r_lane_pop);
+
+  always_ff @(posedge clk) begin
+    if (ar_valid && ar_ready) begin
+      read_lanes[lane_tail] <= read_grant;
+    end
+  end
+
+  // The head is registered, which keeps the queue's read mux off the RREADY path, and both of
+  // its next values are read from the registered pointer, so that the pop only selects. An
+  // entry is read in the cycle after it is written, and a beat arrives no earlier than four
+  // cycles after its AR. The queue holds the 128 reads that the lanes' limits of 32 allow.
+  assign lane_at_head = read_lanes[lane_head];
+  assign lane_after_head = read_lanes[7'(lane_head + 7'd1)];
+
+  always_ff @(posedge clk) begin
+    r_lane <= r_lane_pop ? lane_after_head : lane_at_head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_head <= 7'd0;
+      lane_tail <= 7'd0;
+      r_second <= 1'b0;
+    end else begin
+      if (ar_valid && ar_ready) begin
+        lane_tail <= lane_tail + 7'd1;
+      end
+      if (r_valid && r_ready) begin
+        r_second <= !r_second;
+      end
+      lane_head <= head_next;
+    end
+  end
+
+  // RREADY of the slice falls while the lane of the head beat has no free beat.
+  assign r_ready = beat_space[r_lane];
 
   // RESPONSES
   always_ff @(posedge clk) begin

@@ -52,7 +52,8 @@ module axi_memory (
 
   localparam int WORDS = 1 << 20;
   localparam int BURSTS = WORDS / 16;
-  localparam int READS_PER_ID = 32;
+  localparam int READS_PER_ID = 128;
+  localparam int READS_PER_LANE = 32;
   localparam int TRACKED_FRAMES = 4;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -68,6 +69,8 @@ module axi_memory (
   int r_valid_percent = 100;
   int b_valid_percent = 100;
   bit interleave_ids = 1'b0;
+  bit random_order = 1'b0;     // +order=random or +order=ready, on R and B
+  bit drawn_order = 1'b0;      // +order=random
   int read_error_burst = -1;   // counted from the layer start
   int write_error_burst = -1;
   logic [31:0] random_state = 32'h1357_9BDF;
@@ -81,8 +84,12 @@ module axi_memory (
 
   longint first_beat [TRACKED_FRAMES];
   longint last_beat [TRACKED_FRAMES];
-  int reads_in_flight [4];
+  int reads_on_id [4];
+  int most_reads_on_id [4];
+  int reads_in_flight [4];                // by lane
   int most_reads_in_flight [4];
+  int writes_open [4];                    // from AW to B, by ID
+  int most_writes_open [4];
   int aw_total = 0;
   int matched_total = 0;
   int w_total = 0;
@@ -91,6 +98,7 @@ module axi_memory (
   int r_errors = 0;
   longint r_stalls = 0;                   // cycles with RVALID high and RREADY low
   longint b_stalls = 0;
+  int b_overtakes = 0;                    // B responses sent ahead of an older write of another ID
 
   // TRANSACTION QUEUES
   typedef struct packed {
@@ -109,24 +117,41 @@ module axi_memory (
     logic [511:0] data;
     logic         error;
     longint       due;
+    int           serial;
   } write_t;
 
   typedef struct packed {
-    int     burst;
-    logic   error;
-    longint due;
+    int         burst;
+    logic [1:0] lane;
+    logic       error;
+    longint     due;
   } read_t;
 
   request_t aw_queue [$];
   beat_t    w_queue [$];
-  write_t   b_queue [$];
+  write_t   b_queue [4][$];
   read_t    r_queue [4][$];
 
   logic w_second_beat = 1'b0;
-  logic r_second_beat = 1'b0;
-  logic [1:0] r_current_id = 2'd0;
-  read_t r_current;
-  logic r_active = 1'b0;
+
+  // Each ID has at most one read burst open, whose beats are being sent
+  logic r_open [4];
+  logic r_next_beat [4];
+  read_t r_burst [4];
+  int r_drawn = -1;
+  int b_drawn = -1;
+
+  initial begin
+    string order;
+    if ($value$plusargs("order=%s", order)) begin
+      if (order == "random" || order == "ready") begin
+        random_order = 1'b1;
+        drawn_order = order == "random";
+      end else if (order != "oldest") begin
+        fail($sformatf("+order=%s, expected oldest, ready or random", order));
+      end
+    end
+  end
 
   // BENCH CONTROL
   function automatic bit chance(input int percent);
@@ -163,7 +188,9 @@ module axi_memory (
       last_beat[f] = -1;
     end
     for (int id = 0; id < 4; id++) begin
+      most_reads_on_id[id] = 0;
       most_reads_in_flight[id] = 0;
+      most_writes_open[id] = 0;
     end
     aw_total = 0;
     matched_total = 0;
@@ -173,6 +200,7 @@ module axi_memory (
     r_errors = 0;
     r_stalls = 0;
     b_stalls = 0;
+    b_overtakes = 0;
   endtask
 
   function automatic logic [31:0] row_checksum(input int y);
@@ -193,11 +221,58 @@ module axi_memory (
 
   function automatic bit idle();
     bit empty;
-    empty = aw_queue.size() == 0 && w_queue.size() == 0 && b_queue.size() == 0 && !bvalid && !r_active;
+    empty = aw_queue.size() == 0 && w_queue.size() == 0 && !bvalid;
     for (int id = 0; id < 4; id++) begin
-      empty &= r_queue[id].size() == 0;
+      empty &= b_queue[id].size() == 0 && r_queue[id].size() == 0 && !r_open[id];
     end
     return empty;
+  endfunction
+
+  function automatic int responses_queued();
+    int total;
+    total = 0;
+    for (int id = 0; id < 4; id++) begin
+      total += b_queue[id].size();
+    end
+    return total;
+  endfunction
+
+  // RESPONSE ORDER
+  // An ID is pending while it has a burst open or queued, and ready while its next beat is due.
+  // The oldest order takes the ready ID that fell due first, or any ready ID when interleaving. The
+  // ready order draws among the ready IDs. The random order draws among the pending IDs and then
+  // holds the channel until the drawn ID is ready. Bursts of one ID never change their order.
+  function automatic int pick_id(input logic [3:0] pending, input logic [3:0] ready, input longint due [4],
+                                 ref int drawn);
+    int candidates [4];
+    int count;
+    int chosen;
+    count = 0;
+    for (int id = 0; id < 4; id++) begin
+      if (drawn_order ? pending[id] : ready[id]) begin
+        candidates[count] = id;
+        count++;
+      end
+    end
+    if (drawn_order) begin
+      if (drawn < 0 && count > 0) begin
+        drawn = candidates[xorshift(random_state) % count];
+      end
+      return (drawn >= 0 && ready[drawn]) ? drawn : -1;
+    end
+    if (count == 0) begin
+      return -1;
+    end
+    if (random_order || interleave_ids) begin
+      return candidates[xorshift(random_state) % count];
+    end
+    chosen = candidates[0];
+    for (int i = 1; i < count; i++) begin
+      if (due[candidates[i]] < due[chosen]) begin
+        chosen = candidates[i];
+      end
+    end
+    return chosen;
   endfunction
 
   // Every burst of the window is written once a frame and read once a frame after the first.
@@ -206,7 +281,7 @@ module axi_memory (
     wrong = 0;
     if (!idle()) begin
       fail($sformatf("AXI traffic still open at the end of the layer (%0d AW, %0d W, %0d B queued)",
-                     aw_queue.size(), w_queue.size(), b_queue.size()));
+                     aw_queue.size(), w_queue.size(), responses_queued()));
     end
     for (int b = 0; b < BURSTS; b++) begin
       if (int'(written[b]) != frames || int'(committed[b]) != frames || int'(read_count[b]) != frames - 1) begin
@@ -251,9 +326,14 @@ module axi_memory (
       fail($sformatf("%s address 0x%08h outside the frame memory at 0x%08h", channel, address, base));
     end
     word = int'(offset >> 2);
-    if (id != 2'(word[9:8])) begin
-      fail($sformatf("%s ID %0d for build column %0d, expected the lane number %0d",
-                     channel, id, word[9:0], word[9:8]));
+
+    // Writes carry the lane number and every read has ID 0
+    if (channel == "AR" && id != 2'd0) begin
+      fail($sformatf("AR ID %0d at cycle %0d for build column %0d, expected 0", id, cycle, word[9:0]));
+    end
+    if (channel == "AW" && id != 2'(word[9:8])) begin
+      fail($sformatf("AW ID %0d at cycle %0d for build column %0d, expected the lane number %0d",
+                     id, cycle, word[9:0], word[9:8]));
     end
     return word >> 4;
   endfunction
@@ -269,21 +349,22 @@ module axi_memory (
       rlast <= 1'b0;
       aw_queue.delete();
       w_queue.delete();
-      b_queue.delete();
       for (int id = 0; id < 4; id++) begin
+        b_queue[id].delete();
         r_queue[id].delete();
+        reads_on_id[id] = 0;
         reads_in_flight[id] = 0;
+        writes_open[id] = 0;
+        r_open[id] = 1'b0;
+        r_next_beat[id] = 1'b0;
       end
+      r_drawn = -1;
+      b_drawn = -1;
       for (int b = 0; b < BURSTS; b++) begin
         write_in_flight[b] = 0;
       end
       w_second_beat = 1'b0;
-      r_second_beat = 1'b0;
-      r_active = 1'b0;
     end else begin
-      bit b_free;
-      bit r_free;
-
       // Write address
       if (awvalid && awready) begin
         request_t request;
@@ -292,6 +373,10 @@ module axi_memory (
         request.address = awaddr;
         aw_queue.push_back(request);
         aw_total++;
+        writes_open[awid]++;
+        if (writes_open[awid] > most_writes_open[awid]) begin
+          most_writes_open[awid] = writes_open[awid];
+        end
       end
 
       // Write data
@@ -328,6 +413,7 @@ module axi_memory (
         write.data = {second.data, first.data};
         write.error = (write_error_burst >= 0) && (write_error_burst == matched_total);
         write.due = second.stamp + write_latency + jitter();
+        write.serial = matched_total;
         frame = int'(written[write.burst]);
         written[write.burst]++;
         write_in_flight[write.burst]++;
@@ -339,7 +425,7 @@ module axi_memory (
             last_beat[frame] = second.stamp;
           end
         end
-        b_queue.push_back(write);
+        b_queue[request.id].push_back(write);
         matched_total++;
       end
 
@@ -355,27 +441,53 @@ module axi_memory (
           fail($sformatf("AR at 0x%08h (cycle %0d) for frame %0d, but only %0d frames were written back",
                          araddr, cycle, read_count[burst] + 1, committed[burst]));
         end
-        read_count[burst]++;
-        reads_in_flight[arid]++;
-        if (reads_in_flight[arid] > READS_PER_ID) begin
-          fail($sformatf("%0d reads in flight on ID %0d at cycle %0d", reads_in_flight[arid], arid, cycle));
-        end
-        if (reads_in_flight[arid] > most_reads_in_flight[arid]) begin
-          most_reads_in_flight[arid] = reads_in_flight[arid];
-        end
         read.burst = burst;
+        read.lane = 2'(burst >> 4);
         read.error = (read_error_burst >= 0) && (read_error_burst == ar_total);
         read.due = longint'(cycle) + read_latency + jitter();
+        read_count[burst]++;
+        reads_on_id[arid]++;
+        reads_in_flight[read.lane]++;
+        if (reads_in_flight[read.lane] > READS_PER_LANE) begin
+          fail($sformatf("%0d reads in flight for lane %0d at cycle %0d", reads_in_flight[read.lane], read.lane,
+                         cycle));
+        end
+        if (reads_on_id[arid] > READS_PER_ID) begin
+          fail($sformatf("%0d reads in flight on ID %0d at cycle %0d", reads_on_id[arid], arid, cycle));
+        end
+        if (reads_on_id[arid] > most_reads_on_id[arid]) begin
+          most_reads_on_id[arid] = reads_on_id[arid];
+        end
+        if (reads_in_flight[read.lane] > most_reads_in_flight[read.lane]) begin
+          most_reads_in_flight[read.lane] = reads_in_flight[read.lane];
+        end
         r_queue[arid].push_back(read);
         ar_total++;
       end
 
       // Write response
-      b_free = !bvalid || bready;
-      if (b_free) begin
-        if (b_queue.size() > 0 && b_queue[0].due <= longint'(cycle) && chance(b_valid_percent)) begin
+      if (!bvalid || bready) begin
+        logic [3:0] pending;
+        logic [3:0] ready;
+        longint due [4];
+        int chosen;
+        for (int id = 0; id < 4; id++) begin
+          pending[id] = b_queue[id].size() > 0;
+          ready[id] = pending[id] && b_queue[id][0].due <= longint'(cycle);
+          due[id] = pending[id] ? b_queue[id][0].due : 0;
+        end
+        chosen = pick_id(pending, ready, due, b_drawn);
+        if (chosen >= 0 && chance(b_valid_percent)) begin
           write_t write;
-          write = b_queue.pop_front();
+          bit overtaken;
+          b_drawn = -1;
+          write = b_queue[chosen].pop_front();
+          overtaken = 1'b0;
+          for (int id = 0; id < 4; id++) begin
+            overtaken |= b_queue[id].size() > 0 && b_queue[id][0].serial < write.serial;
+          end
+          b_overtakes += int'(overtaken);
+          writes_open[chosen]--;
           for (int j = 0; j < 16; j++) begin
             words[16 * write.burst + j] = write.data[32 * j +: 32];
           end
@@ -392,41 +504,50 @@ module axi_memory (
 
       // Read data
       if (rvalid && rready) begin
-        if (r_second_beat) begin
-          reads_in_flight[r_current_id]--;
-          r_active = 1'b0;
+        r_next_beat[rid] = !r_next_beat[rid];
+        if (rlast) begin
+          reads_on_id[rid]--;
+          reads_in_flight[r_burst[rid].lane]--;
+          r_open[rid] = 1'b0;
         end
-        r_second_beat = !r_second_beat;
       end
-      r_free = !rvalid || rready;
-      if (r_free && !r_active) begin
+      if (!rvalid || rready) begin
+        logic [3:0] pending;
+        logic [3:0] ready;
+        longint due [4];
         int chosen;
-        longint oldest;
-        chosen = -1;
-        oldest = 0;
         for (int id = 0; id < 4; id++) begin
-          if (r_queue[id].size() > 0 && r_queue[id][0].due <= longint'(cycle)) begin
-            if (chosen < 0 || (interleave_ids ? chance(50) : r_queue[id][0].due < oldest)) begin
+          pending[id] = r_open[id] || r_queue[id].size() > 0;
+          ready[id] = r_open[id] || (r_queue[id].size() > 0 && r_queue[id][0].due <= longint'(cycle));
+          due[id] = r_open[id] ? 0 : (r_queue[id].size() > 0 ? r_queue[id][0].due : 0);
+        end
+
+        // The oldest order sends both beats of a burst together
+        chosen = -1;
+        if (!random_order) begin
+          for (int id = 0; id < 4; id++) begin
+            if (r_open[id]) begin
               chosen = id;
-              oldest = r_queue[id][0].due;
             end
           end
         end
-        if (chosen >= 0) begin
-          r_current = r_queue[chosen].pop_front();
-          r_current_id = 2'(chosen);
-          r_active = 1'b1;
-          r_errors += int'(r_current.error);
+        if (chosen < 0) begin
+          chosen = pick_id(pending, ready, due, r_drawn);
         end
-      end
-      if (r_free) begin
-        if (r_active && chance(r_valid_percent)) begin
-          for (int j = 0; j < 8; j++) begin
-            rdata[32 * j +: 32] <= words[16 * r_current.burst + 8 * int'(r_second_beat) + j];
+
+        if (chosen >= 0 && chance(r_valid_percent)) begin
+          r_drawn = -1;
+          if (!r_open[chosen]) begin
+            r_burst[chosen] = r_queue[chosen].pop_front();
+            r_open[chosen] = 1'b1;
+            r_errors += int'(r_burst[chosen].error);
           end
-          rid <= r_current_id;
-          rresp <= r_current.error ? SLVERR : OKAY;
-          rlast <= r_second_beat;
+          for (int j = 0; j < 8; j++) begin
+            rdata[32 * j +: 32] <= words[16 * r_burst[chosen].burst + 8 * int'(r_next_beat[chosen]) + j];
+          end
+          rid <= 2'(chosen);
+          rresp <= r_burst[chosen].error ? SLVERR : OKAY;
+          rlast <= r_next_beat[chosen];
           rvalid <= 1'b1;
         end else begin
           rvalid <= 1'b0;

@@ -516,6 +516,9 @@ module integrator_tb;
       memory.r_valid_percent = percent;
       memory.b_valid_percent = percent;
     end
+    if ($value$plusargs("jitter=%d", latency)) begin
+      memory.latency_jitter = latency;
+    end
     if ($test$plusargs("interleave")) begin
       memory.interleave_ids = 1'b1;
     end
@@ -579,9 +582,12 @@ module integrator_tb;
              layer_done_cycle - layer_start_cycle);
 
     memory.check_layer(case_frames);
-    $display("%s: AXI reads in flight at most %0d %0d %0d %0d by lane, RREADY low on %0d R beats, BREADY low on %0d",
-             case_name, memory.most_reads_in_flight[0], memory.most_reads_in_flight[1],
-             memory.most_reads_in_flight[2], memory.most_reads_in_flight[3], memory.r_stalls, memory.b_stalls);
+    $display("%s: AXI reads in flight at most %0d on ID 0 and %0d %0d %0d %0d by lane, RREADY low on %0d R beats",
+             case_name, memory.most_reads_on_id[0], memory.most_reads_in_flight[0], memory.most_reads_in_flight[1],
+             memory.most_reads_in_flight[2], memory.most_reads_in_flight[3], memory.r_stalls);
+    $display("%s: writes without B at most %0d %0d %0d %0d by lane, %0d B ahead of older writes, BREADY low on %0d",
+             case_name, memory.most_writes_open[0], memory.most_writes_open[1], memory.most_writes_open[2],
+             memory.most_writes_open[3], memory.b_overtakes, memory.b_stalls);
     if (check_data) begin
       for (int y = 0; y < 1024; y++) begin
         board.check_row(y, memory.row_checksum(y));
@@ -759,6 +765,26 @@ module integrator_tb;
     start_layer(DONE, 0);
     finish_layer(DONE, 32'd0, 1'b1);
     print_span("frame_cycles", 1, FRAME_CYCLES_MOST);
+  endtask
+
+  // The workload with the response order of +order. Reads share ID 0 and so return in order, which
+  // leaves the order to the write responses of the four lanes. The figure is printed and not held
+  // to the limit.
+  task automatic test_reorder();
+    longint span;
+    if (!memory.random_order) begin
+      fail("the reorder run needs +order=random or +order=ready");
+    end
+    memory_plain(100);
+    load_case("workload");
+    start_layer(DONE, 0);
+    finish_layer(DONE, 32'd0, 1'b1);
+    print_span("reorder_frame_cycles", 1, 0);
+    span = memory.frame_span(1);
+    if (span > FRAME_CYCLES_MOST) begin
+      $display("reorder_frame_cycles is %0d cycles over the specification's %0d", span - FRAME_CYCLES_MOST,
+               FRAME_CYCLES_MOST);
+    end
   endtask
 
   task automatic test_single(input string name);
@@ -1343,6 +1369,7 @@ module integrator_tb;
 
     case (test_name)
       "workload": test_workload();
+      "reorder": test_reorder();
       "edges": test_single("edges");
       "dvdy": test_dvdy();
       "mask1": test_single("mask1");
