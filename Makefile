@@ -122,3 +122,127 @@ signoff: signoff-integrator
 
 clean-test:
 	rm -rf $(TEST_DIR)
+
+# REVISED OUTLINE
+# The revised outline is a flow variant of the top. Its scripts are the base's, copied and
+# patched with eco/revised, and it starts from the base's netlist, the base's scan order and the
+# partitions' views as they stand. The stages call the flow's do- steps, which never look back at
+# synthesis, so nothing is synthesized again. Any change to the base's scripts or to the patches
+# starts the variant again from the floorplan.
+REVISED_VARIANT ?= revised
+REVISED_FLOW ?= build/revised-flow
+REVISED_JOBS ?= $(JOBS)
+REVISED_BASE ?= $(call results,integrator)
+REVISED_SCAN_ORDER ?= $(REVISED_BASE)/scan_order.txt
+revised = build/integrator/results/asap7/integrator/$(REVISED_VARIANT)
+revised_stamp = $(REVISED_FLOW)/patched.stamp
+revised_run = flow/run.sh integrator $(1) FLOW_VARIANT=$(REVISED_VARIANT) PROJECT_DIR=$(shell pwd) \
+  DESIGN_CONFIG=$(shell pwd)/$(REVISED_FLOW)/flow/integrator/config.mk NUM_CORES=$(REVISED_JOBS) \
+  BASE_SCAN_ORDER=$(abspath $(REVISED_SCAN_ORDER))
+
+.PHONY: $(addprefix integrator-revised-,flow floorplan global-place place cts route final bumps)
+
+# Only the files that differ are replaced, so that a run in progress keeps the scripts it started with.
+$(revised_stamp): $(wildcard flow/integrator/*) $(wildcard eco/revised/*.patch)
+	rm -rf $(REVISED_FLOW)/stage
+	mkdir -p $(REVISED_FLOW)/stage/flow $(REVISED_FLOW)/flow/integrator
+	cp -a flow/integrator $(REVISED_FLOW)/stage/flow/
+	for patch in eco/revised/*.patch; do \
+	  patch -d $(REVISED_FLOW)/stage -p1 --fuzz=0 --batch --no-backup-if-mismatch --reject-file=- < $$patch || \
+	  { echo "REVISED FAIL $$patch no longer applies to flow/integrator" >&2; exit 1; }; \
+	done
+	for file in $(REVISED_FLOW)/stage/flow/integrator/*; do \
+	  cmp -s $$file $(REVISED_FLOW)/flow/integrator/$${file##*/} || cp $$file $(REVISED_FLOW)/flow/integrator/; \
+	done
+	touch $@
+
+integrator-revised-flow: $(revised_stamp)
+
+# BASE NETLIST AND SCAN ORDER
+$(revised)/1_synth.odb: $(REVISED_BASE)/1_synth.odb
+	mkdir -p $(@D)
+	cp $(addprefix $(REVISED_BASE)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc) $(@D)/
+	cp $< $@
+
+# The base writes its scan order when it stitches its chains after global placement.
+$(REVISED_SCAN_ORDER):
+	@echo "REVISED FAIL $@ is missing: place the base first" >&2
+	@exit 1
+
+# STAGES
+$(revised)/2_floorplan.odb: $(revised)/1_synth.odb $(revised_stamp)
+	$(call revised_run,do-floorplan)
+
+# The chains are walked again once stitched, and must read exactly as the base's.
+$(revised)/3_3_place_gp.odb: $(revised)/2_floorplan.odb $(REVISED_SCAN_ORDER)
+	for step in 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp; do $(call revised_run,do-$$step) || exit 1; done
+	cmp $(REVISED_SCAN_ORDER) $(revised)/scan_order.txt || \
+	  { echo "REVISED FAIL chains 10 and 11 are not in the base's order" >&2; rm -f $@; exit 1; }
+
+$(revised)/3_place.odb: $(revised)/3_3_place_gp.odb
+	for step in 3_4_place_resized 3_5_place_dp 3_place 3_place.sdc; do $(call revised_run,do-$$step) || exit 1; done
+
+$(revised)/4_cts.odb: $(revised)/3_place.odb
+	$(call revised_run,do-cts)
+
+$(revised)/5_route.odb: $(revised)/4_cts.odb
+	$(call revised_run,do-route)
+
+$(revised)/6_final.gds: $(revised)/5_route.odb
+	$(call revised_run,do-finish)
+	$(call revised_run,do-gds)
+
+integrator-revised-floorplan: $(revised)/2_floorplan.odb
+integrator-revised-global-place: $(revised)/3_3_place_gp.odb
+integrator-revised-place: $(revised)/3_place.odb
+integrator-revised-cts: $(revised)/4_cts.odb
+integrator-revised-route: $(revised)/5_route.odb
+integrator-revised-final: $(revised)/6_final.gds
+
+# The revised sign-off reads its bumps from eco/revised/bumps.toml, written here from the
+# revised floorplan as it stands, so that a run in progress is not started again.
+integrator-revised-bumps: $(revised_stamp)
+	BUMP_ODB=$(revised)/2_floorplan.odb BUMP_MAP=eco/revised/bumps.toml \
+	  $(OPENROAD) -no_splash -exit $(REVISED_FLOW)/flow/integrator/bump_map.tcl
+
+# PIN COMPARISON
+# The revised block's origin lies 23.004 um north of the base's.
+REVISED_OFFSET := 23.004
+compare_pins = scripts/compare_pins.py --offset $(REVISED_OFFSET)
+
+.PHONY: test-pins test-pins-bad check-pins-revised
+test: test-pins test-pins-bad
+
+test-pins:
+	$(compare_pins) tests/cases/pins_base.def tests/cases/pins_revised.def
+
+# One east pin a track lower, two south pins swapped and one west pin taken to the south edge.
+test-pins-bad:
+	mkdir -p $(TEST_DIR)
+	! $(compare_pins) tests/cases/pins_base.def tests/cases/pins_moved.def > $(TEST_DIR)/pins_moved.log
+	grep "^PINS FAIL moved axi_rdata\[1\] east" $(TEST_DIR)/pins_moved.log
+	! $(compare_pins) tests/cases/pins_base.def tests/cases/pins_swapped.def > $(TEST_DIR)/pins_swapped.log
+	grep "^PINS FAIL order south" $(TEST_DIR)/pins_swapped.log
+	! $(compare_pins) tests/cases/pins_base.def tests/cases/pins_edge.def > $(TEST_DIR)/pins_edge.log
+	grep "^PINS FAIL edge ing_valid west to south" $(TEST_DIR)/pins_edge.log
+
+# Both outlines' databases of one stage, as they stand.
+PINS_STAGE ?= 6_final
+check-pins-revised:
+	$(OPENROAD) -python -no_splash -exit $(compare_pins) \
+	  $(REVISED_BASE)/$(PINS_STAGE).odb $(revised)/$(PINS_STAGE).odb
+
+# The floorplan check holds the revised block's west and east pins to the base's nine tenths in
+# the chip's frame.
+.PHONY: check-floorplan-revised
+check-floorplan-revised:
+	$(check_floorplan) integrator $(revised)/$(PINS_STAGE).odb $(REVISED_FLOW)/flow/integrator/config.mk \
+	  --offset=$(REVISED_OFFSET)
+
+.PHONY: signoff-integrator-revised
+signoff-integrator-revised: $(revised)/6_final.gds
+	$(SIGNOFF) run signoff/integrator_revised.toml -j $(JOBS) --record -D base=$(REVISED_BASE) -D results=$(revised)
+	$(MAKE) check-pins-revised check-floorplan-revised
+
+# HAND-OFF VIEWS OF BOTH OUTLINES
+include scripts/handoff_views.mk

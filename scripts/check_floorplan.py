@@ -5,7 +5,7 @@ import sys
 
 import odb
 
-USAGE = "usage: openroad -python -exit scripts/check_floorplan.py LEVEL DATABASE SETTINGS [--unstitched]"
+USAGE = "usage: openroad -python -exit scripts/check_floorplan.py LEVEL DATABASE SETTINGS [--unstitched] [--offset=UM]"
 
 # TARGETS
 # Utilization is checked from global placement onwards, before repair and the clock tree add
@@ -168,9 +168,13 @@ def blocked_fraction(block, x0, y0, x1, y1):
 
 
 # PIN SIDES
-def check_pins(block, rules, level, report):
+# The offset is how far north of the base's origin the block's origin lies (23.004 um on the
+# revised outline). West and east pins are held to the base's northern nine tenths in the chip's
+# frame, since they keep their chip positions when the south band is ceded.
+def check_pins(block, rules, level, offset, report):
     die = block.getDieArea()
-    height = die.dy()
+    shift = round(offset * block.getDbUnitsPerMicron())
+    band_top = die.yMin() - shift + (die.dy() + shift) / 10
     wrong, loose = [], []
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -186,12 +190,13 @@ def check_pins(block, rules, level, report):
             sides = edge_of(box, die)
             if not set(sides) & allowed:
                 wrong.append(f"{name} on {sides or 'no edge'}")
-            if level == "integrator" and set(sides) & {"west", "east"} and box.yMin() < die.yMin() + height / 10:
+            if level == "integrator" and set(sides) & {"west", "east"} and box.yMin() < band_top:
                 loose.append(name)
     count = len(block.getBTerms())
     report.item("pins", not wrong, f"{count} pins on their sides" + (f"; wrong: {wrong[:4]} of {len(wrong)}" if wrong else ""))
     if level == "integrator":
-        report.item("pins", not loose, "west and east pins lie in the northern nine tenths"
+        frame = f" of the base outline, whose origin is {offset:.3f} um further south" if offset else ""
+        report.item("pins", not loose, f"west and east pins lie in the northern nine tenths{frame}"
                     + (f"; below: {loose[:4]} of {len(loose)}" if loose else ""))
 
 
@@ -432,9 +437,11 @@ def check_layers(block, settings, wanted, report):
 
 def main(argv):
     args = [arg for arg in argv[1:] if not arg.startswith("--")]
+    offsets = [arg.split("=", 1)[1] for arg in argv[1:] if arg.startswith("--offset=")]
     if len(args) != 3 or args[0] not in LEVELS:
         print(USAGE)
         return 2
+    offset = float(offsets[-1]) if offsets else 0.0
     level, database, settings_path = args
     for path in (database, settings_path):
         if not os.path.isfile(path):
@@ -450,7 +457,7 @@ def main(argv):
 
     check_utilization(block, rules["utilization"], report)
     check_keepouts(block, settings, report)
-    check_pins(block, rules["sides"], level, report)
+    check_pins(block, rules["sides"], level, offset, report)
     check_srams(block, level, report)
     if level == "integrator":
         check_partitions(block, report)

@@ -110,6 +110,11 @@ soft_blockage [expr {$west_x + $lane_width}] $stack_bottom $east_x $stack_top
 soft_blockage $core_left $stack_top $lanes_right $core_top
 soft_blockage $core_left $stack_bottom $frontend_x $stack_top
 
+# The south band holds only the buffers of the APB, interrupt and scan pins, and repeaters. Its
+# logic (register file, layer control, crossing and reset synchronizers) is placed in the east
+# column, as it must be on the revised outline, so that both outlines keep one scan order.
+soft_blockage $core_left [um [$core yMin]] $lanes_right $stack_bottom
+
 # The top routes only M6 and M7 over a partition. Its edges stay open for pin access.
 set inset 1.0
 foreach inst [concat [list $frontend] $lanes] {

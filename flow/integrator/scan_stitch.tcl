@@ -124,5 +124,28 @@ dict for {clock chain} $chains {
   utl::info FLW 922 "scan: chain $chain holds [llength $order] $clock flops in [dict size $groups] clock gate groups"
 }
 
+# SOUTH PORT BUFFERS
+# The south band is soft-blocked, so the placer leaves a south pin's buffer next to its far end,
+# up to 170 um away, and repair leaves the wire from there to the pin unbuffered (1,199 ps of
+# slew at scan_out[6] in a trial of the revised outline). Each such buffer is put at its pin.
+set moved 0
+foreach port [$block getBTerms] {
+  set pins [$port getBPins]
+  if {[llength $pins] == 0 || [[[lindex $pins 0] getBBox] yMin] > [[$block getDieArea] yMin]} continue
+  set net [$port getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    $inst setLocation [[[lindex $pins 0] getBBox] xMin] [[$block getCoreArea] yMin]
+    incr moved
+  }
+}
+utl::info FLW 923 "$moved south port buffers moved to their pins"
+
 # Buffers from timing-driven placement and the port buffers above have no supply yet.
 global_connect
+
+# SCAN ORDER
+# The revised outline is stitched in the order written here.
+source [file join [file dirname [info script]] scan_order.tcl]

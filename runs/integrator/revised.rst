@@ -1,0 +1,119 @@
+Revised outline placement
+=========================
+
+The revised outline (491.616 x 207.036 um) is the top without the base's south
+band, placed again from the base's netlist. Runs 1 to 3 started from the
+netlist of top run 14 and runs 4 and 5 from that of top run 20. All of them
+stop after detailed placement, so every figure here rests on ideal clocks and
+placement parasitics and is an estimate. Timing is at the slow corner and hold
+at the fast corner.
+
+Runs
+----
+
+=====  ==========================================  ==================  =========  =========  ========  ===========  ========
+run    change                                      stage               WNS (ps)   hold (ps)  overflow  east column  chain 10
+=====  ==========================================  ==================  =========  =========  ========  ===========  ========
+1      band's logic in the east column             global placement    -321.1     n/a        2.48%     n/a          n/a
+2      as run 1                                    detailed placement  -93.8      n/a        2.48%     n/a          n/a
+3      south port buffers moved onto their pins    detailed placement  +73.0      +0.67      2.43%     48.8%        52.7 mm
+4      top run 20 netlist, base's scan order       detailed placement  -16.7      +0.83      2.45%     54.7%        101.3 mm
+5      base's order stitched before placement      detailed placement  +21.4      +0.86      2.11%     54.5%        23.6 mm
+=====  ==========================================  ==================  =========  =========  ========  ===========  ========
+
+Overflow is the share of tiles over capacity in the last routability pass of
+global placement. The east column figure is the area of the top's cells and
+taps placed east of the lanes, over the column's rows. Chain 10 is the sum of
+the Manhattan distances between consecutive flops on the placed database.
+
+Band logic and port buffers (runs 1 to 3)
+-----------------------------------------
+
+Runs 1 to 3 soft-blocked the strip below the stack, so the register file, the
+layer control, the clock crossing and the reset synchronizers moved into the
+east column. The placer then left each south port buffer next to the far end
+of its net. In run 2, 87 of the 113 buffers lay more than 30 um from their
+pins, repair left the wire from there to the pin unbuffered, and
+``scan_out[6]`` read 1,199 ps of slew. From run 3 each such buffer is moved
+onto its pin after global placement. The base flow now does both itself.
+
+Scan order (runs 1 to 4)
+------------------------
+
+Runs 1 to 3 stitched chains 10 and 11 again by location, which the frozen logic
+check of the revised sign-off configuration refused against top run 14::
+
+   FAIL  frozen       2 of 3 items passed, 49 s
+           fail logic: 8157 changes: scan_out[10] (its cell or an input differs), scan_out[11] ...
+
+The base's stitching now writes its order to ``scan_order.txt``, and the
+revised flow stitches in that order. Top run 20 was started before the writer
+was added, so its order was taken from its global placement database with
+``flow/integrator/scan_order.tcl`` run on its own. The same script gave the
+same order on top run 20's detailed placement, and on top run 14's global
+placement and final database, so hold buffers and repair do not disturb the
+walk. Run 4 stitched in top run 20's order after global placement, as the base
+does::
+
+   [INFO FLW-0922] scan: chain 10 holds 9021 clk flops in 87 clock gate groups
+   [INFO FLW-0922] scan: chain 11 holds 480 apb_clk flops in 60 clock gate groups
+
+The frozen check against top run 20's placed database then passed with no
+change in logic, ports or pin order. Both outlines now place the top's logic
+in the east column, yet the base's order cost chain 10 101.3 mm on run 4's
+placement against 54.8 mm for an order by location. The two placements differ
+in the order of the flops within a clock gate group, and the chain snakes
+across 2.16 um bands, so many consecutive flops are no longer neighbours.
+Total wire length after detailed placement rose from 410.3 mm (top run 20)
+to 451.5 mm.
+
+Stitching before global placement (run 5)
+-----------------------------------------
+
+Run 5 stitches in the base's order at the start of global placement, so that
+the placer sees the chains, and moves the south port buffers onto their pins
+in a step of its own after it. Chain 10 came out at 23.6 mm, shorter than the
+base's own 56.2 mm, and the total wire length at 374.8 mm. Setup improved to
++21.4 ps. The frozen check passed again::
+
+   PASS  frozen       3 of 3 items passed, 68 s
+
+The final patches were then applied through ``make integrator-revised-place``
+and gave the same databases, byte for byte.
+
+Base against revised
+--------------------
+
+==============================================  ==================  ==================  ==================
+figure (detailed placement unless noted)        top run 20 (base)   revised run 4       revised run 5
+==============================================  ==================  ==================  ==================
+east column, top's cells and taps               5,173 um2, 49.2%    5,169 um2, 54.7%    5,147 um2, 54.5%
+east column rows                                10,525 um2          9,453 um2           9,453 um2
+tiles over capacity (global placement)          1.76%               2.45%               2.11%
+lowest weighted congestion (global placement)   1.067               1.090               1.142
+setup WNS                                       -21.9 ps            -16.7 ps            +21.4 ps
+setup TNS                                       -44.7 ps            -36.9 ps            0
+hold WNS                                        +0.90 ps            +0.83 ps            +0.86 ps
+pins over the slew limit                        4                   0                   1
+chain 10, flop to flop                          56.2 mm             101.3 mm            23.6 mm
+chain 11, flop to flop                          3.4 mm              5.1 mm              1.3 mm
+wire length (HPWL)                              410.3 mm            451.5 mm            374.8 mm
+==============================================  ==================  ==================  ==================
+
+The worst setup endpoints of top run 20 and run 4 are scan outputs of the
+partitions' chains (``scan_out[6]`` and ``scan_out[8]``) in the functional
+mode. The pin over the slew limit in run 5 (``_32595_/A``, 336 ps) is over in
+top run 20 too.
+
+Open items
+----------
+
+- The congestion figures of run 5 include the chains, which it stitches before
+  the routability passes, and those of top run 20 and run 4 do not. Only
+  global routing will compare them fairly.
+- The frozen check ran against top run 20's placed database, not a final base
+  database, and only at detailed placement. The clock tree, routing and the
+  rest of the revised sign-off have not been run.
+- Run 5's order follows the base, so the revised chains are short only because
+  the placer follows them. Any change to the base's placement changes the
+  order that the revised outline inherits.

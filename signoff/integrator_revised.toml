@@ -1,0 +1,156 @@
+include = ["signoff/integrator.limits.toml", "eco/revised/bumps.toml"]
+design = "designs/integrator.json"
+patience = 4
+
+[vars]
+lane_views = "build/lane/views"
+frontend_views = "build/frontend/views"
+lane_gds = "build/lane/results/asap7/lane/base/6_final.gds"
+frontend_gds = "build/frontend/results/asap7/frontend/base/6_final.gds"
+base = "build/integrator/results/asap7/integrator/base"
+base_layout = "6_final"
+results = "build/integrator/results/asap7/integrator/revised"
+layout = "6_final"
+
+# The revised top is placed again from the base's netlist.
+[files]
+synth = "$base/1_2_yosys.v"
+odb = "$results/$layout.odb"
+gds = "$results/6_final.gds"
+
+# FROZEN
+# Placement, the clock tree and the pins' shapes are new. The pins' positions are compared in the
+# chip's frame by make check-pins-revised, since the block's origin moves. Chains 10 and 11 are
+# stitched in the order that the base wrote when it stitched its own, so the logic is kept.
+[frozen]
+start = "$base/$base_layout.odb"
+keep = ["logic", "ports", "pin_order"]
+reason = "the late change moves the south edge and places and routes the top again from the same netlist and partitions"
+
+# OUTLINE
+[[goal]]
+figure = "die_width_um"
+min = 491.616
+max = 491.616
+
+[[goal]]
+figure = "die_height_um"
+min = 207.036
+max = 207.036
+
+[[goal]]
+figure = "die_area_um2"
+max = 101783
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "lane"
+lef = "$lane_views/lane.lef"
+gds = "$lane_gds"
+lib = { slow = "$lane_views/lane_slow.lib", typical = "$lane_views/lane_typical.lib", fast = "$lane_views/lane_fast.lib" }
+
+[[macro]]
+name = "frontend"
+lef = "$frontend_views/frontend.lef"
+gds = "$frontend_gds"
+lib = { slow = "$frontend_views/frontend_slow.lib", typical = "$frontend_views/frontend_typical.lib", fast = "$frontend_views/frontend_fast.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/integrator/integrator_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/integrator/integrator_shift.sdc"]
+
+# PORT BUDGETS
+# Budgets for the scan ports, and for every port while shifting
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_in[11]"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[11]"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ing_*"
+modes = ["shift"]
+input_ns = [0.0, 0.613]
+output_ns = [0.0, 0.613]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.380]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]",
+         "axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos", "axi_wstrb",
+         "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+         "axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot", "axi_arqos"]
+reason = "every AXI4 burst is two 256-bit beats at a 64-byte aligned address, incrementing, normal, modifiable and bufferable, unprivileged and with every byte written, so these fields are tied in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "read bursts have a fixed length of two beats, and each lane's fill buffer takes its beats by RID and pairs them itself"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched in the base's order before global placement, and the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_rst_n"]
+reason = "asynchronous reset inputs, each taken through oti_reset_sync into both clock domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.request_toggle", "u_crossing.acknowledge_toggle", "u_control.status_done", "u_control.busy", "u_control.status_framing", "u_control.status_axi", "u_control.status_footprint", "u_control.irq_enable"]
+reason = "request and acknowledge toggles of the APB handshake, and level status and enable bits read by the register file, each through its own oti_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.g_byte*", "u_regfile.mask_rows", "u_regfile.offset_index", "u_regfile.command_*", "u_crossing.acknowledge_error"]
+reason = "held data: the register file holds the configuration and command from the request toggle until the acknowledge, and the core loads it on the synchronized request; the error bit is held from the acknowledge toggle and read after the synchronized acknowledge"
