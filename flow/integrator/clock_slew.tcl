@@ -4,8 +4,10 @@
 # and sign-off read 165 ps of clock slew there at the typical corner against a limit of 60 ps. Every
 # clock net whose worst sink exceeds the aim at the slow corner is mended in rounds: sinks that lie
 # close together far from the driver get one repeater halfway to them, and a spread group is cut in
-# two along the longer side of its box, each half with a buffer halfway to its centre. Nets into the
-# partitions keep the branch that clock_partitions.tcl built for them.
+# two along the longer side of its box, each half with a buffer halfway to its centre. A sink that
+# a round did not improve by 3 ps is left alone: in top run 20p one leaf took a repeater in each of
+# six rounds at the same 53.7 ps and arrived about 150 ps late. Nets into the partitions keep the
+# branch that clock_partitions.tcl built for them.
 
 proc clock_sinks {net} {
   set sinks {}
@@ -25,6 +27,19 @@ proc worst_sink_slew {sinks} {
   return $worst
 }
 
+proc worst_sink {sinks} {
+  set worst 0.0
+  set name ""
+  foreach iterm $sinks {
+    set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set name [$iterm getName]
+    }
+  }
+  return $name
+}
+
 proc driver_point {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return [lrange [$iterm getAvgXY] 1 2] }
@@ -40,6 +55,7 @@ proc mend_clock_slew {slew_aim slew_buffer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inserted 0
+  set mended_sinks {}
   for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -placement
     set mended 0
@@ -49,6 +65,9 @@ proc mend_clock_slew {slew_aim slew_buffer} {
       if {![llength $sinks]} continue
       set worst [worst_sink_slew $sinks]
       if {$worst <= $slew_aim} continue
+      set sink [worst_sink $sinks]
+      if {[dict exists $mended_sinks $sink] && $worst > [dict get $mended_sinks $sink] - 3.0} continue
+      dict set mended_sinks $sink $worst
       set driver [driver_point $net]
       if {![llength $driver]} continue
       lassign $driver driver_x driver_y
