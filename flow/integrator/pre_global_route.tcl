@@ -17,11 +17,14 @@ if {[info commands stock_repair_design_helper] eq ""} {
   rename repair_timing_helper stock_repair_timing_helper
 }
 
+# The layer control's configuration bus runs from the east column to the front end across the die.
+# In top run 20p one of its nets came out of global-route repair with 566 ps of wire and a 1.7 ns
+# slew, so long nets are cut every 150 um.
 proc repair_design_helper {} {
   estimate_parasitics -global_routing
   set ::clock_tree_built 1
   read_sdc $::env(LEVEL_SDC)
-  stock_repair_design_helper
+  repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) -max_wire_length 150
 }
 
 proc repair_timing_helper {args} {
