@@ -70,6 +70,11 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# With the south band blocked the east column holds all of the top's logic. Top run 20, without
+# padding, still overflowed after 23 extra global-routing iterations; run 20p, padded by one site
+# on each side, ended with none after 19, and read setup +20.9 ps against -21.9 ps after placement.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/post_detail_place.tcl
