@@ -1,6 +1,6 @@
 --- a/flow/integrator/config.mk
 +++ b/flow/integrator/config.mk
-@@ -56,8 +56,15 @@
+@@ -58,8 +58,15 @@
  # the 0.054 um site grid and the 0.144 um grid of the partitions' pins. The channels are snapped
  # down to that pin grid (11.952 and 11.988 um), so the east column comes out at 46.188 um, which
  # must hold every top cell once the south band is ceded.
@@ -18,10 +18,10 @@
  export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
  export MACRO_ROWS_HALO_X = 1.08
  export MACRO_ROWS_HALO_Y = 1.08
-@@ -68,7 +75,11 @@
- 
- # PLACEMENT
- export PLACE_DENSITY = 0.55
+@@ -75,7 +82,11 @@
+ # on each side, ended with none after 19, and read setup +20.9 ps against -21.9 ps after placement.
+ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 -export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 +# The chains are stitched in the base's order before global placement, so that the placer sees
 +# them. Stitched after it (revised run 4), chain 10 spanned 101 mm from flop to flop, and 24 mm
