@@ -1518,6 +1518,13 @@ Top, from the synthesized netlist of top runs 13 and 14 and routed in top run
 - In the top the tile mover holds 15,107 cells, of which 5,120 are the flops of
   the lanes' drain and fill beat buffers. The top also has 5,109 hold cells,
   3,204 of them in ``u_r_slice``, and 3,232 clock tree cells.
+- The read path changed under the freeze after run 14 (R input FIFO, one read
+  ID with its lane queue). The same script on the synthesized netlist of top
+  run 20p counts 25,878 cells against 22,654 before: ``u_r_input`` 554 (521
+  flops), ``u_mover`` 14,709 against 12,884 (6,819 flops, with the 256-flop
+  lane queue), and ``u_r_slice`` 2,216 against 1,401, its input mux included.
+  The top's planned size below is still run 14's routed count, until a top on
+  the new netlist is routed.
 
 The planned sizes are corrected to the routed counts:
 

@@ -1,0 +1,151 @@
+Top-level closure on the changed read path
+==========================================
+
+Routed top run 14 missed sign-off on setup at the AXI read inputs (-42.0 ps), hold at FF
+(-13.3 ps), port-register skew (84.8 ps on u_r_slice), clock slew at TT (165.4 ps), data slew
+(110 pins at SS), IR drop (4.51% and 4.89%) and one M4 spacing, and its detailed routing took
+7 hours at 14 threads. This record follows the fixes by cause and the base runs that carry them
+(runs 17 to 20p). Setup is read at the slow corner and hold at the fast corner in the flow's own
+reports unless a line says otherwise.
+
+Read path
+---------
+
+The slice's two clock gates took their enable from ``main_load``, which depends on ``r_ready``,
+which came through each lane's ``beat_space`` from the lane's ``fill_ready`` across the die. The
+clock-gate skew step met that enable by delaying the gates' clock by four and three buffers, so
+all 523 registers behind them sampled 48 to 85 ps after the mean, and the AXI read inputs, which
+they capture, carried 2,915 hold buffers (up to 13 on one input) and missed setup. Three RTL
+changes under the freeze, each with its review (doc/design_review.rst, findings 18 to 26):
+
+- An R input FIFO (``top_axi_input_stage``) whose slots load whenever ``in_ready`` is high, so
+  their clock gates are enabled by the stage's own flops.
+- Every read on AXI ID 0 with a queue of lane numbers in AR order. The reorder bench run had
+  shown 309,844 cycles a frame with one ID a lane. Its review found the queue's head behind
+  ``r_ready`` on the late path, so both next heads are read from the registered pointer.
+- ``beat_space`` from the fill buffer's flops alone, which takes ``fill_ready`` off the R ready.
+
+The bench passes every run on the new RTL (frame 262,226 cycles; mutants 27 of 30 and 17 of 20;
+coverage 99.87% and 99.84%; four-state pass; build/bench-oneid).
+
+========================================  ======================  ========================
+read path                                 run 14                  run 20p
+========================================  ======================  ========================
+clock gates delayed for their enables     3 (four and three       0 (FLW-0063)
+                                          buffers on u_r_slice)
+R pin registers from the mean, SS         +48.5 to +84.5 ps       -3.3 to +3.7 ps
+                                          (sign-off, u_r_slice)   (u_r_input, global route)
+hold buffers on the 258 R inputs          2,915, up to 13 on one  1,557, up to 7 on one
+top cells in the east column              25,243 (4,501 um2)      34,741 (6,027 um2)
+========================================  ======================  ========================
+
+Run 20p's arrivals come from the flow's own view at global route (one corner, global-route
+parasitics, build/diag/portskew_r20p.out), not from sign-off. Two of its ungated port-facing
+flops still sample late there: ``u_b_slice.in_ready`` (the ``axi_bready`` register) at +107 ps
+and ``u_b_slice.out_valid`` at +96 ps. Their leaf buffer sits behind six repeaters that the clock
+slew step put on one path in six rounds, each at the same 53.7 ps. The step now leaves a sink that
+a round did not improve (commit after run 20p). The east column holds more cells because the
+south band is now closed to logic (below) and because of the new stage and queue; synthesis gave
+24,270 cells against 22,654.
+
+Port budgets in the flow
+------------------------
+
+The stage SDCs that ORFS writes (``write_sdc``) fix the reference pin that ``at_mean_arrival``
+chose when the constraints were read, on placement parasitics after the tree. Every later stage
+loads that file, so on routed run 14 the flow measured the budgets from a register 27 ps after the
+mean. In run 20p's files the reference register of ``axi_rdata[105]`` changes from
+``u_mover.g_lane[1].u_drain.g_slot[0].g_word[0].value[6]`` in 4_cts.sdc to
+``u_mover.g_lane[0].u_fill.fill_data[0]`` in 5_1_grt.sdc: the tree step now reads the constraints
+after its parasitics are estimated, and global-route repair reads them again on its own
+parasitics (pre_global_route.tcl). With both corners loaded, the register nearest the mean at
+both corners was 1.3 ps from the slow corner's mean on run 14's tree, so no further correction
+was made. The comparison with sign-off on one AXI input path waits for a signed-off top on this
+flow.
+
+Clock slew
+----------
+
+The flow never looked at clock slew: the tree builder and the leaf scripts leave nets whose sinks
+spread far from their driver, and repair does not touch clock nets. On run 14's tree, with the
+flow's clock wire model, clock nets reached 268.7 ps at the slow corner (net7952 behind
+wire7953, six registers over 100 um, 138.9 ps; sign-off read 165.4 ps at TT there).
+clock_slew.tcl splits or repeats each clock net whose worst sink exceeds 45 ps at the slow
+corner, in up to six rounds. On run 14's tree the final version inserts 105 buffers and leaves
+2 nets over (build/diag/slewtest3.out). In run 20p an earlier version inserted 311 and left 53
+over before the leaves were padded, and none after.
+
+The ECO stage's view had seen no clock net over 50 ps because it extracted in its own session
+before repair, which also stripped the routed wires' patches (runs/integrator/eco.rst). With the
+SPEF from a session of its own, its clock step finds lane 1's mover nets.
+
+South band and scan order
+-------------------------
+
+The revised outline has no south band, so the band's logic must sit in the east column there.
+With the base free to use the band, the two outlines' scan orders differed, and the revised
+outline's [frozen] logic check failed on 8,157 flops. The base now soft-blocks the band (its
+pins' buffers and repeaters stay), puts the south pins' buffers at their pins, and writes its
+scan order; the revised outline stitches in that order (runs/integrator/revised.rst). The layer
+control then drives the front end's configuration bus across the die: run 20p's repair at global
+route started at -356.9 ps on ``u_frontend/cfg_start`` and ended at -7.5 ps, but the report after
+the incremental reroute read -138.8 ps on ``u_frontend/cfg_addr[2]``, behind 566 ps of
+unbuffered wire with a 1,694 ps slew. Repair now cuts long nets every 150 um at global route and
+in the ECO round.
+
+Power grid
+----------
+
+The grid was redesigned from run 14's IR files (runs/integrator/power.rst): M8 and M9 every
+5.4 um, M6 over the partitions every 5.4 um, M7 over the front end every 5.4 um, and the top's
+M5 moved off the lanes' edge. It takes 4.6% of M6's derated tracks (1,321,840 against 1,386,015
+in global routing) and doubles the V7 and V8 cuts that the router holds (635,740 and 1,489,992).
+
+Placement padding
+-----------------
+
+Runs 20 and 20p differ only in one site of padding on each side of every cell at global and
+detailed placement:
+
+==========================================  ================  ================
+                                            run 20            run 20p
+==========================================  ================  ================
+setup after detailed placement (ideal)      -21.9 ps          +20.9 ps
+hold buffers at the tree step (15 ps)       4,574             4,780
+clock slew buffers (first call)             130, none over    311, 53 over
+global routing, extra iterations            over 23, still    19, no overflow
+                                            overflowing       (700,061 um)
+setup / hold after global-route repair      stopped           -7.5 / +15.0 ps
+==========================================  ================  ================
+
+Run 20 was stopped in its 23rd extra iteration, and run 20p went on to detailed routing on 10
+threads. The configuration now pads by one site.
+
+Runs that were stopped
+----------------------
+
+Runs 17 to 19 (and their padded twins) were each stopped before global routing because the RTL
+or the grid changed under them: run 17 had the first R stage, whose slot gates took
+``axi_rvalid`` into their enable (review finding 18), run 18 the read queue before its timing
+fix, and run 19 the bypass in the fill buffer and the band open. Runs 20 and 20p first stopped in
+the tree step with ``variable "block" already exists``: the hooks are sourced inside a procedure,
+and clock_slew.tcl had set ``block`` there before clock_partitions.tcl declared it global. The
+step now works in a procedure of its own, and both runs were restarted from placement.
+
+Detailed routing
+----------------
+
+A stopped detailed route cannot be resumed cheaply here. On run 14's finished database a new
+``detailed_route`` call reworked every window in its first iteration and was at a fifth of the
+die after 10 minutes, against 2.8 minutes in the fresh first pass at the same thread count
+(build/integrator/logs/asap7/integrator/base/drt_resume.log). The installed router has no
+option to start at a later iteration, and ``detailed_route_debug -snapshot_dir`` wrote nothing
+on a small design. Splitting the router into calls therefore costs a pass each time, and the
+top's routing runs in one call.
+
+What was not checked
+--------------------
+
+- No top on the new RTL has been routed or signed off yet; every run 20p figure is the flow's.
+- The clock slew step's final version has run on run 14's tree only.
+- The hold margin of 15 ps has not been compared with sign-off on a routed top.
