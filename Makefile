@@ -112,12 +112,17 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_signoff,$(level))))
 
 integrator-final: lane-final frontend-final
+# The top's stages run in one flow folder, so its placement comes first also when make -j
+# starts the revised outline from it.
+integrator-final: integrator-place
 signoff-integrator: signoff-lane signoff-frontend
 
 # The project's own checks read the sign-off outputs of every level.
 include scripts/checks.mk
 
-signoff: signoff-integrator
+# Both outlines are signed off. The revised outline starts from the base's netlist and scan order
+# once the base is placed, so its run goes on beside the base's routing under make -j.
+signoff: signoff-integrator signoff-integrator-revised
 	$(MAKE) -k checks test-fourstate
 
 clean-test:
@@ -164,10 +169,15 @@ $(revised)/1_synth.odb: $(REVISED_BASE)/1_synth.odb
 	cp $(addprefix $(REVISED_BASE)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc) $(@D)/
 	cp $< $@
 
-# The base writes its scan order when it stitches its chains after global placement.
+# The base writes its scan order when it stitches its chains after global placement. Started from
+# the base of this checkout, the revised outline places the base first; any other base must exist.
+ifeq ($(REVISED_BASE),$(call results,integrator))
+$(REVISED_BASE)/1_synth.odb $(REVISED_SCAN_ORDER): | integrator-place
+else
 $(REVISED_SCAN_ORDER):
 	@echo "REVISED FAIL $@ is missing: place the base first" >&2
 	@exit 1
+endif
 
 # STAGES
 $(revised)/2_floorplan.odb: $(revised)/1_synth.odb $(revised_stamp)
