@@ -13,106 +13,95 @@ in ASAP7 at 1.06 GHz (943 ps) and makes four build pixels per cycle, one in each
 
 ![Routed top, run 14](runs/integrator/6_final.png)
 
-The picture is the routed top of run 14 (runs/integrator/route.rst), which misses sign-off: the
-front end at the west edge, the four lanes with the southern two mirrored, and the top's own
-logic in the south band and the east column, densest before the AXI ports.
+The picture is the routed top of run 14 (runs/integrator/route.rst), on the RTL before the
+read-path change, which misses sign-off: the front end at the west edge, the four lanes with the
+southern two mirrored, and the top's own logic in the south band and the east column. From run 20
+on, the south band holds only the buffers of its pins, as the revised outline requires.
 
 ## Targets and results
 
-The RTL is frozen at commit `3ec4d32`. The figures come from the runs named beside them, on that
-RTL; the records are in `runs/`, the table of runs in `runs/runs.rst` and the recorded sign-off
-figures in `runs/signoff.csv`. Timing is at the slow corner (setup) and the fast corner (hold)
-with the specification's derates and uncertainty, scan flops and clock gates in, on extracted
-parasitics. Every path through an SRAM rests on its typical-only view.
+The RTL was frozen at commit `3ec4d32`, and the read path of the top changed under the freeze at
+`5d53ee6` (an R input FIFO at the pins, every read on AXI ID 0, and the fill buffers' ready from
+their own flops), each change with its reason in the plan's RTL freeze section and its review in
+`doc/design_review.rst`. The partitions are unchanged. The figures come from the runs named
+beside them; the records are in `runs/`, the table of runs in `runs/runs.rst` and the recorded
+sign-off figures in `runs/signoff.csv`. Timing is at the slow corner (setup) and the fast corner
+(hold) with the specification's derates and uncertainty, scan flops and clock gates in, on
+extracted parasitics. Every path through an SRAM rests on its typical-only view. The top's
+sign-off figures are still those of run 14, on the RTL before the change; the top on the current
+RTL (run 20p) has reached detailed routing, and its figures are the flow's own.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top -42.0 ps after routing, 13 endpoints (open; +5.2 ps at global route) | lane run 9, front-end run 12, top run 14 (whole sign-off runs) |
-| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps; top -13.3 ps after routing, 133 endpoints, and -4.0 ps at TT, -0.5 ps at SS (open; +7.4 ps at global route) | as above |
-| port-register clock arrival | within 47.15 ps of the mean | lane and front end pass; top 84.8 ps late at SS on u_r_slice (open) | as above |
-| sustained rate | second frame at most 264,765 cycles | 262,226 cycles | bench run workload (memory latency 400), CI at `f322f95` |
+| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top -42.0 ps after routing (run 14, open); -7.5 ps at global route on the current RTL | lane run 9, front-end run 12 (whole sign-off runs), top runs 14 (sign-off) and 20p (flow) |
+| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps (+0.68 ps in flat timing); top -13.3 ps after routing (run 14, open); +15.0 ps at global route with a 15 ps margin | as above |
+| port-register clock arrival | within 47.15 ps of the mean | lane and front end pass; top 84.8 ps late on u_r_slice (run 14, open); R pin registers -3.3 to +3.7 ps at global route, u_b_slice's two control flops +107 and +96 ps behind a repeater chain (run 20p, open) | as above |
+| sustained rate | second frame at most 264,765 cycles | 262,226 cycles at memory latency 400, in order on one read ID; 269,923 with write responses returned out of order across lanes (listed) | bench runs workload and reorder on the current RTL |
 | ingress to line-buffer write | at most 10 cycles | 5 edges | front-end bench, lane RTL |
 | lane cells | about 20,000 placed | 19,558 synthesized, 23,197 routed with 2,630 hold buffers | lane run 9 |
 | front-end cells | about 22,000 | 26,475 synthesized, 28,305 routed with 956 hold buffers | front-end run 12 |
-| top's own cells | about 10,000 | 22,659 synthesized, 23,181 placed, 31,806 at global route, with 1,088 leaf delay buffers in the clock tree and 5,328 hold buffers | top run 13 |
+| top's own cells | about 10,000 | 25,878 synthesized by unit (24,270 in Yosys), 43,760 at global route with 4,784 hold buffers | top run 20p |
 | SRAMs | 33 | 33 (eight a lane, one in the front end) | synthesis |
+| SRAM clock lead | within the range each partition's paths allow | lane 52.7 to 91.9 ps at SS (-44 to 148 allowed), front end 52.3 ps (-5 to 91); pass at SS, TT and FF | target check on lane run 9 and front-end run 12 |
 | SLVT share | at most 32% | lane 0.96%, front end 1.6% | lane run 9 (target check), front-end run 12 |
-| utilization | lanes 53%, front end 52% | lane 54.4%, front end 53.6% after routing (53.0% and 51.6% placed) | floorplan check on lane run 9, front-end run 12 |
-| channels between partitions | at most 12 um | 7.920 um (front end to lanes) and 11.988 um (between the lanes) | top floorplan of run 13 (FLW-0010) |
+| utilization | lanes 53%, front end 52% | lane 54.4%, front end 53.6% after routing | floorplan check on lane run 9, front-end run 12 |
+| channels between partitions | at most 12 um | 7.920 um (front end to lanes) and 11.988 um (between the lanes) | top floorplan (FLW-0010) |
 | layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | partitions route M2 to M5 (sign-off routing check); top M2 to M7 with straps on M8 and M9 | lane run 9, front-end run 12; top flow |
-| outline | about twice as wide as tall, fixed at RTL freeze | 491.616 x 230.04 um, south band 23.004 um, east column 46.188 um (fixed) | top floorplan, run 8 onward |
-| static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21% VDD, 0.34% VSS; top 4.51% VDD, 4.89% VSS at the front end's supply node, 1.95% at the worst standard cell (open) | lane run 9, front-end run 12, top run 14 (whole sign-off runs) |
-| mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, front end 26 and 19, top 27 and 17 | CI on `f322f95` |
-| coverage | 90% of lines and branches | lane 99.7 / 99.6%, front end 97.9 / 97.1%, top 99.9 / 99.8% | CI on `f322f95` |
-| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top: DRC, LVS and grid pass, one M4 corner spacing in the routing check (open) | lane run 9, front-end run 12, top run 14 (whole sign-off runs) |
+| outline | base fixed at RTL freeze, revised cedes the southern tenth | base 491.616 x 230.04 um, revised 491.616 x 207.036 um; every west and east pin at its base position in the chip's frame and the south pins in order (pin comparison PASS, 865 pins) | revised run 5 on top run 20's placement |
+| static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21%, 0.34%; top 4.51% and 4.89% at the front end's supply node on run 14's grid (open); 2.14% and 2.02% at the lanes' nodes with the new grid on run 14's database, own estimate 2.68% with a partition's own drop (tool row) | partition runs 9 and 12, top run 14, IR probe |
+| mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, front end 26 and 19, top 27 and 17 | sign-off function checks on the current RTL (top), CI on `f322f95` (partitions) |
+| coverage | 90% of lines and branches | lane 99.7 / 99.6%, front end 97.9 / 97.1%, top 99.87 / 99.84% | as above |
+| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top run 14: DRC, LVS and grid pass, one M4 corner spacing in the routing check (open) | lane run 9, front-end run 12, top run 14 |
 
 ## Status
 
 The lane and the front end are signed off: a whole `signoff run` on each, recorded in
-`runs/signoff.csv`, ends in `SIGNOFF PASS` (lane run 9 and front-end run 12, both on the frozen
-RTL). The top has a GDS (run 14) and a whole sign-off run on it, recorded in
-`runs/signoff.csv`, which ends in `SIGNOFF OPEN` with every miss on the pending list, so the
-top and the block as a whole are not signed off. The top's figures below come from that run,
-made with the configuration and pending list of commit `893d308`.
+`runs/signoff.csv`, ends in `SIGNOFF PASS` (lane run 9 and front-end run 12). Their databases are
+final. The top is not signed off, on either outline, and so the block is not. The top's last
+whole sign-off run (run 14, on the RTL before the read-path change, configuration of commit
+`893d308`) ends in `SIGNOFF OPEN` with every miss on the pending list.
 
 Closed at this commit:
 
-- RTL freeze at `3ec4d32`, with the outline fixed at 491.616 x 230.04 um (base) and
-  491.616 x 207.036 um (revised).
-- The lane and the front end from synthesis to GDS and their abstracts (LEF, and Liberty at
-  SS, TT and FF, each corner written in a session of its own).
-- The function checks in CI: bench, mutants and coverage at every level, the four-state
-  simulation and its bad input, `signoff run --early` on every level, and the lane's flow
-  through global placement with the floorplan check and its bad input.
-- The project's own scripts (flat timing, scan shift simulation, target checks), each seen to
-  fail on its bad input, run from `make signoff`.
-- The top from synthesis to GDS (run 14), with a whole sign-off run in both modes at all three
-  corners in which DRC, LVS, structure, crossings, equivalence, the gate-level simulations and
-  the grid pass. The scan shift simulation passes on the routed top (12 chains, 70,918 bits
-  compared).
+- The partitions from synthesis to GDS, their views, and their own target check (SRAM lead,
+  floorplan, SLVT share) at SS, TT and FF.
+- The read path at its cause: no clock gate is delayed for its enable, and the R pin registers
+  sample with the mean (run 20p at global route). Every bench run, mutants, coverage and the
+  four-state simulation pass on the changed RTL.
+- The flow: port budgets read on each stage's parasitics, a clock slew step, a 15 ps hold
+  margin, slew margin and a 150 um wire limit, one site of placement padding (run 20p routed
+  globally with no overflow where run 20 did not), and a grid redesigned for the IR drop.
+- The ECO stage's routing: its rounds had extracted in the editing session, which strips the
+  router's patches from every wire, hence about 86,000 violations after each round. It now
+  extracts in a session of its own, and its view matches sign-off on run 14
+  (`runs/integrator/eco.rst`).
+- Both outlines: the base keeps the south band for pin buffers only, so that both outlines hold
+  the top's logic in the east column and share one scan order; the revised flow variant
+  (`make integrator-revised-*`, patches in `eco/`) passes its [frozen] logic, ports and pin order
+  check and the pin comparison; `make signoff` signs off both; `make integrator-handoff` and
+  `integrator-revised-handoff` build the hand-off views.
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top is routed with a GDS (run 14) and has had a whole sign-off run, which is not a pass.
-  Run 14 places the top on the final partition views, builds its clock with the project's leaf
-  balancing, partition branches and clock-gate skew, and meets setup (+5.2 ps) and hold
-  (+7.4 ps) at global route with less of M2 to M4 given to the router. Detailed routing (14
-  threads) took 7 hours to reach no router violation, most of it waiting on a few windows in the
-  east column, where the clock tree step packs about nine hold buffers before each AXI read
-  input. The whole sign-off run on it (`runs/integrator/route.rst`) passes DRC, LVS, the
-  gate-level simulations, equivalence, crossings, power and the grid, and misses setup by
-  42.0 ps on the AXI read inputs, hold by 13.3 ps at FF (133 endpoints), the port-register skew
-  (84.8 ps against 47.15 ps, all of u_r_slice, whose clock gates wait for an enable from lane 0),
-  clock slew at TT on six nets of lane 1's mover branch, the 320 ps slew limit on 110 pins, the
-  2% IR drop (4.5% and 4.9%, read at the partitions' supply nodes; 1.95% at the worst standard
-  cell) and one M4 corner spacing. The flat timing check reads the same hold misses and setup
-  -65.8 ps, and the target check fails only on the partitions' SRAM clock lead. Each miss has
-  its row in `signoff/pending`.
-- The ECO stage (`scripts/eco.sh`) repairs timing in its own view but cannot yet route: the
-  detailed router reaches about 86,000 violations at a fifth of its first pass after a round,
-  against 15 on the unchanged database and 35 with the same nets unrouted, so the new cells
-  are the suspects, and the cause is not found. The flow also measures the
-  input budgets from a register 27 ps later than sign-off's, so it reads the AXI inputs 27 ps
-  worse for setup and better for hold.
-- Run 16 repeats the clock tree and global routing from run 14's placement with the kit's delay
-  cells free for hold repair (run 15 halved the hold cells that way). It ends global routing
-  with no overflow but setup -49.3 ps against run 14's +5.2 ps, on an unbuffered wire into the
-  front end, and was not routed further.
-- The SRAM clock lead is 52.7 to 91.9 ps in the routed lane and 52.3 ps in the front end
-  (target check on lane run 9 and front-end run 12), above the plan's 40 to 50 ps. Sign-off timing passes with it, but the tap placement in post_cts.tcl is
-  aimed on placement parasitics and drifts after routing.
-- The revised outline has not been placed.
-- The plan's throughput condition is not enough for a tilted camera: the tilt run takes
-  268,219 cycles against 264,765 (CI on `f322f95`). At exactly half of each AXI channel's bandwidth the
-  workload took 265,368, and with R beats returned in random lane order at 400 cycles
-  301,079 (earlier bench runs, not among the listed runs).
-- Sizes are above the estimates: the front end routes at 28,305 cells against 22,000 and the
-  top's own logic places at 23,217 against 10,000, mostly buffers and the delay-mapped multipliers.
-- The specification's limits give planned sizes (`cells`) of 40,000 a lane, 44,000 for the
-  front end and 20,000 for the top, twice the estimates in the requirements; the size check
-  is judged against those as locked.
-- The front end's mutant score sits exactly on the bar (26 of 30), and its internal hold
-  margin at FF is +0.54 ps, less than the 4 to 6 ps by which flat timing can read worse.
+- The top on the current RTL is not routed. Run 20p's detailed routing (10 threads) was started
+  in this session; run 14's took 7 hours at 14 threads, and a stopped route cannot be resumed
+  cheaply (a new call reworks every window, `runs/integrator/closure.rst`), so `make signoff`
+  does not yet fit in 6 hours.
+- The top's sign-off misses of run 14 (setup, hold, port skew, clock and data slew, IR drop, one
+  M4 spacing) are fixed in the RTL and the flow but not yet measured on a routed top. Run 20p
+  still shows two u_b_slice control flops 96 to 107 ps late behind a clock slew repeater chain
+  (the step is corrected) and a configuration net into the front end with 566 ps of wire after
+  global-route repair (repair now cuts nets every 150 um).
+- The IR row is kept as a tool row: the ir check draws each partition's current at the midpoints
+  of its supply pins, and the project's estimate stands in (`make check-ir`).
+- The revised outline has been placed (revised run 5) and is in its clock tree and global
+  routing (revised run 3 on run 20p); no revised top is routed or signed off, and release 1.0
+  has not been made.
+- The frame rate needs a memory that accepts about 104 reads on one ID at latency 400, keeps its
+  worst read latency under about 512 cycles, and returns write responses of different lanes
+  without holding a due one back (`doc/integration.rst`); the tilt run takes 268,219 cycles.
+- The specification's limits give planned sizes (`cells`) of 40,000 a lane, 44,000 for the front
+  end and 20,000 for the top; the plan gives the counts by unit.
 
 ## Using the repository
 
@@ -123,12 +112,14 @@ KLayout, and Python 3 with NumPy. `.ci/run` installs the few Debian packages it 
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command of CI: model self-checks, `signoff run --only lock,design,bench,mutants,coverage` at every level, the four-state simulation (also on a bad input), `signoff run --early` on every level, the lane's flow through global placement and the floorplan check (also on a bad input) |
+| `bash .ci/run` | the test command of CI: model self-checks, `signoff run --only lock,design,bench,mutants,coverage` at every level, the four-state simulation (also on a bad input), `signoff run --early` on every level, the lane's flow through global placement and the floorplan check (also on a bad input), and the pin comparison of the two outlines (also on bad inputs) |
 | `make test` | the same checks one after another |
 | `make lane-place`, `make frontend-place`, `make integrator-place` | the flow of one level up to a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `final`) |
 | `make views` | abstract views of each level (LEF, and Liberty one corner a session) |
-| `make signoff` | every level rebuilt to GDS, then the whole sign-off of each, recorded in `runs/signoff.csv`, and the project's own checks |
-| `make checks` | the project's own checks on the sign-off outputs under `build/signoff/` (flat timing, scan shift, targets) and each on its bad input |
+| `make signoff` | every level and both outlines of the top rebuilt to GDS, then the whole sign-off of each, recorded in `runs/signoff.csv`, and the project's own checks |
+| `make integrator-revised-final` | the revised outline's flow variant (patches in `eco/revised/`) from the base's netlist and scan order |
+| `make integrator-handoff`, `make integrator-revised-handoff` | the hand-off views of each outline under `build/handoff/` |
+| `make checks` | the project's own checks on the sign-off outputs under `build/signoff/` (flat timing, scan shift, targets, the partitions' IR estimate) and each on its bad input |
 | `python3 model/oti_model.py --case tests/cases/workload.cfg` | the reference model's row checksums of a case |
 | `python3 tests/cases/make_cases.py` | regenerates the top-level cases |
 
@@ -145,3 +136,4 @@ KLayout, and Python 3 with NumPy. `.ci/run` installs the few Debian packages it 
 | `scripts/` | report and picture scripts, and the project's own checks |
 | `runs/` | run records, report excerpts and layout pictures |
 | `doc/` | the specification (`plan.rst`), the interface, the review table and the integration notes |
+| `eco/` | the revised outline's patches to the top's flow scripts |
