@@ -73,6 +73,11 @@ top 14, final (flow)      GDS                 -74.4      -900.8      -57.9      
 top 14, sign-off          GDS                 -42.0      -161.0      -13.3      n/a       1      n/a        n/a
 top 15, clock tree         clock tree          -10.0      -10.0       +5.4       n/a       n/a    5,412      28,659
 top 16, global route      global route        -49.3      -221.6      +2.9       0         n/a    n/a        28,844
+top 20, placed            placement           -21.9      -44.7       +0.90      n/a       n/a    5,522      34,787
+top 20, global route      stopped             n/a        n/a         n/a        over      n/a    n/a        n/a
+top 20p, placed           placement           +20.9      0           +0.80      n/a       n/a    5,533      34,845
+top 20p, clock tree       clock tree          -5.0       -5.0        +15.0      n/a       n/a    5,900      36,990
+top 20p, global route     global route        -7.5       -7.5        +15.0      0         n/a    6,473      43,760
 ========================  ==================  =========  ==========  =========  ========  =====  =========  ======
 
 Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
@@ -91,4 +96,8 @@ views; its cells are
 its own, the partitions aside. Runs 10 and 12 start from run 9's placement with the new clock
 scripts, and run 13 places again with the port column (runs/integrator/route.rst). From top
 run 10 on, TNS is the endpoint TNS of the flow's repair report (earlier top rows give its
-start-point figure). The DRC count of top 13 is the detailed router's count after its first pass, and that of top 14 its count at the end of detailed routing (runs/integrator/route.rst). The sign-off row of top 14 is the whole sign-off run on its GDS after its nets were renamed: setup at SS, hold at FF, and in the DRC column the routing check's one M4 corner spacing (the deck's DRC passes). Top 15 is run 14's placement with the delay cells HB1xp67 to HB4xp67 free for repair, taken to the clock tree only, and top 16 the same setting taken through global routing with the renamed clock nets (runs/integrator/route.rst); the area and cells of top 14's clock tree are those of top 13. n/a marks a figure that the run's report did not give.
+start-point figure). The DRC count of top 13 is the detailed router's count after its first pass, and that of top 14 its count at the end of detailed routing (runs/integrator/route.rst). The sign-off row of top 14 is the whole sign-off run on its GDS after its nets were renamed: setup at SS, hold at FF, and in the DRC column the routing check's one M4 corner spacing (the deck's DRC passes). Top 15 is run 14's placement with the delay cells HB1xp67 to HB4xp67 free for repair, taken to the clock tree only, and top 16 the same setting taken through global routing with the renamed clock nets (runs/integrator/route.rst); the area and cells of top 14's clock tree are those of top 13. Top 20 and 20p are the first tops on the changed read path (runs/integrator/closure.rst), with
+the south band closed to logic and the new grid; 20p pads every cell by one site. Their clock
+tree and global route rows are the repair reports' last lines (endpoint TNS), and run 20 was
+stopped in its 23rd extra global-routing iteration with overflow left. n/a marks a figure that
+the run's report did not give.
