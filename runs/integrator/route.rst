@@ -34,6 +34,9 @@ south pins and the spine to the wider east column take the difference.
 Power grid and bumps
 --------------------
 
+This section describes the grid of runs 7 to 16. From run 19 on the grid is the one of
+runs/integrator/power.rst (M8 and M9 every 5.4 um, denser M6 over the partitions).
+
 M8 and M9 straps (1.6 um) of each net now repeat every 10.8 um instead of 21.6 um, so that a
 16 um bump always covers at least one strap of its own net. flow/integrator/bump_map.tcl finds
 the M9 straps in the floorplan database and writes flow/integrator/bumps.toml, which sign-off
