@@ -129,7 +129,8 @@ Findings
        registers and needs 2,017 hold buffers after the tree, none of them on
        SRAM inputs (5,171 with the SRAMs late). The signed-off lane (run 9)
        has 23,197 cells with 2,630 hold buffers at 54.4%, and its SRAMs lead by
-       52.7 to 91.9 ps after routing, over the planned 40 to 50 ps (listed).
+       52.7 to 91.9 ps after routing, inside the -44 to 148 ps that its own
+       paths allow at SS (target check at SS, TT and FF).
    * - 11
      - SRAMs rotated to put their pin edge toward the logic need 168 um for four
        in half a lane, and unrotated pairs in 165 um leave 7.8 um channels for

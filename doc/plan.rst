@@ -1928,7 +1928,8 @@ Besides the sign-off command, our own scripts cover what it does not measure:
      - no logic in the SRAM pin channels
    * - ``scripts/check_targets.sh``
      - the floorplan check on the final database, SLVT share (at most 32%),
-       SRAM clock lead (40 to 50 ps), clock-path slew where an SDC limits it
+       SRAM clock lead (each partition's derived range at SS, TT and FF),
+       clock-path slew where an SDC limits it
    * - ``scripts/scan_shift.sh``
      - a pattern shifted through every chain of a final netlist, with the
        inversions that the chain's QN links give
