@@ -143,6 +143,34 @@ option to start at a later iteration, and ``detailed_route_debug -snapshot_dir``
 on a small design. Splitting the router into calls therefore costs a pass each time, and the
 top's routing runs in one call.
 
+Run 20p's first pass, against run 14's (the router's own counts; run 14 on 14 threads, run 20p
+on 10)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Recheck             15   2597      0   1964      0    840      0    417      0    248      0    101
+   Short                0    599     19    214     12    268     60    309     14    210      4     50
+   eolKeepOut           0   2814      0    220      0    697      0    195      0     76      0     15
+   [INFO DRT-0267] cpu time = 13:09:44, elapsed time = 01:30:46, memory = 21220.77 (MB), peak = 23245.12 (MB)
+
+=====================================  ====================  ====================
+first pass                             run 14                run 20p
+=====================================  ====================  ====================
+violations at 40% of the die           3,451 (13.2 min)      3,496 (16.0 min)
+violations after the pass              14,465                15,342
+CPU time                               10 h 21 min           13 h 10 min
+wire after the pass                    546,590 um            597,962 um
+vias                                   414,696               461,114
+eolKeepOut on M2                       2,703                 2,814
+=====================================  ====================  ====================
+
+The closed band, the padding and the new grid did not make the route easier: the pass took 27%
+more CPU for 9% more wire, with the same mix of M2 end-of-line keep-outs and rechecks in the east
+column. Run 20p was stopped at the start of its second pass, which at this pace would have ended
+after the session, so that round ecoP1 (below) could use the cores. Detailed routing remains the
+item that keeps ``make signoff`` over 6 hours; the east column's pin density is the next thing to
+lower (fewer hold cells through a margin that sign-off confirms, and the drain and fill beat
+buffers' 5,120 flops spread along the column).
+
 What was not checked
 --------------------
 
