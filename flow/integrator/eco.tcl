@@ -100,8 +100,9 @@ dict for {name net} $slow_clock_nets {
 
 # The scan-enable tree and the routed hold buffers break the slew limit (run 14: 110 pins at SS),
 # and slews on scan_en are only propagated while it is free, so this runs in the flow's view.
-# Long nets are cut every 150 um, as in the flow's global-route step.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 150
+# With -max_wire_length 150 here, round ecoP1 buffered 551 routed nets and the router's first
+# pass stood at 57,929 violations at a fifth of the die, so long nets are left to the flow.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # Sign-off holds scan_en low in the function mode, so its static net gets no timing repair. The
 # first ECO rounds on run 14 spent their hold effort on scan-enable pins that sign-off never times.
