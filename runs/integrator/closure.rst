@@ -166,7 +166,7 @@ eolKeepOut on M2                       2,703                 2,814
 The closed band, the padding and the new grid did not make the route easier: the pass took 27%
 more CPU for 9% more wire, with the same mix of M2 end-of-line keep-outs and rechecks in the east
 column. Run 20p was stopped at the start of its second pass, which at this pace would have ended
-after the session, so that round ecoP1 (below) could use the cores. Detailed routing remains the
+after the session, so that the ECO rounds (runs/integrator/eco.rst) could use the cores. Detailed routing remains the
 item that keeps ``make signoff`` over 6 hours; the east column's pin density is the next thing to
 lower (fewer hold cells through a margin that sign-off confirms, and the drain and fill beat
 buffers' 5,120 flops spread along the column).

@@ -111,13 +111,32 @@ eco7 (the same, 866 BUFx2-class buffers)      0        86,255
 ecoP1 (SPEF from its own session)             0        699
 ============================================  =======  =======  =======
 
+Later rounds
+------------
+
+ecoP1's first attempt was stopped at 30% of the first pass (3,825 violations after 45 minutes on
+4 threads) to free memory for the base's routing. It was run again on 12 threads with the slew
+repair given the flow's margins and a 150 um wire limit: repair then buffered 551 routed nets
+(1,052 buffers), and the first pass stood at 57,929 violations at a fifth of the die after
+10 minutes, so the round was stopped and the wire limit taken out of the ECO round. Round ecoP2
+repairs slew with the margins alone (97 buffers in 96 nets) and hold as before (760 buffers),
+and reached 2,748 violations at 20% after 8.5 minutes on 12 threads.
+
+============================================  =======  =======  =======
+database                                      10%      20%      30%
+============================================  =======  =======  =======
+ecoP1 again, 150 um wire limit                0        57,929
+ecoP2, slew margins only                      0        2,748
+============================================  =======  =======  =======
+
+Why splitting 551 routed nets raised the count twentyfold was not examined.
+
 What was not checked
 --------------------
 
-- ecoP1 had not finished the router's first pass when this record was written (20% after
-  19.5 minutes on 4 threads), so it has not yet written 6_1_fill.odb, and its final report, GDS
-  and DRC count are still to come. Its 699 violations at 20% follow from the 6,284 unrouted
-  nets and are not yet shown to converge.
+- No round has yet finished its routing, so none has written 6_1_fill.odb, and their final
+  reports, GDS and DRC counts are still to come. The first passes' counts follow from the nets
+  that the rounds unroute, and are not yet shown to converge.
 - Legalization in ecoP1 placed 3,149 cells, while repair reports 762 hold buffers, 19 slew
   buffers, 7 clock buffers and 11 resized cells. The pin access stage counts 42,480 instances
   against 39,354 before the round. The unchanged cells were held (31,553) and the difference was
