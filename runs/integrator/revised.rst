@@ -117,3 +117,33 @@ Open items
 - Run 5's order follows the base, so the revised chains are short only because
   the placer follows them. Any change to the base's placement changes the
   order that the revised outline inherits.
+
+Revised run 6: clock tree and global routing
+--------------------------------------------
+
+Run 6 (variant revised3) takes the revised outline from top run 20p's netlist and scan order
+through the clock tree and global routing, with the flow of this commit (padding, the clock slew
+step's final version, the 150 um wire limit at global route). The tree step delayed no clock gate
+for its enable (FLW-0063), its first clock slew call left 88 nets over 45 ps before the leaves
+were padded and its second none, and hold repair at 15 ps inserted 5,415 buffers (top run 20p:
+4,780). Setup after the tree's repair read +5.2 ps (``scan_out[6]``).
+
+Global routing needed 24 extra iterations (top run 20p: 19) and ended with no overflow and
+717,135 um of wire (700,061 um):
+
+=====  ==============================  ==============================
+layer  top run 20p, demand and share   revised run 6, demand and share
+=====  ==============================  ==============================
+M2     149,071 (29.85%)                135,433 (39.47%)
+M3     197,295 (21.67%)                202,124 (31.39%)
+M4     235,228 (29.08%)                240,740 (42.23%)
+M5     134,457 (12.13%)                154,033 (19.77%)
+M6     216,169 (16.35%)                191,338 (17.41%)
+M7     129,460 (6.13%)                 164,347 (8.65%)
+total  1,061,680 (15.70%)              1,088,015 (20.39%)
+=====  ==============================  ==============================
+
+The shares are of each run's own derated tracks, so the revised outline's smaller die shows as a
+higher share on the low layers; the revised east column takes the same logic in 9,453 um2
+against 10,525 um2. Global-route repair was still running when this record was written, and the
+run was not taken to detailed routing.
