@@ -74,7 +74,7 @@ Closed at this commit:
 - The ECO stage's routing: its rounds had extracted in the editing session, which strips the
   router's patches from every wire, hence about 86,000 violations after each round. It now
   extracts in a session of its own, and its view matches sign-off on run 14
-  (`runs/integrator/eco.rst`).
+  (`runs/integrator/eco.rst`). No round has yet finished its routing.
 - Both outlines: the base keeps the south band for pin buffers only, so that both outlines hold
   the top's logic in the east column and share one scan order; the revised flow variant
   (`make integrator-revised-*`, patches in `eco/`) passes its [frozen] logic, ports and pin order
@@ -83,10 +83,10 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top on the current RTL is not routed. Run 20p's detailed routing (10 threads) was started
-  in this session; run 14's took 7 hours at 14 threads, and a stopped route cannot be resumed
-  cheaply (a new call reworks every window, `runs/integrator/closure.rst`), so `make signoff`
-  does not yet fit in 6 hours.
+- The top on the current RTL is not routed. Run 20p's first detailed pass took 91 minutes on 10
+  threads and left 15,342 violations (run 14: 54 minutes on 14 threads, 14,465), and a stopped
+  route cannot be resumed cheaply (a new call reworks every window), so `make signoff` does not
+  yet fit in 6 hours (`runs/integrator/closure.rst`).
 - The top's sign-off misses of run 14 (setup, hold, port skew, clock and data slew, IR drop, one
   M4 spacing) are fixed in the RTL and the flow but not yet measured on a routed top. Run 20p
   still shows two u_b_slice control flops 96 to 107 ps late behind a clock slew repeater chain
@@ -94,9 +94,9 @@ Open, each with its figure in `signoff/pending` or the run records:
   global-route repair (repair now cuts nets every 150 um).
 - The IR row is kept as a tool row: the ir check draws each partition's current at the midpoints
   of its supply pins, and the project's estimate stands in (`make check-ir`).
-- The revised outline has been placed (revised run 5) and is in its clock tree and global
-  routing (revised run 3 on run 20p); no revised top is routed or signed off, and release 1.0
-  has not been made.
+- The revised outline reached global routing with no overflow (revised run 6, on run 20p's
+  netlist and scan order, `runs/integrator/revised.rst`); no revised top is routed or signed off,
+  and release 1.0 has not been made.
 - The frame rate needs a memory that accepts about 104 reads on one ID at latency 400, keeps its
   worst read latency under about 512 cycles, and returns write responses of different lanes
   without holding a due one back (`doc/integration.rst`); the tilt run takes 268,219 cycles.
