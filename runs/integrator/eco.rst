@@ -126,10 +126,16 @@ and reached 2,748 violations at 20% after 8.5 minutes on 12 threads.
 database                                      10%      20%      30%
 ============================================  =======  =======  =======
 ecoP1 again, 150 um wire limit                0        57,929
-ecoP2, slew margins only                      0        2,748
+ecoP2, slew margins only                      0        2,748    7,699
 ============================================  =======  =======  =======
 
-Why splitting 551 routed nets raised the count twentyfold was not examined.
+Why splitting 551 routed nets raised the count twentyfold was not examined. ecoP2 then stood at
+7,699 violations at 30% after 19.5 minutes, about what a fresh first pass of the whole top reads
+at that share (run 14: 3,356 at 30%, run 20p: 3,452), with 18 GB of memory. The router's first
+iteration reworks every window of a routed database, so an ECO round on the top costs about as
+much as routing it again. The closing notes of the flow describe a cheaper way, which has not been
+tried here: in a scratch session from the DEF, make every untouched net special with its shapes
+as special wires, route only the changed nets, and splice their wiring back.
 
 What was not checked
 --------------------
