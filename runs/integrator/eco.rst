@@ -133,8 +133,8 @@ Why splitting 551 routed nets raised the count twentyfold was not examined. ecoP
 7,699 violations at 30% after 19.5 minutes, about what a fresh first pass of the whole top reads
 at that share (run 14: 3,356 at 30%, run 20p: 3,452), with 18 GB of memory. The router's first
 iteration reworks every window of a routed database, so an ECO round on the top costs about as
-much as routing it again. The closing notes of the flow describe a cheaper way, which has not been
-tried here: in a scratch session from the DEF, make every untouched net special with its shapes
+much as routing it again. The sign-off command's help (closing, ECOs) gives a cheaper way, not
+yet tried here: in a scratch session from the DEF, make every untouched net special with its shapes
 as special wires, route only the changed nets, and splice their wiring back.
 
 What was not checked
