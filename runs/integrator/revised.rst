@@ -145,5 +145,9 @@ total  1,061,680 (15.70%)              1,088,015 (20.39%)
 
 The shares are of each run's own derated tracks, so the revised outline's smaller die shows as a
 higher share on the low layers; the revised east column takes the same logic in 9,453 um2
-against 10,525 um2. Global-route repair was still running when this record was written, and the
-run was not taken to detailed routing.
+against 10,525 um2. At global route, slew repair with the 150 um wire limit inserted 1,869
+buffers in 857 nets, and setup repair started at -230.1 ps on 117 endpoints and ended at
+-169.9 ps on 49, the worst at ``scan_out[9]`` (top run 20p ended at -7.5 ps on the same port).
+The south pins now lie 23.004 um closer to the stack, so the chains' last flops are no farther
+from them; why the scan outputs miss by so much more was not examined. Hold repair was still
+running when this record was written, and the run was not taken to detailed routing.
