@@ -34,6 +34,16 @@ cp -a "$root/build/$level/objects/asap7/$level/$source_variant/." "$root/build/$
   RUN_LOG_NAME_STEM=6_0_eco_spef ECO_SPEF_ONLY=1 "$@"
 "$root/flow/run.sh" "$level" run FLOW_VARIANT="$variant" RUN_SCRIPT="$root/flow/$level/eco.tcl" \
   RUN_LOG_NAME_STEM=6_0_eco "$@"
+# With ECO_ROUTE=held the round stops before routing, and the changed nets are routed in a
+# scratch session that holds every other net as special wiring. It is off by default, because
+# on round ecoS1 its router had not reached zero violations when it was stopped (ECO record,
+# Routing the changed nets only).
+if [ "${ECO_ROUTE:-}" = held ]; then
+  for step in export route splice; do
+    "$root/flow/run.sh" "$level" run FLOW_VARIANT="$variant" RUN_SCRIPT="$root/flow/$level/eco_route.tcl" \
+      RUN_LOG_NAME_STEM="6_0_eco_$step" ECO_ROUTE_STEP="$step" "$@"
+  done
+fi
 "$root/flow/run.sh" "$level" do-6_final.sdc FLOW_VARIANT="$variant" "$@"
 "$root/flow/run.sh" "$level" do-6_report FLOW_VARIANT="$variant" "$@"
 "$root/flow/run.sh" "$level" do-gds FLOW_VARIANT="$variant" "$@"

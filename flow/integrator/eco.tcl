@@ -196,8 +196,9 @@ dict for {name net} $touched {
 }
 set sizes [lsort -integer -decreasing -index 0 $sizes]
 utl::info FLW 74 "largest rerouted nets: [lrange $sizes 0 19]"
-# A dry round stops here and keeps the unrouted database for inspection.
-if {[info exists ::env(ECO_DRY)]} {
+# A dry round stops here and keeps the unrouted database for inspection. With ECO_ROUTE=held the
+# round stops here too, and eco_route.tcl routes the changed nets in sessions of its own.
+if {[info exists ::env(ECO_DRY)] || [env_var_equals ECO_ROUTE held]} {
   orfs_write_db $::env(RESULTS_DIR)/eco_unrouted.odb
   exit
 }

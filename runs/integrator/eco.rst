@@ -137,6 +137,103 @@ much as routing it again. The sign-off command's help (closing, ECOs) gives a ch
 yet tried here: in a scratch session from the DEF, make every untouched net special with its shapes
 as special wires, route only the changed nets, and splice their wiring back.
 
+Routing the changed nets only
+-----------------------------
+
+With ECO_ROUTE=held in the environment, the round stops after its edits, writes
+eco_unrouted.odb as a dry round does, and flow/integrator/eco_route.tcl routes the changed nets
+in three sessions of their own (ECO_ROUTE_STEP):
+
+- export writes the round's database as DEF, and lists every net without wires that has the
+  round's guides (the changed nets) together with those guides.
+- route reads the platform and partition LEFs and that DEF into a scratch session. Every other
+  routed net becomes special, and each of its segments, vias and patches becomes a special box.
+  The changed nets get their guides back and detailed_route runs with the flow's arguments, so
+  the router sees the held wiring as fixed and works on the changed nets alone. The session
+  writes its DEF.
+- splice reads eco_unrouted.odb, encodes the changed nets' wiring from the scratch DEF into it,
+  and checks the result (below). Fill, global_connect, 6_1_fill.odb and its SDC follow as in
+  the round, and eco.sh's final report and GDS run on that database.
+
+The scratch session starts from the DEF because the sign-off command's help (closing, ECOs)
+reports a crash when nets are made special in the database itself.
+
+Round ecoS1 is ecoP2's round on run 14 (12 threads)::
+
+   ECO_DRY=1 scripts/eco.sh integrator base ecoS1 NUM_CORES=12
+   flow/run.sh integrator run FLOW_VARIANT=ecoS1 RUN_SCRIPT=$PWD/flow/integrator/eco_route.tcl \
+     RUN_LOG_NAME_STEM=6_0_eco_STEP ECO_ROUTE_STEP=STEP NUM_CORES=12
+
+for STEP in export, route and splice, which is what ``ECO_ROUTE=held scripts/eco.sh`` runs. The
+extraction and the round took 3 minutes 15 s up to eco_unrouted.odb, and the export 4 s. The
+round rerouted 6,507 nets (FLW-0071), and the export found exactly those 6,507 with guides. The
+route session held the rest::
+
+   [INFO FLW-0080] 6507 changed nets with guides written
+   [INFO FLW-0083] 28778 nets held as special wiring, 1560422 shapes, 55 s
+
+The script counted DEF tokens there (points and RECT keywords as well as boxes), so the figure
+is above the number of special boxes. It now counts the boxes it makes: 806,058 for the
+32,051 held nets of the test variant ecoS0 below.
+
+Router passes on ecoS1 against run 14's full route (base, 5_2_route.log):
+
+==========  =================  ===========  ==================  ============
+pass        ecoS1, violations  ecoS1, time  run 14, violations  run 14, time
+==========  =================  ===========  ==================  ============
+pin access                     3 min 34 s                       2 min 50 s
+0           59,816             16 min 16 s  14,465              54 min 7 s
+1           860                14 min 32 s  2,373               1 h 45 min
+2           392                3 min 57 s   1,805               46 min 7 s
+3           208                2 min 34 s   91                  36 min 44 s
+4           185                2 min 14 s   30                  54 min 54 s
+5           184                1 min 59 s   19                  29 min 5 s
+==========  =================  ===========  ==================  ============
+
+The first pass stands far above a full route's (mostly shorts and end-of-line keep-outs on M5
+and cut spacing on V3 to V5), because the router cannot move the held wiring out of the way of
+the changed nets. It then falls faster than a full route does, since each later pass only works
+on the windows that hold a violation. From pass 3 on the count stood still, nearly all of it on
+M2 (after pass 4: 150 shorts, 24 end-of-line keep-outs, 6 spacing). The route was stopped in
+pass 6, 48 minutes after the export began, so ecoS1 has no scratch DEF, no 6_1_fill.odb and no final
+report or GDS from this method. ECO_ROUTE=held therefore stays off by default.
+
+A count that stops falling against fixed wiring points at conflicts that the router cannot
+mend without moving a held net, for example a held M2 wire over a pin of a new or moved cell.
+That was not confirmed from ecoS1's markers, because the router writes its report only when it
+ends. The test variant ecoS0 below (33 changed nets, no cell moved) was routed the same way with
+DETAILED_ROUTE_END_ITERATION=1 on 12 threads in 413 s. Its first pass read 902 violations and
+its second 12, and every marker in its report involves a changed net:
+
+- six cut spacing table markers on V6 among the vias of lb_limit[92] alone, and
+- one short, one spacing and four end-of-line markers on M2 at (485.4, 35.8) um, between the
+  changed net _16006_ and the held nets _16007_ and net6738, in the east column.
+
+Splice checks
+~~~~~~~~~~~~~
+
+The splice session stops with an error unless:
+
+- every net with two or more pins has wires,
+- every held net's entry in a DEF written from the spliced database equals its entry in the
+  export's DEF, line for line, and
+- every changed net's routing statements equal those of the scratch DEF.
+
+The checks were tried on a test variant (ecoS0) built from run 14 by a one-off session that is
+not kept: every thousandth routed net (33 nets) lost its wires and got guides as the round
+builds them, and run 14's own DEF served as the scratch DEF. The splice session, with fill and
+extraction, took 222 s there. With the flow's 6_final.def, the splice stopped::
+
+   [INFO FLW-0089] 32 of 33 changed nets spliced
+   [ERROR FLW-0090] 1 nets with two or more pins have no wires: leafpad_clkbuf_leaf_15_u_mover_g_lane__2___u_fill_g_slot__1___beat_clk_0_out
+
+That net is in run 14's 6_final.odb but not in its 6_final.def, which is older than the
+database. With a DEF written from 6_final.odb the splice passed::
+
+   [INFO FLW-0089] 33 of 33 changed nets spliced
+   [INFO FLW-0091] 32088 held nets compared, 0 differ
+   [INFO FLW-0092] 33 changed nets compared, 0 differ
+
 What was not checked
 --------------------
 
@@ -151,3 +248,9 @@ What was not checked
   loses its access point next to a new cell is not rerouted unless the router reports it.
 - The round's timing uses one extraction model for both corners, as the flow's final report
   does. No ECO database has been judged by sign-off.
+- The held nets' special boxes were built from the DEF's statements (segments extended by half
+  their width unless the DEF gives an extension, vias at their points, patches from their
+  offsets). They were not compared shape by shape with the database's own shapes.
+- The splice checks and the fill, SDC and timing steps after them ran only on the test variant
+  ecoS0, never on a routed ECO round. The splice step's check_antennas report was not read, and
+  eco.sh's final report and GDS have not run on a spliced database.

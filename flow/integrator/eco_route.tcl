@@ -1,0 +1,338 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set results $::env(RESULTS_DIR)
+# Each step is a session of its own, run by scripts/eco.sh as export, route and splice.
+set step $::env(ECO_ROUTE_STEP)
+
+# Routing statements of a DEF's nets section, as {net {layer taper tokens} ...}. Only the forms
+# that write_def gives are read (no MASK, VIRTUAL or TAPERRULE).
+proc eco_def_routes {file wanted} {
+  set routes {}
+  set channel [open $file r]
+  set in_nets 0
+  set name ""
+  while {[gets $channel line] >= 0} {
+    if {!$in_nets} {
+      if {[string match "NETS *" $line]} { set in_nets 1 }
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> net]} {
+      set name [expr {[dict exists $wanted $net] ? $net : ""}]
+      continue
+    }
+    if {$name eq ""} continue
+    if {![regexp {^\s*(?:\+ ROUTED|NEW) (\S+) (.*)$} $line -> layer rest]} continue
+    set taper [regsub {^TAPER } $rest {} rest]
+    set tokens [regexp -all -inline {\([^)]*\)|[A-Za-z_][A-Za-z0-9_]*} $rest]
+    dict lappend routes $name [list $layer $taper $tokens]
+  }
+  close $channel
+  return $routes
+}
+
+# Entries of the nets section, as written, for a comparison of two DEFs.
+proc eco_def_entries {file wanted} {
+  set entries {}
+  set channel [open $file r]
+  set in_nets 0
+  set name ""
+  while {[gets $channel line] >= 0} {
+    if {!$in_nets} {
+      if {[string match "NETS *" $line]} { set in_nets 1 }
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> net]} {
+      set name [expr {[dict exists $wanted $net] ? $net : ""}]
+    }
+    if {$name ne ""} { dict append entries $name "$line\n" }
+  }
+  close $channel
+  return $entries
+}
+
+if {$step eq "export"} {
+  read_db $results/eco_unrouted.odb
+  write_def $results/eco_unrouted.def
+
+  # The round destroys the wires of the nets it changed and gives them guides of their own.
+  set changed 0
+  set open_nets {}
+  set channel [open $results/eco_changed_nets.txt w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via_layer [$guide getViaLayer]
+      lappend guides [list [[$guide getLayer] getName] \
+        [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    if {[llength $guides] == 0} {
+      if {[$net getITermCount] + [$net getBTermCount] > 1} { lappend open_nets [$net getName] }
+      continue
+    }
+    puts $channel [list [$net getName] $guides]
+    incr changed
+  }
+  close $channel
+  utl::info FLW 80 "$changed changed nets with guides written"
+  if {[llength $open_nets] > 0} {
+    utl::error FLW 81 "[llength $open_nets] nets without wires or guides: [lrange $open_nets 0 9]"
+  }
+  exit
+}
+
+# CHANGED NETS AND GUIDES
+set changed {}
+set channel [open $results/eco_changed_nets.txt r]
+while {[gets $channel line] >= 0} { dict set changed [lindex $line 0] [lindex $line 1] }
+close $channel
+
+if {$step eq "route"} {
+  # The scratch session starts from the DEF, because the sign-off command's help reports a crash
+  # when the nets are made special in the round's own database.
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+  read_def $results/eco_unrouted.def
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+
+  # HELD NETS
+  # Every routed net that the round did not change becomes special, with its segments, vias and
+  # patches as special boxes, so the router takes its wiring as fixed.
+  set routed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[dict exists $changed [$net getName]]} continue
+    dict set routed [$net getName] 1
+  }
+  set start [clock seconds]
+  set boxes 0
+  dict for {name statements} [eco_def_routes $results/eco_unrouted.def $routed] {
+    set net [$block findNet $name]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach statement $statements {
+      lassign $statement layer_name taper tokens
+      set layer [$tech findLayer $layer_name]
+      set half [expr {[$layer getWidth] / 2}]
+      set x ""
+      set y ""
+      set extension $half
+      set next ""
+      foreach token $tokens {
+        if {$next eq "RECT"} {
+          lassign [string trim $token "()"] dx0 dy0 dx1 dy1
+          odb::dbSBox_create $swire $layer [expr {$x + $dx0}] [expr {$y + $dy0}] \
+            [expr {$x + $dx1}] [expr {$y + $dy1}] NONE
+          incr boxes
+          set next ""
+        } elseif {$token eq "RECT"} {
+          set next RECT
+        } elseif {[string index $token 0] eq "("} {
+          lassign [string trim $token "()"] new_x new_y new_extension
+          if {$new_x eq "*"} { set new_x $x }
+          if {$new_y eq "*"} { set new_y $y }
+          if {$new_extension eq ""} { set new_extension $half }
+          if {$x ne "" && ($new_x != $x || $new_y != $y)} {
+            if {$new_y == $y} {
+              set left [expr {min($x, $new_x)}]
+              set right [expr {max($x, $new_x)}]
+              set left_extension [expr {$x < $new_x ? $extension : $new_extension}]
+              set right_extension [expr {$x < $new_x ? $new_extension : $extension}]
+              odb::dbSBox_create $swire $layer [expr {$left - $left_extension}] [expr {$y - $half}] \
+                [expr {$right + $right_extension}] [expr {$y + $half}] NONE
+            } else {
+              set bottom [expr {min($y, $new_y)}]
+              set top [expr {max($y, $new_y)}]
+              set bottom_extension [expr {$y < $new_y ? $extension : $new_extension}]
+              set top_extension [expr {$y < $new_y ? $new_extension : $extension}]
+              odb::dbSBox_create $swire $layer [expr {$x - $half}] [expr {$bottom - $bottom_extension}] \
+                [expr {$x + $half}] [expr {$top + $top_extension}] NONE
+            }
+            incr boxes
+          }
+          set x $new_x
+          set y $new_y
+          set extension $new_extension
+        } else {
+          set via [$tech findVia $token]
+          if {$via eq "NULL"} { set via [$block findVia $token] }
+          if {$via eq "NULL"} { utl::error FLW 82 "via $token of net $name not found" }
+          odb::dbSBox_create $swire $via $x $y NONE
+          set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+          set half [expr {[$layer getWidth] / 2}]
+          set extension $half
+          incr boxes
+        }
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+    $net setSpecial
+    foreach iterm [$net getITerms] { $iterm setSpecial }
+  }
+  utl::info FLW 83 "[dict size $routed] nets held as special wiring, $boxes shapes, [expr {[clock seconds] - $start}] s"
+
+  dict for {name guides} $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 84 "changed net $name not found in the DEF" }
+    foreach guide $guides {
+      lassign $guide layer_name via_layer_name x0 y0 x1 y1
+      set via_layer [expr {$via_layer_name eq "" ? "NULL" : [$tech findLayer $via_layer_name]}]
+      odb::dbGuide_create $net [$tech findLayer $layer_name] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+  }
+
+  # ROUTE
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set_thread_count $::env(NUM_CORES)
+  set start [clock seconds]
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
+  utl::info FLW 85 "changed nets routed in [expr {[clock seconds] - $start}] s"
+
+  set open_nets {}
+  dict for {name guides} $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} { lappend open_nets $name }
+  }
+  utl::info FLW 86 "[llength $open_nets] of [dict size $changed] changed nets without wires: [lrange $open_nets 0 9]"
+  write_def $results/eco_routed_scratch.def
+  exit
+}
+
+# SPLICE
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_unrouted.odb eco_source.sdc
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Vias that the router made in the scratch session and the round's database lacks.
+set via_shapes {}
+set channel [open $results/eco_routed_scratch.def r]
+while {[gets $channel line] >= 0} {
+  if {[string match "END VIAS*" $line]} break
+  if {[regexp {^\s*- (\S+) (\+ RECT .*);} $line -> name shapes]} { dict set via_shapes $name $shapes }
+}
+close $channel
+
+set routes [eco_def_routes $results/eco_routed_scratch.def $changed]
+set encoder [odb::new_dbWireEncoder]
+dict for {name statements} $routes {
+  set net [$block findNet $name]
+  set rule [$net getNonDefaultRule]
+  set wire [odb::dbWire_create $net]
+  $encoder begin $wire
+  foreach statement $statements {
+    lassign $statement layer_name taper tokens
+    set layer [$tech findLayer $layer_name]
+    if {$rule ne "NULL" && !$taper} {
+      $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+    } else {
+      $encoder newPath $layer ROUTED
+    }
+    set x ""
+    set y ""
+    set next ""
+    foreach token $tokens {
+      if {$next eq "RECT"} {
+        $encoder addRect {*}[string trim $token "()"]
+        set next ""
+      } elseif {$token eq "RECT"} {
+        set next RECT
+      } elseif {[string index $token 0] eq "("} {
+        lassign [string trim $token "()"] new_x new_y extension
+        if {$new_x eq "*"} { set new_x $x }
+        if {$new_y eq "*"} { set new_y $y }
+        if {$extension eq ""} {
+          $encoder addPoint $new_x $new_y
+        } else {
+          $encoder addPoint $new_x $new_y $extension
+        }
+        set x $new_x
+        set y $new_y
+      } else {
+        set via [$tech findVia $token]
+        if {$via ne "NULL"} {
+          $encoder addTechVia $via
+          continue
+        }
+        set via [$block findVia $token]
+        if {$via eq "NULL"} {
+          if {![dict exists $via_shapes $token]} { utl::error FLW 87 "via $token of net $name not found" }
+          set via [odb::dbVia_create $block $token]
+          foreach {layer_name x0 y0 x1 y1} [regsub -all {\+ RECT|[()]} [dict get $via_shapes $token] {}] {
+            odb::dbBox_create $via [$tech findLayer $layer_name] $x0 $y0 $x1 $y1
+          }
+          utl::info FLW 88 "via $token created from the scratch session"
+        }
+        $encoder addVia $via
+      }
+    }
+  }
+  $encoder end
+}
+utl::info FLW 89 "[dict size $routes] of [dict size $changed] changed nets spliced"
+
+# SPLICE CHECKS
+# The held nets must come out exactly as the round left them, and the changed nets exactly as
+# the scratch session routed them.
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[$net getITermCount] + [$net getBTermCount] > 1} { lappend open_nets [$net getName] }
+}
+if {[llength $open_nets] > 0} {
+  utl::error FLW 90 "[llength $open_nets] nets with two or more pins have no wires: [lrange $open_nets 0 9]"
+}
+write_def $results/eco_spliced.def
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+  dict set held [$net getName] 1
+}
+set mismatches 0
+set before [eco_def_entries $results/eco_unrouted.def $held]
+set after [eco_def_entries $results/eco_spliced.def $held]
+dict for {name text} $before {
+  if {![dict exists $after $name] || [dict get $after $name] ne $text} { incr mismatches }
+}
+utl::info FLW 91 "[dict size $before] held nets compared, $mismatches differ"
+set routed_before [eco_def_routes $results/eco_routed_scratch.def $changed]
+set routed_after [eco_def_routes $results/eco_spliced.def $changed]
+set changed_mismatches 0
+dict for {name statements} $routed_before {
+  if {![dict exists $routed_after $name] || [dict get $routed_after $name] ne $statements} { incr changed_mismatches }
+}
+utl::info FLW 92 "[dict size $routed_before] changed nets compared, $changed_mismatches differ"
+if {$mismatches > 0 || $changed_mismatches > 0} {
+  utl::error FLW 93 "the spliced wiring differs from its sources"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+orfs_write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
+
+# Extraction comes after the write, since it reorders the wires in the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/eco_final.spef
+read_spef $results/eco_final.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
