@@ -74,7 +74,10 @@ Closed at this commit:
 - The ECO stage's routing: its rounds had extracted in the editing session, which strips the
   router's patches from every wire, hence about 86,000 violations after each round. It now
   extracts in a session of its own, and its view matches sign-off on run 14
-  (`runs/integrator/eco.rst`). No round has yet finished its routing.
+  (`runs/integrator/eco.rst`). A round's route still reworks the whole top, so the stage can now
+  route the changed nets alone with every other net held (`ECO_ROUTE=held`, off by default): on
+  run 14's round ecoS1 (6,507 nets) it reached 184 violations in 42 minutes and stopped
+  improving there, next to held wires. No round has yet written a routed database.
 - Both outlines: the base keeps the south band for pin buffers only, so that both outlines hold
   the top's logic in the east column and share one scan order; the revised flow variant
   (`make integrator-revised-*`, patches in `eco/`) passes its [frozen] logic, ports and pin order
