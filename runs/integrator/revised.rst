@@ -149,5 +149,6 @@ against 10,525 um2. At global route, slew repair with the 150 um wire limit inse
 buffers in 857 nets, and setup repair started at -230.1 ps on 117 endpoints and ended at
 -169.9 ps on 49, the worst at ``scan_out[9]`` (top run 20p ended at -7.5 ps on the same port).
 The south pins now lie 23.004 um closer to the stack, so the chains' last flops are no farther
-from them; why the scan outputs miss by so much more was not examined. Hold repair was still
-running when this record was written, and the run was not taken to detailed routing.
+from them; why the scan outputs miss by so much more was not examined. Hold repair then inserted
+51 buffers and ended at +6.6 ps (``u_lane_2/fill_data[18]``), short of its 15 ps margin. The run was
+not taken to detailed routing.
