@@ -169,10 +169,11 @@ $(revised)/1_synth.odb: $(REVISED_BASE)/1_synth.odb
 	cp $(addprefix $(REVISED_BASE)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.sdc) $(@D)/
 	cp $< $@
 
-# The base writes its scan order when it stitches its chains after global placement. Started from
-# the base of this checkout, the revised outline places the base first; any other base must exist.
+# The base writes its final scan order when it stitches its chains again by clock leaf, after the
+# tree. Started from the base of this checkout, the revised outline builds the base's tree first;
+# any other base must exist.
 ifeq ($(REVISED_BASE),$(call results,integrator))
-$(REVISED_BASE)/1_synth.odb $(REVISED_SCAN_ORDER): | integrator-place
+$(REVISED_BASE)/1_synth.odb $(REVISED_SCAN_ORDER): | integrator-cts
 else
 $(REVISED_SCAN_ORDER):
 	@echo "REVISED FAIL $@ is missing: place the base first" >&2

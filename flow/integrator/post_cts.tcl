@@ -8,6 +8,7 @@ read_sdc $::env(LEVEL_SDC)
 source [file join [file dirname [info script]] clock_slew.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
 source [file join [file dirname [info script]] clock_partitions.tcl]
+source [file join [file dirname [info script]] scan_leaves.tcl]
 
 # Port budgets follow the new mean arrival.
 estimate_parasitics -placement
