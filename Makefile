@@ -121,9 +121,9 @@ signoff-integrator: signoff-lane signoff-frontend
 include scripts/checks.mk
 
 # Both outlines are signed off. The revised outline starts from the base's netlist and scan order
-# once the base is placed, so its run goes on beside the base's routing under make -j.
+# once the base's tree is built, so its run goes on beside the base's routing under make -j.
 signoff: signoff-integrator signoff-integrator-revised
-	$(MAKE) -k checks test-fourstate
+	$(MAKE) -k checks checks-revised test-fourstate
 
 clean-test:
 	rm -rf $(TEST_DIR)

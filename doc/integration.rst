@@ -471,9 +471,13 @@ Scan order
 ~~~~~~~~~~
 
 The late change keeps the logic, and the logic includes the order of the scan
-chains. The base therefore writes the order of chains 10 and 11 to
-``scan_order.txt`` with its results when it stitches them after global
-placement, one line a flop (chain, position, instance name).
+chains. The base stitches chains 10 and 11 by clock gate after global
+placement and again by clock leaf once its tree is built
+(``flow/integrator/scan_leaves.tcl``), so that a shift path seldom runs
+between two leaves and needs no hold buffer. Each time it writes the order to
+``scan_order.txt`` with its results, one line a flop (chain, position,
+instance name), and the file of the tree step is the one the revised outline
+reads.
 ``flow/integrator/scan_order.tcl`` writes it by walking each chain from its
 scan input through SI and QN. It follows buffers and inverters, so it can also
 be run on its own on any stitched database (``SCAN_ODB`` in, ``SCAN_ORDER``

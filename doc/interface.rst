@@ -654,6 +654,12 @@ below, or the order is stated to be free.
      - Every read has ID 0, so beats arrive in the order of the ARs, as AXI4
        requires for one ID. The mover passes each beat to the lane of its AR.
        Up to 128 reads (32 for each lane) are in flight on that ID.
+   * - Write responses of different lanes
+     - Each lane writes on its own ID (its lane number), so responses of
+       different lanes may return in any order and are counted per lane. A
+       lane holds at most 63 open writes. The frame rate holds only while
+       memory returns each response once it is due, without waiting for
+       another ID's (integration notes, "Memory conditions for the frame rate").
 
 Partition ports
 ---------------

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 usage() {
-  echo "usage: scripts/check_targets.sh [--lane DIR] [--frontend DIR] [--limits FILE] [--sdc MODE=FILE] --out DIR LEVEL DIR" >&2
+  echo "usage: scripts/check_targets.sh [--lane DIR] [--frontend DIR] [--limits FILE] [--sdc MODE=FILE] [--config FILE] [--offset UM] --out DIR LEVEL DIR" >&2
   exit 2
 }
 
@@ -11,11 +11,15 @@ partitions=()
 overrides=()
 limits=""
 out=""
+config=""
+offset=()
 while [ $# -gt 0 ]; do
   case $1 in
     --lane|--frontend) partitions+=("$1" "$2"); shift 2 ;;
     --sdc) overrides+=("$1" "$2"); shift 2 ;;
     --limits) limits=$2; shift 2 ;;
+    --config) config=$2; shift 2 ;;
+    --offset) offset=("--offset=$2"); shift 2 ;;
     --out) out=$2; shift 2 ;;
     -*) usage ;;
     *) break ;;
@@ -47,9 +51,10 @@ fi
 
 # FLOORPLAN TARGETS
 # Utilization, channels, pin sides, SRAM orientation, chains and routing layers.
+# The revised outline gives its patched configuration and its origin's offset.
 database=$folder/layout/final.odb
-openroad -python -no_splash -exit "$root/scripts/check_floorplan.py" "$level" "$database" "$root/flow/$level/config.mk" \
-  > "$out/floorplan.log" 2>&1 || true
+openroad -python -no_splash -exit "$root/scripts/check_floorplan.py" "$level" "$database" "${config:-$root/flow/$level/config.mk}" \
+  "${offset[@]}" > "$out/floorplan.log" 2>&1 || true
 grep -E "^(PASS|FAIL|FLOORPLAN)" "$out/floorplan.log" || true
 grep -q "^FLOORPLAN PASS" "$out/floorplan.log" || status=1
 

@@ -54,6 +54,22 @@ $(eval $(call level_checks,lane,$(LANE_SIGNOFF)))
 $(eval $(call level_checks,frontend,$(FRONTEND_SIGNOFF)))
 $(eval $(call level_checks,integrator,$(INTEGRATOR_SIGNOFF),$(partition_folders)))
 
+# REVISED OUTLINE
+# The revised sign-off folder is judged by the same scripts, with the patched configuration.
+INTEGRATOR_REVISED_SIGNOFF ?= build/signoff/integrator_revised
+.PHONY: checks-revised check-flat-timing-revised check-scan-shift-revised check-targets-revised
+checks-revised: check-flat-timing-revised check-scan-shift-revised check-targets-revised
+
+check-flat-timing-revised:
+	scripts/flat_timing.sh $(partition_folders) --out $(CHECKS_DIR)/flat-timing-revised integrator $(INTEGRATOR_REVISED_SIGNOFF)
+
+check-scan-shift-revised:
+	scripts/scan_shift.sh $(partition_folders) --out $(CHECKS_DIR)/scan-shift-revised integrator $(INTEGRATOR_REVISED_SIGNOFF)
+
+check-targets-revised:
+	scripts/check_targets.sh $(partition_folders) --config $(REVISED_FLOW)/flow/integrator/config.mk \
+	  --offset $(REVISED_OFFSET) --out $(CHECKS_DIR)/targets-revised integrator $(INTEGRATOR_REVISED_SIGNOFF)
+
 # A netlist with one scan link cut, and one with two links swapped, must each mismatch.
 check-scan-shift-bad:
 	mkdir -p $(CHECKS_DIR)
