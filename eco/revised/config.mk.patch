@@ -1,9 +1,9 @@
 --- a/flow/integrator/config.mk
 +++ b/flow/integrator/config.mk
-@@ -59,8 +59,15 @@
- # down to that pin grid (11.952 and 11.988 um), so the east column came out at 46.188 um, which
- # must hold every top cell once the south band is ceded. No lane pin faces the channel between
- # the lane columns, which floorplan.tcl narrows to 2.016 um, and the east column is 56.16 um wide.
+@@ -58,8 +58,15 @@
+ # the 0.054 um site grid and the 0.144 um grid of the partitions' pins. The channels are snapped
+ # down to that pin grid (11.952 and 11.988 um), so the east column comes out at 46.188 um, which
+ # must hold every top cell once the south band is ceded.
 -export DIE_AREA = 0 0 491.616 230.04
 -export CORE_AREA = 1.08 1.08 490.536 228.96
 +# Revised outline: the south band is ceded, so the die is 23.004 um lower and its origin lies
@@ -18,7 +18,7 @@
  export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
  export MACRO_ROWS_HALO_X = 1.08
  export MACRO_ROWS_HALO_Y = 1.08
-@@ -76,7 +83,11 @@
+@@ -75,7 +82,11 @@
  # on each side, ended with none after 19, and read setup +20.9 ps against -21.9 ps after placement.
  export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
  export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
