@@ -56,9 +56,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 #   + 46.0 (east column) + 1.08 (core margin) = 491.488 um
 # The width is rounded up to 491.616 um, a multiple of 0.432 um, so that the die edge lies on both
 # the 0.054 um site grid and the 0.144 um grid of the partitions' pins. The channels are snapped
-# down to that pin grid (11.952 and 11.988 um), so the east column came out at 46.188 um, which
-# must hold every top cell once the south band is ceded. No lane pin faces the channel between
-# the lane columns, which floorplan.tcl narrows to 2.016 um, and the east column is 56.16 um wide.
+# down to that pin grid (11.952 and 11.988 um), so the east column comes out at 46.188 um, which
+# must hold every top cell once the south band is ceded.
 export DIE_AREA = 0 0 491.616 230.04
 export CORE_AREA = 1.08 1.08 490.536 228.96
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl

@@ -66,10 +66,7 @@ set port_column 4.032
 set frontend_left [expr {ceil($core_left / $column_pitch) * $column_pitch}]
 set frontend_x [expr {$frontend_left + $port_column}]
 set west_x [snap [expr {$frontend_left + $frontend_width + $channel}] $column_pitch]
-# Every lane pin faces the spine, and the channel between the lane columns carried a fiftieth of the
-# guides that the east column did in top run 20p, so it is narrowed and the east column takes the width.
-set lane_channel 2.016
-set east_x [snap [expr {$west_x + $lane_width + $lane_channel}] $column_pitch]
+set east_x [snap [expr {$west_x + $lane_width + $channel}] $column_pitch]
 set east_column [expr {$core_right - $east_x - $lane_width}]
 # After the late change the east column alone holds the top's cells, which needs 46.0 um.
 if {$east_column < 46.0} {
