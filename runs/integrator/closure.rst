@@ -171,6 +171,85 @@ item that keeps ``make signoff`` over 6 hours; the east column's pin density is 
 lower (fewer hold cells through a margin that sign-off confirms, and the drain and fill beat
 buffers' 5,120 flops spread along the column).
 
+Where the router spends its time
+--------------------------------
+
+The router sweeps its windows in four interleaved sets (even and odd columns by even and odd
+rows), each set from west to east, and reports its progress in tenths of all windows. A tenth is
+therefore two fifths of the die's width in one set. In run 20p's first pass (10 threads,
+build/integrator/logs/asap7/integrator/r20p/5_2_route.log) the tenths that reach the east edge
+took most of the time:
+
+========  ===============================  ==========
+tenth     set, x range (um)                minutes
+========  ===============================  ==========
+1         first, 0 to 197                  1.9
+2         first, 197 to 393                4.5
+3         first, 393 to 492; second, 0-98  6.6
+4         second, 98 to 295                3.0
+5         second, 295 to 492               16.7
+6         third, 0 to 197                  5.5
+7         third, 197 to 393                6.5
+8         third, 393 to 492; fourth, 0-98  21.5
+9         fourth, 98 to 295                3.6
+10        fourth, 295 to 492               21.0
+========  ===============================  ==========
+
+The east column (x from 444.3 um) is where the top's cells are. Its share of run 20p's
+global-route guides, counted as guide crossings of routing cells on M2 to M7 in route.guide
+(scripts/guide_regions.py), is 58%:
+
+==========================  =========  ========  ========  ========
+region                      crossings  M2 / gc   M3 / gc   M5 / gc
+==========================  =========  ========  ========  ========
+east column (x > 448.5 um)  834,529    7.6       8.5       3.8
+spine (y 114 to 127 um)     191,740
+south band                  40,232
+everything else             376,609
+==========================  =========  ========  ========  ========
+
+The same router took 3 hours of run 14's 7 for its last 91 violations: three "guide tiles"
+passes (55, 29 and 26 minutes) ran nearly on one thread (1 h 31 min, 34 min and 28 min of CPU),
+because each works on the whole global-route guides around a marker, and a long guide makes a
+single large window; a "stubborn tiles" pass then took 74 minutes on every thread.
+
+Three changes were judged against this.
+
+- More of the east column's wiring on M5 to M7 (an experiment on run 20p's repaired netlist, one
+  global_route call with region adjustments, script not kept): the column's M2, M3 and M4 derated to 0.75, 0.65 and 0.55
+  in global routing (from 0.6, 0.45 and 0.35). Overflow remained after 30 extra iterations,
+  global routing then dropped the non-default rule of 10 clock nets and started over, and the
+  run was stopped. The column cannot move its low-layer demand up.
+- A wider east column (run 22, taken back in the configuration): the channel between the lane
+  columns, which no lane pin faces and which carried 2% as many guides as the east column, was
+  narrowed to 2.016 um, so the column grew to 56.27 um. The placer spread the same cells to its
+  density target over the wider column (3,999 fillers against 174), global placement ended at
+  461,134 um of HPWL against 357,845 um in run 21, and global routing at 843,974 um against
+  677,669 um, after 20 extra iterations against 17. The wire per unit of column area stayed the
+  same on 22% more area.
+- Fewer cells through a scan order by clock leaf (run 21, kept): run 20p's 2,425 hold buffers on
+  scan inputs sat almost all (2,327) on the 3,855 shift paths between two leaves of one clock
+  gate; the 5,499 paths inside one leaf held 52 (flow/integrator/probe_scan_hops.tcl). The tree step
+  now stitches chains 10 and 11 again, leaf by leaf inside each gate
+  (flow/integrator/scan_leaves.tcl), so that 8,072 of chain 10's 9,020 shift paths lie inside a
+  leaf.
+
+==========================================  ================  ================
+run 20p's placement, then                   run 20p           run 21
+==========================================  ================  ================
+hold buffers at the tree step (15 ps)       4,784             2,299
+shift paths inside one leaf (of 9,501)      5,499             8,427
+hold buffers on scan inputs, global route   2,425             228
+global routing, extra iterations            19, no overflow   17, no overflow
+wire after global routing                   700,061 um        677,669 um
+setup / hold after global-route repair      -7.5 / +15.0 ps   +5.4 / +14.7 ps
+cells / area after global routing           43,760 / 6,473    42,136 / 6,614
+==========================================  ================  ================
+
+Run 21 also has the clock slew step's final version and the 150 um wire limit at global route.
+Its area is 141 um2 larger although it holds 2,485 fewer hold buffers. The difference was not
+broken down.
+
 What was not checked
 --------------------
 
