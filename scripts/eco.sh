@@ -35,9 +35,11 @@ cp -a "$root/build/$level/objects/asap7/$level/$source_variant/." "$root/build/$
 "$root/flow/run.sh" "$level" run FLOW_VARIANT="$variant" RUN_SCRIPT="$root/flow/$level/eco.tcl" \
   RUN_LOG_NAME_STEM=6_0_eco "$@"
 # With ECO_ROUTE=held the round stops before routing, and the changed nets are routed in a
-# scratch session that holds every other net as special wiring. It is off by default, because
-# on round ecoS1 its router had not reached zero violations when it was stopped (ECO record,
-# Routing the changed nets only).
+# scratch session that holds every other net as special wiring and releases the held nets at
+# the router's violations. The route step stops eco.sh while violations remain. It is off by
+# default, because no full round has been routed and spliced this way: round ecoS2 was stopped
+# in the router's first pass at 13.5 GB of memory (ECO record, Releasing held nets at the
+# violations).
 if [ "${ECO_ROUTE:-}" = held ]; then
   for step in export route splice; do
     "$root/flow/run.sh" "$level" run FLOW_VARIANT="$variant" RUN_SCRIPT="$root/flow/$level/eco_route.tcl" \

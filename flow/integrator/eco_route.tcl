@@ -52,6 +52,46 @@ proc eco_def_entries {file wanted} {
   return $entries
 }
 
+# Violations of a router report, as {layer x0 y0 x1 y1 nets} in database units.
+proc eco_drc_markers {file} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set markers {}
+  set nets {}
+  set channel [open $file r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs:} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] { lappend nets $name }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      lappend markers [list $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] $nets]
+    }
+  }
+  close $channel
+  return $markers
+}
+
+# The scratch DEF and the list of released nets, written together for each routing state that
+# the route step keeps.
+proc eco_write_scratch {results changed released} {
+  set block [ord::get_db_block]
+  set open_nets {}
+  foreach name [concat [dict keys $changed] [dict keys $released]] {
+    if {[[$block findNet $name] getWire] eq "NULL"} { lappend open_nets $name }
+  }
+  utl::info FLW 86 "[llength $open_nets] of [expr {[dict size $changed] + [dict size $released]}] changed and released nets without wires: [lrange $open_nets 0 9]"
+  write_def $results/eco_routed_scratch.def
+  set channel [open $results/eco_released_nets.txt w]
+  foreach name [dict keys $released] { puts $channel $name }
+  close $channel
+}
+
+# Index of the global-routing cell that holds a coordinate, from the grid's lines.
+proc eco_grid_index {lines coordinate} {
+  return [expr {max(0, [lsearch -integer -sorted -bisect $lines $coordinate])}]
+}
+
 if {$step eq "export"} {
   read_db $results/eco_unrouted.odb
   write_def $results/eco_unrouted.def
@@ -188,27 +228,204 @@ if {$step eq "route"} {
 
   # ROUTE
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set route_args {}
-  append_env_var route_args dbProcessNode -db_process_node 1
+  set access_args {}
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  set route_args $access_args
   append_env_var route_args OR_SEED -or_seed 1
   append_env_var route_args OR_K -or_k 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   set_thread_count $::env(NUM_CORES)
-  set start [clock seconds]
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
-  utl::info FLW 85 "changed nets routed in [expr {[clock seconds] - $start}] s"
 
-  set open_nets {}
-  dict for {name guides} $changed {
-    set net [$block findNet $name]
-    if {[$net getWire] eq "NULL"} { lappend open_nets $name }
+  # The first call stops after the three passes that rework every window. The router's later
+  # passes take windows around the guides of the nets in a violation, and on test variant
+  # ecoS0 the first of them went from 5.9 to 16.8 GB, probably because the round's guides
+  # cover each net's box on every layer.
+  set report $::env(REPORTS_DIR)/eco_route_drc
+  set start [clock seconds]
+  detailed_route -output_drc $report.rpt -droute_end_iter 2 -verbose 1 {*}$route_args
+  set markers [eco_drc_markers $report.rpt]
+  utl::info FLW 85 "changed nets routed in [expr {[clock seconds] - $start}] s, [llength $markers] violations"
+  eco_write_scratch $results $changed {}
+  set remaining [llength $markers]
+
+  # RELEASE ROUNDS
+  # Held nets named in a violation or with a shape within 0.5 um of one become ordinary nets
+  # again, without wires and with guides over their old shapes, and are routed with the
+  # changed nets. Routed nets named in a violation lose their wires and keep their guides.
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.5 * $dbu)}]
+  set bucket [expr {5 * $dbu}]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL" || [llength [$grid getGridX]] < 2 || [llength [$grid getGridY]] < 2} {
+    utl::error FLW 100 "the scratch session has no global-routing grid for the guides"
   }
-  utl::info FLW 86 "[llength $open_nets] of [dict size $changed] changed nets without wires: [lrange $open_nets 0 9]"
-  write_def $results/eco_routed_scratch.def
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set die [$block getDieArea]
+  lappend grid_x [$die xMax]
+  lappend grid_y [$die yMax]
+  set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set released {}
+  set round 0
+  while {[llength $markers] > 0 && $round < 3} {
+    incr round
+    set start [clock seconds]
+
+    # Violations by bucket of 5 um, each bloated by the reach
+    set buckets {}
+    set named {}
+    foreach marker $markers {
+      lassign $marker layer_name x0 y0 x1 y1 nets
+      foreach name $nets { dict set named $name 1 }
+      set layer [$tech findLayer $layer_name]
+      set level [$layer getRoutingLevel]
+      if {$level == 0} { set level [expr {[[$layer getLowerLayer] getRoutingLevel] + 0.5}] }
+      set box [list $level [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+      for {set i [expr {[lindex $box 1] / $bucket}]} {$i <= [lindex $box 3] / $bucket} {incr i} {
+        for {set j [expr {[lindex $box 2] / $bucket}]} {$j <= [lindex $box 4] / $bucket} {incr j} {
+          dict lappend buckets "$i $j" $box
+        }
+      }
+    }
+
+    # Held shapes near a violation, on its layer or a via that lands on it
+    set release {}
+    dict for {name value} $routed {
+      set net [$block findNet $name]
+      if {[dict exists $named $name]} {
+        dict set release $name 1
+        continue
+      }
+      set near 0
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          set sx0 [$sbox xMin]
+          set sy0 [$sbox yMin]
+          set sx1 [$sbox xMax]
+          set sy1 [$sbox yMax]
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+            set low [[$via getBottomLayer] getRoutingLevel]
+            set high [[$via getTopLayer] getRoutingLevel]
+          } else {
+            set low [[$sbox getTechLayer] getRoutingLevel]
+            set high $low
+          }
+          for {set i [expr {$sx0 / $bucket}]} {!$near && $i <= $sx1 / $bucket} {incr i} {
+            for {set j [expr {$sy0 / $bucket}]} {!$near && $j <= $sy1 / $bucket} {incr j} {
+              if {![dict exists $buckets "$i $j"]} continue
+              foreach box [dict get $buckets "$i $j"] {
+                lassign $box level bx0 by0 bx1 by1
+                if {$level >= $low && $level <= $high && $sx0 <= $bx1 && $sx1 >= $bx0 && $sy0 <= $by1 && $sy1 >= $by0} {
+                  set near 1
+                  break
+                }
+              }
+            }
+          }
+          if {$near} break
+        }
+        if {$near} break
+      }
+      if {$near} { dict set release $name 1 }
+    }
+
+    # Released nets get guides over their old shapes, widened to whole global-routing cells and
+    # by one cell more on each side, so that every layer's guides meet those of the next.
+    dict for {name value} $release {
+      set net [$block findNet $name]
+      set guides {}
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+            set layers [list [$via getBottomLayer] [$via getTopLayer]]
+          } else {
+            set layers [list [$sbox getTechLayer]]
+          }
+          set column0 [expr {max(0, [eco_grid_index $grid_x [$sbox xMin]] - 1)}]
+          set row0 [expr {max(0, [eco_grid_index $grid_y [$sbox yMin]] - 1)}]
+          set column1 [expr {min([llength $grid_x] - 1, [eco_grid_index $grid_x [expr {[$sbox xMax] - 1}]] + 2)}]
+          set row1 [expr {min([llength $grid_y] - 1, [eco_grid_index $grid_y [expr {[$sbox yMax] - 1}]] + 2)}]
+          foreach layer $layers {
+            dict set guides [list $layer [lindex $grid_x $column0] [lindex $grid_y $row0] \
+              [lindex $grid_x $column1] [lindex $grid_y $row1]] 1
+          }
+        }
+      }
+      foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+      $net clearSpecial
+      foreach iterm [$net getITerms] { $iterm clearSpecial }
+      set net_guides {}
+      foreach guide [dict keys $guides] {
+        lassign $guide layer x0 y0 x1 y1
+        set level [expr {min([$layer getRoutingLevel] + 1, $top_level)}]
+        lappend net_guides [list [$layer getName] [[$tech findRoutingLayer $level] getName] $x0 $y0 $x1 $y1]
+      }
+      dict unset routed $name
+      dict set released $name $net_guides
+    }
+    set unrouted 0
+    dict for {name value} $named {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+
+    # Only the nets without wires keep guides, so that track assignment works on them alone.
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      $net clearGuides
+      if {[$net getWire] ne "NULL"} continue
+      set name [$net getName]
+      if {[dict exists $changed $name]} {
+        set net_guides [dict get $changed $name]
+      } elseif {[dict exists $released $name]} {
+        set net_guides [dict get $released $name]
+      } else {
+        continue
+      }
+      foreach guide $net_guides {
+        lassign $guide layer_name via_layer_name x0 y0 x1 y1
+        set via_layer [expr {$via_layer_name eq "" ? "NULL" : [$tech findLayer $via_layer_name]}]
+        odb::dbGuide_create $net [$tech findLayer $layer_name] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      }
+    }
+    utl::info FLW 101 "release round $round: [dict size $release] held nets released, $unrouted routed nets unrouted, [expr {[clock seconds] - $start}] s"
+
+    # The router keeps its own copy of the design between calls, and pin_access reads it again
+    # from the database, so the released nets are seen. A single pass then routes only the nets
+    # without wires, against every other wire as it stands.
+    set start [clock seconds]
+    pin_access {*}$access_args
+    set report $::env(REPORTS_DIR)/eco_route_drc_$round
+    detailed_route -single_step_dr -no_pin_access -output_drc $report.rpt -verbose 1 {*}$route_args
+    set cost 8
+    set marker_cost 32
+    drt::step_dr 7 0 8 $cost $marker_cost [expr {2 * $cost}] 0.95 3 1
+    drt::step_end
+    set previous [llength $markers]
+    set markers [eco_drc_markers $report.rpt]
+    utl::info FLW 102 "release round $round routed in [expr {[clock seconds] - $start}] s, [llength $markers] violations"
+
+    # A round that does not lower the count is dropped, and the files keep the state before it.
+    if {[llength $markers] >= $previous} {
+      utl::warn FLW 105 "release round $round left [llength $markers] violations against $previous and is dropped"
+      break
+    }
+    eco_write_scratch $results $changed $released
+    set remaining [llength $markers]
+  }
+
+  if {$remaining > 0} {
+    utl::error FLW 103 "$remaining routing violations remain after $round release rounds"
+  }
   exit
 }
 
@@ -226,6 +443,19 @@ while {[gets $channel line] >= 0} {
   if {[regexp {^\s*- (\S+) (\+ RECT .*);} $line -> name shapes]} { dict set via_shapes $name $shapes }
 }
 close $channel
+
+# Held nets that the route step released were routed there too. They lose the wires that the
+# round left them and are spliced and checked as changed nets.
+set channel [open $results/eco_released_nets.txt r]
+set released 0
+while {[gets $channel name] >= 0} {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  dict set changed $name {}
+  incr released
+}
+close $channel
+utl::info FLW 104 "$released released nets join the changed nets"
 
 set routes [eco_def_routes $results/eco_routed_scratch.def $changed]
 set encoder [odb::new_dbWireEncoder]

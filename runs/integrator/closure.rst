@@ -246,6 +246,32 @@ setup / hold after global-route repair      -7.5 / +15.0 ps   +5.4 / +14.7 ps
 cells / area after global routing           43,760 / 6,473    42,136 / 6,614
 ==========================================  ================  ================
 
+Run 21's first detailed pass, on 12 threads, against run 20p's on 10 and run 14's on 14 (the
+router's own counts)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Recheck             17   2637      0   1883      0    716      0    310      0    174      0     73
+   Short                0    599     22    180     10    236     47    224     11    169      9     41
+   eolKeepOut           0   2748      0    247      0    535      0    126      0     36      0     12
+   [INFO DRT-0267] cpu time = 10:48:25, elapsed time = 00:58:01, memory = 21066.45 (MB), peak = 23828.89 (MB)
+
+=====================================  ===============  ===============  ===============
+first pass                             run 14           run 20p          run 21
+=====================================  ===============  ===============  ===============
+threads                                14               10               12
+elapsed                                54 min           91 min           58 min
+CPU time                               10 h 21 min      13 h 10 min      10 h 48 min
+violations after the pass              14,465           15,342           14,032
+wire after the pass                    546,590 um       597,962 um       588,117 um
+vias                                   414,696          461,114          446,379
+=====================================  ===============  ===============  ===============
+
+The leaf order took 18% off run 20p's CPU time, with the same mix of markers. Run 21's second
+pass was started by mistake (the router's end iteration counts inclusively, so
+``DETAILED_ROUTE_END_ITERATION=1`` gives two passes) and stopped at a fifth of the die after
+5 minutes with 13,754 violations left. The first pass was then run again alone
+(``DETAILED_ROUTE_END_ITERATION=0``) so that the top could be measured at sign-off.
+
 Run 21 also has the clock slew step's final version and the 150 um wire limit at global route.
 Its area is 141 um2 larger although it holds 2,485 fewer hold buffers. The difference was not
 broken down.

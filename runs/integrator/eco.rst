@@ -234,6 +234,130 @@ database. With a DEF written from 6_final.odb the splice passed::
    [INFO FLW-0091] 32088 held nets compared, 0 differ
    [INFO FLW-0092] 33 changed nets compared, 0 differ
 
+Releasing held nets at the violations
+-------------------------------------
+
+The route step now reads the router's violations and frees the held wiring around them:
+
+- The first detailed_route stops after pass 2 (-droute_end_iter 2) and writes its report and
+  the scratch DEF. Passes 0 to 2 rework every window. Once fewer than about 100 violations
+  remain, the router's later passes take windows around the guides of the nets in a
+  violation. On ecoS0 below the first such pass went from 5.9 to 16.8 GB within 30 s and was
+  stopped, probably because the round's guides cover each net's box on every layer.
+- Every held net that a violation names, or that has a special shape within 0.5 um of one on
+  the violation's layer (a via counts on both its layers), becomes an ordinary net again. Its
+  special wiring is destroyed and it gets guides over its old shapes, widened to whole
+  global-routing cells and by one cell more on each side. Routed nets that a violation names
+  lose their wires.
+- Only the nets without wires keep guides, so that track assignment lays no wires for the
+  others. pin_access reads the design again (the router keeps its own copy between calls),
+  and one pass (drt::step_dr, rip-up mode INCR) routes the nets without wires against every
+  other wire.
+- A round that lowers the count rewrites the scratch DEF and eco_released_nets.txt. A round
+  that does not is dropped (FLW-0105), and the step runs at most three rounds. It stops with
+  FLW-0103 while violations remain, so eco.sh does not go on to the final report.
+- The splice destroys each released net's old wires and splices and checks it as a changed
+  net (FLW-0104 counts them).
+
+Round ecoS2
+~~~~~~~~~~~
+
+ecoS2 is a copy of ecoS1's files (6,507 changed nets), routed by the export and route steps on
+6 threads::
+
+   flow/run.sh integrator run FLOW_VARIANT=ecoS2 RUN_SCRIPT=$PWD/flow/integrator/eco_route.tcl \
+     RUN_LOG_NAME_STEM=6_0_eco_STEP ECO_ROUTE_STEP=STEP NUM_CORES=6
+
+The job was allowed 12 GB of memory, and both attempts passed that in the router's first pass
+and were stopped (their logs are in build/eco-route2):
+
+=======================================  ==============  =============  ============
+attempt                                  stopped at      violations     memory
+=======================================  ==============  =============  ============
+ecoS2, flow's passes, 6 threads          pass 0, >50%    12,484 at 50%  13.5 GB
+ecoS2, windows of 3 cells in passes 0-2  pass 0, >20%    5,505 at 20%   12.5 GB
+ecoS1, flow's passes, 12 threads         pass 6          184 after 5    15.9 GB peak
+=======================================  ==============  =============  ============
+
+The first attempt read exactly ecoS1's counts (2,623 at 20%, 6,074 at 30%, 12,484 at 40%), and
+the memory barely depended on the thread count (11.8 GB at 30% on 6 threads, 12.8 GB on 12).
+Pin access took 6 min 23 s. The second attempt ran the first passes one by one with windows
+of three global-routing cells in place of seven, and its memory rose as fast, so that form
+was dropped. No violation of ecoS2 was read and no net was released. ecoS2 has no scratch
+DEF, 6_1_fill.odb, final report or GDS, and ECO_ROUTE=held stays off by default.
+
+The release step alone was tried on ecoS1's report after pass 5 (184 violations), in a
+session that held the nets, read that report and stopped after the release
+(build/eco-route2/test_release.log):
+
+- Every violation lies between a changed net and a held net (182) or between a changed net
+  and a cell (2). They name 150 held nets.
+- With the 0.5 um reach, 1,764 held nets were released in 15 s, with 117,462 guides.
+
+Test variant ecoS0
+~~~~~~~~~~~~~~~~~~
+
+ecoS0's round database and guides (33 changed nets, no cell moved) were routed again by the
+new route step on 3 threads, in build/eco-route2/s0 (the same command with RESULTS_DIR,
+REPORTS_DIR, LOG_DIR and OBJECTS_DIR pointing there):
+
+=====================================  ==========  ===========  ===========
+step (last run)                        violations  time         memory
+=====================================  ==========  ===========  ===========
+holding 32,051 nets (806,058 boxes)                39 s
+pin access                                         1 min 54 s
+pass 0                                 902         8 min 5 s    6.0 GB
+pass 1                                 12          10 min 43 s
+pass 2                                 6           16 s         6.5 GB peak
+release round 1, pin access                        2 min 46 s
+release round 1, INCR pass             730         9 min 1 s    6.2 GB
+=====================================  ==========  ===========  ===========
+
+The six violations left after pass 2 are cut spacing on V6 among the vias of lb_limit[92]
+(y = 156.13 um), with no other net named::
+
+   violation type: Lef58CutSpacingTable
+           srcs: net:lb_limit\[92\]
+           bbox = (134.0160, 156.1280) - (134.0480, 156.1600) on Layer V6
+
+No held shape lies within reach, so round 1 released no net and only unrouted lb_limit[92].
+Its one INCR pass routed that net again with 730 violations, every one of them naming
+lb_limit[92] (76 also name VSS and 16 VDD): shorts on M4 and M5 (103 and 206), spacing on M6
+and cut spacing on V4 to V6. A single pass leaves the net as raw as the first pass of a full
+route leaves it (902 on ecoS0), and the step has no pass that repairs only the rerouted nets.
+The same 730 came before the guides of the routed nets were cleared, so track assignment is
+not the cause. In the last run the step dropped the round and stopped (route 2,072 s)::
+
+   [INFO FLW-0085] changed nets routed in 1279 s, 6 violations
+   [INFO FLW-0101] release round 1: 0 held nets released, 1 routed nets unrouted, 15 s
+   [INFO FLW-0102] release round 1 routed in 732 s, 730 violations
+   [WARNING FLW-0105] release round 1 left 730 violations against 6 and is dropped
+   [ERROR FLW-0103] 6 routing violations remain after 1 release rounds
+
+The scratch DEF and the empty list of released nets are those written after pass 2. The
+splice ran on them to check its changed code (127 s), although the six violations remain, and
+wrote 6_1_fill.odb in that folder::
+
+   [INFO FLW-0104] 0 released nets join the changed nets
+   [INFO FLW-0089] 33 of 33 changed nets spliced
+   [INFO FLW-0091] 32088 held nets compared, 0 differ
+   [INFO FLW-0092] 33 changed nets compared, 0 differ
+
+check_antennas found no violation. The final report and GDS were not run on it, since the
+database is not clean.
+
+Open points of the release rounds:
+
+- No round of ecoS1's size has passed the router's first pass within 12 GB, so the rounds
+  have never run on a real ECO round, and no ECO round has a routed database yet.
+- Held nets were released only in the session on ecoS1's report, which stopped there. No
+  released net has been routed or spliced, so the splice has read only an empty list of them.
+- A release round routes with one INCR pass. The router's own schedule for a partly routed
+  design runs three such passes with a growing marker cost, which was not tried. The reach of
+  0.5 um and the guide margin of one cell were not varied.
+- The V6 violations of lb_limit[92] name no second net. Whether the other shapes are the M6
+  to M7 strap vias was not confirmed.
+
 What was not checked
 --------------------
 
