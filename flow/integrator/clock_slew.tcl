@@ -93,7 +93,7 @@ proc mend_clock_slew {slew_aim slew_buffer} {
         set location [list [expr {($group_x + $driver_x) / 2.0 / $dbu}] [expr {($group_y + $driver_y) / 2.0 / $dbu}]]
         set pins [lmap point $group {sta::find_pin [[lindex $point 2] getName]}]
         insert_buffer -buffer_cell $slew_buffer -net [sta::find_net $net_name] -load_pins $pins \
-          -location $location -buffer_name clockslew_${round} -net_name clockslew_${round}
+          -location $location -buffer_name clockslew_${round} -net_name clockslew_net_${round}
         incr inserted
       }
       incr mended
