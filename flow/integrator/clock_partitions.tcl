@@ -294,7 +294,7 @@ proc group_error {group} {
   foreach inst_name $members {
     lassign [dict get $::leaves $inst_name] master pin_name
     foreach corner {slow fast} time [corner_arrivals $inst_name/$pin_name] mean $means {
-      lappend errors [expr {$time + [partition_latency $master $corner] - $mean + $::partition_lead}]
+      lappend errors [expr {$time + [partition_latency $master $corner] - $mean}]
     }
   }
   set late [tcl::mathfunc::max {*}$errors]
@@ -310,12 +310,6 @@ proc group_error {group} {
 # latest tap and moves to an earlier one while it is late. A group that is then early gets a
 # chain of delay buffers between its root and its trunk, sized from the step measured after
 # each try, and the last buffer's size is then chosen for the smallest miss.
-# The partitions are aimed 45 ps ahead of the top's mean in this view. On top run 21 sign-off
-# read the partitions' pins 21 ps later and the top's registers 101 ps earlier at SS than this
-# step's placement estimate, and missed setup from the lanes into the top by 33.6 ps and hold
-# from the ports into the partitions by 17.6 ps at FF. Every class of path that the lead takes
-# slack from had 84 ps or more to give there, so 45 ps sits inside the window.
-set ::partition_lead 45.0
 set tolerance 5.0
 set trim_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 dict for {group entry} $groups {
