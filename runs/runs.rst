@@ -78,6 +78,11 @@ top 20, global route      stopped             n/a        n/a         n/a        
 top 20p, placed           placement           +20.9      0           +0.80      n/a       n/a    5,533      34,845
 top 20p, clock tree       clock tree          -5.0       -5.0        +15.0      n/a       n/a    5,900      36,990
 top 20p, global route     global route        -7.5       -7.5        +15.0      0         n/a    6,473      43,760
+top 21, global route      global route        +5.4       0           +14.7      0         n/a    6,614      42,136
+top 21, first pass        detailed route (1)  -33.6      -485.7      -15.0      0         14,032 6,614      42,136
+top 21n, sign-off timing  extracted, 1 pass   +7.5       0           +7.5       0         14,032 6,614      42,136
+top 22, placed            placement           -12.4      -17.1       +1.07      n/a       n/a    5,626      34,249
+top 22, global route      stopped in repair   n/a        n/a         n/a        0         n/a    n/a        n/a
 ========================  ==================  =========  ==========  =========  ========  =====  =========  ======
 
 Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
@@ -99,5 +104,13 @@ run 10 on, TNS is the endpoint TNS of the flow's repair report (earlier top rows
 start-point figure). The DRC count of top 13 is the detailed router's count after its first pass, and that of top 14 its count at the end of detailed routing (runs/integrator/route.rst). The sign-off row of top 14 is the whole sign-off run on its GDS after its nets were renamed: setup at SS, hold at FF, and in the DRC column the routing check's one M4 corner spacing (the deck's DRC passes). Top 15 is run 14's placement with the delay cells HB1xp67 to HB4xp67 free for repair, taken to the clock tree only, and top 16 the same setting taken through global routing with the renamed clock nets (runs/integrator/route.rst); the area and cells of top 14's clock tree are those of top 13. Top 20 and 20p are the first tops on the changed read path (runs/integrator/closure.rst), with
 the south band closed to logic and the new grid; 20p pads every cell by one site. Their clock
 tree and global route rows are the repair reports' last lines (endpoint TNS), and run 20 was
-stopped in its 23rd extra global-routing iteration with overflow left. n/a marks a figure that
-the run's report did not give.
+stopped in its 23rd extra global-routing iteration with overflow left. Top 21 is run 20p's
+placement with the scan chains stitched again by clock leaf, the clock slew step's final version
+and the 150 um wire limit; it was routed for one detailed pass only (runs/integrator/closure.rst,
+Sign-off timing on run 21's first pass). Its first-pass row is the flow's final report, and the
+21n row the sign-off command's timing group on the same database after 136 clock slew nets that
+shared their buffers' names were renamed; without the rename 135 of them had no parasitics, and
+both readings missed. Top 22 is run 21 with the channel between the lane columns narrowed to
+2.016 um; it was stopped in global-route repair after 20 extra iterations ended with no overflow
+at 843,974 um (run 21: 677,669 um), and the change was taken back. n/a marks a figure that the
+run's report did not give.

@@ -276,6 +276,56 @@ Run 21 also has the clock slew step's final version and the 150 um wire limit at
 Its area is 141 um2 larger although it holds 2,485 fewer hold buffers. The difference was not
 broken down.
 
+Sign-off timing on run 21's first pass
+--------------------------------------
+
+Run 21 was taken through one detailed pass (14,032 violations left), fill and the final report,
+and its database was judged by the timing group of sign-off alone. That first reading failed on
+parasitics: 135 clock nets had none, because the clock slew step named each inserted buffer
+and its output net from one counter (``clockslew_N`` for both), and the extraction could not map
+a net that shares its name with a cell. Sign-off's Yosys stops on such a netlist too. The step
+now names its nets ``clockslew_net_N``; run 21's database was judged again as run 21n with
+flow/integrator/rename_nets.tcl applied (136 nets renamed)::
+
+   signoff run signoff/integrator.toml --only timing -D results=build/integrator/results/asap7/integrator/r21n \
+     -j 6 --out build/signoff/r21n-timing
+   figures: period_ns=0.943 setup_slack_ns=0.007479 hold_slack_ns=0.007516 timed_endpoints=41518 ...
+
+Every slack item and every clock item passes in both modes at SS, TT and FF. The only miss is
+one data slew pin at SS:
+
+======================================  ==================  ===========================================
+item                                    run 14 (sign-off)   run 21n (timing group, first pass)
+======================================  ==================  ===========================================
+setup, SS                               -42.0 ps            +7.5 ps (u_lane_1/band_drain_pair[1] to
+                                                            u_mover...burst_address[25])
+hold, FF / TT / SS                      -13.3 / -4.0 /      +7.5 / +18.7 / +30.9 ps (FF: scan_in[2] to
+                                        -0.5 ps             u_lane_0/scan_in[0])
+port-register skew, clk, SS / TT / FF   84.8 ps at SS       34.2 / 24.3 / 18.2 ps, 0 of 848 over 47.15
+clock slew, TT                          165.4 ps, 52 over   35.1 ps, 0 of 9,531 pins over 60 ps
+data slew over 320 ps, SS / TT / FF     110 / 29 / 45 pins  1 / 0 / 0 (_31278_/Y, 371.8 ps, 28.8 fF)
+======================================  ==================  ===========================================
+
+The flow's views against sign-off on the same layout:
+
+- Hold (item 4): global routing read +14.7 ps worst with the 15 ps margin; sign-off reads +7.5 ps
+  at FF. On the worst path, scan_in[2] to u_lane_0/scan_in[0], the flow read +15.3 ps at global
+  route (flow/integrator/probe_paths.tcl) and sign-off +7.5 ps, 7.8 ps less. The margin
+  covers it. The flow's final report on the unrenamed database read -15.0 ps, as sign-off did
+  before the rename.
+- Budgets (item 3), on axi_rdata[105] into u_r_input.slot_1_data[105] and slot_0_data[105]: setup
+  at SS +114.1 ps in the flow at global route against +124.5 ps at sign-off, hold at FF +43.1 ps
+  against +44.3 ps. The flow's reference register (from 5_1_grt.sdc) sits 114 ps later at SS than
+  sign-off's mean, since the flow's clock estimate is slower, but both count the budget from the
+  registers' own tree, so the slacks agree within 10 ps.
+
+The first, unrenamed reading had shown setup -33.6 ps and hold -17.6 ps on paths between the
+lanes and the top, and a change to aim the partitions' clocks 45 ps early was made and taken back
+once the renamed reading passed (commits 5ff95de and 0ce60f0).
+
+These figures are not a sign-off. The route stopped after its first pass, so the routing check
+and the decks were not run on it, and the last passes will move wires.
+
 What was not checked
 --------------------
 

@@ -11,12 +11,12 @@ into ping-pong tiles. The top moves the tiles to and from frame memory over 256-
 east edge and holds the APB register file, layer control and the interrupt. The block is built
 in ASAP7 at 1.06 GHz (943 ps) and makes four build pixels per cycle, one in each lane.
 
-![Routed top, run 14](runs/integrator/6_final.png)
+![Top run 21 after its first detailed pass](runs/integrator/r21_first_pass.png)
 
-The picture is the routed top of run 14 (runs/integrator/route.rst), on the RTL before the
-read-path change, which misses sign-off: the front end at the west edge, the four lanes with the
-southern two mirrored, and the top's own logic in the south band and the east column. From run 20
-on, the south band holds only the buffers of its pins, as the revised outline requires.
+The picture is top run 21 on the current RTL after its first detailed routing pass
+(runs/integrator/closure.rst): the front end at the west edge, the four lanes with the southern
+two mirrored and their pins on the spine between them, and the top's own logic in the east
+column. The south band holds only the buffers of its pins, as the revised outline requires.
 
 ## Targets and results
 
@@ -28,19 +28,23 @@ beside them; the records are in `runs/`, the table of runs in `runs/runs.rst` an
 sign-off figures in `runs/signoff.csv`. Timing is at the slow corner (setup) and the fast corner
 (hold) with the specification's derates and uncertainty, scan flops and clock gates in, on
 extracted parasitics. Every path through an SRAM rests on its typical-only view. The top's
-sign-off figures are still those of run 14, on the RTL before the change; the top on the current
-RTL (run 20p) has reached detailed routing, and its figures are the flow's own.
+figures on the current RTL come from top run 21 (flow of commit `025e625`, with its clock nets
+renamed as run 21n), judged by the sign-off command's timing, power, IR and layout groups after
+its first detailed routing pass only; they are not a sign-off. Run 14 (old RTL) is the top's last
+whole sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top -42.0 ps after routing (run 14, open); -7.5 ps at global route on the current RTL | lane run 9, front-end run 12 (whole sign-off runs), top runs 14 (sign-off) and 20p (flow) |
-| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps (+0.68 ps in flat timing); top -13.3 ps after routing (run 14, open); +15.0 ps at global route with a 15 ps margin | as above |
-| port-register clock arrival | within 47.15 ps of the mean | lane and front end pass; top 84.8 ps late on u_r_slice (run 14, open); R pin registers -3.3 to +3.7 ps at global route, u_b_slice's two control flops +107 and +96 ps behind a repeater chain (run 20p, open) | as above |
+| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top +7.5 ps on run 21n (timing group after the first routing pass; run 14: -42.0 ps) | lane run 9, front-end run 12 (whole sign-off runs), top run 21n |
+| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps (+0.68 ps in flat timing); top +7.5 ps at FF, +18.7 ps at TT, +30.9 ps at SS on run 21n (global route read +14.7 ps with the 15 ps margin; run 14: -13.3 ps) | as above |
+| port-register clock arrival | within 47.15 ps of the mean | lane and front end pass; top 34.2 ps at SS, 0 of 848 port registers over (run 21n; run 14: 84.8 ps) | as above |
+| clock slew at TT | at most 60 ps | top 35.1 ps, 0 of 9,531 clock pins over (run 21n; run 14: 165.4 ps) | top run 21n |
+| data slew | at most 320 ps | top: one pin at SS (_31278_/Y, 371.8 ps), none at TT and FF (run 21n; run 14: 110, 29 and 45 pins) | top run 21n |
 | sustained rate | second frame at most 264,765 cycles | 262,226 cycles at memory latency 400, in order on one read ID; 269,923 with write responses returned out of order across lanes (listed) | bench runs workload and reorder on the current RTL |
 | ingress to line-buffer write | at most 10 cycles | 5 edges | front-end bench, lane RTL |
 | lane cells | about 20,000 placed | 19,558 synthesized, 23,197 routed with 2,630 hold buffers | lane run 9 |
 | front-end cells | about 22,000 | 26,475 synthesized, 28,305 routed with 956 hold buffers | front-end run 12 |
-| top's own cells | about 10,000 | 25,878 synthesized by unit (24,270 in Yosys), 43,760 at global route with 4,784 hold buffers | top run 20p |
+| top's own cells | about 10,000 | 25,878 synthesized by unit (24,270 in Yosys), 42,136 at global route, 2,299 hold buffers from the tree step (run 20p: 43,760 and 4,784, before the scan order by clock leaf) | top run 21 |
 | SRAMs | 33 | 33 (eight a lane, one in the front end) | synthesis |
 | SRAM clock lead | within the range each partition's paths allow | lane 52.7 to 91.9 ps at SS (-44 to 148 allowed), front end 52.3 ps (-5 to 91); pass at SS, TT and FF | target check on lane run 9 and front-end run 12 |
 | SLVT share | at most 32% | lane 0.96%, front end 1.6% | lane run 9 (target check), front-end run 12 |
@@ -48,58 +52,58 @@ RTL (run 20p) has reached detailed routing, and its figures are the flow's own.
 | channels between partitions | at most 12 um | 7.920 um (front end to lanes) and 11.988 um (between the lanes) | top floorplan (FLW-0010) |
 | layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | partitions route M2 to M5 (sign-off routing check); top M2 to M7 with straps on M8 and M9 | lane run 9, front-end run 12; top flow |
 | outline | base fixed at RTL freeze, revised cedes the southern tenth | base 491.616 x 230.04 um, revised 491.616 x 207.036 um; every west and east pin at its base position in the chip's frame and the south pins in order (pin comparison PASS, 865 pins) | revised run 5 on top run 20's placement |
-| static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21%, 0.34%; top 4.51% and 4.89% at the front end's supply node on run 14's grid (open); 2.14% and 2.02% at the lanes' nodes with the new grid on run 14's database, own estimate 2.68% with a partition's own drop (tool row) | partition runs 9 and 12, top run 14, IR probe |
+| static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21%, 0.34%; top 2.14% VDD and 2.02% VSS at the lanes' supply nodes on run 21n (tool row: the check draws a partition's current at its pins' midpoints); own estimate 1.69% top share, 2.68% with a partition's own drop (run 14, old grid: 4.51% and 4.89%) | partition runs 9 and 12, top run 21n |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, front end 26 and 19, top 27 and 17 | sign-off function checks on the current RTL (top), CI on `f322f95` (partitions) |
 | coverage | 90% of lines and branches | lane 99.7 / 99.6%, front end 97.9 / 97.1%, top 99.87 / 99.84% | as above |
-| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top run 14: DRC, LVS and grid pass, one M4 corner spacing in the routing check (open) | lane run 9, front-end run 12, top run 14 |
+| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top run 21n: power, grid, placement, macros, structure, equivalence and crossings pass, routing not finished (14,032 router violations after the first pass); top run 14: DRC, LVS and grid pass, one M4 corner spacing | lane run 9, front-end run 12, top runs 21n and 14 |
 
 ## Status
 
 The lane and the front end are signed off: a whole `signoff run` on each, recorded in
 `runs/signoff.csv`, ends in `SIGNOFF PASS` (lane run 9 and front-end run 12). Their databases are
 final. The top is not signed off, on either outline, and so the block is not. The top's last
-whole sign-off run (run 14, on the RTL before the read-path change, configuration of commit
-`893d308`) ends in `SIGNOFF OPEN` with every miss on the pending list.
+whole sign-off run is still run 14 (old RTL, configuration of commit `893d308`, `SIGNOFF OPEN`).
+The top figures of this section come from run 21, on the flow of commit `025e625`, judged as run 21n.
 
 Closed at this commit:
 
 - The partitions from synthesis to GDS, their views, and their own target check (SRAM lead,
   floorplan, SLVT share) at SS, TT and FF.
-- The read path at its cause: no clock gate is delayed for its enable, and the R pin registers
-  sample with the mean (run 20p at global route). Every bench run, mutants, coverage and the
-  four-state simulation pass on the changed RTL.
-- The flow: port budgets read on each stage's parasitics, a clock slew step, a 15 ps hold
-  margin, slew margin and a 150 um wire limit, one site of placement padding (run 20p routed
-  globally with no overflow where run 20 did not), and a grid redesigned for the IR drop.
-- The ECO stage's routing: its rounds had extracted in the editing session, which strips the
-  router's patches from every wire, hence about 86,000 violations after each round. It now
-  extracts in a session of its own, and its view matches sign-off on run 14
-  (`runs/integrator/eco.rst`). A round's route still reworks the whole top, so the stage can now
-  route the changed nets alone with every other net held (`ECO_ROUTE=held`, off by default): on
-  run 14's round ecoS1 (6,507 nets) it reached 184 violations in 42 minutes and stopped
-  improving there, next to held wires. No round has yet written a routed database.
-- Both outlines: the base keeps the south band for pin buffers only, so that both outlines hold
-  the top's logic in the east column and share one scan order; the revised flow variant
-  (`make integrator-revised-*`, patches in `eco/`) passes its [frozen] logic, ports and pin order
-  check and the pin comparison; `make signoff` signs off both; `make integrator-handoff` and
-  `integrator-revised-handoff` build the hand-off views.
+- The top's timing on the current RTL, as far as a first routing pass shows it: on run 21n the
+  sign-off command's timing group passes setup, hold, port-register skew and clock slew in both
+  modes at SS, TT and FF, with one data slew pin over at SS; its power, grid, placement, macros,
+  structure, equivalence and crossings checks pass. The flow's hold at global route (+14.7 ps)
+  was 7.8 ps above sign-off's on the worst path, inside the 15 ps margin, and the flow's budgets
+  on axi_rdata[105] agree with sign-off's within 10 ps (`runs/integrator/closure.rst`).
+- The read path at its cause (an R input FIFO, one read ID, beat_space from flops), the port
+  budgets read on each stage's parasitics, the clock slew step, slew margins and a 150 um wire
+  limit, one site of placement padding, the redesigned grid, and the scan chains stitched again
+  by clock leaf after the tree, which took the hold buffers on scan inputs from 2,425 to 228.
+- The clock slew step's buffers and nets have names of their own; run 21's unrenamed database
+  lacked parasitics on 135 clock nets and misread setup and hold by 41 and 25 ps.
+- Both outlines' scripts: the revised flow variant (`make integrator-revised-*`, patches in
+  `eco/`), its [frozen] check and pin comparison, the own checks on the revised sign-off folder,
+  `make signoff` over both outlines, and the hand-off targets of both outlines.
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top on the current RTL is not routed. Run 20p's first detailed pass took 91 minutes on 10
-  threads and left 15,342 violations (run 14: 54 minutes on 14 threads, 14,465), and a stopped
-  route cannot be resumed cheaply (a new call reworks every window), so `make signoff` does not
-  yet fit in 6 hours (`runs/integrator/closure.rst`).
-- The top's sign-off misses of run 14 (setup, hold, port skew, clock and data slew, IR drop, one
-  M4 spacing) are fixed in the RTL and the flow but not yet measured on a routed top. Run 20p
-  still shows two u_b_slice control flops 96 to 107 ps late behind a clock slew repeater chain
-  (the step is corrected) and a configuration net into the front end with 566 ps of wire after
-  global-route repair (repair now cuts nets every 150 um).
-- The IR row is kept as a tool row: the ir check draws each partition's current at the midpoints
-  of its supply pins, and the project's estimate stands in (`make check-ir`).
-- The revised outline reached global routing with no overflow (revised run 6, on run 20p's
-  netlist and scan order, `runs/integrator/revised.rst`); no revised top is routed or signed off,
-  and release 1.0 has not been made.
+- Routing time. No top on the current RTL has a clean route. The first detailed pass takes an
+  hour on 12 threads (run 21, 10 h 48 min of CPU) and leaves about 14,000 violations, two thirds
+  of its time go to the east column, where 58% of the global-route guides lie, and run 14's whole
+  route took 7 hours on 14 threads. A wider east column (run 22) only spread the same wire, and
+  derating its low layers did not route. `make signoff` therefore does not fit in 6 hours, and
+  a stopped route cannot be resumed cheaply.
+- The ECO stage cannot route a round: rerouting reworks the whole top, and the held-net route
+  (`ECO_ROUTE=held`, off) stalled at 184 violations on one round and passed 12 GB on the next.
+- Flat timing on run 21n misses setup at SS by 19.6 ps on 19 paths from the ingress and AXI
+  ports into the partitions, measured against a mean that takes in the partitions' registers
+  (sign-off passes the same paths).
+- The IR row stays a tool row: the ir check, tried again with this version of the command,
+  still draws each partition's current at the midpoints of its supply pins (2.14% and 2.02% at
+  the lanes' nodes on run 21n); the project's estimate passes (`make check-ir`).
+- The revised outline on the current flow reached global routing only (revised run 6 on run
+  20p; run 8 on run 21 was started at the end of this work); no revised top is routed or signed
+  off, and release 1.0 has not been made.
 - The frame rate needs a memory that accepts about 104 reads on one ID at latency 400, keeps its
   worst read latency under about 512 cycles, and returns write responses of different lanes
   without holding a due one back (`doc/integration.rst`); the tilt run takes 268,219 cycles.
