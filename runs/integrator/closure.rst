@@ -323,8 +323,24 @@ The first, unrenamed reading had shown setup -33.6 ps and hold -17.6 ps on paths
 lanes and the top, and a change to aim the partitions' clocks 45 ps early was made and taken back
 once the renamed reading passed (commits 5ff95de and 0ce60f0).
 
-These figures are not a sign-off. The route stopped after its first pass, so the routing check
-and the decks were not run on it, and the last passes will move wires.
+The same database, judged by the other groups with its own output folders (build/signoff/r21n-ir
+and r21n-layout):
+
+- power passes (4 of 4), and ir reads 2.14% on VDD at u_lane_1's supply node and 2.02% on VSS at
+  u_lane_2's against 2%, with the same model of the partitions' current as before (the tool
+  row); the project's estimate passes on it (make check-ir: top share 1.69%, 2.68% with a
+  partition's own drop).
+- size, placement, structure, equivalence, crossings, grid and macros pass. The routing check
+  fails on 38 of its 42 items, on the markers that the router's first pass leaves.
+- The project's target check passes (floorplan, scan chains, layers, SRAM lead in each
+  partition at SS, TT and FF). Flat timing misses setup at SS in the function mode by 19.6 ps on
+  19 paths from the ports into the partitions (ing_valid into the front end's ingress write
+  pointer, axi_wready, ing_data[36]), against a mean that takes in the partitions' registers;
+  its hold passes at every corner (FF: +0.68 ps inside the front end, +2.72 ps inside the lanes)
+  and the shift mode passes.
+
+These figures are not a sign-off. The route stopped after its first pass, so the decks were not
+run on it, and the last passes will move wires.
 
 What was not checked
 --------------------
