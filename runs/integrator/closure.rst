@@ -330,8 +330,9 @@ and r21n-layout):
   u_lane_2's against 2%, with the same model of the partitions' current as before (the tool
   row); the project's estimate passes on it (make check-ir: top share 1.69%, 2.68% with a
   partition's own drop).
-- size, placement, structure, equivalence, crossings, grid and macros pass. The routing check
-  fails on 38 of its 42 items, on the markers that the router's first pass leaves.
+- size, placement, structure, equivalence, crossings, grid, macros and the gate-level
+  simulation (24 of 24) pass; antenna has nothing to judge in this kit. The routing check fails
+  on 38 of its 42 items, on the markers that the router's first pass leaves.
 - The project's target check passes (floorplan, scan chains, layers, SRAM lead in each
   partition at SS, TT and FF). Flat timing misses setup at SS in the function mode by 19.6 ps on
   19 paths from the ports into the partitions (ing_valid into the front end's ingress write

@@ -152,3 +152,34 @@ The south pins now lie 23.004 um closer to the stack, so the chains' last flops 
 from them; why the scan outputs miss by so much more was not examined. Hold repair then inserted
 51 buffers and ended at +6.6 ps (``u_lane_2/fill_data[18]``), short of its 15 ps margin. The run was
 not taken to detailed routing.
+
+Revised run 8: the base's leaf order
+------------------------------------
+
+Run 8 (variant revised8) takes the revised outline from top run 21's netlist and its final scan
+order, which the base now writes after stitching its chains again by clock leaf
+(flow/integrator/scan_leaves.tcl); the revised flow keeps that order (patch post_cts.tcl) so
+that its logic stays frozen. It ran with the flow of commit 94fb6b0 through the clock tree and
+global routing::
+
+   make integrator-revised-route REVISED_BASE=build/integrator/results/asap7/integrator/r21 \
+     REVISED_VARIANT=revised8 REVISED_FLOW=build/revised-flow-r21 REVISED_JOBS=4
+
+The base's order follows the base tree's leaves, not the revised tree's, so the tree step's hold
+repair inserted 5,243 buffers against 2,299 in top run 21 (flow/integrator/probe_scan_hops.tcl on
+4_cts.odb):
+
+==========================================  ================  ================
+shift paths (of 9,501) and their buffers    top run 21        revised run 8
+==========================================  ================  ================
+inside one leaf                             8,427 (46)        5,734 (40)
+two leaves of one clock gate                927 (149)         3,620 (2,663)
+two clock gates                             145 (33)          145 (108)
+==========================================  ================  ================
+
+Global routing needed 25 extra iterations (run 6: 24) and ended with no overflow and 730,333 um
+of wire (top run 21: 677,669 um). Global-route repair was still running when this record was
+written, so its setup and hold figures are not given, and the run was not meant to go further.
+The revised logic region is the base's in the chip's frame, so moving the base's placement north
+by the band's height, rather than placing again, would keep the leaves and the order together.
+That was not tried.

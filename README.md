@@ -55,7 +55,7 @@ whole sign-off run.
 | static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21%, 0.34%; top 2.14% VDD and 2.02% VSS at the lanes' supply nodes on run 21n (tool row: the check draws a partition's current at its pins' midpoints); own estimate 1.69% top share, 2.68% with a partition's own drop (run 14, old grid: 4.51% and 4.89%) | partition runs 9 and 12, top run 21n |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, front end 26 and 19, top 27 and 17 | sign-off function checks on the current RTL (top), CI on `f322f95` (partitions) |
 | coverage | 90% of lines and branches | lane 99.7 / 99.6%, front end 97.9 / 97.1%, top 99.87 / 99.84% | as above |
-| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top run 21n: power, grid, placement, macros, structure, equivalence and crossings pass, routing not finished (14,032 router violations after the first pass); top run 14: DRC, LVS and grid pass, one M4 corner spacing | lane run 9, front-end run 12, top runs 21n and 14 |
+| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top run 21n: power, grid, placement, macros, structure, equivalence, crossings and gate-level simulation pass, routing not finished (14,032 router violations after the first pass); top run 14: DRC, LVS and grid pass, one M4 corner spacing | lane run 9, front-end run 12, top runs 21n and 14 |
 
 ## Status
 
@@ -101,9 +101,11 @@ Open, each with its figure in `signoff/pending` or the run records:
 - The IR row stays a tool row: the ir check, tried again with this version of the command,
   still draws each partition's current at the midpoints of its supply pins (2.14% and 2.02% at
   the lanes' nodes on run 21n); the project's estimate passes (`make check-ir`).
-- The revised outline on the current flow reached global routing only (revised run 6 on run
-  20p; run 8 on run 21 was started at the end of this work); no revised top is routed or signed
-  off, and release 1.0 has not been made.
+- The revised outline reached global routing with no overflow on run 21's netlist and final scan
+  order (revised run 8: 25 extra iterations, 730,333 um); the base's leaf order does not follow
+  the revised tree, whose hold repair inserted 5,243 buffers against the base's 2,299
+  (`runs/integrator/revised.rst`). No revised top is routed or signed off, and release 1.0 has
+  not been made.
 - The frame rate needs a memory that accepts about 104 reads on one ID at latency 400, keeps its
   worst read latency under about 512 cycles, and returns write responses of different lanes
   without holding a due one back (`doc/integration.rst`); the tilt run takes 268,219 cycles.
