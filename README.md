@@ -72,7 +72,7 @@ Closed at this commit:
 - The top's timing on the current RTL, as far as a first routing pass shows it: on run 21n the
   sign-off command's timing group passes setup, hold, port-register skew and clock slew in both
   modes at SS, TT and FF, with one data slew pin over at SS; its power, grid, placement, macros,
-  structure, equivalence and crossings checks pass. The flow's hold at global route (+14.7 ps)
+  structure, equivalence, crossings and gate-level simulation checks pass. The flow's hold at global route (+14.7 ps)
   was 7.8 ps above sign-off's on the worst path, inside the 15 ps margin, and the flow's budgets
   on axi_rdata[105] agree with sign-off's within 10 ps (`runs/integrator/closure.rst`).
 - The read path at its cause (an R input FIFO, one read ID, beat_space from flops), the port
@@ -88,11 +88,11 @@ Closed at this commit:
 Open, each with its figure in `signoff/pending` or the run records:
 
 - Routing time. No top on the current RTL has a clean route. The first detailed pass takes an
-  hour on 12 threads (run 21, 10 h 48 min of CPU) and leaves about 14,000 violations, two thirds
-  of its time go to the east column, where 58% of the global-route guides lie, and run 14's whole
-  route took 7 hours on 14 threads. A wider east column (run 22) only spread the same wire, and
-  derating its low layers did not route. `make signoff` therefore does not fit in 6 hours, and
-  a stopped route cannot be resumed cheaply.
+  hour on 12 threads (run 21, 10 h 48 min of CPU) and leaves about 14,000 violations. About two
+  thirds of that time goes to the east column, which holds 58% of the global-route guides. Run
+  14's whole route took 7 hours on 14 threads. A wider east column (run 22) only spread the same
+  wire, and derating its low layers did not route. `make signoff` therefore does not fit in 6
+  hours, and a stopped route cannot be resumed cheaply.
 - The ECO stage cannot route a round: rerouting reworks the whole top, and the held-net route
   (`ECO_ROUTE=held`, off) stalled at 184 violations on one round and passed 12 GB on the next.
 - Flat timing on run 21n misses setup at SS by 19.6 ps on 19 paths from the ingress and AXI
