@@ -44,6 +44,101 @@ est::set_parasitics_src placement
 eco_report "routed"
 eco_paths "routed"
 
+# FOOTPRINT-KEEPING ROUND
+# With ECO_MODE=swap the round changes masters only, each driver over the slew limit (less
+# ECO_SWAP_MARGIN ps, default 10) for the same cell at a faster threshold voltage (R, then L,
+# then SL) whose LEF has the same size, pins and obstructions. No cell moves and no wire changes,
+# so the routed database is written as it stands and nothing is routed again. A swap that would
+# lower the worst hold slack by more than 0.5 ps is taken back. A pin that no swap brings
+# under the limit is listed, and the round still writes its database.
+proc eco_footprint {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list [$mterm getName] [lsort $shapes]]
+  }
+  # The kit's threshold variants differ only in their implant obstructions (LVTN against
+  # SLVTN), which the router does not see, so only routing and cut layers are compared.
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ni {ROUTING CUT}} continue
+    lappend obstructions [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort -index 0 $pins] [lsort $obstructions]]
+}
+proc eco_faster_masters {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem vt]} { return {} }
+  set order {R L SL}
+  set faster {}
+  foreach next [lrange $order [expr {[lsearch $order $vt] + 1}] end] {
+    set candidate [[ord::get_db] findMaster $stem$next]
+    if {$candidate eq "NULL"} continue
+    if {[eco_footprint $candidate] ne [eco_footprint $master]} {
+      utl::warn FLW 110 "[$candidate getName] differs from [$master getName] in its LEF and is not used"
+      continue
+    }
+    lappend faster $candidate
+  }
+  return $faster
+}
+if {[env_var_equals ECO_MODE swap]} {
+  set limit 320.0
+  set margin [expr {[info exists ::env(ECO_SWAP_MARGIN)] ? $::env(ECO_SWAP_MARGIN) : 10.0}]
+  set hold_start [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set hold_floor [expr {$hold_start - 0.5}]
+  set swapped 0
+  set unfixed {}
+  set candidates {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit - $margin} { lappend candidates [list $slew $inst $pin $cell] }
+    }
+  }
+  utl::info FLW 111 "[llength $candidates] output pins over [expr {$limit - $margin}] ps"
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slew inst pin cell
+    set original [$inst getMaster]
+    set fixed 0
+    foreach master [eco_faster_masters $original] {
+      replace_cell $cell [$master getName]
+      set now [get_property $pin slew_max]
+      set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      if {$hold < $hold_floor} {
+        utl::info FLW 112 [format "%s: %s gives hold %.1f ps, taken back" [get_full_name $pin] [$master getName] $hold]
+        replace_cell $cell [$original getName]
+        break
+      }
+      if {$now <= $limit - $margin} {
+        utl::info FLW 113 [format "%s: %s -> %s, slew %.1f -> %.1f ps" [get_full_name $pin] \
+          [$original getName] [$master getName] $slew $now]
+        incr swapped
+        set fixed 1
+        break
+      }
+    }
+    if {!$fixed} {
+      if {[$inst getMaster] ne $original} { replace_cell $cell [$original getName] }
+      lappend unfixed [format "%s %.1f ps" [get_full_name $pin] $slew]
+    }
+  }
+  utl::info FLW 114 "$swapped drivers swapped, [llength $unfixed] pins not fixed by a swap: [lrange $unfixed 0 19]"
+  eco_report "after the swaps"
+  eco_paths "after the swaps"
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
 # Snapshot of every instance's master and place, and of every net's pins, to find what the
 # round changes. Repair can remove a buffer and join its nets without moving any cell.
 proc eco_net_pins {net} {

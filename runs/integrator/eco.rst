@@ -358,6 +358,44 @@ Open points of the release rounds:
 - The V6 violations of lb_limit[92] name no second net. Whether the other shapes are the M6
   to M7 strap vias was not confirmed.
 
+Footprint-keeping rounds
+------------------------
+
+With ``ECO_MODE=swap`` the round changes masters only. Each output pin over the slew limit less
+``ECO_SWAP_MARGIN`` (default 10 ps) gets its cell at a faster threshold voltage (R, then L, then
+SL), and only where the faster cell's LEF has the same size, the same pin shapes and the same
+obstructions on the routing and cut layers. The kit's threshold variants differ only in their
+implant obstructions (``LVTN`` against ``SLVTN`` on INVx1), which the router does not see, so no
+cell moves, no wire changes and nothing is routed again. A swap that lowers the worst hold slack
+by more than 0.5 ps is taken back, and a pin that no swap brings under the limit is listed. The
+round writes 6_1_fill.odb as it stands, and eco.sh's final report and GDS follow. These are the
+first ECO rounds that wrote a routed database.
+
+Both rounds ran on top run 21n's final database (first detailed pass, nets renamed), one thread
+each::
+
+   ECO_MODE=swap scripts/eco.sh integrator r21n ecoV1 NUM_CORES=1
+   ECO_MODE=swap ECO_SWAP_MARGIN=0 scripts/eco.sh integrator r21n ecoV2 NUM_CORES=1
+
+The round's view on the routed parasitics reads the pin exactly as sign-off's timing group does
+on run 21n (371.8 ps at SS, 27.69 fF of wire and the lane pin's 1.10 fF on a net from (448, 102)
+to (422, 132) um, so the wire runs about twice the pins' distance)::
+
+   [INFO FLW-0070] routed: setup WNS 7.5 ps, TNS 0.0 ps; hold WNS 6.7 ps
+   [INFO FLW-0111] 1 output pins over 310.0 ps
+   [INFO FLW-0114] 0 drivers swapped, 1 pins not fixed by a swap: {_31278_/Y 371.8 ps}
+
+   [INFO FLW-0111] 1 output pins over 320.0 ps
+   [INFO FLW-0113] _31278_/Y: INVx1_ASAP7_75t_L -> INVx1_ASAP7_75t_SL, slew 371.8 -> 319.4 ps
+   [INFO FLW-0114] 1 drivers swapped, 0 pins not fixed by a swap:
+   [INFO FLW-0070] after the swaps: setup WNS 7.5 ps, TNS 0.0 ps; hold WNS 6.7 ps
+
+With the default margin the SLVT inverter (319.4 ps) is refused, since it clears the limit by
+0.6 ps only; without a margin it is taken. A probe on the sign-off folder of run 21n put INVx2
+(a wider cell, so a round that moves and routes) at 192.0 ps. Both rounds went on through the
+final report and the merged GDS (6_final.odb, 6_final.gds). Neither was judged by sign-off,
+and run 21n is not a clean route, so they show the stage, not a repair of the top.
+
 What was not checked
 --------------------
 
