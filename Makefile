@@ -139,13 +139,11 @@ REVISED_FLOW ?= build/revised-flow
 REVISED_JOBS ?= $(JOBS)
 REVISED_BASE ?= $(call results,integrator)
 REVISED_SCAN_ORDER ?= $(REVISED_BASE)/scan_order.txt
-# The revised top takes its cells' places from the base's global placement (south_buffers.tcl).
-REVISED_PLACEMENT ?= $(REVISED_BASE)/3_3_place_gp.odb
 revised = build/integrator/results/asap7/integrator/$(REVISED_VARIANT)
 revised_stamp = $(REVISED_FLOW)/patched.stamp
 revised_run = flow/run.sh integrator $(1) FLOW_VARIANT=$(REVISED_VARIANT) PROJECT_DIR=$(shell pwd) \
   DESIGN_CONFIG=$(shell pwd)/$(REVISED_FLOW)/flow/integrator/config.mk NUM_CORES=$(REVISED_JOBS) \
-  BASE_SCAN_ORDER=$(abspath $(REVISED_SCAN_ORDER)) BASE_PLACEMENT=$(abspath $(REVISED_PLACEMENT))
+  BASE_SCAN_ORDER=$(abspath $(REVISED_SCAN_ORDER))
 
 .PHONY: $(addprefix integrator-revised-,flow floorplan global-place place cts route final bumps)
 
@@ -175,9 +173,9 @@ $(revised)/1_synth.odb: $(REVISED_BASE)/1_synth.odb
 # tree. Started from the base of this checkout, the revised outline builds the base's tree first;
 # any other base must exist.
 ifeq ($(REVISED_BASE),$(call results,integrator))
-$(REVISED_BASE)/1_synth.odb $(REVISED_SCAN_ORDER) $(REVISED_PLACEMENT): | integrator-cts
+$(REVISED_BASE)/1_synth.odb $(REVISED_SCAN_ORDER): | integrator-cts
 else
-$(REVISED_SCAN_ORDER) $(REVISED_PLACEMENT):
+$(REVISED_SCAN_ORDER):
 	@echo "REVISED FAIL $@ is missing: place the base first" >&2
 	@exit 1
 endif
@@ -187,7 +185,7 @@ $(revised)/2_floorplan.odb: $(revised)/1_synth.odb $(revised_stamp)
 	$(call revised_run,do-floorplan)
 
 # The chains are walked again once stitched, and must read exactly as the base's.
-$(revised)/3_3_place_gp.odb: $(revised)/2_floorplan.odb $(REVISED_SCAN_ORDER) $(REVISED_PLACEMENT)
+$(revised)/3_3_place_gp.odb: $(revised)/2_floorplan.odb $(REVISED_SCAN_ORDER)
 	for step in 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp; do $(call revised_run,do-$$step) || exit 1; done
 	cmp $(REVISED_SCAN_ORDER) $(revised)/scan_order.txt || \
 	  { echo "REVISED FAIL chains 10 and 11 are not in the base's order" >&2; rm -f $@; exit 1; }

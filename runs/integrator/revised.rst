@@ -183,3 +183,29 @@ written, so its setup and hold figures are not given, and the run was not meant 
 The revised logic region is the base's in the chip's frame, so moving the base's placement north
 by the band's height, rather than placing again, would keep the leaves and the order together.
 That was not tried.
+
+Revised run 9: the base's placement, taken back
+-----------------------------------------------
+
+Run 9 (variant revised9, commit 1fbd965, base top run 23, 2 threads) tested that idea. After
+its own global placement, every top cell that top run 23's global placement had placed was put
+at the base's place moved south by the whole rows of the band (85 rows, 22.95 um), and the cells
+of the base's south band kept their own places::
+
+   [INFO FLW-0951] base placement: 23265 cells moved 22.950 um south from .../r23/3_3_place_gp.odb,
+     2714 cells of its south band and 202 cells placed here only keep their places, 309 of its cells missing here
+
+A first trial put the band's 2,714 cells on the core's south row, and detailed placement found no
+place for them (DPL-0036). With their own places, detailed placement legalized the design (1.3 um
+average and 46.6 um largest displacement). An incremental global placement called in between did
+nothing, because the placer only places unplaced cells in that mode (GPL-0156).
+
+The tree did not follow the base's leaves even so. Hold repair in the tree step found 2,385
+endpoints and inserted 4,077 buffers, and its second call 757 more (top run 23: 2,290 and 9;
+revised run 8: 5,178 and 65). The tree's leaves were padded differently too (730 of 953 leaves
+with 1,622 buffers, against 661 of 949 with 1,080 in top run 23). Legalization after the tree
+then failed on 850 cells (DPL-0036), since the base's band logic sat in the east column's
+already full rows. Equal places do not give equal leaves, because the tree is built again on a
+core of another height, so the patch was taken back. The revised outline places itself, as in
+run 8.
+
