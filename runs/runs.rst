@@ -83,6 +83,8 @@ top 21, first pass        detailed route (1)  -33.6      -485.7      -15.0      
 top 21n, sign-off timing  extracted, 1 pass   +7.5       0           +7.5       0         14,032 6,614      42,136
 top 22, placed            placement           -12.4      -17.1       +1.07      n/a       n/a    5,626      34,249
 top 22, global route      stopped in repair   n/a        n/a         n/a        0         n/a    n/a        n/a
+top 23, final             detailed route      +3.6       0           n/a        0         0      6,387      42,141
+top 23, sign-off groups   extracted, GDS      +3.6       0           +4.0       0         0      6,387      42,141
 ========================  ==================  =========  ==========  =========  ========  =====  =========  ======
 
 Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
@@ -112,5 +114,10 @@ Sign-off timing on run 21's first pass). Its first-pass row is the flow's final 
 shared their buffers' names were renamed; without the rename 135 of them had no parasitics, and
 both readings missed. Top 22 is run 21 with the channel between the lane columns narrowed to
 2.016 um; it was stopped in global-route repair after 20 extra iterations ended with no overflow
-at 843,974 um (run 21: 677,669 um), and the change was taken back. n/a marks a figure that the
-run's report did not give.
+at 843,974 um (run 21: 677,669 um), and the change was taken back. Top 23 is the committed flow
+of commit 0ce60f0 on run 20p's placement (the stages up to placement have not changed since
+commit d677dd8), with the clock tree and global route of run 21 and the clock slew nets named
+apart, routed to the end in 4 h 16 min on 13 threads (runs/integrator/closure.rst, Top run 23).
+Its final row is the flow's final report, and its sign-off row the sign-off command's timing,
+layout and deck groups on its GDS (setup at SS, hold at FF, the routing check's count). n/a marks
+a figure that the run's report did not give.

@@ -49,8 +49,9 @@ eco_paths "routed"
 # ECO_SWAP_MARGIN ps, default 10) for the same cell at a faster threshold voltage (R, then L,
 # then SL) whose LEF has the same size, pins and obstructions. No cell moves and no wire changes,
 # so the routed database is written as it stands and nothing is routed again. A swap that would
-# lower the worst hold slack by more than 0.5 ps is taken back. A pin that no swap brings
-# under the limit is listed, and the round still writes its database.
+# lower the worst hold slack by more than 0.5 ps is taken back. Where the cell's fastest variant
+# is not enough, the drivers of its inputs get their fastest variants as well. A pin that no swap
+# brings under the limit is listed, and the round still writes its database.
 proc eco_footprint {master} {
   set pins {}
   foreach mterm [$master getMTerms] {
@@ -109,6 +110,7 @@ if {[env_var_equals ECO_MODE swap]} {
     lassign $candidate slew inst pin cell
     set original [$inst getMaster]
     set fixed 0
+    set refused 0
     foreach master [eco_faster_masters $original] {
       replace_cell $cell [$master getName]
       set now [get_property $pin slew_max]
@@ -116,6 +118,7 @@ if {[env_var_equals ECO_MODE swap]} {
       if {$hold < $hold_floor} {
         utl::info FLW 112 [format "%s: %s gives hold %.1f ps, taken back" [get_full_name $pin] [$master getName] $hold]
         replace_cell $cell [$original getName]
+        set refused 1
         break
       }
       if {$now <= $limit - $margin} {
@@ -126,12 +129,43 @@ if {[env_var_equals ECO_MODE swap]} {
         break
       }
     }
+    # A pin that its own cell's fastest variant leaves over keeps that variant, and the drivers of
+    # the cell's inputs get theirs too, since a sharper input edge sharpens the output (top run
+    # 23: _31278_/Y read 320.0 ps with SLVT alone).
+    if {!$fixed && !$refused && [llength [eco_faster_masters $original]] > 0} {
+      set fastest [lindex [eco_faster_masters $original] end]
+      replace_cell $cell [$fastest getName]
+      set upstream {}
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        foreach driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+          set driver_cell [$driver instance]
+          if {$driver_cell eq "NULL" || [$driver is_top_level_port]} continue
+          set driver_inst [sta::sta_to_db_inst $driver_cell]
+          set faster [eco_faster_masters [$driver_inst getMaster]]
+          if {[llength $faster] == 0} continue
+          lappend upstream [list $driver_cell [[$driver_inst getMaster] getName]]
+          replace_cell $driver_cell [[lindex $faster end] getName]
+        }
+      }
+      set now [get_property $pin slew_max]
+      set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      if {$hold >= $hold_floor && $now <= $limit - $margin} {
+        utl::info FLW 115 [format "%s: %s -> %s with %d input drivers swapped, slew %.1f -> %.1f ps" \
+          [get_full_name $pin] [$original getName] [$fastest getName] [llength $upstream] $slew $now]
+        incr swapped [expr {1 + [llength $upstream]}]
+        set fixed 1
+      } else {
+        utl::info FLW 116 [format "%s: %s with %d input drivers swapped reaches %.1f ps, hold %.1f ps; taken back" \
+          [get_full_name $pin] [$fastest getName] [llength $upstream] $now $hold]
+        foreach entry $upstream { replace_cell [lindex $entry 0] [lindex $entry 1] }
+      }
+    }
     if {!$fixed} {
       if {[$inst getMaster] ne $original} { replace_cell $cell [$original getName] }
       lappend unfixed [format "%s %.1f ps" [get_full_name $pin] $slew]
     }
   }
-  utl::info FLW 114 "$swapped drivers swapped, [llength $unfixed] pins not fixed by a swap: [lrange $unfixed 0 19]"
+  utl::info FLW 114 "$swapped cells swapped, [llength $unfixed] pins not fixed by a swap: [lrange $unfixed 0 19]"
   eco_report "after the swaps"
   eco_paths "after the swaps"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -161,54 +195,71 @@ foreach net [[ord::get_db_block] getNets] {
 
 remove_fillers
 
-set ::gate_parasitics {}
-source [file join [file dirname [info script]] clock_gate_skew.tcl]
-
-# CLOCK SINK SLEW
-# A few branches of lane 1's mover end in long wires (run 14: 52 register clock pins over the
-# 60 ps clock slew at TT, the worst 165 ps behind wire7953). Each such net gets a buffer amid
-# its loads, which costs those registers about 20 ps of latency.
-set slow_clock_nets {}
-foreach pin [sta::all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > 50} {
-    set net [get_nets -of_objects $pin]
-    dict set slow_clock_nets [get_full_name $net] $net
+# RESIZE ROUND
+# With ECO_RESIZE set to pairs of an instance and a master, the round changes those cells alone,
+# with no repair, and goes on to legalization and the reroute of their nets, as a repair round
+# does. It serves a pin that no footprint-keeping swap can bring under a limit.
+if {[info exists ::env(ECO_RESIZE)]} {
+  foreach {name master} $::env(ECO_RESIZE) {
+    set cell [get_cells $name]
+    set old [[[sta::sta_to_db_inst $cell] getMaster] getName]
+    replace_cell $cell $master
+    utl::info FLW 117 "$name: $old -> $master"
   }
-}
-dict for {name net} $slow_clock_nets {
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  set x 0
-  set y 0
-  foreach load $loads {
-    lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
-    set x [expr {$x + $load_x}]
-    set y [expr {$y + $load_y}]
+  set_case_analysis 0 [get_ports scan_en]
+  eco_report "resized"
+  eco_paths "resized"
+  unset_case_analysis [get_ports scan_en]
+} else {
+  set ::gate_parasitics {}
+  source [file join [file dirname [info script]] clock_gate_skew.tcl]
+
+  # CLOCK SINK SLEW
+  # A few branches of lane 1's mover end in long wires (run 14: 52 register clock pins over the
+  # 60 ps clock slew at TT, the worst 165 ps behind wire7953). Each such net gets a buffer amid
+  # its loads, which costs those registers about 20 ps of latency.
+  set slow_clock_nets {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 50} {
+      set net [get_nets -of_objects $pin]
+      dict set slow_clock_nets [get_full_name $net] $net
+    }
   }
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set x [expr {$x / [llength $loads] / double($dbu)}]
-  set y [expr {$y / [llength $loads] / double($dbu)}]
-  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -load_pins $loads -location [list $x $y] \
-    -buffer_name clock_slew -net_name clock_slew_out]
-  utl::info FLW 73 [format "clock net %s: %d loads, %s at (%.1f, %.1f)" $name [llength $loads] \
-    [[sta::sta_to_db_inst $buffer] getName] $x $y]
+  dict for {name net} $slow_clock_nets {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr {$x / [llength $loads] / double($dbu)}]
+    set y [expr {$y / [llength $loads] / double($dbu)}]
+    set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name clock_slew -net_name clock_slew_out]
+    utl::info FLW 73 [format "clock net %s: %d loads, %s at (%.1f, %.1f)" $name [llength $loads] \
+      [[sta::sta_to_db_inst $buffer] getName] $x $y]
+  }
+
+  # The scan-enable tree and the routed hold buffers break the slew limit (run 14: 110 pins at SS),
+  # and slews on scan_en are only propagated while it is free, so this runs in the flow's view.
+  # With -max_wire_length 150 here, round ecoP1 buffered 551 routed nets and the router's first
+  # pass stood at 57,929 violations at a fifth of the die, so long nets are left to the flow.
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+  # Sign-off holds scan_en low in the function mode, so its static net gets no timing repair. The
+  # first ECO rounds on run 14 spent their hold effort on scan-enable pins that sign-off never times.
+  set_case_analysis 0 [get_ports scan_en]
+  eco_report "function mode"
+  eco_paths "function mode"
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+  eco_report "repaired"
+  eco_paths "repaired"
+  unset_case_analysis [get_ports scan_en]
 }
-
-# The scan-enable tree and the routed hold buffers break the slew limit (run 14: 110 pins at SS),
-# and slews on scan_en are only propagated while it is free, so this runs in the flow's view.
-# With -max_wire_length 150 here, round ecoP1 buffered 551 routed nets and the router's first
-# pass stood at 57,929 violations at a fifth of the die, so long nets are left to the flow.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-
-# Sign-off holds scan_en low in the function mode, so its static net gets no timing repair. The
-# first ECO rounds on run 14 spent their hold effort on scan-enable pins that sign-off never times.
-set_case_analysis 0 [get_ports scan_en]
-eco_report "function mode"
-eco_paths "function mode"
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
-eco_report "repaired"
-eco_paths "repaired"
-unset_case_analysis [get_ports scan_en]
 # Only new and resized cells move in legalization: the others are locked around it.
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -244,9 +295,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 # Sign-off's deck found a corner spacing on M4 between these two nets that the router had not
 # flagged (run 14 at 488.0, 70.7 um), so they are routed again as well.
-foreach name {_01517_ net7488} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net ne "NULL"} { dict set touched $name $net }
+# A resize round reroutes its own nets only.
+if {![info exists ::env(ECO_RESIZE)]} {
+  foreach name {_01517_ net7488} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+  }
 }
 # Incremental global routing on the restored top stops on the east column's congestion
 # (GRT-0116, first ECO rounds on run 14), so the touched nets get guides of their own: their

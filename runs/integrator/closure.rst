@@ -343,9 +343,77 @@ and r21n-layout):
 These figures are not a sign-off. The route stopped after its first pass, so the decks were not
 run on it, and the last passes will move wires.
 
+Top run 23: the whole route
+---------------------------
+
+Run 23 is the committed flow of commit 0ce60f0 taken from run 20p's placement (the stages up to
+placement have not changed since commit d677dd8) through the clock tree, global routing, all of
+detailed routing and the final stage, on 13 threads. Its tree and global route equal run 21's
+(2,290 and 9 hold buffers in the tree step, the same scan order), and its clock slew nets carry
+names of their own (commit d72573c), so its database needs no renaming. Detailed routing ended
+with no violation after 4 h 16 min (39 h 36 min of CPU), against run 14's 7 h 7 min on 14
+threads (61 h 21 min)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 39:36:15, elapsed time = 04:16:21, memory = 23069.48 (MB), peak = 27369.75 (MB)
+
+=================  =========================  =========================
+pass               run 14 (14 threads)        run 23 (13 threads)
+=================  =========================  =========================
+0                  14,465 in 54 min           13,983 in 54 min
+1                  2,373 in 1 h 45 min        1,830 in 1 h 13 min
+2                  1,805 in 46 min            1,355 in 44 min
+3                  91 in 37 min               30 in 26 min
+4 (guide tiles)    30 in 55 min               2 in 30 min
+5 (guide tiles)    19 in 29 min               2 in 11 min
+6                  19 in 26 min (guides)      0 in 19 min (stubborn tiles)
+7 (stubborn)       0 in 1 h 14 min            -
+total              7 h 7 min                  4 h 16 min
+=================  =========================  =========================
+
+The saving lies in the passes after the first: each pass leaves fewer violations (30 after
+pass 3 against 91), so the nearly single-threaded guide-tile passes have less to do and the
+stubborn-tile pass comes one pass earlier. The changes between the two runs are the read path
+(item 1), the scan chains stitched by clock leaf (2,299 hold buffers from the tree step
+against 4,784 in run 20p), the wire limit of 150 um and one site of padding; the run does not
+separate their shares. The wire is 586,458 um (run 14: 545,256 um). The clock tree took
+17 minutes and global routing 58 minutes on 12 threads, and the final stage 9 minutes, so the
+top went from the clock tree to GDS in 5 h 40 min. That is still well above the 2.5 hours on 8
+threads from placement that make signoff needs in order to fit in 6 hours.
+
+The sign-off command's groups on run 23's GDS, each with its own output folder (timing: 546 s
+on 6 jobs, layout and decks side by side on 4 jobs each):
+
+=======================================  ============================  ============================
+figure                                   run 21n (first pass)          run 23 (whole route)
+=======================================  ============================  ============================
+setup at SS / TT / FF (function mode)    +7.5 ps                       +3.6 / +116.5 / +159.4 ps
+hold at FF / TT / SS                     +7.5 / +18.7 / +30.9 ps       +4.0 / +18.4 / +30.5 ps
+port registers, clk, SS / TT / FF        34.2 / 24.3 / 18.2 ps         35.0 / 25.2 / 19.1 ps
+clock slew at TT                         35.1 ps                       33.3 ps, 0 of 9,531 pins over
+data slew over 320 ps                    _31278_/Y 371.8 ps at SS      _31278_/Y 372.5 ps at SS
+routing check                            38 of 42 items fail           rules, opens and shorts pass
+IR drop at the lanes' nodes (tool row)   2.14% VDD, 2.02% VSS          2.14% VDD, 2.02% VSS
+=======================================  ============================  ============================
+
+Slack (30 of 30), clocks (16 of 16), parasitics, corners, constraints, exceptions and SDC pass,
+and so do placement, grid, macros and power. The routing check fails only on its pending row,
+which no longer has a miss under it::
+
+   FAIL  routing      6 of 7 items passed, 714 s
+           fail pending/*: nothing fails under the pending row integrator:routing: remove the row
+
+Run 14's M4 corner spacing is gone. The one slew pin is the net of run 21n: ``_31278_`` (INVx1)
+drives ``fill_data[167]`` into ``u_lane_2`` over 27.7 fF of wire, about twice the distance
+between its pins. The footprint-keeping ECO round (runs/integrator/eco.rst) takes it to 320.0 ps
+with the SLVT inverter (round ecoV3), and a sharper input edge did not help (round ecoV4), so a
+resize round with its own reroute is the fix (round ecoR1).
+
 What was not checked
 --------------------
 
-- No top on the new RTL has been routed or signed off yet; every run 20p figure is the flow's.
+- Run 23 is the only top on the new RTL with a clean route. Its decks and the function,
+  logic and project groups of the whole sign-off run are recorded only where this section
+  quotes them.
 - The clock slew step's final version has run on run 14's tree only.
 - The hold margin of 15 ps has not been compared with sign-off on a routed top.

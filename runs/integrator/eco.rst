@@ -393,14 +393,59 @@ to (422, 132) um, so the wire runs about twice the pins' distance)::
 With the default margin the SLVT inverter (319.4 ps) is refused, since it clears the limit by
 0.6 ps only; without a margin it is taken. A probe on the sign-off folder of run 21n put INVx2
 (a wider cell, so a round that moves and routes) at 192.0 ps. Both rounds went on through the
-final report and the merged GDS (6_final.odb, 6_final.gds). Neither was judged by sign-off,
-and run 21n is not a clean route, so they show the stage, not a repair of the top.
+final report and the merged GDS (6_final.odb, 6_final.gds). The sign-off command's timing group
+on ecoV2 (build/signoff/ecoV2-timing, 714 s on 4 jobs) passes slack (30 of 30), clocks (16 of 16),
+parasitics, corners, constraints, exceptions and SDC; in the electrical check every slew,
+capacitance and fanout item passes, and the one item left is the pending row that still names the
+pin::
+
+   FAIL  electrical   13 of 14 items passed, 304 s
+           fail pending/*: nothing fails under the pending row integrator:electrical: remove the row
+
+Run 21n is not a clean route, so the rounds show the stage, not a repair of the top.
+
+Rounds on top run 23
+--------------------
+
+Top run 23 is the first clean route of the current RTL (runs/integrator/closure.rst, Top run 23),
+and its one miss at sign-off is the slew of ``_31278_/Y`` (372.5 ps at SS). Three rounds ran on
+its final database, one thread each for the round and three for the held-net route::
+
+   ECO_MODE=swap ECO_SWAP_MARGIN=0 scripts/eco.sh integrator r23 ecoV3 NUM_CORES=1
+   ECO_MODE=swap scripts/eco.sh integrator r23 ecoV4 NUM_CORES=1
+   ECO_ROUTE=held ECO_RESIZE="_31278_ INVx2_ASAP7_75t_L" scripts/eco.sh integrator r23 ecoR1 NUM_CORES=3
+
+- ecoV3 takes the SLVT inverter: 372.5 -> 320.0 ps. Sign-off's timing group on it
+  (build/signoff/ecoV3-timing) passes every slew item, so the pin sits at the limit with no
+  margin left.
+- ecoV4 adds the input driver's fastest variant when the cell's own is not enough (FLW-0115,
+  FLW-0116); the pin still read 320.0 ps, so the output edge is the wire's, and the round took
+  it back and wrote the database unchanged (it was stopped before its final report).
+- ecoR1 is a resize round: ``ECO_RESIZE`` names the cell and its new master, the round repairs
+  nothing else, legalizes with every other cell locked and reroutes the nets whose pins changed,
+  here with the held-net route. Every figure below is the round's own log::
+
+     [INFO FLW-0117] _31278_: INVx1_ASAP7_75t_L -> INVx2_ASAP7_75t_L
+     [INFO FLW-0070] resized: setup WNS 3.6 ps, TNS 0.0 ps; hold WNS 3.5 ps
+     [INFO FLW-0072] 34362 unchanged cells held in legalization
+     [INFO FLW-0071] 2 nets rerouted
+     [INFO FLW-0083] 34814 nets held as special wiring, 864655 shapes, 42 s
+     [INFO DRT-0199]   Number of violations = 68.
+     [INFO DRT-0199]   Number of violations = 0.
+     [INFO FLW-0085] changed nets routed in 131 s, 0 violations
+     [INFO FLW-0089] 2 of 2 changed nets spliced
+     [INFO FLW-0091] 34853 held nets compared, 0 differ
+     [INFO FLW-0092] 2 changed nets compared, 0 differ
+
+  The round's view lists no slew violator after the resize. It is the first round that routed
+  and spliced its nets and wrote a routed database through the held-net route. Its sign-off is
+  recorded in runs/integrator/closure.rst.
 
 What was not checked
 --------------------
 
-- No round has yet finished its routing, so none has written 6_1_fill.odb, and their final
-  reports, GDS and DRC counts are still to come. The first passes' counts follow from the nets
+- Of the repair rounds on run 14 none finished its routing. On run 23 the swap rounds and the
+  two-net resize round ecoR1 wrote routed databases; no round of hundreds of nets has. The first passes' counts follow from the nets
   that the rounds unroute, and are not yet shown to converge.
 - Legalization in ecoP1 placed 3,149 cells, while repair reports 762 hold buffers, 19 slew
   buffers, 7 clock buffers and 11 resized cells. The pin access stage counts 42,480 instances

@@ -209,3 +209,51 @@ already full rows. Equal places do not give equal leaves, because the tree is bu
 core of another height, so the patch was taken back. The revised outline places itself, as in
 run 8.
 
+Revised run 10: the current flow, and the scan outputs
+------------------------------------------------------
+
+Run 10 (variant revised10, commit 82b064a, base top run 23, 2 threads) is run 8 again with the
+clock slew nets named apart. Its tree step and global route repeat run 8's figures (5,178 and
+65 hold buffers, no overflow, 730,333 um), and global-route repair ended at setup -135.7 ps on
+33 endpoints, the worst at ``scan_out[9]``, and hold -16.7 ps at ``u_lane_0/anc_lo[11]`` (46
+buffers, RSZ-0064). The path to ``scan_out[9]`` at SS, read in the flow's view at global route
+(a probe session on 5_1_grt.odb; top run 23 for the base)::
+
+   u_lane_3/scan_out[1]   1021.5 ps   (clock pin 612.7 ps, the lane's arc 408.8 ps)
+   7 buffers              1527.9 ps   required 1403.0 ps, slack -125.0 ps
+
+=====================  ==========================  ==========================
+buffer on the path     top run 23 (um)             revised run 10 (um)
+=====================  ==========================  ==========================
+after the lane's pin   wire12580 (350.8, 123.7)    wire15413 (351.4, 6.2)
+                       place7693 (459.3, 118.8)    wire15412 (430.8, 6.5)
+                       wire8851 (446.1, 110.7)     place7429 (481.9, 95.6)
+                       wire8850 (376.4, 121.2)     wire8523 (394.3, 98.3)
+                       wire12475 (375.5, 30.0)     wire8522 (323.0, 6.8)
+                       wire8849 (311.5, 30.0)      wire8521 (252.7, 24.3)
+                       wire8848 (249.5, 30.0)      -
+port buffer            output866 (179.1, 1.1)      output870 (179.0, 1.1)
+slack                  +12.6 ps                    -125.0 ps
+=====================  ==========================  ==========================
+
+The lane's pin lies on the spine at x = 350 um and the port on the south edge at x = 179 um, yet
+in both outlines the wire runs first to a buffer in the east column (place7693, place7429) and
+back. That buffer comes from timing-driven global placement (the place prefix), which ran while
+the port buffer still sat at the far end of its net: the strip below the stack is soft-blocked,
+and the port buffers are moved onto their pins only after the placer (south_buffers.tcl). The
+port buffer moved and the buffer before it stayed. In the base the detour still meets timing;
+in the revised outline, whose south strip under the lanes is 7.2 um high against 31.3 um, the
+wire's buffers lie farther off the straight line and the path misses.
+
+The revised flow's port step now moves every buffer on a two-pin chain from a south port buffer
+(towards the driver of an output, towards the load of an input) onto the pin as well, and repair
+buffers the straight wire later. On run 10's global placement it moves 86 such buffers besides
+the 113 port buffers::
+
+   [INFO FLW-0923] 113 south port buffers and 86 buffers chained to them moved to their pins
+
+Revised run 11 (variant revised11, 4 threads) runs with that step from the floorplan; its tree
+step inserted 5,228 and 76 hold buffers, much as run 10. The base's flow keeps its detour, since
+its scripts stay as they are for the late change and its path meets timing (+12.6 ps at global
+route); the base's own scan outputs are listed as a weakness.
+

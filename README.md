@@ -11,12 +11,12 @@ into ping-pong tiles. The top moves the tiles to and from frame memory over 256-
 east edge and holds the APB register file, layer control and the interrupt. The block is built
 in ASAP7 at 1.06 GHz (943 ps) and makes four build pixels per cycle, one in each lane.
 
-![Top run 21 after its first detailed pass](runs/integrator/r21_first_pass.png)
+![Top run 23, routed](runs/integrator/r23_final.png)
 
-The picture is top run 21 on the current RTL after its first detailed routing pass
-(runs/integrator/closure.rst): the front end at the west edge, the four lanes with the southern
-two mirrored and their pins on the spine between them, and the top's own logic in the east
-column. The south band holds only the buffers of its pins, as the revised outline requires.
+The picture is top run 23 on the current RTL after detailed routing and fill
+(runs/integrator/closure.rst, Top run 23): the front end at the west edge, the four lanes with
+the southern two mirrored and their pins on the spine between them, and the top's own logic in
+the east column.
 
 ## Targets and results
 
@@ -28,23 +28,23 @@ beside them; the records are in `runs/`, the table of runs in `runs/runs.rst` an
 sign-off figures in `runs/signoff.csv`. Timing is at the slow corner (setup) and the fast corner
 (hold) with the specification's derates and uncertainty, scan flops and clock gates in, on
 extracted parasitics. Every path through an SRAM rests on its typical-only view. The top's
-figures on the current RTL come from top run 21 (flow of commit `025e625`, with its clock nets
-renamed as run 21n), judged by the sign-off command's timing, power, IR and layout groups after
-its first detailed routing pass only; they are not a sign-off. Run 14 (old RTL) is the top's last
-whole sign-off run.
+figures on the current RTL come from top run 23, the flow of commit `0ce60f0` (the flow's stages
+are the same at this commit) routed to the end, judged by the sign-off command's timing, layout
+and deck groups, each run on its own; they are not a whole sign-off run. Run 14 (old RTL) is the
+top's last whole sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top +7.5 ps on run 21n (timing group after the first routing pass; run 14: -42.0 ps) | lane run 9, front-end run 12 (whole sign-off runs), top run 21n |
-| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps (+0.68 ps in flat timing); top +7.5 ps at FF, +18.7 ps at TT, +30.9 ps at SS on run 21n (global route read +14.7 ps with the 15 ps margin; run 14: -13.3 ps) | as above |
-| port-register clock arrival | within 47.15 ps of the mean | lane and front end pass; top 34.2 ps at SS, 0 of 848 port registers over (run 21n; run 14: 84.8 ps) | as above |
-| clock slew at TT | at most 60 ps | top 35.1 ps, 0 of 9,531 clock pins over (run 21n; run 14: 165.4 ps) | top run 21n |
-| data slew | at most 320 ps | top: one pin at SS (_31278_/Y, 371.8 ps), none at TT and FF (run 21n; run 14: 110, 29 and 45 pins) | top run 21n |
+| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top +3.6 ps at SS, +116.5 ps at TT, +159.4 ps at FF (run 14: -42.0 ps) | lane run 9, front-end run 12 (whole sign-off runs), top run 23 (timing group) |
+| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps (+0.68 ps in flat timing); top +4.0 ps at FF, +18.4 ps at TT, +30.5 ps at SS (run 14: -13.3 ps) | as above |
+| port-register clock arrival | within 47.15 ps of the mean | lane and front end pass; top 35.0 / 25.2 / 19.1 ps at SS / TT / FF, 0 of 848 port registers over (run 14: 84.8 ps) | as above |
+| clock slew at TT | at most 60 ps | top 33.3 ps, 0 of 9,531 clock pins over (run 14: 165.4 ps) | top run 23 |
+| data slew | at most 320 ps | top: one pin at SS (_31278_/Y, 372.5 ps), none at TT and FF (run 14: 110, 29 and 45 pins); the threshold swap of the ECO stage gives 320.0 ps, a resize round is the fix | top run 23; ECO rounds ecoV3 and ecoR1 |
 | sustained rate | second frame at most 264,765 cycles | 262,226 cycles at memory latency 400, in order on one read ID; 269,923 with write responses returned out of order across lanes (listed) | bench runs workload and reorder on the current RTL |
 | ingress to line-buffer write | at most 10 cycles | 5 edges | front-end bench, lane RTL |
 | lane cells | about 20,000 placed | 19,558 synthesized, 23,197 routed with 2,630 hold buffers | lane run 9 |
 | front-end cells | about 22,000 | 26,475 synthesized, 28,305 routed with 956 hold buffers | front-end run 12 |
-| top's own cells | about 10,000 | 25,878 synthesized by unit (24,270 in Yosys), 42,136 at global route, 2,299 hold buffers from the tree step (run 20p: 43,760 and 4,784, before the scan order by clock leaf) | top run 21 |
+| top's own cells | about 10,000 | 25,878 synthesized by unit (24,270 in Yosys), 42,141 routed with taps, 2,299 hold buffers from the tree step | top run 23 |
 | SRAMs | 33 | 33 (eight a lane, one in the front end) | synthesis |
 | SRAM clock lead | within the range each partition's paths allow | lane 52.7 to 91.9 ps at SS (-44 to 148 allowed), front end 52.3 ps (-5 to 91); pass at SS, TT and FF | target check on lane run 9 and front-end run 12 |
 | SLVT share | at most 32% | lane 0.96%, front end 1.6% | lane run 9 (target check), front-end run 12 |
@@ -52,10 +52,11 @@ whole sign-off run.
 | channels between partitions | at most 12 um | 7.920 um (front end to lanes) and 11.988 um (between the lanes) | top floorplan (FLW-0010) |
 | layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | partitions route M2 to M5 (sign-off routing check); top M2 to M7 with straps on M8 and M9 | lane run 9, front-end run 12; top flow |
 | outline | base fixed at RTL freeze, revised cedes the southern tenth | base 491.616 x 230.04 um, revised 491.616 x 207.036 um; every west and east pin at its base position in the chip's frame and the south pins in order (pin comparison PASS, 865 pins) | revised run 5 on top run 20's placement |
-| static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21%, 0.34%; top 2.14% VDD and 2.02% VSS at the lanes' supply nodes on run 21n (tool row: the check draws a partition's current at its pins' midpoints); own estimate 1.69% top share, 2.68% with a partition's own drop (run 14, old grid: 4.51% and 4.89%) | partition runs 9 and 12, top run 21n |
+| static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21%, 0.34%; top 2.14% VDD and 2.02% VSS at the lanes' supply nodes (tool row: the check draws a partition's current at its pins' midpoints); own estimate 1.69% top share, 2.68% with a partition's own drop on run 21n (run 14, old grid: 4.51% and 4.89%) | partition runs 9 and 12, top run 23 (layout group), run 21n (own estimate) |
+| routing time | the top from placement to GDS in about 2.5 hours on 8 threads | clock tree to GDS 5 h 40 min: tree 17 min and global routing 58 min on 12 threads, detailed routing 4 h 16 min on 13 (39 h 36 min of CPU), final stage 9 min (run 14: 7 h 7 min of detailed routing on 14 threads) | top run 23 |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, front end 26 and 19, top 27 and 17 | sign-off function checks on the current RTL (top), CI on `f322f95` (partitions) |
 | coverage | 90% of lines and branches | lane 99.7 / 99.6%, front end 97.9 / 97.1%, top 99.87 / 99.84% | as above |
-| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top run 21n: power, grid, placement, macros, structure, equivalence, crossings and gate-level simulation pass, routing not finished (14,032 router violations after the first pass); top run 14: DRC, LVS and grid pass, one M4 corner spacing | lane run 9, front-end run 12, top runs 21n and 14 |
+| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top run 23: the routing check's rules, opens and shorts pass (run 14's M4 corner spacing is gone), and placement, grid, macros and power pass; its DRC and LVS decks are in `runs/integrator/closure.rst` | lane run 9, front-end run 12, top run 23 |
 
 ## Status
 
@@ -63,49 +64,53 @@ The lane and the front end are signed off: a whole `signoff run` on each, record
 `runs/signoff.csv`, ends in `SIGNOFF PASS` (lane run 9 and front-end run 12). Their databases are
 final. The top is not signed off, on either outline, and so the block is not. The top's last
 whole sign-off run is still run 14 (old RTL, configuration of commit `893d308`, `SIGNOFF OPEN`).
-The top figures of this section come from run 21, on the flow of commit `025e625`, judged as run 21n.
+The top figures of this section come from run 23, on the flow of commit `0ce60f0`.
 
 Closed at this commit:
 
 - The partitions from synthesis to GDS, their views, and their own target check (SRAM lead,
   floorplan, SLVT share) at SS, TT and FF.
-- The top's timing on the current RTL, as far as a first routing pass shows it: on run 21n the
-  sign-off command's timing group passes setup, hold, port-register skew and clock slew in both
-  modes at SS, TT and FF, with one data slew pin over at SS; its power, grid, placement, macros,
-  structure, equivalence, crossings and gate-level simulation checks pass. The flow's hold at global route (+14.7 ps)
-  was 7.8 ps above sign-off's on the worst path, inside the 15 ps margin, and the flow's budgets
-  on axi_rdata[105] agree with sign-off's within 10 ps (`runs/integrator/closure.rst`).
+- A clean route of the top on the current RTL (run 23): detailed routing ends with no violation
+  and the sign-off routing check passes its rules, opens and shorts. The sign-off timing group
+  passes setup, hold, port-register skew and clock slew in both modes at SS, TT and FF, with
+  one data slew pin over at SS; placement, grid, macros and power pass.
 - The read path at its cause (an R input FIFO, one read ID, beat_space from flops), the port
   budgets read on each stage's parasitics, the clock slew step, slew margins and a 150 um wire
   limit, one site of placement padding, the redesigned grid, and the scan chains stitched again
   by clock leaf after the tree, which took the hold buffers on scan inputs from 2,425 to 228.
-- The clock slew step's buffers and nets have names of their own; run 21's unrenamed database
-  lacked parasitics on 135 clock nets and misread setup and hold by 41 and 25 ps.
+- The ECO stage writes a routed database in footprint-keeping rounds (`ECO_MODE=swap`: faster
+  threshold variants with the same LEF on the routing and cut layers, no reroute), and resizes
+  named cells with a reroute of their nets (`ECO_RESIZE`, with `ECO_ROUTE=held`).
 - Both outlines' scripts: the revised flow variant (`make integrator-revised-*`, patches in
   `eco/`), its [frozen] check and pin comparison, the own checks on the revised sign-off folder,
   `make signoff` over both outlines, and the hand-off targets of both outlines.
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- Routing time. No top on the current RTL has a clean route. The first detailed pass takes an
-  hour on 12 threads (run 21, 10 h 48 min of CPU) and leaves about 14,000 violations. About two
-  thirds of that time goes to the east column, which holds 58% of the global-route guides. Run
-  14's whole route took 7 hours on 14 threads. A wider east column (run 22) only spread the same
-  wire, and derating its low layers did not route. `make signoff` therefore does not fit in 6
-  hours, and a stopped route cannot be resumed cheaply.
-- The ECO stage cannot route a round: rerouting reworks the whole top, and the held-net route
-  (`ECO_ROUTE=held`, off) stalled at 184 violations on one round and passed 12 GB on the next.
-- Flat timing on run 21n misses setup at SS by 19.6 ps on 19 paths from the ingress and AXI
-  ports into the partitions, measured against a mean that takes in the partitions' registers
-  (sign-off passes the same paths).
-- The IR row stays a tool row: the ir check, tried again with this version of the command,
-  still draws each partition's current at the midpoints of its supply pins (2.14% and 2.02% at
-  the lanes' nodes on run 21n); the project's estimate passes (`make check-ir`).
-- The revised outline reached global routing with no overflow on run 21's netlist and final scan
-  order (revised run 8: 25 extra iterations, 730,333 um); the base's leaf order does not follow
-  the revised tree, whose hold repair inserted 5,243 buffers against the base's 2,299
-  (`runs/integrator/revised.rst`). No revised top is routed or signed off, and release 1.0 has
-  not been made.
+- Routing time. Run 23's detailed routing took 4 h 16 min on 13 threads, and the top went from
+  the clock tree to GDS in 5 h 40 min, against the 2.5 hours on 8 threads from placement that
+  `make signoff` needs in order to fit in 6 hours. About two thirds of the first pass goes to the east column,
+  which holds 58% of the global-route guides; a wider east column (run 22) only spread the same
+  wire, and derating its low layers did not route.
+- One data slew pin at SS on run 23 (_31278_/Y, 372.5 ps): the footprint-keeping swap reaches
+  320.0 ps, and the resize round (INVx2 with its two nets rerouted) has not yet been judged by
+  sign-off.
+- The whole sign-off run on the routed top on the current RTL (function, logic and project
+  groups, and the record) has not been run.
+- Flat timing misses setup at SS in the function mode on paths from the ports into the
+  partitions, measured against a mean that takes in the partitions' registers: -23.4 ps on 29
+  paths on run 23 (run 21n: -19.6 ps on 19); sign-off passes the same paths.
+- The IR row stays a tool row: the ir check, tried again on run 23, still draws each partition's
+  current at the midpoints of its supply pins (2.14% and 2.02% at the lanes' nodes); the
+  project's estimate passes on run 21n (`make check-ir`).
+- The revised outline reached global routing with no overflow (revised run 10 on run 23's netlist
+  and final scan order: 730,333 um), but with setup -135.7 ps at scan_out[9]: timing-driven
+  placement left a buffer of that path in the east column, and the wire ran there and back. The
+  revised flow now moves such buffers onto their pins with the port buffer (revised run 11 under
+  way). Placing the revised top from the base's places (revised run 9) did not keep the base's
+  clock leaves and was taken back. The revised tree's hold repair inserts 5,243 buffers against
+  the base's 2,299 (`runs/integrator/revised.rst`). No revised top is routed or signed off, and
+  release 1.0 has not been made.
 - The frame rate needs a memory that accepts about 104 reads on one ID at latency 400, keeps its
   worst read latency under about 512 cycles, and returns write responses of different lanes
   without holding a due one back (`doc/integration.rst`); the tilt run takes 268,219 cycles.
