@@ -252,8 +252,32 @@ the 113 port buffers::
 
    [INFO FLW-0923] 113 south port buffers and 86 buffers chained to them moved to their pins
 
-Revised run 11 (variant revised11, 4 threads) runs with that step from the floorplan; its tree
-step inserted 5,228 and 76 hold buffers, much as run 10. The base's flow keeps its detour, since
-its scripts stay as they are for the late change and its path meets timing (+12.6 ps at global
-route); the base's own scan outputs are listed as a weakness.
+Revised run 11 (variant revised11, 4 threads, the patch of commit 08dfcae) runs with that step
+from the floorplan through global routing. Its tree step inserted 5,228 and 76 hold buffers,
+much as run 10. Global routing needed 25 extra iterations, ended with no overflow and took
+1 h 15 min:
+
+=====================================  ====================  ====================  ====================
+global route                           top run 23            revised run 10        revised run 11
+=====================================  ====================  ====================  ====================
+wire                                   677,669 um            730,333 um            724,111 um
+slew and wire buffers                  1,536 in 727 nets     1,905 in 863 nets     1,817 in 809 nets
+setup after repair                     +5.4 ps               -135.7 ps (33)        -16.7 ps (11)
+worst setup endpoint                   u_frontend/ing_valid  scan_out[9]           u_frontend/ing_data[52]
+hold after repair (margin 15 ps)       +14.7 ps              -16.7 ps              +15.0 ps (96 buffers)
+=====================================  ====================  ====================  ====================
+
+The scan outputs no longer lead. The worst path is now the port ``ing_data[52]`` into the front
+end through one buffer: its budget is measured from the top registers' mean arrival, which the
+flow reads at 801.4 ps at global route, while the front end's clock pin reads 436.9 ps; at the
+tree step the mean read 587.5 ps with the front end's registers 2.4 ps from it. The flow's
+estimate of the top's register tree grows more from the tree step to global routing than the
+partitions' trunks do; in the base, sign-off read the top's tree about 100 ps earlier than the
+flow at SS (closure record, Sign-off timing on run 21's first pass). Sign-off has not judged a
+revised database, so whether the -16.7 ps is real is not known. The run was not taken to
+detailed routing in this session.
+
+The base's flow keeps its detour, since its scripts stay as they are for the late change and
+its path meets timing (+12.6 ps at global route); the base's own scan outputs are listed as a
+weakness.
 

@@ -39,7 +39,7 @@ top's last whole sign-off run.
 | hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps (+0.68 ps in flat timing); top +4.0 ps at FF, +18.4 ps at TT, +30.5 ps at SS (run 14: -13.3 ps) | as above |
 | port-register clock arrival | within 47.15 ps of the mean | lane and front end pass; top 35.0 / 25.2 / 19.1 ps at SS / TT / FF, 0 of 848 port registers over (run 14: 84.8 ps) | as above |
 | clock slew at TT | at most 60 ps | top 33.3 ps, 0 of 9,531 clock pins over (run 14: 165.4 ps) | top run 23 |
-| data slew | at most 320 ps | top: one pin at SS (_31278_/Y, 372.5 ps), none at TT and FF (run 14: 110, 29 and 45 pins); the threshold swap of the ECO stage gives 320.0 ps, a resize round is the fix | top run 23; ECO rounds ecoV3 and ecoR1 |
+| data slew | at most 320 ps | top run 23: one pin at SS (_31278_/Y, 372.5 ps), none at TT and FF (run 14: 110, 29 and 45 pins); after the resize round ecoR1 (INVx2, its two nets rerouted) none, the electrical check passing 13 of 13 | top run 23 (timing group), ECO round ecoR1 (whole sign-off run) |
 | sustained rate | second frame at most 264,765 cycles | 262,226 cycles at memory latency 400, in order on one read ID; 269,923 with write responses returned out of order across lanes (listed) | bench runs workload and reorder on the current RTL |
 | ingress to line-buffer write | at most 10 cycles | 5 edges | front-end bench, lane RTL |
 | lane cells | about 20,000 placed | 19,558 synthesized, 23,197 routed with 2,630 hold buffers | lane run 9 |
@@ -92,22 +92,21 @@ Open, each with its figure in `signoff/pending` or the run records:
   `make signoff` needs in order to fit in 6 hours. About two thirds of the first pass goes to the east column,
   which holds 58% of the global-route guides; a wider east column (run 22) only spread the same
   wire, and derating its low layers did not route.
-- One data slew pin at SS on run 23 (_31278_/Y, 372.5 ps): the footprint-keeping swap reaches
-  320.0 ps, and the resize round (INVx2 with its two nets rerouted) has not yet been judged by
-  sign-off.
-- The whole sign-off run on the routed top on the current RTL (function, logic and project
-  groups, and the record) has not been run.
+- The whole sign-off run on run 23 after the ECO round ecoR1 (the one slew pin resized and its
+  two nets rerouted) was still running at this commit; its checks so far pass, the IR row aside
+  (`runs/integrator/closure.rst`).
 - Flat timing misses setup at SS in the function mode on paths from the ports into the
   partitions, measured against a mean that takes in the partitions' registers: -23.4 ps on 29
   paths on run 23 (run 21n: -19.6 ps on 19); sign-off passes the same paths.
 - The IR row stays a tool row: the ir check, tried again on run 23, still draws each partition's
   current at the midpoints of its supply pins (2.14% and 2.02% at the lanes' nodes); the
   project's estimate passes on run 21n (`make check-ir`).
-- The revised outline reached global routing with no overflow (revised run 10 on run 23's netlist
-  and final scan order: 730,333 um), but with setup -135.7 ps at scan_out[9]: timing-driven
-  placement left a buffer of that path in the east column, and the wire ran there and back. The
-  revised flow now moves such buffers onto their pins with the port buffer (revised run 11 under
-  way). Placing the revised top from the base's places (revised run 9) did not keep the base's
+- The revised outline reaches global routing with no overflow on run 23's netlist and final scan
+  order. In revised run 10 timing-driven placement had left a buffer of the path to scan_out[9]
+  in the east column, the wire ran there and back, and setup read -135.7 ps; the revised flow
+  now moves such buffers onto their pins with the port buffer, and revised run 11 reads setup
+  -16.7 ps (ing_data[52] into the front end, in the flow's view) and hold +15.0 ps at global
+  route, with 724,111 um of wire. It was not taken to detailed routing. Placing the revised top from the base's places (revised run 9) did not keep the base's
   clock leaves and was taken back. The revised tree's hold repair inserts 5,243 buffers against
   the base's 2,299 (`runs/integrator/revised.rst`). No revised top is routed or signed off, and
   release 1.0 has not been made.
