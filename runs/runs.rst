@@ -85,6 +85,7 @@ top 22, placed            placement           -12.4      -17.1       +1.07      
 top 22, global route      stopped in repair   n/a        n/a         n/a        0         n/a    n/a        n/a
 top 23, final             detailed route      +3.6       0           n/a        0         0      6,387      42,141
 top 23, sign-off groups   extracted, GDS      +3.6       0           +4.0       0         0      6,387      42,141
+top 23 ecoR1, sign-off    extracted, GDS      +2.5       0           +3.4       0         0      6,387      42,141
 ========================  ==================  =========  ==========  =========  ========  =====  =========  ======
 
 Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
@@ -119,5 +120,7 @@ of commit 0ce60f0 on run 20p's placement (the stages up to placement have not ch
 commit d677dd8), with the clock tree and global route of run 21 and the clock slew nets named
 apart, routed to the end in 4 h 16 min on 13 threads (runs/integrator/closure.rst, Top run 23).
 Its final row is the flow's final report, and its sign-off row the sign-off command's timing,
-layout and deck groups on its GDS (setup at SS, hold at FF, the routing check's count). n/a marks
+layout and deck groups on its GDS (setup at SS, hold at FF, the routing check's count), and the
+ecoR1 row the whole sign-off run after the ECO round that resized one inverter and rerouted its
+two nets (SIGNOFF OPEN on the IR tool row alone). n/a marks
 a figure that the run's report did not give.

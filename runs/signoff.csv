@@ -12,23 +12,24 @@ frontend,setup_slack_ns,0.018187
 frontend,synth_cells,26475
 frontend,timed_endpoints,10298
 frontend,wire_length_um,115687
-integrator,bench_axi_frame_cycles,316492
+integrator,bench_axi_frame_cycles,265619
 integrator,bench_cycles,547048
 integrator,bench_frame_cycles,262226
+integrator,bench_reorder_frame_cycles,269923
 integrator,bench_tilt_frame_cycles,268219
-integrator,cell_area_um2,5568.38
+integrator,cell_area_um2,6387.4
 integrator,core_area_um2,111537
 integrator,die_area_um2,113091
 integrator,excepted_endpoints,1984
 integrator,exceptions,14
-integrator,hold_slack_ns,-0.013311
+integrator,hold_slack_ns,0.003351
 integrator,max_delays_ns,0.943
 integrator,period_ns,0.943
-integrator,power_mw,248.018
-integrator,setup_slack_ns,-0.04204
-integrator,synth_cells,22654
-integrator,timed_endpoints,38380
-integrator,wire_length_um,545258
+integrator,power_mw,249.681
+integrator,setup_slack_ns,0.00248
+integrator,synth_cells,25878
+integrator,timed_endpoints,41518
+integrator,wire_length_um,586361
 lane,bench_cycles,43236
 lane,cell_area_um2,3395.62
 lane,core_area_um2,16677.3

@@ -409,6 +409,51 @@ between its pins. The footprint-keeping ECO round (runs/integrator/eco.rst) take
 with the SLVT inverter (round ecoV3), and a sharper input edge did not help (round ecoV4), so a
 resize round with its own reroute is the fix (round ecoR1).
 
+Whole sign-off run after the ECO round
+--------------------------------------
+
+Run 23's one miss, the slew of ``_31278_/Y``, was fixed by the resize round ecoR1
+(runs/integrator/eco.rst, Rounds on top run 23), and the whole sign-off run was made on that
+database (build/signoff/ecoR1-full, 10 jobs, 5,065 s, ``--record``)::
+
+   signoff run signoff/integrator.toml -D results=build/integrator/results/asap7/integrator/ecoR1 -j 10 --record
+
+   PASS  electrical   13 of 13 items passed, 256 s
+   PASS  slack        30 of 30 items passed, 259 s
+   PASS  clocks       16 of 16 items passed, 968 s
+   PASS  routing      6 of 6 items passed, 1396 s
+   OPEN  ir           0 of 2 items passed, 1594 s
+   PASS  lvs          7 of 7 items passed, 1918 s
+   PASS  gatesim      24 of 24 items passed, 2299 s
+   PASS  mutants      2 of 2 items passed, 3813 s
+   PASS  drc          3 of 3 items passed, 5065 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF OPEN integrator (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passes but ir, whose two items are the tool row of signoff/pending (2.14% on VDD and
+2.02% on VSS at the lanes' supply nodes, the partitions' current drawn at their pins'
+midpoints). Setup reads +2.5 ps at SS (run 23 before the round: +3.6 ps), +117.4 ps at TT and
++160.1 ps at FF; hold +3.4 ps at FF (run 23: +4.0 ps), +18.4 ps at TT and +30.5 ps at SS;
+power 249.7 mW. The run wrote its 18 figures to runs/signoff.csv, over run 14's. The
+project's own checks on the same folder (make checks and test-fourstate, build/checks-ecoR1):
+the IR estimate passes (top share 1.69%, 2.68% with a partition's own drop), and flat timing
+fails at SS in the function mode only, as on run 23 (pending row check-flat-timing).
+
+Hand-off of the base
+--------------------
+
+``make integrator-handoff HANDOFF_BASE=build/integrator/results/asap7/integrator/ecoR1`` wrote
+the base outline's views from run 23 after the ECO round ecoR1 (build/handoff/base, manifest at
+commit 08dfcae): GDS, LEF abstract, netlist, pin placement, Liberty and SPEF at SS, TT and FF,
+and the SDC of each mode at each corner::
+
+   136549672 integrator.gds          146096 integrator.lef         5295705 integrator.v
+       44594 integrator_pins.csv     633260 integrator_SS.lib     632133 integrator_TT.lib
+      631715 integrator_FF.lib     74385583 integrator_SS.spef   (one extraction serves every corner)
+      371185 integrator_func_SS.sdc  388044 integrator_shift_SS.sdc (and TT, FF)
+
+The revised outline has no routed database, so its hand-off was not made.
+
 What was not checked
 --------------------
 

@@ -29,14 +29,14 @@ sign-off figures in `runs/signoff.csv`. Timing is at the slow corner (setup) and
 (hold) with the specification's derates and uncertainty, scan flops and clock gates in, on
 extracted parasitics. Every path through an SRAM rests on its typical-only view. The top's
 figures on the current RTL come from top run 23, the flow of commit `0ce60f0` (the flow's stages
-are the same at this commit) routed to the end, judged by the sign-off command's timing, layout
-and deck groups, each run on its own; they are not a whole sign-off run. Run 14 (old RTL) is the
-top's last whole sign-off run.
+are the same at this commit) routed to the end, and from the whole sign-off run on it after one
+ECO round (ecoR1, at commit `23e538f`), which resized one inverter and rerouted its two nets:
+`SIGNOFF OPEN`, every check passing but the IR tool row.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top +3.6 ps at SS, +116.5 ps at TT, +159.4 ps at FF (run 14: -42.0 ps) | lane run 9, front-end run 12 (whole sign-off runs), top run 23 (timing group) |
-| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps (+0.68 ps in flat timing); top +4.0 ps at FF, +18.4 ps at TT, +30.5 ps at SS (run 14: -13.3 ps) | as above |
+| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top +2.5 ps at SS, +117.4 ps at TT, +160.1 ps at FF (run 23 before the ECO round: +3.6 ps; run 14: -42.0 ps) | lane run 9, front-end run 12, top run 23 with ECO round ecoR1 (whole sign-off runs) |
+| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps (+0.68 ps in flat timing); top +3.4 ps at FF, +18.4 ps at TT, +30.5 ps at SS (run 14: -13.3 ps) | as above |
 | port-register clock arrival | within 47.15 ps of the mean | lane and front end pass; top 35.0 / 25.2 / 19.1 ps at SS / TT / FF, 0 of 848 port registers over (run 14: 84.8 ps) | as above |
 | clock slew at TT | at most 60 ps | top 33.3 ps, 0 of 9,531 clock pins over (run 14: 165.4 ps) | top run 23 |
 | data slew | at most 320 ps | top run 23: one pin at SS (_31278_/Y, 372.5 ps), none at TT and FF (run 14: 110, 29 and 45 pins); after the resize round ecoR1 (INVx2, its two nets rerouted) none, the electrical check passing 13 of 13 | top run 23 (timing group), ECO round ecoR1 (whole sign-off run) |
@@ -52,28 +52,30 @@ top's last whole sign-off run.
 | channels between partitions | at most 12 um | 7.920 um (front end to lanes) and 11.988 um (between the lanes) | top floorplan (FLW-0010) |
 | layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | partitions route M2 to M5 (sign-off routing check); top M2 to M7 with straps on M8 and M9 | lane run 9, front-end run 12; top flow |
 | outline | base fixed at RTL freeze, revised cedes the southern tenth | base 491.616 x 230.04 um, revised 491.616 x 207.036 um; every west and east pin at its base position in the chip's frame and the south pins in order (pin comparison PASS, 865 pins) | revised run 5 on top run 20's placement |
-| static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21%, 0.34%; top 2.14% VDD and 2.02% VSS at the lanes' supply nodes (tool row: the check draws a partition's current at its pins' midpoints); own estimate 1.69% top share, 2.68% with a partition's own drop on run 21n (run 14, old grid: 4.51% and 4.89%) | partition runs 9 and 12, top run 23 (layout group), run 21n (own estimate) |
+| static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21%, 0.34%; top 2.14% VDD and 2.02% VSS at the lanes' supply nodes (tool row: the check draws a partition's current at its pins' midpoints); own estimate 1.69% top share, 2.68% with a partition's own drop (run 14, old grid: 4.51% and 4.89%) | partition runs 9 and 12, top run 23 with ECO round ecoR1 (whole sign-off run and `make checks`) |
 | routing time | the top from placement to GDS in about 2.5 hours on 8 threads | clock tree to GDS 5 h 40 min: tree 17 min and global routing 58 min on 12 threads, detailed routing 4 h 16 min on 13 (39 h 36 min of CPU), final stage 9 min (run 14: 7 h 7 min of detailed routing on 14 threads) | top run 23 |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, front end 26 and 19, top 27 and 17 | sign-off function checks on the current RTL (top), CI on `f322f95` (partitions) |
 | coverage | 90% of lines and branches | lane 99.7 / 99.6%, front end 97.9 / 97.1%, top 99.87 / 99.84% | as above |
-| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top run 23: the routing check's rules, opens and shorts pass (run 14's M4 corner spacing is gone), and placement, grid, macros and power pass; its DRC and LVS decks are in `runs/integrator/closure.rst` | lane run 9, front-end run 12, top run 23 |
+| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top: DRC, LVS, routing (run 14's M4 corner spacing is gone), placement, grid, macros and power pass, 249.7 mW | lane run 9, front-end run 12, top run 23 with ECO round ecoR1 |
 
 ## Status
 
 The lane and the front end are signed off: a whole `signoff run` on each, recorded in
 `runs/signoff.csv`, ends in `SIGNOFF PASS` (lane run 9 and front-end run 12). Their databases are
-final. The top is not signed off, on either outline, and so the block is not. The top's last
-whole sign-off run is still run 14 (old RTL, configuration of commit `893d308`, `SIGNOFF OPEN`).
-The top figures of this section come from run 23, on the flow of commit `0ce60f0`.
+final. The base outline's top, run 23 with the ECO round ecoR1, ends its whole sign-off run in
+`SIGNOFF OPEN` (28 checks pass; the one open check is IR drop, a tool row), recorded in
+`runs/signoff.csv`; it is not signed off, and neither is the revised outline, so the block is
+not. The run was made at commit `23e538f` on databases built before it, not by one `make
+signoff` on a clean checkout.
 
 Closed at this commit:
 
 - The partitions from synthesis to GDS, their views, and their own target check (SRAM lead,
   floorplan, SLVT share) at SS, TT and FF.
-- A clean route of the top on the current RTL (run 23): detailed routing ends with no violation
-  and the sign-off routing check passes its rules, opens and shorts. The sign-off timing group
-  passes setup, hold, port-register skew and clock slew in both modes at SS, TT and FF, with
-  one data slew pin over at SS; placement, grid, macros and power pass.
+- A clean route of the top on the current RTL (run 23), and after one ECO round (ecoR1) a whole
+  sign-off run in which every check passes but the IR tool row: function, coverage, mutants,
+  gate-level simulation, equivalence, RTL match, structure, crossings, setup, hold,
+  port-register skew, clock and data slew, placement, grid, macros, routing, power, DRC and LVS.
 - The read path at its cause (an R input FIFO, one read ID, beat_space from flops), the port
   budgets read on each stage's parasitics, the clock slew step, slew margins and a 150 um wire
   limit, one site of placement padding, the redesigned grid, and the scan chains stitched again
@@ -92,15 +94,15 @@ Open, each with its figure in `signoff/pending` or the run records:
   `make signoff` needs in order to fit in 6 hours. About two thirds of the first pass goes to the east column,
   which holds 58% of the global-route guides; a wider east column (run 22) only spread the same
   wire, and derating its low layers did not route.
-- The whole sign-off run on run 23 after the ECO round ecoR1 (the one slew pin resized and its
-  two nets rerouted) was still running at this commit; its checks so far pass, the IR row aside
-  (`runs/integrator/closure.rst`).
+- The ECO round that fixed the slew pin is a scripted stage run on the routed database
+  (`ECO_ROUTE=held ECO_RESIZE="_31278_ INVx2_ASAP7_75t_L" scripts/eco.sh integrator r23 ecoR1`);
+  `make signoff` does not yet run it, so a clean `make signoff` would meet that pin again.
 - Flat timing misses setup at SS in the function mode on paths from the ports into the
   partitions, measured against a mean that takes in the partitions' registers: -23.4 ps on 29
   paths on run 23 (run 21n: -19.6 ps on 19); sign-off passes the same paths.
-- The IR row stays a tool row: the ir check, tried again on run 23, still draws each partition's
-  current at the midpoints of its supply pins (2.14% and 2.02% at the lanes' nodes); the
-  project's estimate passes on run 21n (`make check-ir`).
+- The IR row stays a tool row: the ir check, tried again on run 23 and ecoR1, still draws each
+  partition's current at the midpoints of its supply pins (2.14% and 2.02% at the lanes' nodes);
+  the project's estimate passes on ecoR1 (`make check-ir`: top share 1.69%, 2.68% in all).
 - The revised outline reaches global routing with no overflow on run 23's netlist and final scan
   order. In revised run 10 timing-driven placement had left a buffer of the path to scan_out[9]
   in the east column, the wire ran there and back, and setup read -135.7 ps; the revised flow
