@@ -437,7 +437,11 @@ midpoints). Setup reads +2.5 ps at SS (run 23 before the round: +3.6 ps), +117.4
 power 249.7 mW. The run wrote its 18 figures to runs/signoff.csv, over run 14's. The
 project's own checks on the same folder (make checks and test-fourstate, build/checks-ecoR1):
 the IR estimate passes (top share 1.69%, 2.68% with a partition's own drop), and flat timing
-fails at SS in the function mode only, as on run 23 (pending row check-flat-timing).
+fails at SS in the function mode only, as on run 23 (pending row check-flat-timing); the
+partitions' scan shift and target checks pass. On run 23's timing folder (build/checks-r23) the
+top's target check passes (floorplan, scan chains, layers, SLVT share 1.19%, SRAM lead at SS, TT
+and FF) and its scan shift simulation passes (79,564 bits compared, 0 errors, 3,185 s); on
+ecoR1's folder those two were still running when this was written.
 
 Hand-off of the base
 --------------------
