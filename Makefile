@@ -101,15 +101,30 @@ test-fourstate-bad:
 	! scripts/fourstate.sh --bad --out $(TEST_DIR)/fourstate-bad > /dev/null
 	grep "^UNKNOWN  axi_awvalid " $(TEST_DIR)/fourstate-bad/fourstate.log
 
+# ECO ROUND
+# The top's last violations are fixed on its routed database by one scripted round: each driver
+# over the slew limit gets a larger drive strength (ECO_RESIZE=auto), and only its nets are routed
+# again while every other net is held as it was routed (ECO_ROUTE=held). A round with nothing to
+# change writes the routed database as it stands. Sign-off and the hand-off read the round's
+# database. Run 23's round (ecoA1) resized one inverter.
+ECO_VARIANT ?= eco
+eco_results = build/integrator/results/asap7/integrator/$(ECO_VARIANT)
+.PHONY: integrator-eco
+integrator-eco: integrator-final
+	ECO_ROUTE=held ECO_RESIZE=auto scripts/eco.sh integrator base $(ECO_VARIANT) NUM_CORES=$(JOBS)
+
 # SIGN-OFF
-# Every level is rebuilt to GDS first, the partitions ahead of the top.
+# Every level is rebuilt to GDS first, the partitions ahead of the top, whose ECO round comes
+# last.
 define level_signoff
 .PHONY: signoff-$(1)
-signoff-$(1): $(1)-final
-	$(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --record
-	$(check_floorplan) $(1) $(call results,$(1))/6_final.odb flow/$(1)/config.mk
+signoff-$(1): $(1)-$(2)
+	$(SIGNOFF) run signoff/$(1).toml -j $(JOBS) --record -D results=$(3)
+	$(check_floorplan) $(1) $(3)/6_final.odb flow/$(1)/config.mk
 endef
-$(foreach level,$(LEVELS),$(eval $(call level_signoff,$(level))))
+$(eval $(call level_signoff,lane,final,$(call results,lane)))
+$(eval $(call level_signoff,frontend,final,$(call results,frontend)))
+$(eval $(call level_signoff,integrator,eco,$(eco_results)))
 
 integrator-final: lane-final frontend-final
 # The top's stages run in one flow folder, so its placement comes first also when make -j
@@ -145,7 +160,7 @@ revised_run = flow/run.sh integrator $(1) FLOW_VARIANT=$(REVISED_VARIANT) PROJEC
   DESIGN_CONFIG=$(shell pwd)/$(REVISED_FLOW)/flow/integrator/config.mk NUM_CORES=$(REVISED_JOBS) \
   BASE_SCAN_ORDER=$(abspath $(REVISED_SCAN_ORDER))
 
-.PHONY: $(addprefix integrator-revised-,flow floorplan global-place place cts route final bumps)
+.PHONY: $(addprefix integrator-revised-,flow floorplan global-place place cts route final eco bumps)
 
 # Only the files that differ are replaced, so that a run in progress keeps the scripts it started with.
 $(revised_stamp): $(wildcard flow/integrator/*) $(wildcard eco/revised/*.patch)
@@ -203,12 +218,20 @@ $(revised)/6_final.gds: $(revised)/5_route.odb
 	$(call revised_run,do-finish)
 	$(call revised_run,do-gds)
 
+# The revised top gets the base's ECO round, with its own flow settings.
+revised_eco = build/integrator/results/asap7/integrator/$(REVISED_VARIANT)-eco
+$(revised_eco)/6_final.gds: $(revised)/6_final.gds
+	ECO_ROUTE=held ECO_RESIZE=auto scripts/eco.sh integrator $(REVISED_VARIANT) $(REVISED_VARIANT)-eco \
+	  PROJECT_DIR=$(shell pwd) DESIGN_CONFIG=$(shell pwd)/$(REVISED_FLOW)/flow/integrator/config.mk \
+	  NUM_CORES=$(REVISED_JOBS) BASE_SCAN_ORDER=$(abspath $(REVISED_SCAN_ORDER))
+
 integrator-revised-floorplan: $(revised)/2_floorplan.odb
 integrator-revised-global-place: $(revised)/3_3_place_gp.odb
 integrator-revised-place: $(revised)/3_place.odb
 integrator-revised-cts: $(revised)/4_cts.odb
 integrator-revised-route: $(revised)/5_route.odb
 integrator-revised-final: $(revised)/6_final.gds
+integrator-revised-eco: $(revised_eco)/6_final.gds
 
 # The revised sign-off reads its bumps from eco/revised/bumps.toml, written here from the
 # revised floorplan as it stands, so that a run in progress is not started again.
@@ -237,22 +260,24 @@ test-pins-bad:
 	! $(compare_pins) tests/cases/pins_base.def tests/cases/pins_edge.def > $(TEST_DIR)/pins_edge.log
 	grep "^PINS FAIL edge ing_valid west to south" $(TEST_DIR)/pins_edge.log
 
-# Both outlines' databases of one stage, as they stand.
+# Both outlines' databases of one stage, as they stand: by default the revised top after its ECO
+# round.
 PINS_STAGE ?= 6_final
+REVISED_FINAL ?= $(revised_eco)
 check-pins-revised:
 	$(OPENROAD) -python -no_splash -exit $(compare_pins) \
-	  $(REVISED_BASE)/$(PINS_STAGE).odb $(revised)/$(PINS_STAGE).odb
+	  $(REVISED_BASE)/$(PINS_STAGE).odb $(REVISED_FINAL)/$(PINS_STAGE).odb
 
 # The floorplan check holds the revised block's west and east pins to the base's nine tenths in
 # the chip's frame.
 .PHONY: check-floorplan-revised
 check-floorplan-revised:
-	$(check_floorplan) integrator $(revised)/$(PINS_STAGE).odb $(REVISED_FLOW)/flow/integrator/config.mk \
+	$(check_floorplan) integrator $(REVISED_FINAL)/$(PINS_STAGE).odb $(REVISED_FLOW)/flow/integrator/config.mk \
 	  --offset=$(REVISED_OFFSET)
 
 .PHONY: signoff-integrator-revised
-signoff-integrator-revised: $(revised)/6_final.gds
-	$(SIGNOFF) run signoff/integrator_revised.toml -j $(JOBS) --record -D base=$(REVISED_BASE) -D results=$(revised)
+signoff-integrator-revised: $(revised_eco)/6_final.gds
+	$(SIGNOFF) run signoff/integrator_revised.toml -j $(JOBS) --record -D base=$(REVISED_BASE) -D results=$(revised_eco)
 	$(MAKE) check-pins-revised check-floorplan-revised
 
 # HAND-OFF VIEWS OF BOTH OUTLINES

@@ -21,6 +21,8 @@ fi
 for kind in results logs reports objects; do
   mkdir -p "$root/build/$level/$kind/asap7/$level/$variant"
 done
+# Outputs of an earlier round in the same folder must not stand in for this one's.
+rm -f "$results/$variant/eco_unrouted.odb" "$results/$variant/6_1_fill.odb" "$results/$variant/6_final.odb"
 cp "$results/$source_variant/6_final.odb" "$results/$variant/eco_source.odb"
 cp "$results/$source_variant/6_final.sdc" "$results/$variant/eco_source.sdc"
 # The final stages look for the routed database and its constraints of their own variant.
@@ -36,11 +38,13 @@ cp -a "$root/build/$level/objects/asap7/$level/$source_variant/." "$root/build/$
   RUN_LOG_NAME_STEM=6_0_eco "$@"
 # With ECO_ROUTE=held the round stops before routing, and the changed nets are routed in a
 # scratch session that holds every other net as special wiring and releases the held nets at
-# the router's violations. The route step stops eco.sh while violations remain. It is off by
-# default, because no full round has been routed and spliced this way: round ecoS2 was stopped
-# in the router's first pass at 13.5 GB of memory (ECO record, Releasing held nets at the
-# violations).
-if [ "${ECO_ROUTE:-}" = held ]; then
+# the router's violations. The route step stops eco.sh while violations remain. It is not the
+# default: it serves rounds that change a few nets (the resize rounds ecoR1 and ecoA1 on run 23),
+# and round ecoS2, a repair round, was stopped in the router's first pass at 13.5 GB of memory
+# (ECO record, Releasing held nets at the violations). make integrator-eco sets it.
+# A round that finds nothing to change (ECO_RESIZE=auto with no pin over the limit) writes the
+# routed database itself, and there is nothing to route.
+if [ "${ECO_ROUTE:-}" = held ] && [ ! -f "$results/$variant/6_1_fill.odb" ]; then
   for step in export route splice; do
     "$root/flow/run.sh" "$level" run FLOW_VARIANT="$variant" RUN_SCRIPT="$root/flow/$level/eco_route.tcl" \
       RUN_LOG_NAME_STEM="6_0_eco_$step" ECO_ROUTE_STEP="$step" "$@"

@@ -1,10 +1,10 @@
 # HAND-OFF
 # Each outline's hand-off is taken from its final database as it stands, and never starts the flow,
 # so that the views are those of the database that was signed off. Build the database first
-# (integrator-final or integrator-revised-final).
+# (integrator-eco or integrator-revised-eco).
 HANDOFF_DIR ?= build/handoff
-HANDOFF_BASE ?= $(call results,integrator)
-HANDOFF_REVISED ?= $(revised)
+HANDOFF_BASE ?= $(eco_results)
+HANDOFF_REVISED ?= $(revised_eco)
 LANE_VIEWS ?= build/lane/views
 FRONTEND_VIEWS ?= build/frontend/views
 

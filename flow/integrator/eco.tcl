@@ -173,6 +173,92 @@ if {[env_var_equals ECO_MODE swap]} {
   exit
 }
 
+# RESIZE LIST
+# With ECO_RESIZE=auto the round draws up its own list of pairs: each driver over the slew limit
+# (less ECO_SWAP_MARGIN ps, default 10) gets the smallest larger drive strength of its function
+# and threshold voltage that brings the pin under it without lowering the worst hold slack by more
+# than 0.5 ps, else the largest one, with the pin listed. Cells that the flow bars are not taken.
+# With no pin over, the routed database is written as it stands and the round ends (FLW-119).
+proc eco_drive {whole fraction} {
+  return [expr {$whole + ($fraction eq "" ? 0.0 : double("0.[string range $fraction 1 end]"))}]
+}
+proc eco_larger_masters {master} {
+  set pattern {^(.*?)x([0-9]+)(p[0-9]+)?(_ASAP7_75t_(?:R|L|SL))$}
+  if {![regexp $pattern [$master getName] -> stem whole fraction suffix]} { return {} }
+  set drive [eco_drive $whole $fraction]
+  set larger {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp $pattern $name -> other_stem other_whole other_fraction other_suffix]} continue
+      if {$other_stem ne $stem || $other_suffix ne $suffix} continue
+      set barred 0
+      foreach bar $::env(DONT_USE_CELLS) {
+        if {[string match $bar $name]} { set barred 1 }
+      }
+      if {$barred} continue
+      set other_drive [eco_drive $other_whole $other_fraction]
+      if {$other_drive > $drive} { lappend larger [list $other_drive $candidate] }
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $larger] { lindex $entry 1 }]
+}
+if {[env_var_equals ECO_RESIZE auto]} {
+  set limit 320.0
+  set margin [expr {[info exists ::env(ECO_SWAP_MARGIN)] ? $::env(ECO_SWAP_MARGIN) : 10.0}]
+  set hold_floor [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] - 0.5}]
+  set candidates {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] ne "CORE"} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit - $margin} { lappend candidates [list $slew $inst $pin $cell] }
+    }
+  }
+  utl::info FLW 118 "[llength $candidates] output pins over [expr {$limit - $margin}] ps"
+  set pairs {}
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slew inst pin cell
+    set original [[$inst getMaster] getName]
+    set larger [eco_larger_masters [$inst getMaster]]
+    if {[llength $larger] == 0} {
+      utl::warn FLW 120 [format "%s: %s has no larger drive strength, %.1f ps left" [get_full_name $pin] $original $slew]
+      continue
+    }
+    set chosen ""
+    foreach master $larger {
+      replace_cell $cell [$master getName]
+      set now [get_property $pin slew_max]
+      set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      if {$hold >= $hold_floor && $now <= $limit - $margin} {
+        set chosen [$master getName]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      set chosen [[lindex $larger end] getName]
+      replace_cell $cell $chosen
+      utl::warn FLW 121 [format "%s: %s -> %s leaves %.1f ps (hold %.1f ps)" [get_full_name $pin] $original \
+        $chosen [get_property $pin slew_max] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    } else {
+      utl::info FLW 122 [format "%s: %s -> %s, slew %.1f -> %.1f ps" [get_full_name $pin] $original $chosen $slew \
+        [get_property $pin slew_max]]
+    }
+    # The list is applied below, from the original masters, like a given one.
+    replace_cell $cell $original
+    lappend pairs [get_full_name $cell] $chosen
+  }
+  if {[llength $pairs] == 0} {
+    utl::info FLW 119 "no pin over the slew limit: the routed database is written as it stands"
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+  }
+  set ::env(ECO_RESIZE) $pairs
+}
+
 # Snapshot of every instance's master and place, and of every net's pins, to find what the
 # round changes. Repair can remove a buffer and join its nets without moving any cell.
 proc eco_net_pins {net} {

@@ -441,6 +441,36 @@ its final database, one thread each for the round and three for the held-net rou
   and spliced its nets and wrote a routed database through the held-net route. Its sign-off is
   recorded in runs/integrator/closure.rst.
 
+The round in make: ecoA1
+------------------------
+
+A named list ties the round to one netlist, so ``ECO_RESIZE=auto`` draws the list up in the
+round itself: each driver over the slew limit less ``ECO_SWAP_MARGIN`` (10 ps) gets the smallest
+larger drive strength of the same function and threshold voltage, not barred by the flow, that
+brings its pin under the limit without lowering the worst hold slack by more than 0.5 ps
+(FLW-0122), else the largest one with a warning (FLW-0121); a cell with no larger drive strength
+is listed (FLW-0120). With no pin over the limit the round writes the routed database as it
+stands (FLW-0119). ``make integrator-eco`` runs it on the base's final database with the
+held-net route, and sign-off, the floorplan check and the hand-off now read its output; the
+revised outline gets the same round (``integrator-revised-eco``). Round ecoA1 is that stage on
+run 23, two threads::
+
+   ECO_ROUTE=held ECO_RESIZE=auto scripts/eco.sh integrator r23 ecoA1 NUM_CORES=2
+
+   [INFO FLW-0118] 1 output pins over 310.0 ps
+   [INFO FLW-0122] _31278_/Y: INVx1_ASAP7_75t_L -> INVx2_ASAP7_75t_L, slew 372.5 -> 192.7 ps
+   [INFO FLW-0117] _31278_: INVx1_ASAP7_75t_L -> INVx2_ASAP7_75t_L
+   [INFO FLW-0085] changed nets routed in 244 s, 0 violations
+   [INFO FLW-0091] 34853 held nets compared, 0 differ
+   [INFO FLW-0092] 2 changed nets compared, 0 differ
+
+It chose the master that ecoR1 was given by hand, and its final DEF, netlist and SPEF equal
+ecoR1's line for line once the header's date is left out (the GDS differs in its header's
+time stamp), so the whole sign-off run on ecoR1 (runs/integrator/closure.rst) stands for it.
+A first attempt at ecoA1 passed ``ECO_ROUTE`` as a make variable, which scripts/eco.sh does not
+read, stopped before routing and was run again; the stage now clears an earlier round's
+databases in its folder before it starts.
+
 What was not checked
 --------------------
 
@@ -454,7 +484,11 @@ What was not checked
 - The round does not rerun pin access to compare stored access points, so a net whose pin
   loses its access point next to a new cell is not rerouted unless the router reports it.
 - The round's timing uses one extraction model for both corners, as the flow's final report
-  does. No ECO database has been judged by sign-off.
+  does. Of the ECO databases only ecoR1 (and through its equal files ecoA1) and the swap round
+  ecoV3's timing group have been judged by sign-off.
+- The automatic list is drawn in the flow's view, on one extraction model for every corner; a pin
+  over the limit only on sign-off's parasitics would not be found. On run 23 both views named the
+  same pin at the same slew (372.5 ps).
 - The held nets' special boxes were built from the DEF's statements (segments extended by half
   their width unless the DEF gives an extension, vias at their points, patches from their
   offsets). They were not compared shape by shape with the database's own shapes.
