@@ -467,7 +467,13 @@ run 23, two threads::
 It chose the master that ecoR1 was given by hand, and its final DEF, netlist and SPEF equal
 ecoR1's line for line once the header's date is left out (the GDS differs in its header's
 time stamp), so the whole sign-off run on ecoR1 (runs/integrator/closure.rst) stands for it.
-A first attempt at ecoA1 passed ``ECO_ROUTE`` as a make variable, which scripts/eco.sh does not
+Round ecoA2 ran the same stage on ecoA1's output (``scripts/eco.sh integrator ecoA1 ecoA2``, two
+threads), the case of a clean route::
+
+   [INFO FLW-0118] 0 output pins over 310.0 ps
+   [INFO FLW-0119] no pin over the slew limit: the routed database is written as it stands
+
+Its final DEF, netlist and SPEF equal ecoA1's in the same way. A first attempt at ecoA1 passed ``ECO_ROUTE`` as a make variable, which scripts/eco.sh does not
 read, stopped before routing and was run again; the stage now clears an earlier round's
 databases in its folder before it starts.
 

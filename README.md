@@ -82,7 +82,11 @@ Closed at this commit:
   by clock leaf after the tree, which took the hold buffers on scan inputs from 2,425 to 228.
 - The ECO stage writes a routed database in footprint-keeping rounds (`ECO_MODE=swap`: faster
   threshold variants with the same LEF on the routing and cut layers, no reroute), and resizes
-  named cells with a reroute of their nets (`ECO_RESIZE`, with `ECO_ROUTE=held`).
+  cells with a reroute of their nets alone (`ECO_RESIZE`, with `ECO_ROUTE=held`). `make signoff`
+  runs it on each outline's routed top (`make integrator-eco`, `ECO_RESIZE=auto`: each driver
+  over the slew limit gets the smallest larger drive strength that brings it under), and the
+  top's sign-off and hand-off read its database; on run 23 that round (ecoA1) gave ecoR1's DEF,
+  netlist and SPEF line for line (`runs/integrator/eco.rst`, The round in make).
 - Both outlines' scripts: the revised flow variant (`make integrator-revised-*`, patches in
   `eco/`), its [frozen] check and pin comparison, the own checks on the revised sign-off folder,
   `make signoff` over both outlines, and the hand-off targets of both outlines.
@@ -94,9 +98,6 @@ Open, each with its figure in `signoff/pending` or the run records:
   `make signoff` needs in order to fit in 6 hours. About two thirds of the first pass goes to the east column,
   which holds 58% of the global-route guides; a wider east column (run 22) only spread the same
   wire, and derating its low layers did not route.
-- The ECO round that fixed the slew pin is a scripted stage run on the routed database
-  (`ECO_ROUTE=held ECO_RESIZE="_31278_ INVx2_ASAP7_75t_L" scripts/eco.sh integrator r23 ecoR1`);
-  `make signoff` does not yet run it, so a clean `make signoff` would meet that pin again.
 - Flat timing misses setup at SS in the function mode on paths from the ports into the
   partitions, measured against a mean that takes in the partitions' registers: -23.4 ps on 29
   paths on run 23 (run 21n: -19.6 ps on 19); sign-off passes the same paths.
@@ -131,8 +132,9 @@ KLayout, and Python 3 with NumPy. `.ci/run` installs the few Debian packages it 
 | `make test` | the same checks one after another |
 | `make lane-place`, `make frontend-place`, `make integrator-place` | the flow of one level up to a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `final`) |
 | `make views` | abstract views of each level (LEF, and Liberty one corner a session) |
-| `make signoff` | every level and both outlines of the top rebuilt to GDS, then the whole sign-off of each, recorded in `runs/signoff.csv`, and the project's own checks |
-| `make integrator-revised-final` | the revised outline's flow variant (patches in `eco/revised/`) from the base's netlist and scan order |
+| `make signoff` | every level and both outlines of the top rebuilt to GDS, each top through its ECO round, then the whole sign-off of each, recorded in `runs/signoff.csv`, and the project's own checks |
+| `make integrator-eco` | the ECO round on the base's routed top: drivers over the slew limit resized, their nets routed again with every other net held |
+| `make integrator-revised-final`, `make integrator-revised-eco` | the revised outline's flow variant (patches in `eco/revised/`) from the base's netlist and scan order, and its ECO round |
 | `make integrator-handoff`, `make integrator-revised-handoff` | the hand-off views of each outline under `build/handoff/` |
 | `make checks` | the project's own checks on the sign-off outputs under `build/signoff/` (flat timing, scan shift, targets, the partitions' IR estimate) and each on its bad input |
 | `python3 model/oti_model.py --case tests/cases/workload.cfg` | the reference model's row checksums of a case |
