@@ -239,6 +239,28 @@ integrator-revised-bumps: $(revised_stamp)
 	BUMP_ODB=$(revised)/2_floorplan.odb BUMP_MAP=eco/revised/bumps.toml \
 	  $(OPENROAD) -no_splash -exit $(REVISED_FLOW)/flow/integrator/bump_map.tcl
 
+# CHANNEL USE
+# Signal wire by layer in the channels between the partitions and in the east column, from each
+# outline's final DEF. The test reads a one-net case, and a copy with a route statement that the
+# script does not read must stop it.
+channel_use = python3 scripts/channel_use.py
+.PHONY: channel-use channel-use-revised test-channel-use
+test: test-channel-use
+test-channel-use:
+	mkdir -p $(TEST_DIR)
+	$(channel_use) tests/cases/channel_use.def --lef lane=tests/cases/channel_lane.lef \
+	  --lef frontend=tests/cases/channel_frontend.lef > $(TEST_DIR)/channel_use.log
+	grep -A4 "^east column" $(TEST_DIR)/channel_use.log | grep "M3  *50.0 um"
+	! $(channel_use) tests/cases/channel_use_bad.def --lef lane=tests/cases/channel_lane.lef \
+	  --lef frontend=tests/cases/channel_frontend.lef > $(TEST_DIR)/channel_use_bad.log
+	grep "^CHANNEL ERROR line 25: unread end" $(TEST_DIR)/channel_use_bad.log
+
+channel_views = --lef lane=$(LANE_VIEWS)/lane.lef --lef frontend=$(FRONTEND_VIEWS)/frontend.lef
+channel-use:
+	$(channel_use) $(eco_results)/6_final.def $(channel_views) --csv $(eco_results)/channel_use.csv
+channel-use-revised:
+	$(channel_use) $(REVISED_FINAL)/6_final.def $(channel_views) --csv $(REVISED_FINAL)/channel_use.csv
+
 # PIN COMPARISON
 # The revised block's origin lies 23.004 um north of the base's.
 REVISED_OFFSET := 23.004

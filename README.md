@@ -128,7 +128,7 @@ KLayout, and Python 3 with NumPy. `.ci/run` installs the few Debian packages it 
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command of CI: model self-checks, `signoff run --only lock,design,bench,mutants,coverage` at every level, the four-state simulation (also on a bad input), `signoff run --early` on every level, the lane's flow through global placement and the floorplan check (also on a bad input), and the pin comparison of the two outlines (also on bad inputs) |
+| `bash .ci/run` | the test command of CI: model self-checks, `signoff run --only lock,design,bench,mutants,coverage` at every level, the four-state simulation (also on a bad input), `signoff run --early` on every level, the lane's flow through global placement and the floorplan check (also on a bad input), the pin comparison of the two outlines (also on bad inputs), and the channel-use report on a one-net case (also on a bad input) |
 | `make test` | the same checks one after another |
 | `make lane-place`, `make frontend-place`, `make integrator-place` | the flow of one level up to a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `final`) |
 | `make views` | abstract views of each level (LEF, and Liberty one corner a session) |
@@ -136,6 +136,7 @@ KLayout, and Python 3 with NumPy. `.ci/run` installs the few Debian packages it 
 | `make integrator-eco` | the ECO round on the base's routed top: drivers over the slew limit resized, their nets routed again with every other net held |
 | `make integrator-revised-final`, `make integrator-revised-eco` | the revised outline's flow variant (patches in `eco/revised/`) from the base's netlist and scan order, and its ECO round |
 | `make integrator-handoff`, `make integrator-revised-handoff` | the hand-off views of each outline under `build/handoff/` |
+| `make channel-use`, `make channel-use-revised` | signal wire by layer in the channels and the east column of each outline's final top |
 | `make checks` | the project's own checks on the sign-off outputs under `build/signoff/` (flat timing, scan shift, targets, the partitions' IR estimate) and each on its bad input |
 | `python3 model/oti_model.py --case tests/cases/workload.cfg` | the reference model's row checksums of a case |
 | `python3 tests/cases/make_cases.py` | regenerates the top-level cases |
