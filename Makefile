@@ -103,15 +103,18 @@ test-fourstate-bad:
 
 # ECO ROUND
 # The top's last violations are fixed on its routed database by one scripted round: each driver
-# over the slew limit gets a larger drive strength (ECO_RESIZE=auto), and only its nets are routed
-# again while every other net is held as it was routed (ECO_ROUTE=held). A round with nothing to
-# change writes the routed database as it stands. Sign-off and the hand-off read the round's
-# database. Run 23's round (ecoA1) resized one inverter.
+# over the slew limit gets a larger drive strength (ECO_RESIZE=auto), cells on the worst path are
+# sized while the worst setup slack in the flow's view is under ECO_SETUP_SLACK ps, and only
+# their nets are routed again while every other net is held as it was routed (ECO_ROUTE=held).
+# A round with nothing to change writes the routed database as it stands. Sign-off and the
+# hand-off read the round's database. On run 23 the round (ecoA3) resized two inverters.
 ECO_VARIANT ?= eco
+ECO_SETUP_SLACK ?= 8
 eco_results = build/integrator/results/asap7/integrator/$(ECO_VARIANT)
+eco_round = ECO_ROUTE=held ECO_RESIZE=auto ECO_SETUP_SLACK=$(ECO_SETUP_SLACK) scripts/eco.sh integrator
 .PHONY: integrator-eco
 integrator-eco: integrator-final
-	ECO_ROUTE=held ECO_RESIZE=auto scripts/eco.sh integrator base $(ECO_VARIANT) NUM_CORES=$(JOBS)
+	$(eco_round) base $(ECO_VARIANT) NUM_CORES=$(JOBS)
 
 # SIGN-OFF
 # Every level is rebuilt to GDS first, the partitions ahead of the top, whose ECO round comes
@@ -221,7 +224,7 @@ $(revised)/6_final.gds: $(revised)/5_route.odb
 # The revised top gets the base's ECO round, with its own flow settings.
 revised_eco = build/integrator/results/asap7/integrator/$(REVISED_VARIANT)-eco
 $(revised_eco)/6_final.gds: $(revised)/6_final.gds
-	ECO_ROUTE=held ECO_RESIZE=auto scripts/eco.sh integrator $(REVISED_VARIANT) $(REVISED_VARIANT)-eco \
+	$(eco_round) $(REVISED_VARIANT) $(REVISED_VARIANT)-eco \
 	  PROJECT_DIR=$(shell pwd) DESIGN_CONFIG=$(shell pwd)/$(REVISED_FLOW)/flow/integrator/config.mk \
 	  NUM_CORES=$(REVISED_JOBS) BASE_SCAN_ORDER=$(abspath $(REVISED_SCAN_ORDER))
 

@@ -178,7 +178,8 @@ if {[env_var_equals ECO_MODE swap]} {
 # (less ECO_SWAP_MARGIN ps, default 10) gets the smallest larger drive strength of its function
 # and threshold voltage that brings the pin under it without lowering the worst hold slack by more
 # than 0.5 ps, else the largest one, with the pin listed. Cells that the flow bars are not taken.
-# With no pin over, the routed database is written as it stands and the round ends (FLW-119).
+# With nothing to change, the routed database is written as it stands and the round ends
+# (FLW-0119, or FLW-0125 with the setup step below).
 proc eco_drive {whole fraction} {
   return [expr {$whole + ($fraction eq "" ? 0.0 : double("0.[string range $fraction 1 end]"))}]
 }
@@ -207,6 +208,8 @@ if {[env_var_equals ECO_RESIZE auto]} {
   set limit 320.0
   set margin [expr {[info exists ::env(ECO_SWAP_MARGIN)] ? $::env(ECO_SWAP_MARGIN) : 10.0}]
   set hold_floor [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] - 0.5}]
+  # Masters before the round, by instance, for every cell that the list changes.
+  set originals {}
   set candidates {}
   foreach cell [get_cells *] {
     set inst [sta::sta_to_db_inst $cell]
@@ -218,7 +221,6 @@ if {[env_var_equals ECO_RESIZE auto]} {
     }
   }
   utl::info FLW 118 "[llength $candidates] output pins over [expr {$limit - $margin}] ps"
-  set pairs {}
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     lassign $candidate slew inst pin cell
     set original [[$inst getMaster] getName]
@@ -246,12 +248,82 @@ if {[env_var_equals ECO_RESIZE auto]} {
       utl::info FLW 122 [format "%s: %s -> %s, slew %.1f -> %.1f ps" [get_full_name $pin] $original $chosen $slew \
         [get_property $pin slew_max]]
     }
-    # The list is applied below, from the original masters, like a given one.
+    dict set originals [get_full_name $cell] $original
+  }
+
+  # SETUP BY SIZING
+  # With ECO_SETUP_SLACK (ps) set, the round also sizes cells on the worst path in the function
+  # mode while the worst setup slack is under it: each output pin of a standard cell on the path
+  # is tried with every larger drive strength, and the one change that raises the worst slack most
+  # is kept, unless it lowers the worst hold slack by more than 0.5 ps from the start or puts a
+  # driver of the cell's inputs over the slew limit. It stops when no change gains 0.1 ps or after
+  # ECO_SETUP_STEPS changes (default 20).
+  if {[info exists ::env(ECO_SETUP_SLACK)]} {
+    set target $::env(ECO_SETUP_SLACK)
+    set steps [expr {[info exists ::env(ECO_SETUP_STEPS)] ? $::env(ECO_SETUP_STEPS) : 20}]
+    set_case_analysis 0 [get_ports scan_en]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      if {$worst >= $target} break
+      set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+      set best {}
+      set best_gain 0.1
+      set seen {}
+      foreach path_pin [[$path_end path] pins] {
+        if {[$path_pin is_top_level_port]} continue
+        if {[get_property $path_pin direction] ne "output"} continue
+        set cell [$path_pin instance]
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set inst [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set now_master [$master getName]
+        foreach larger [eco_larger_masters $master] {
+          replace_cell $cell [$larger getName]
+          set gain [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] - $worst}]
+          set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+          set slew_ok 1
+          foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            foreach driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+              if {[get_property $driver slew_max] > $limit - $margin} { set slew_ok 0 }
+            }
+          }
+          if {$gain > $best_gain && $hold >= $hold_floor && $slew_ok} {
+            set best [list $cell $name $now_master [$larger getName]]
+            set best_gain $gain
+          }
+          replace_cell $cell $now_master
+        }
+      }
+      if {[llength $best] == 0} {
+        utl::info FLW 124 [format "setup %.1f ps at %s: no size change gains 0.1 ps" $worst \
+          [get_full_name [[$path_end path] pin]]]
+        break
+      }
+      lassign $best cell name from to
+      replace_cell $cell $to
+      if {![dict exists $originals $name]} { dict set originals $name $from }
+      utl::info FLW 123 [format "setup %.1f -> %.1f ps: %s %s -> %s" $worst \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] $name $from $to]
+    }
+    unset_case_analysis [get_ports scan_en]
+  }
+
+  # The list is applied below, from the original masters, like a given one.
+  set pairs {}
+  dict for {name original} $originals {
+    set cell [get_cells $name]
+    lappend pairs $name [[[sta::sta_to_db_inst $cell] getMaster] getName]
     replace_cell $cell $original
-    lappend pairs [get_full_name $cell] $chosen
   }
   if {[llength $pairs] == 0} {
-    utl::info FLW 119 "no pin over the slew limit: the routed database is written as it stands"
+    if {[info exists ::env(ECO_SETUP_SLACK)]} {
+      utl::info FLW 125 "no pin over the slew limit and no size change for setup: the routed database is written as it stands"
+    } else {
+      utl::info FLW 119 "no pin over the slew limit: the routed database is written as it stands"
+    }
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
     exit

@@ -473,7 +473,33 @@ threads), the case of a clean route::
    [INFO FLW-0118] 0 output pins over 310.0 ps
    [INFO FLW-0119] no pin over the slew limit: the routed database is written as it stands
 
-Its final DEF, netlist and SPEF equal ecoA1's in the same way. A first attempt at ecoA1 passed ``ECO_ROUTE`` as a make variable, which scripts/eco.sh does not
+Its final DEF, netlist and SPEF equal ecoA1's in the same way (the message has since been split:
+FLW-0125 when the setup step below is on).
+
+The round then got a setup step (``ECO_SETUP_SLACK``): while the worst setup slack in the
+function mode, in the flow's view, is under the given slack, every output pin of a standard cell
+on the worst path is tried with each larger drive strength and the one change that raises the
+worst slack most is kept, unless it lowers the worst hold slack by more than 0.5 ps or puts a
+driver of the cell's inputs over the slew limit (FLW-0123; FLW-0124 when no change gains
+0.1 ps). Round ecoA3 ran it on run 23 with a slack of 8 ps, two threads::
+
+   ECO_ROUTE=held ECO_RESIZE=auto ECO_SETUP_SLACK=8 scripts/eco.sh integrator r23 ecoA3 NUM_CORES=2
+
+   [INFO FLW-0122] _31278_/Y: INVx1_ASAP7_75t_L -> INVx2_ASAP7_75t_L, slew 372.5 -> 192.7 ps
+   [INFO FLW-0123] setup 3.6 -> 10.2 ps: _24661_ INVx1_ASAP7_75t_L -> INVx4_ASAP7_75t_L
+   [INFO FLW-0070] resized: setup WNS 10.2 ps, TNS 0.0 ps; hold WNS 3.5 ps
+   [INFO FLW-0085] changed nets routed in 321 s, 0 violations
+   [INFO FLW-0091] 34851 held nets compared, 0 differ
+   [INFO FLW-0092] 4 changed nets compared, 0 differ
+
+Sign-off's timing group on ecoA3 (build/signoff/ecoA3-timing, 8 checks pass) reads setup
++8.8 ps at SS (ecoR1: +2.5 ps), +117.4 ps at TT and +160.3 ps at FF, hold +3.48 ps at FF, +18.4
+ps at TT and +30.5 ps at SS, and every electrical item passes; the flow's view was 1.4 ps kinder
+than sign-off's on the worst path. ``make integrator-eco`` runs the round with
+``ECO_SETUP_SLACK=8``, which on run 23 is round ecoA3. Its layout and deck groups and the rest
+of a whole sign-off run have not been run on ecoA3; the whole run on record is ecoR1's.
+
+A first attempt at ecoA1 passed ``ECO_ROUTE`` as a make variable, which scripts/eco.sh does not
 read, stopped before routing and was run again; the stage now clears an earlier round's
 databases in its folder before it starts.
 

@@ -84,9 +84,11 @@ Closed at this commit:
   threshold variants with the same LEF on the routing and cut layers, no reroute), and resizes
   cells with a reroute of their nets alone (`ECO_RESIZE`, with `ECO_ROUTE=held`). `make signoff`
   runs it on each outline's routed top (`make integrator-eco`, `ECO_RESIZE=auto`: each driver
-  over the slew limit gets the smallest larger drive strength that brings it under), and the
-  top's sign-off and hand-off read its database; on run 23 that round (ecoA1) gave ecoR1's DEF,
-  netlist and SPEF line for line (`runs/integrator/eco.rst`, The round in make).
+  over the slew limit gets the smallest larger drive strength that brings it under, and cells on
+  the worst path are sized while setup in the flow's view is under 8 ps), and the top's sign-off
+  and hand-off read its database. On run 23 the slew step alone (ecoA1) gave ecoR1's DEF,
+  netlist and SPEF line for line, and with the setup step (ecoA3) sign-off's timing group reads
+  setup +8.8 ps at SS and hold +3.48 ps at FF (`runs/integrator/eco.rst`, The round in make).
 - Both outlines' scripts: the revised flow variant (`make integrator-revised-*`, patches in
   `eco/`), its [frozen] check and pin comparison, the own checks on the revised sign-off folder,
   `make signoff` over both outlines, and the hand-off targets of both outlines.
