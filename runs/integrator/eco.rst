@@ -496,8 +496,11 @@ Sign-off's timing group on ecoA3 (build/signoff/ecoA3-timing, 8 checks pass) rea
 +8.8 ps at SS (ecoR1: +2.5 ps), +117.4 ps at TT and +160.3 ps at FF, hold +3.48 ps at FF, +18.4
 ps at TT and +30.5 ps at SS, and every electrical item passes; the flow's view was 1.4 ps kinder
 than sign-off's on the worst path. ``make integrator-eco`` runs the round with
-``ECO_SETUP_SLACK=8``, which on run 23 is round ecoA3. Its layout and deck groups and the rest
-of a whole sign-off run have not been run on ecoA3; the whole run on record is ecoR1's.
+``ECO_SETUP_SLACK=8``, which on run 23 is round ecoA3. Sign-off's layout group on ecoA3
+(build/signoff/ecoA3-layout) passes placement, grid, macros, power and routing (6 of 6 items),
+and its ir check reads the tool row's 2.14% and 2.02% as on ecoR1. The deck group (DRC, LVS)
+and the function and logic groups have not been run on ecoA3; the whole run on record is
+ecoR1's.
 
 A first attempt at ecoA1 passed ``ECO_ROUTE`` as a make variable, which scripts/eco.sh does not
 read, stopped before routing and was run again; the stage now clears an earlier round's
