@@ -124,13 +124,13 @@ what = "constant_output"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]",
          "axi_awlen", "axi_awsize", "axi_awburst", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos", "axi_wstrb",
          "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
-         "axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot", "axi_arqos"]
-reason = "every AXI4 burst is two 256-bit beats at a 64-byte aligned address, incrementing, normal, modifiable and bufferable, unprivileged and with every byte written, so these fields are tied in the RTL"
+         "axi_arlen", "axi_arsize", "axi_arburst", "axi_arlock", "axi_arcache", "axi_arprot", "axi_arqos", "axi_arid"]
+reason = "every AXI4 burst is two 256-bit beats at a 64-byte aligned address, incrementing, normal, modifiable and bufferable, unprivileged and with every byte written, so these fields are tied in the RTL; every read uses ID 0, so that beats return in request order"
 
 [[allow]]
 what = "unread_input"
-names = ["axi_rlast"]
-reason = "read bursts have a fixed length of two beats, and each lane's fill buffer takes its beats by RID and pairs them itself"
+names = ["axi_rlast", "axi_rid"]
+reason = "read bursts have a fixed length of two beats and all use ID 0, so the mover routes each beat by the order of its requests and each lane's fill buffer pairs the beats itself"
 
 # SCAN
 [[inserted]]
