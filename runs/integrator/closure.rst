@@ -441,8 +441,9 @@ fails at SS in the function mode only, as on run 23 (pending row check-flat-timi
 partitions' scan shift and target checks pass. On run 23's timing folder (build/checks-r23) the
 top's target check passes (floorplan, scan chains, layers, SLVT share 1.19%, SRAM lead at SS, TT
 and FF) and its scan shift simulation passes (79,564 bits compared, 0 errors, 3,185 s). On
-ecoR1's folder the scan shift passes the same way (79,564 bits, 0 errors, 3,355 s); its target
-check was still running when this was written.
+ecoR1's folder the scan shift passes the same way (79,564 bits, 0 errors, 3,355 s), and the
+top's target check passes (``make check-targets-integrator`` on build/signoff/ecoR1-full, 1,223 s:
+``TARGETS PASS: integrator``).
 
 Hand-off of the base
 --------------------
