@@ -281,3 +281,63 @@ The base's flow keeps its detour, since its scripts stay as they are for the lat
 its path meets timing (+12.6 ps at global route); the base's own scan outputs are listed as a
 weakness.
 
+
+Revised run 11: detailed routing, the ECO round and sign-off
+------------------------------------------------------------
+
+Revised run 11 was taken on from its global route (5_1_grt.odb) through detailed routing, fill,
+the final stage and GDS on 13 threads (``flow/run.sh integrator do-5_2_route FLOW_VARIANT=revised11
+... NUM_CORES=13`` and the later stages, the flow files of build/revised-flow-r23c, that is
+commit 08dfcae's patches)::
+
+   [INFO DRT-0199]   Number of violations = 14239.   (first pass; then 1922, 1399, 31, 4, 3, 3, 0)
+   [INFO DRT-0267] cpu time = 38:41:33, elapsed time = 03:29:59, memory = 19041.12 (MB), peak = 23121.24 (MB)
+   Total wire length = 603648 um.
+
+=====================================  ==========================  ==========================
+routed top                             top run 23 (base)           revised run 11
+=====================================  ==========================  ==========================
+die                                    491.616 x 230.040 um        491.616 x 207.036 um
+instances at the final stage           42,141                      44,504
+timing-repair buffers                  7,350                       10,499
+hold buffers from the tree step        2,299                       5,228 + 76
+utilization, macros included           73.2%                       81.7%
+clock tree / global route              17 min (12) / 58 min (12)   14 min (4) / 1 h 15 min (4)
+detailed routing                       4 h 16 min on 13 threads    3 h 30 min on 13 threads
+first-pass violations, passes          13,983, 7 passes            14,239, 8 passes
+wire                                   586,458 um                  603,648 um
+=====================================  ==========================  ==========================
+
+Sign-off's timing group on the routed database (build/signoff/revised11-timing) failed one
+item: setup -21.7 ps at SS in the function mode, 8 of 20,395 endpoints, all from AXI read-data
+ports into the R input FIFO (``axi_rdata[206]`` to ``u_r_input.slot_0_data[206]``); every other
+timing item passed (hold +7.2 ps at FF, +19.1 ps at TT, +25.2 ps at SS; port-register skew 23.1,
+17.1 and 13.4 ps at SS, TT and FF; clock slew 29.2 ps at TT; data slew within the limit). The
+worst path runs from the port through nine BUFx2 cells, eight of them hold buffers
+(hold14146, hold10157, ...), into the flop: about 330 ps of buffers against the 470 ps input
+budget. The revised tree's hold step inserted 5,228 buffers against the base's 2,299, and the
+flow's view read -21.3 ps on the same path, so the two views agree.
+
+The ECO round of ``make integrator-revised-eco`` (slew step and setup step with
+``ECO_SETUP_SLACK=8``; round revised11-eco, three threads) found no slew pin and sized twelve
+cells on the worst paths, ten of them those hold buffers::
+
+   [INFO FLW-0070] routed: setup WNS -21.3 ps, TNS -82.6 ps; hold WNS 6.7 ps
+   [INFO FLW-0123] setup -21.3 -> -10.9 ps: hold10158 BUFx2_ASAP7_75t_L -> BUFx10_ASAP7_75t_L
+   ...        (ten more BUFx2 -> BUFx3, each 0.2 to 2.9 ps)
+   [INFO FLW-0123] setup 0.2 -> 2.0 ps: clockslew_29389 BUFx4_ASAP7_75t_L -> BUFx10_ASAP7_75t_L
+   [INFO FLW-0124] setup 2.0 ps at u_r_input.slot_0_data[203]$_DFF_P_/D: no size change gains 0.1 ps
+   [INFO FLW-0070] resized: setup WNS 2.0 ps, TNS 0.0 ps; hold WNS 8.0 ps
+   [INFO FLW-0071] 17 nets rerouted
+   [INFO FLW-0085] changed nets routed in 285 s, 0 violations
+   [INFO FLW-0091] 38237 held nets compared, 0 differ
+   [INFO FLW-0092] 17 changed nets compared, 0 differ
+
+It stopped at 2.0 ps, short of its 8 ps aim, because no single size change on the path gained
+0.1 ps more. One of the twelve, clockslew_29389 (1.8 ps of the gain), is a buffer of the clock
+slew step on the clock path of the register that the constraints take as the input budgets'
+reference (``at_mean_arrival clk``, the register nearest the mean arrival). In the round's
+session that reference stays the register chosen when the constraints were read, so the step
+could gain by speeding that register's clock. Sign-off reads the constraints again on the new
+database and picks its reference afresh, so its figures below do not rest on the round's choice,
+but the step should leave clock cells alone; it is listed below as a weakness.
