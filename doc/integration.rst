@@ -45,22 +45,37 @@ figure lies midway between its early and late arrival under the 5% derates.
    :header-rows: 1
 
    * - Point (ps)
-     - SS
-     - TT
-     - FF
+     - base SS
+     - base TT
+     - base FF
+     - revised SS
+     - revised TT
+     - revised FF
    * - ``clk`` at ``u_frontend/clk``
-     - 330.0
-     - 247.6
-     - 200.0
+     - 340.6
+     - 255.1
+     - 205.1
+     - 414.6
+     - 316.5
+     - 260.0
    * - ``clk`` at ``u_lane_0/clk`` and ``u_lane_1/clk``
-     - 395.3
-     - 307.4
-     - 258.2
+     - 412.8
+     - 319.9
+     - 267.3
+     - 489.0 to 489.3
+     - 382.3 to 382.5
+     - 320.1 to 320.4
    * - ``clk`` at ``u_lane_2/clk`` and ``u_lane_3/clk``
-     - 400.0
-     - 311.3
-     - 261.6
+     - 389.9 to 390.0
+     - 298.7
+     - 247.0
+     - 499.1 to 499.3
+     - 391.4 to 391.6
+     - 328.7 to 329.0
    * - front end's own tree
+     - 212.3
+     - 161.5
+     - 132.6
      - 212.3
      - 161.5
      - 132.6
@@ -68,23 +83,37 @@ figure lies midway between its early and late arrival under the 5% derates.
      - 171.5
      - 131.7
      - 109.3
+     - 171.5
+     - 131.7
+     - 109.3
    * - ``clk``, mean over the top's registers
-     - 561.5
-     - 430.9
-     - 357.3
+     - 551.4
+     - 414.5
+     - 336.7
+     - 671.7
+     - 510.5
+     - 418.5
    * - ``apb_clk``, mean over the top's registers
-     - 203.2
-     - 148.0
-     - 116.7
+     - 283.2
+     - 207.3
+     - 163.8
+     - 310.1
+     - 227.3
+     - 179.7
 
-By these figures a lane's registers see ``clk`` about 5 to 10 ps after the
-top's mean at SS, and the front end's about 19 ps before it. The pin figures
-and the means are from routed top run 14 with its extracted parasitics, as the
-functional-mode constraint sessions of ``make integrator-handoff`` print them
-(``CLOCK`` lines). The means equal those of the whole sign-off run on run 14.
-The partitions' trees are the midpoints of the shortest and longest clock tree
-paths in the views of lane run 9 and front-end run 12. We will take every
-figure again from the final base.
+By these figures (pin plus the partition's own tree, against the top's mean at
+SS) the base's western lanes (0 and 1) see ``clk`` 33 ps after the top's mean,
+its eastern lanes (2 and 3) 10 ps after it and the front end 1.5 ps after it; in the revised
+block the lanes see it 1 to 11 ps before the mean and the front end 45 ps
+before it. The revised tree is about 120 ps longer at SS than the base's. The pin
+figures and the means are the ``CLOCK`` lines of the functional-mode constraint
+sessions of the hand-off: ``make integrator-handoff`` on base top run 23 after
+its ECO round ecoR1, and ``make integrator-revised-handoff`` on revised run 11
+after its ECO round (revised11-eco), with their extracted parasitics. The
+partitions' trees are the midpoints of the shortest and longest clock tree
+paths in the views of lane run 9 and front-end run 12. Run 14's figures, which
+this table held before, were 330.0, 395.3 and 400.0 ps at the pins and 561.5 ps
+for the mean at SS.
 
 Resets
 ------
