@@ -57,8 +57,14 @@ $(eval $(call level_checks,integrator,$(INTEGRATOR_SIGNOFF),$(partition_folders)
 # REVISED OUTLINE
 # The revised sign-off folder is judged by the same scripts, with the patched configuration.
 INTEGRATOR_REVISED_SIGNOFF ?= build/signoff/integrator_revised
-.PHONY: checks-revised check-flat-timing-revised check-scan-shift-revised check-targets-revised
-checks-revised: check-flat-timing-revised check-scan-shift-revised check-targets-revised
+.PHONY: checks-revised check-flat-timing-revised check-scan-shift-revised check-targets-revised check-ir-revised
+checks-revised: check-flat-timing-revised check-scan-shift-revised check-targets-revised check-ir-revised
+
+check-ir-revised:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/ir_partition.py $(INTEGRATOR_REVISED_SIGNOFF) $(partition_views) \
+	  --own lane=$(LANE_SIGNOFF) --own frontend=$(FRONTEND_SIGNOFF) > $(CHECKS_DIR)/ir-revised.log
+	tail -n 3 $(CHECKS_DIR)/ir-revised.log
 
 check-flat-timing-revised:
 	scripts/flat_timing.sh $(partition_folders) --out $(CHECKS_DIR)/flat-timing-revised integrator $(INTEGRATOR_REVISED_SIGNOFF)

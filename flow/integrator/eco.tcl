@@ -460,6 +460,17 @@ if {![info exists ::env(ECO_RESIZE)]} {
     if {$net ne "NULL"} { dict set touched $name $net }
   }
 }
+# With ECO_REROUTE set to net names, those nets lose their wires and are routed again as well. A
+# held-net route checks a changed net against the held nets as special wiring, and sign-off's
+# routing check found corner spacings on M2 and M3 between six such pairs on revised run 11's
+# round (revised11-eco); the follow-up round releases both nets of each pair.
+if {[info exists ::env(ECO_REROUTE)]} {
+  foreach name $::env(ECO_REROUTE) {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 126 "ECO_REROUTE names $name, which is not a net" }
+    dict set touched $name $net
+  }
+}
 # Incremental global routing on the restored top stops on the east column's congestion
 # (GRT-0116, first ECO rounds on run 14), so the touched nets get guides of their own: their
 # pins' bounding box, two global-routing cells wider, on every layer from M1 to M7.

@@ -341,3 +341,52 @@ session that reference stays the register chosen when the constraints were read,
 could gain by speeding that register's clock. Sign-off reads the constraints again on the new
 database and picks its reference afresh, so its figures below do not rest on the round's choice,
 but the step should leave clock cells alone; it is listed below as a weakness.
+
+The whole sign-off run on the round's database (``signoff run signoff/integrator_revised.toml
+-j 13 --record -D base=.../r23 -D results=.../revised11-eco``, build/signoff/revised11-eco-full)
+passes setup and hold at every corner and mode (setup +1.1 ps at SS, +102.3 ps at TT, +146.0 ps
+at FF; hold +8.16 ps at FF, +19.3 ps at TT, +25.45 ps at SS), electrical (13 of 13), clocks,
+constraints, frozen (logic, ports and pin order against top run 23), structure, function,
+coverage, mutants, gate-level simulation, equivalence, placement, grid, macros, power and LVS.
+It fails two checks::
+
+   FAIL  ir           1 of 2 items passed, 2344 s
+           fail drop/VSS: 2.0163 % (at most 2), 14.1 mV at u_lane_3 (349.794, 70.841)
+   FAIL  routing      5 of 7 items passed, 2551 s
+           fail rules/Corner_Spacing/M2: 1 ...: net14541 and net9964 at 488.658 20.079 um
+           fail rules/Corner_Spacing/M3: 5 ...: _09750_ and net9964 at 480.267 34.531 um, ...
+
+- The IR item is the tool row's model point at a lane's supply node (VDD passes). The row
+  ``integrator_revised:ir`` was added to signoff/pending while the run was going, and the run
+  did not take it; the ir check run alone with the row in place (build/signoff/revised11-eco-ir)
+  reads the same 2.0163% and ends ``SIGNOFF PARTIAL ... open: ir``.
+- The six corner spacings lie in the east column's south end (x 480 to 489 um, y 18 to 35 um),
+  and each pairs a net that the round rerouted (net9964, net10155, net10157, net9453, net9976,
+  net259 side) with one that it held. The held-net route gives the router the held nets as
+  special wiring, and the router's own count was 0. The likely cause is that the router does
+  not apply its corner-spacing rule against special wiring as sign-off's rule check applies it
+  between two signal nets; that was not confirmed in the router. The
+  rounds on run 23 (two and four nets) passed the same routing check; this round rerouted
+  seventeen nets in a denser corner. A follow-up round (revised11-eco2) releases both nets of
+  each pair (``ECO_REROUTE``, eleven nets) and routes them again with the rest held; its router
+  count is again 0 (FLW-0085), and its routing check was still running when this was written.
+
+The project's own checks on the revised top:
+
+- Pin comparison (``make check-pins-revised`` on revised run 11 against top run 23): ``PINS PASS
+  865 pins``; 682 east and 68 west pins at their base chip positions, 115 south pins in order,
+  moved north by 23.004 um in the chip's frame.
+- Floorplan check with the revised configuration: ``FLOORPLAN PASS`` (channels at most 12 um,
+  every west and east pin in the base's northern nine tenths, layers, scan chains).
+- Target check on revised run 11's timing group (build/checks-revised11, before the round):
+  ``TARGETS PASS`` (SLVT share 1.25% of 158,812 cells; SRAM lead at SS, TT and FF within each
+  partition's range, 1,049 s).
+- Scan shift simulation on the same folder: ``SCAN SHIFT PASS`` (12 chains, 9,085 cycles,
+  79,564 bits compared, 0 errors, 3,120 s). The round changes cell sizes only.
+- IR estimate (``make check-ir-revised`` on revised11-eco-full): ``IR PASS``, top share at most
+  1.69% (u_lane_3's VSS), 2.68% with a partition's own drop.
+- Flat timing on revised11-eco-full fails at SS in the function mode only: setup -14.6 ps on 42
+  endpoints (before the round -36.8 ps on 117), the worst from ``axi_rdata[152]`` into the R
+  input FIFO, against the check's own mean, which takes in the partitions' registers; sign-off
+  passes them at +1.1 ps. At SS hold passes, inside each partition too (front end +16.4 ps,
+  lanes +19.0 ps); the typical and fast corners were still running when this was written.

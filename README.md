@@ -51,12 +51,36 @@ ECO round (ecoR1, at commit `23e538f`), which resized one inverter and rerouted 
 | utilization | lanes 53%, front end 52% | lane 54.4%, front end 53.6% after routing | floorplan check on lane run 9, front-end run 12 |
 | channels between partitions | at most 12 um | 7.920 um (front end to lanes) and 11.988 um (between the lanes) | top floorplan (FLW-0010) |
 | layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | partitions route M2 to M5 (sign-off routing check); top M2 to M7 with straps on M8 and M9 | lane run 9, front-end run 12; top flow |
-| outline | base fixed at RTL freeze, revised cedes the southern tenth | base 491.616 x 230.04 um, revised 491.616 x 207.036 um; every west and east pin at its base position in the chip's frame and the south pins in order (pin comparison PASS, 865 pins) | revised run 5 on top run 20's placement |
+| outline | base fixed at RTL freeze, revised cedes the southern tenth | base 491.616 x 230.04 um, revised 491.616 x 207.036 um; every west and east pin at its base position in the chip's frame and the south pins in order (pin comparison PASS, 865 pins) | revised run 11 routed, against top run 23 |
 | static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21%, 0.34%; top 2.14% VDD and 2.02% VSS at the lanes' supply nodes (tool row: the check draws a partition's current at its pins' midpoints); own estimate 1.69% top share, 2.68% with a partition's own drop (run 14, old grid: 4.51% and 4.89%) | partition runs 9 and 12, top run 23 with ECO round ecoR1 (whole sign-off run and `make checks`) |
 | routing time | the top from placement to GDS in about 2.5 hours on 8 threads | clock tree to GDS 5 h 40 min: tree 17 min and global routing 58 min on 12 threads, detailed routing 4 h 16 min on 13 (39 h 36 min of CPU), final stage 9 min (run 14: 7 h 7 min of detailed routing on 14 threads) | top run 23 |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, front end 26 and 19, top 27 and 17 | sign-off function checks on the current RTL (top), CI on `f322f95` (partitions) |
 | coverage | 90% of lines and branches | lane 99.7 / 99.6%, front end 97.9 / 97.1%, top 99.87 / 99.84% | as above |
 | DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top: DRC, LVS, routing (run 14's M4 corner spacing is gone), placement, grid, macros and power pass, 249.7 mW | lane run 9, front-end run 12, top run 23 with ECO round ecoR1 |
+
+### Revised outline
+
+The revised top (491.616 x 207.036 um, the southern tenth ceded) is revised run 11: the base's
+netlist and scan order from top run 23, the flow variant of commit `08dfcae`'s patches, routed to
+the end, then its ECO round (revised11-eco: twelve cells sized, seventeen nets rerouted). Its
+figures come from the whole sign-off run on revised11-eco (`signoff/integrator_revised.toml`,
+at commit `3525f5c` on databases built before it) and the project's checks on it
+(`runs/integrator/revised.rst`, Revised run 11; both outlines side by side in
+`runs/integrator/outlines.txt`).
+
+| target | specification | revised outline | run |
+|---|---|---|---|
+| setup | slack at least 0 | +1.1 ps at SS, +102.3 ps at TT, +146.0 ps at FF (before the ECO round: -21.7 ps at SS on 8 AXI read-data paths) | revised11-eco, whole sign-off run |
+| hold | slack at least 0 | +8.16 ps at FF, +19.3 ps at TT, +25.45 ps at SS | as above |
+| port-register clock arrival | within 47.15 ps of the mean | 23.1 / 17.1 / 13.4 ps at SS / TT / FF | as above |
+| clock slew at TT | at most 60 ps | 29.2 ps, clocks check 16 of 16 | as above |
+| data slew | at most 320 ps | electrical check 13 of 13 | as above |
+| pins | north, west, east in place in the chip's frame, south in order | PINS PASS, 865 pins (682 east and 68 west at their base chip positions, 115 south in order, moved north by 23.004 um) | `make check-pins-revised` on revised run 11 against top run 23 |
+| floorplan, scan chains, layers, SLVT share, SRAM lead | as the base | floorplan check PASS (channels at most 12 um, every west and east pin in the base's northern nine tenths); target check PASS: SLVT 1.25%, SRAM lead at SS, TT and FF, 12 chains, 9,501 of 9,501 scan flops | revised run 11 (before its ECO round; the round changes cell sizes only) |
+| routing, DRC, LVS | clean | detailed routing 0 violations (3 h 30 min on 13 threads, 603,648 um); LVS passes; sign-off's routing check and DRC deck both find 6 corner spacings on M2 and M3 in the east column's south end, each between a net that the ECO round rerouted and one that it held (open; a follow-up round, revised11-eco2, reroutes both nets of each pair) | revised run 11, revised11-eco |
+| static IR drop | 2% top | VDD 1.94% (passes); VSS 2.016% at u_lane_3's supply node, the tool row's model point (pending row `integrator_revised:ir`); own estimate 1.69% top share, 2.68% in all | revised11-eco (whole run, ir run, `make check-ir-revised`) |
+| frozen logic, ports, pin order | as the base's start | frozen check 3 of 3 | revised11-eco |
+| verdict | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks pass; routing and DRC fail on the corner spacings; ir failed before its pending row was in place | revised11-eco, whole sign-off run |
 
 ## Status
 
@@ -64,9 +88,12 @@ The lane and the front end are signed off: a whole `signoff run` on each, record
 `runs/signoff.csv`, ends in `SIGNOFF PASS` (lane run 9 and front-end run 12). Their databases are
 final. The base outline's top, run 23 with the ECO round ecoR1, ends its whole sign-off run in
 `SIGNOFF OPEN` (28 checks pass; the one open check is IR drop, a tool row), recorded in
-`runs/signoff.csv`; it is not signed off, and neither is the revised outline, so the block is
-not. The run was made at commit `23e538f` on databases built before it, not by one `make
-signoff` on a clean checkout.
+`runs/signoff.csv`; it is not signed off. The revised outline's top, revised run 11 with its ECO
+round, is routed and its whole sign-off run ends in `SIGNOFF FAIL` (27 checks pass; routing and
+DRC fail on six corner spacings that the ECO round's reroute left, and IR on the tool row's model
+point), also recorded in `runs/signoff.csv`; it is not signed off either, so the block is not.
+Both runs were made on databases built before the commits that record them, not by one `make
+signoff` on a clean checkout, and release 1.0 has not been made.
 
 Closed at this commit:
 
@@ -89,13 +116,21 @@ Closed at this commit:
   and hand-off read its database. On run 23 the slew step alone (ecoA1) gave ecoR1's DEF,
   netlist and SPEF line for line, and with the setup step (ecoA3) sign-off's timing group reads
   setup +8.8 ps at SS and hold +3.48 ps at FF (`runs/integrator/eco.rst`, The round in make).
+- The revised top routed to the end with no router violation (3 h 30 min of detailed routing on
+  13 threads), its ECO round taking setup from -21.7 ps to +1.1 ps at SS, and every timing,
+  clock, electrical, frozen, function and LVS check of its sign-off passing; its pin comparison,
+  floorplan check, target check, scan shift and IR estimate pass, and both outlines' hand-off
+  views are built (`build/handoff/`, not committed). `runs/integrator/outlines.txt` compares the
+  two outlines (timing by corner and mode, each interface's worst port, port-register skew, IR by
+  rail, routing use of the channels and the east column).
 - Both outlines' scripts: the revised flow variant (`make integrator-revised-*`, patches in
   `eco/`), its [frozen] check and pin comparison, the own checks on the revised sign-off folder,
   `make signoff` over both outlines, and the hand-off targets of both outlines.
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- Routing time. Run 23's detailed routing took 4 h 16 min on 13 threads, and the top went from
+- Routing time. Run 23's detailed routing took 4 h 16 min on 13 threads (revised run 11: 3 h 30
+  min), and the top went from
   the clock tree to GDS in 5 h 40 min, against the 2.5 hours on 8 threads from placement that
   `make signoff` needs in order to fit in 6 hours. About two thirds of the first pass goes to the east column,
   which holds 58% of the global-route guides; a wider east column (run 22) only spread the same
@@ -106,15 +141,17 @@ Open, each with its figure in `signoff/pending` or the run records:
 - The IR row stays a tool row: the ir check, tried again on run 23 and ecoR1, still draws each
   partition's current at the midpoints of its supply pins (2.14% and 2.02% at the lanes' nodes);
   the project's estimate passes on ecoR1 (`make check-ir`: top share 1.69%, 2.68% in all).
-- The revised outline reaches global routing with no overflow on run 23's netlist and final scan
-  order. In revised run 10 timing-driven placement had left a buffer of the path to scan_out[9]
-  in the east column, the wire ran there and back, and setup read -135.7 ps; the revised flow
-  now moves such buffers onto their pins with the port buffer, and revised run 11 reads setup
-  -16.7 ps (ing_data[52] into the front end, in the flow's view) and hold +15.0 ps at global
-  route, with 724,111 um of wire. It was not taken to detailed routing. Placing the revised top from the base's places (revised run 9) did not keep the base's
-  clock leaves and was taken back. The revised tree's hold repair inserts 5,243 buffers against
-  the base's 2,299 (`runs/integrator/revised.rst`). No revised top is routed or signed off, and
-  release 1.0 has not been made.
+- The revised outline's sign-off: six corner spacings on M2 and M3 between nets that its ECO
+  round rerouted and nets that it held as special wiring, which the router did not count and
+  sign-off's routing check and DRC deck both find; a follow-up round (revised11-eco2) reroutes
+  both nets of each pair, and its routing check is recorded in `runs/integrator/revised.rst`.
+  The held-net route's blindness to corner spacing against held nets is listed as a weakness of
+  the ECO stage. The revised tree's hold repair inserts 5,304 buffers against the base's 2,299,
+  and eight of them sat on each worst AXI read-data path before the ECO round; its setup margin
+  after the round is +1.1 ps. The ECO round's setup step also sized one clock buffer of the
+  clock slew step (clockslew_29389); it should leave clock cells alone.
+- Flat timing misses setup at SS in the function mode on the revised top too: -14.6 ps on 42
+  paths from the AXI read-data ports, against the check's own mean; sign-off passes them.
 - The frame rate needs a memory that accepts about 104 reads on one ID at latency 400, keeps its
   worst read latency under about 512 cycles, and returns write responses of different lanes
   without holding a due one back (`doc/integration.rst`); the tilt run takes 268,219 cycles.
