@@ -86,6 +86,10 @@ top 22, global route      stopped in repair   n/a        n/a         n/a        
 top 23, final             detailed route      +3.6       0           n/a        0         0      6,387      42,141
 top 23, sign-off groups   extracted, GDS      +3.6       0           +4.0       0         0      6,387      42,141
 top 23 ecoR1, sign-off    extracted, GDS      +2.5       0           +3.4       0         0      6,387      42,141
+top 23 ecoA3, timing      extracted, GDS      +8.8       0           +3.48      0         0      6,387      42,141
+revised 11, global route  global route        -16.7      n/a         +15.0      0         n/a    n/a        n/a
+revised 11, timing group  extracted, GDS      -21.7      -86.0       +7.2       0         0      n/a        44,504
+revised 11 eco, sign-off  extracted, GDS      +1.1       0           +8.16      0         6      6,697      44,504
 ========================  ==================  =========  ==========  =========  ========  =====  =========  ======
 
 Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
@@ -122,5 +126,11 @@ apart, routed to the end in 4 h 16 min on 13 threads (runs/integrator/closure.rs
 Its final row is the flow's final report, and its sign-off row the sign-off command's timing,
 layout and deck groups on its GDS (setup at SS, hold at FF, the routing check's count), and the
 ecoR1 row the whole sign-off run after the ECO round that resized one inverter and rerouted its
-two nets (SIGNOFF OPEN on the IR tool row alone). n/a marks
+two nets (SIGNOFF OPEN on the IR tool row alone). The ecoA3 row is sign-off's timing group after
+the round of make integrator-eco with its setup step, which resized two inverters
+(runs/integrator/eco.rst, The round in make). Revised 11 is the revised outline on run 23's
+netlist and scan order (runs/integrator/revised.rst): its global-route row is the flow's repair
+report, its timing-group row sign-off's timing group on its GDS, and the eco row the whole
+sign-off run after its ECO round (SIGNOFF FAIL; the DRC column gives the routing check's six
+corner spacings). n/a marks
 a figure that the run's report did not give.
