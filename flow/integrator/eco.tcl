@@ -463,7 +463,8 @@ if {![info exists ::env(ECO_RESIZE)]} {
 # With ECO_REROUTE set to net names, those nets lose their wires and are routed again as well. A
 # held-net route checks a changed net against the held nets as special wiring, and sign-off's
 # routing check found corner spacings on M2 and M3 between six such pairs on revised run 11's
-# round (revised11-eco); the follow-up round releases both nets of each pair.
+# round (revised11-eco). Releasing both nets of each pair (revised11-eco2) only moved the markers
+# to the next held neighbours, so this serves probes, not a fix.
 if {[info exists ::env(ECO_REROUTE)]} {
   foreach name $::env(ECO_REROUTE) {
     set net [[ord::get_db_block] findNet $name]

@@ -509,6 +509,13 @@ databases in its folder before it starts.
 What was not checked
 --------------------
 
+- The held-net route does not keep corner spacing to held wiring: on revised run 11 the round
+  that rerouted 17 nets left six corner spacings on M2 and M3 that sign-off's routing check and
+  DRC deck found and the router did not count, and rerouting both nets of each pair left seven
+  others (runs/integrator/revised.rst). The rounds of two and four nets on run 23 passed the
+  routing check (ecoR1 whole, ecoA3 layout group).
+- The setup step may size clock cells (clockslew_29389 on the revised round).
+
 - Of the repair rounds on run 14 none finished its routing. On run 23 the swap rounds and the
   two-net resize round ecoR1 wrote routed databases; no round of hundreds of nets has. The first passes' counts follow from the nets
   that the rounds unroute, and are not yet shown to converge.

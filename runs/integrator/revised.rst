@@ -369,7 +369,20 @@ It fails two checks::
   rounds on run 23 (two and four nets) passed the same routing check; this round rerouted
   seventeen nets in a denser corner. A follow-up round (revised11-eco2) releases both nets of
   each pair (``ECO_REROUTE``, eleven nets) and routes them again with the rest held; its router
-  count is again 0 (FLW-0085), and its routing check was still running when this was written.
+  count is again 0 (FLW-0085), but sign-off's routing check on it
+  (build/signoff/revised11-eco2-routing) finds seven corner spacings, again each between a
+  rerouted net (net7195, a 65-pin net, and net16572) and a held one::
+
+     FAIL  routing      5 of 7 items passed, 1358 s
+             fail rules/Corner_Spacing/M2: 1 ...: _18455_ and net7195 at 482.064 15.831 um
+             fail rules/Corner_Spacing/M3: 6 ...: _18415_ and net7195 at 486.927 7.697 um, ...
+
+  So releasing the pairs only moves the markers to the next held neighbours: the held-net route
+  does not keep corner spacing to held wiring, and a round that reroutes more than a few nets in
+  the east column's dense south end needs a route in which the changed nets' neighbours are
+  routed nets too (for example every net inside the changed nets' guide boxes released), or a
+  check of sign-off's rule in the route step itself. That is not done. The deck and the rest of
+  sign-off were not run on revised11-eco2.
 
 The project's own checks on the revised top:
 

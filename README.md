@@ -64,7 +64,7 @@ The revised top (491.616 x 207.036 um, the southern tenth ceded) is revised run 
 netlist and scan order from top run 23, the flow variant of commit `08dfcae`'s patches, routed to
 the end, then its ECO round (revised11-eco: twelve cells sized, seventeen nets rerouted). Its
 figures come from the whole sign-off run on revised11-eco (`signoff/integrator_revised.toml`,
-at commit `3525f5c` on databases built before it) and the project's checks on it
+at commit `2e5e29f` on databases built before it) and the project's checks on it
 (`runs/integrator/revised.rst`, Revised run 11; both outlines side by side in
 `runs/integrator/outlines.txt`).
 
@@ -77,7 +77,7 @@ at commit `3525f5c` on databases built before it) and the project's checks on it
 | data slew | at most 320 ps | electrical check 13 of 13 | as above |
 | pins | north, west, east in place in the chip's frame, south in order | PINS PASS, 865 pins (682 east and 68 west at their base chip positions, 115 south in order, moved north by 23.004 um) | `make check-pins-revised` on revised run 11 against top run 23 |
 | floorplan, scan chains, layers, SLVT share, SRAM lead | as the base | floorplan check PASS (channels at most 12 um, every west and east pin in the base's northern nine tenths); target check PASS: SLVT 1.25%, SRAM lead at SS, TT and FF, 12 chains, 9,501 of 9,501 scan flops | revised run 11 (before its ECO round; the round changes cell sizes only) |
-| routing, DRC, LVS | clean | detailed routing 0 violations (3 h 30 min on 13 threads, 603,648 um); LVS passes; sign-off's routing check and DRC deck both find 6 corner spacings on M2 and M3 in the east column's south end, each between a net that the ECO round rerouted and one that it held (open; a follow-up round, revised11-eco2, reroutes both nets of each pair) | revised run 11, revised11-eco |
+| routing, DRC, LVS | clean | detailed routing 0 violations (3 h 30 min on 13 threads, 603,648 um); LVS passes; sign-off's routing check and DRC deck both find 6 corner spacings on M2 and M3 in the east column's south end, each between a net that the ECO round rerouted and one that it held (open; a follow-up round, revised11-eco2, rerouted both nets of each pair and met seven others) | revised run 11, revised11-eco |
 | static IR drop | 2% top | VDD 1.94% (passes); VSS 2.016% at u_lane_3's supply node, the tool row's model point (pending row `integrator_revised:ir`); own estimate 1.69% top share, 2.68% in all | revised11-eco (whole run, ir run, `make check-ir-revised`) |
 | frozen logic, ports, pin order | as the base's start | frozen check 3 of 3 | revised11-eco |
 | verdict | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks pass; routing and DRC fail on the corner spacings; ir failed before its pending row was in place | revised11-eco, whole sign-off run |
@@ -143,8 +143,9 @@ Open, each with its figure in `signoff/pending` or the run records:
   the project's estimate passes on ecoR1 (`make check-ir`: top share 1.69%, 2.68% in all).
 - The revised outline's sign-off: six corner spacings on M2 and M3 between nets that its ECO
   round rerouted and nets that it held as special wiring, which the router did not count and
-  sign-off's routing check and DRC deck both find; a follow-up round (revised11-eco2) reroutes
-  both nets of each pair, and its routing check is recorded in `runs/integrator/revised.rst`.
+  sign-off's routing check and DRC deck both find; a follow-up round (revised11-eco2) rerouted
+  both nets of each pair and its routing check found seven new corner spacings against the next
+  held neighbours (`runs/integrator/revised.rst`).
   The held-net route's blindness to corner spacing against held nets is listed as a weakness of
   the ECO stage. The revised tree's hold repair inserts 5,304 buffers against the base's 2,299,
   and eight of them sat on each worst AXI read-data path before the ECO round; its setup margin
