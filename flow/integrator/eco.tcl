@@ -266,10 +266,15 @@ if {[env_var_equals ECO_RESIZE auto]} {
       set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
       if {$worst >= $target} break
       set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+      # The path's pins and endpoint are read before any trial, since each trial updates the
+      # timing graph and the path object does not outlive that (revised11-eco3 stopped in an
+      # assertion of the timer where the endpoint was read from it after the trials).
+      set path_pins [[$path_end path] pins]
+      set end_name [get_full_name [[$path_end path] pin]]
       set best {}
       set best_gain 0.1
       set seen {}
-      foreach path_pin [[$path_end path] pins] {
+      foreach path_pin $path_pins {
         if {[$path_pin is_top_level_port]} continue
         if {[get_property $path_pin direction] ne "output"} continue
         set cell [$path_pin instance]
@@ -279,6 +284,11 @@ if {[env_var_equals ECO_RESIZE auto]} {
         set inst [sta::sta_to_db_inst $cell]
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        # Clock cells are left alone: sizing one moves the arrival at a reference register of
+        # the port budgets, which sign-off picks again for itself (revised11-eco sized
+        # clockslew_29389, on the clock path of the worst path's capture register).
+        set out_net [[$inst findITerm [get_property $path_pin lib_pin_name]] getNet]
+        if {$out_net ne "NULL" && [$out_net getSigType] eq "CLOCK"} continue
         set now_master [$master getName]
         foreach larger [eco_larger_masters $master] {
           replace_cell $cell [$larger getName]
@@ -298,8 +308,7 @@ if {[env_var_equals ECO_RESIZE auto]} {
         }
       }
       if {[llength $best] == 0} {
-        utl::info FLW 124 [format "setup %.1f ps at %s: no size change gains 0.1 ps" $worst \
-          [get_full_name [[$path_end path] pin]]]
+        utl::info FLW 124 [format "setup %.1f ps at %s: no size change gains 0.1 ps" $worst $end_name]
         break
       }
       lassign $best cell name from to

@@ -72,6 +72,31 @@ proc eco_drc_markers {file} {
   return $markers
 }
 
+# Markers that name a changed or released net. Held nets that stay ordinary (near nets) carry
+# markers of their own once the router reads their wiring back (revised11-eco4 read 274 at a
+# third of its first pass, none on a changed net), which no pass of this step can mend, since
+# it routes only nets without wires; the splice's check compares the router's markers around
+# the changed nets with those before routing instead. Names are compared without escapes.
+proc eco_own_markers {markers changed released} {
+  set own {}
+  set dropped 0
+  foreach marker $markers {
+    set nets [lindex $marker 5]
+    set keep [expr {[llength $nets] == 0}]
+    foreach name $nets {
+      set plain [string map {\\ {}} $name]
+      if {[dict exists $changed $plain] || [dict exists $released $plain] ||
+          [dict exists $changed $name] || [dict exists $released $name]} {
+        set keep 1
+        break
+      }
+    }
+    if {$keep} { lappend own $marker } else { incr dropped }
+  }
+  utl::info FLW 110 "[llength $own] violations on changed or released nets, $dropped between held nets alone set aside"
+  return $own
+}
+
 # The scratch DEF and the list of released nets, written together for each routing state that
 # the route step keeps.
 proc eco_write_scratch {results changed released} {
@@ -90,6 +115,108 @@ proc eco_write_scratch {results changed released} {
 # Index of the global-routing cell that holds a coordinate, from the grid's lines.
 proc eco_grid_index {lines coordinate} {
   return [expr {max(0, [lsearch -integer -sorted -bisect $lines $coordinate])}]
+}
+
+# Boxes of a net's routing statements, as {{layer ...} x0 y0 x1 y1} in database units: the
+# bounding box of each statement's points, with the layers that it starts on and that its vias
+# reach. A box covers the statement's wiring up to half a wire width and any patch offset.
+proc eco_statement_boxes {statements} {
+  set tech [ord::get_db_tech]
+  set boxes {}
+  foreach statement $statements {
+    lassign $statement layer_name taper tokens
+    set layers [list $layer_name]
+    set xs {}
+    set ys {}
+    set x ""
+    set y ""
+    set next ""
+    foreach token $tokens {
+      if {$next eq "RECT"} {
+        set next ""
+      } elseif {$token eq "RECT"} {
+        set next RECT
+      } elseif {[string index $token 0] eq "("} {
+        lassign [string trim $token "()"] new_x new_y
+        if {$new_x eq "*"} { set new_x $x }
+        if {$new_y eq "*"} { set new_y $y }
+        set x $new_x
+        set y $new_y
+        lappend xs $x
+        lappend ys $y
+      } else {
+        set via [$tech findVia $token]
+        if {$via eq "NULL"} { set via [[ord::get_db_block] findVia $token] }
+        if {$via ne "NULL"} {
+          lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+        }
+      }
+    }
+    if {[llength $xs] == 0} continue
+    lappend boxes [list [lsort -unique $layers] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  }
+  return $boxes
+}
+
+# Markers of drt::check_drc in the areas, each as one line: type, layer, box and nets.
+proc eco_check_markers {areas report} {
+  set markers {}
+  set index 0
+  foreach area $areas {
+    incr index
+    drt::check_drc -box $area -output_file $report.$index
+    set channel [open $report.$index r]
+    set type ""
+    set nets ""
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^violation type: (.*)$} $line -> type]} {
+        set nets ""
+      } elseif {[regexp {^\s*srcs: (.*)$} $line -> nets]} {
+        set nets [lsort [split [string trim $nets]]]
+      } elseif {[regexp {bbox = (.*) on Layer (\S+)} $line -> box layer]} {
+        dict set markers [list $type $layer $box $nets] 1
+      }
+    }
+    close $channel
+  }
+  return [dict keys $markers]
+}
+
+# Areas that the check covers: each changed net's guide box, 1 um wider, merged where they
+# overlap so that check_drc runs once for each cluster.
+proc eco_check_areas {changed} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set areas {}
+  dict for {name guides} $changed {
+    foreach guide $guides {
+      lassign $guide layer_name via_layer_name x0 y0 x1 y1
+      dict set areas [list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]] 1
+    }
+  }
+  set areas [dict keys $areas]
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach area $areas {
+      set joined 0
+      for {set i 0} {$i < [llength $result]} {incr i} {
+        lassign [lindex $result $i] ax0 ay0 ax1 ay1
+        lassign $area bx0 by0 bx1 by1
+        if {$bx0 <= $ax1 && $bx1 >= $ax0 && $by0 <= $ay1 && $by1 >= $ay0} {
+          lset result $i [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] \
+            [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} { lappend result $area }
+    }
+    set areas $result
+  }
+  return $areas
 }
 
 if {$step eq "export"} {
@@ -122,6 +249,23 @@ if {$step eq "export"} {
   if {[llength $open_nets] > 0} {
     utl::error FLW 81 "[llength $open_nets] nets without wires or guides: [lrange $open_nets 0 9]"
   }
+
+  # The router's own check (drt::check_drc) reads some markers in a clean full route that
+  # sign-off does not (45 in a 16 x 35 um box of revised run 11, none of them new), so the
+  # splice compares its markers with these, taken around the changed nets before they are
+  # routed.
+  set channel [open $results/eco_changed_nets.txt r]
+  set changed_guides {}
+  while {[gets $channel line] >= 0} { dict set changed_guides [lindex $line 0] [lindex $line 1] }
+  close $channel
+  set_thread_count $::env(NUM_CORES)
+  set areas [eco_check_areas $changed_guides]
+  set start [clock seconds]
+  set markers [eco_check_markers $areas $::env(REPORTS_DIR)/eco_check_before]
+  set channel [open $results/eco_check_before.txt w]
+  foreach marker $markers { puts $channel $marker }
+  close $channel
+  utl::info FLW 106 "[llength $markers] markers of the router's check in [llength $areas] areas around the changed nets before routing, [expr {[clock seconds] - $start}] s"
   exit
 }
 
@@ -150,9 +294,47 @@ if {$step eq "route"} {
     if {[dict exists $changed [$net getName]]} continue
     dict set routed [$net getName] 1
   }
+  # NEAR NETS
+  # The router checks a changed net's corner spacing against ordinary wiring but not against
+  # special wiring: revised11-eco's held-net route read no violation, and sign-off found six
+  # corner spacings on M2 and M3, each between a rerouted net and a held one. Held nets with a
+  # routing statement within 1 um of a changed net's guides therefore stay ordinary nets with
+  # their wires. The router's first passes (rip-up mode INCR) leave nets with wires alone and
+  # route the changed nets against them with every rule.
+  set all_statements [eco_def_routes $results/eco_unrouted.def $routed]
+  set dbu [$block getDbUnitsPerMicron]
+  set near_areas {}
+  dict for {name guides} $changed {
+    foreach guide $guides {
+      lassign $guide layer_name via_layer_name x0 y0 x1 y1
+      dict set near_areas [list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]] 1
+    }
+  }
+  set near_areas [dict keys $near_areas]
+  set near {}
+  dict for {name statements} $all_statements {
+    set boxes_of_net [eco_statement_boxes $statements]
+    foreach box $boxes_of_net {
+      lassign $box layers sx0 sy0 sx1 sy1
+      foreach area $near_areas {
+        lassign $area ax0 ay0 ax1 ay1
+        if {$sx0 <= $ax1 && $sx1 >= $ax0 && $sy0 <= $ay1 && $sy1 >= $ay0} {
+          dict set near $name $boxes_of_net
+          break
+        }
+      }
+      if {[dict exists $near $name]} break
+    }
+  }
+  foreach name [dict keys $near] {
+    dict unset routed $name
+    dict unset all_statements $name
+  }
+  utl::info FLW 107 "[dict size $near] routed nets near the changed nets stay ordinary nets with their wires"
+
   set start [clock seconds]
   set boxes 0
-  dict for {name statements} [eco_def_routes $results/eco_unrouted.def $routed] {
+  dict for {name statements} $all_statements {
     set net [$block findNet $name]
     set swire [odb::dbSWire_create $net ROUTED]
     foreach statement $statements {
@@ -246,7 +428,7 @@ if {$step eq "route"} {
   set report $::env(REPORTS_DIR)/eco_route_drc
   set start [clock seconds]
   detailed_route -output_drc $report.rpt -droute_end_iter 2 -verbose 1 {*}$route_args
-  set markers [eco_drc_markers $report.rpt]
+  set markers [eco_own_markers [eco_drc_markers $report.rpt] $changed {}]
   utl::info FLW 85 "changed nets routed in [expr {[clock seconds] - $start}] s, [llength $markers] violations"
   eco_write_scratch $results $changed {}
   set remaining [llength $markers]
@@ -374,6 +556,27 @@ if {$step eq "route"} {
     dict for {name value} $named {
       set net [$block findNet $name]
       if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      # A near net, which has no guides, is released: guides over its statements' boxes,
+      # widened to whole global-routing cells and by one cell more on each side.
+      if {[dict exists $near $name] && ![dict exists $released $name]} {
+        set guides {}
+        foreach box [dict get $near $name] {
+          lassign $box layer_names bx0 by0 bx1 by1
+          set column0 [expr {max(0, [eco_grid_index $grid_x $bx0] - 1)}]
+          set row0 [expr {max(0, [eco_grid_index $grid_y $by0] - 1)}]
+          set column1 [expr {min([llength $grid_x] - 1, [eco_grid_index $grid_x $bx1] + 2)}]
+          set row1 [expr {min([llength $grid_y] - 1, [eco_grid_index $grid_y $by1] + 2)}]
+          foreach layer_name $layer_names {
+            set layer [$tech findLayer $layer_name]
+            if {[$layer getRoutingLevel] == 0} continue
+            set level [expr {min([$layer getRoutingLevel] + 1, $top_level)}]
+            dict set guides [list $layer_name [[$tech findRoutingLayer $level] getName] \
+              [lindex $grid_x $column0] [lindex $grid_y $row0] [lindex $grid_x $column1] [lindex $grid_y $row1]] 1
+          }
+        }
+        dict set released $name [dict keys $guides]
+        dict unset near $name
+      }
       odb::dbWire_destroy [$net getWire]
       incr unrouted
     }
@@ -411,7 +614,7 @@ if {$step eq "route"} {
     drt::step_dr 7 0 8 $cost $marker_cost [expr {2 * $cost}] 0.95 3 1
     drt::step_end
     set previous [llength $markers]
-    set markers [eco_drc_markers $report.rpt]
+    set markers [eco_own_markers [eco_drc_markers $report.rpt] $changed $released]
     utl::info FLW 102 "release round $round routed in [expr {[clock seconds] - $start}] s, [llength $markers] violations"
 
     # A round that does not lower the count is dropped, and the files keep the state before it.
@@ -551,6 +754,27 @@ if {$mismatches > 0 || $changed_mismatches > 0} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
 
+# ROUTER'S CHECK
+# Around the changed nets, every marker of the router's check that was not there before routing
+# stops the round (the export step took those, also without fill).
+set before {}
+set channel [open $results/eco_check_before.txt r]
+while {[gets $channel line] >= 0} { dict set before $line 1 }
+close $channel
+set_thread_count $::env(NUM_CORES)
+set areas [eco_check_areas [dict filter $changed script {name guides} {expr {[llength $guides] > 0}}]]
+set start [clock seconds]
+set new_markers {}
+foreach marker [eco_check_markers $areas $::env(REPORTS_DIR)/eco_check_after] {
+  if {![dict exists $before $marker]} { lappend new_markers $marker }
+}
+set channel [open $::env(REPORTS_DIR)/eco_check_new.txt w]
+foreach marker $new_markers { puts $channel $marker }
+close $channel
+utl::info FLW 108 "[llength $new_markers] new markers of the router's check in [llength $areas] areas, [expr {[clock seconds] - $start}] s"
+if {[llength $new_markers] > 0} {
+  utl::error FLW 109 "the router's check finds [llength $new_markers] new markers around the changed nets: [lrange $new_markers 0 4]"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 read_sdc $::env(LEVEL_SDC)
