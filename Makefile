@@ -104,8 +104,11 @@ test-fourstate-bad:
 # ECO ROUND
 # The top's last violations are fixed on its routed database by one scripted round: each driver
 # over the slew limit gets a larger drive strength (ECO_RESIZE=auto), cells on the worst path are
-# sized while the worst setup slack in the flow's view is under ECO_SETUP_SLACK ps, and only
-# their nets are routed again while every other net is held as it was routed (ECO_ROUTE=held).
+# sized while the worst setup slack in the flow's view is under ECO_SETUP_SLACK ps (clock cells
+# are left alone), and only their nets are routed again while every other net keeps its wiring
+# (ECO_ROUTE=held): nets within 1 um of the changed nets' guides as ordinary wiring, so that the
+# router checks every rule against them, the rest as special wiring. The round stops on any new
+# marker of the router's check around the changed nets.
 # A round with nothing to change writes the routed database as it stands. Sign-off and the
 # hand-off read the round's database. On run 23 the round (ecoA3) resized two inverters.
 ECO_VARIANT ?= eco

@@ -473,7 +473,9 @@ if {![info exists ::env(ECO_RESIZE)]} {
 # held-net route checks a changed net against the held nets as special wiring, and sign-off's
 # routing check found corner spacings on M2 and M3 between six such pairs on revised run 11's
 # round (revised11-eco). Releasing both nets of each pair (revised11-eco2) only moved the markers
-# to the next held neighbours, so this serves probes, not a fix.
+# to the next held neighbours, so this serves probes, not a fix. The route step now keeps the
+# nets near the changed ones as ordinary wiring (eco_route.tcl, near nets), which the revised
+# round revised11-eco4 needed to pass sign-off's routing check.
 if {[info exists ::env(ECO_REROUTE)]} {
   foreach name $::env(ECO_REROUTE) {
     set net [[ord::get_db_block] findNet $name]

@@ -421,13 +421,21 @@ if {$step eq "route"} {
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   set_thread_count $::env(NUM_CORES)
 
-  # The first call stops after the three passes that rework every window. The router's later
-  # passes take windows around the guides of the nets in a violation, and on test variant
-  # ecoS0 the first of them went from 5.9 to 16.8 GB, probably because the round's guides
+  # Three passes that rework every window, each in rip-up mode INCR (3), which routes only the
+  # nets without wires and leaves every wired net as it is. The router's own schedule ran its
+  # second and third passes in a mode that rips up wired nets at violations: on revised11-eco4
+  # it rerouted 53 near nets in the scratch session, whose new wiring the splice does not take,
+  # and on base round ecoA4 it stopped on a near net's pin without an access point (DRT-1231).
+  # Its later passes take windows around the guides of the nets in a violation, and on test
+  # variant ecoS0 the first of them went from 5.9 to 16.8 GB, probably because the round's guides
   # cover each net's box on every layer.
   set report $::env(REPORTS_DIR)/eco_route_drc
   set start [clock seconds]
-  detailed_route -output_drc $report.rpt -droute_end_iter 2 -verbose 1 {*}$route_args
+  detailed_route -single_step_dr -output_drc $report.rpt -verbose 1 {*}$route_args
+  foreach {offset maze_end marker_cost decay} {0 3 0 1.0 -2 8 32 0.95 -5 8 32 0.95} {
+    drt::step_dr 7 $offset $maze_end 8 $marker_cost 16 $decay 3 1
+  }
+  drt::step_end
   set markers [eco_own_markers [eco_drc_markers $report.rpt] $changed {}]
   utl::info FLW 85 "changed nets routed in [expr {[clock seconds] - $start}] s, [llength $markers] violations"
   eco_write_scratch $results $changed {}

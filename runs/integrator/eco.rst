@@ -506,15 +506,107 @@ A first attempt at ecoA1 passed ``ECO_ROUTE`` as a make variable, which scripts/
 read, stopped before routing and was run again; the stage now clears an earlier round's
 databases in its folder before it starts.
 
+Near nets and the router's check
+--------------------------------
+
+The held-net route left six corner spacings on revised run 11's round (revised11-eco, 17 nets),
+each between a net that it rerouted and one that it held as special wiring, which the router did
+not count and sign-off's routing check and DRC deck found (runs/integrator/revised.rst). The
+router's own checker (drt::check_drc) was run on two finished databases in the same box of the
+east column's south end (x 475 to 491.6 um, y 0 to 35 um, 2 threads, about 80 s each, in
+build/s8/cdrc):
+
+==========================================  =======  ==============  ===========
+database                                    markers  corner spacing  other kinds
+==========================================  =======  ==============  ===========
+revised run 11, full route (sign-off: 0)    45       9               36
+revised11-eco2 (sign-off: 7 corner sp.)     52       16              36
+==========================================  =======  ==============  ===========
+
+The seven markers that revised11-eco2 adds are the seven corner spacings of its sign-off
+routing check, net for net. The 45 others stand in a full route that the router ended with no
+violation and sign-off passes, so the checker reads more than sign-off does, but what it adds
+after a round is what sign-off finds. Between ordinary nets the router keeps corner spacing (full
+routes end clean in sign-off); against special wiring it did not.
+
+The route step now changes in two ways (commit ``bd82d44``):
+
+- Near nets. Every held net with a routing statement within 1 um of a changed net's guides
+  stays an ordinary net with its wires (FLW-0107); the rest become special as before. The
+  router's first passes run in rip-up mode INCR, which leaves nets with wires alone, so the
+  changed nets are routed against their neighbours with every rule and no neighbour moves. A
+  near net named in a violation during a release round gets guides over its statements' boxes
+  and is released like a held one.
+- Violations that name only held nets are set aside (FLW-0110). Once its wiring is read back
+  the router counts markers between near nets that no pass of this step can mend, since it
+  routes only nets without wires (revised11-eco4: 627 after the first pass, 507 after the
+  second, none naming a changed net).
+- The router's check around the changed nets (their guide boxes, 1 um wider, merged) runs in
+  the export step on the unrouted round (FLW-0106) and again in the splice before fill; any
+  marker that was not there before stops the round (FLW-0108, FLW-0109).
+
+Round revised11-eco4 routed revised11-eco's round database and guides again with the new step
+(export, route and splice on 12 threads, in build/integrator/results/.../revised11-eco4)::
+
+   [INFO FLW-0106] 42 markers of the router's check in 2 areas around the changed nets before routing, 72 s
+   [INFO FLW-0107] 4108 routed nets near the changed nets stay ordinary nets with their wires
+   [INFO FLW-0083] 34090 nets held as special wiring, 781747 shapes, 26 s
+   [INFO FLW-0110] 0 violations on changed or released nets, 507 between held nets alone set aside
+   [INFO FLW-0085] changed nets routed in 2340 s, 0 violations
+   [INFO FLW-0091] 38237 held nets compared, 0 differ
+   [INFO FLW-0092] 17 changed nets compared, 0 differ
+   [INFO FLW-0108] 0 new markers of the router's check in 2 areas, 22 s
+
+==========================  ==========================  ==========================
+route step, 12 threads      revised11-eco (held only)   revised11-eco4 (near nets)
+==========================  ==========================  ==========================
+pass 0                      1 min 56 s, 21 violations   17 min 11 s, 627 (14.5 GB)
+pass 1                      2 min 28 s, 0               16 min 12 s, 507 (14.9 GB)
+pass 2                      (none left)                 4 min 59 s, 507
+route step (FLW-0085)       285 s                       2,340 s
+==========================  ==========================  ==========================
+
+Sign-off's routing check on revised11-eco4's 6_1_fill.odb passes, 6 of 6 items, wire length
+603,640 um (build/signoff/revised11-eco4-routing, 815 s), where revised11-eco failed on the six
+corner spacings. The near nets cost the route step time: the passes rework every window with
+4,108 ordinary nets in place of special wiring.
+
+The splice's check was seen to fail on a bad input, revised11-eco2's round (its scratch DEF from
+the held-net route that left seven corner spacings), by the export and splice steps alone in
+the variant revised11-eco2-check (2 threads)::
+
+   [INFO FLW-0106] 63 markers of the router's check in 1 areas around the changed nets before routing, 77 s
+   [INFO FLW-0089] 11 of 11 changed nets spliced
+   [INFO FLW-0108] 7 new markers of the router's check in 1 areas, 85 s
+   [ERROR FLW-0109] the router's check finds 7 new markers around the changed nets: {{Corner Spacing} M2
+     {(482.0630, 15.8220) - (482.0660, 15.8400)} {net:_18455_ net:net7195}} ...
+
+The seven are the seven corner spacings of revised11-eco2's sign-off routing check.
+
+A plain route of the round instead (no held nets, the router's own schedule on the round's
+database, variant revised11-eco3, 12 threads) was stopped at 70% of its first pass after
+37 min 24 s with 767 violations and 20.2 GB of memory: its rip-up mode INCR still reworks every
+window with every net, so its three INCR passes would take about as long as the full route's
+first pass each.
+
+revised11-eco3 was also the first round with the setup step skipping clock cells. Its first
+attempt stopped in an assertion of the timer (a table index out of range) after its last size
+change, where the step's closing message read the endpoint from a path object after the trials
+had updated the timing graph; the step now reads the path's pins and endpoint before its trials.
+Without the clock buffer the round sized thirteen cells (the ten hold buffers and the input
+buffer of revised11-eco, an inverter _23725_ and the hold buffer hold9492) and stopped at +2.4 ps
+in its own view (FLW-0124), 18 nets to reroute.
+
 What was not checked
 --------------------
 
-- The held-net route does not keep corner spacing to held wiring: on revised run 11 the round
-  that rerouted 17 nets left six corner spacings on M2 and M3 that sign-off's routing check and
-  DRC deck found and the router did not count, and rerouting both nets of each pair left seven
-  others (runs/integrator/revised.rst). The rounds of two and four nets on run 23 passed the
-  routing check (ecoR1 whole, ecoA3 layout group).
-- The setup step may size clock cells (clockslew_29389 on the revised round).
+- The held-net route did not keep corner spacing to held wiring (revised11-eco, six corner
+  spacings; revised11-eco2, seven). With near nets (above) revised11-eco4 passes sign-off's
+  routing check. The near-net reach of 1 um around the guides was not varied, and the markers
+  that the route step sets aside are judged only by the router's check around the changed nets
+  and by sign-off.
+- The setup step sized a clock cell on the revised round (clockslew_29389); it now skips cells
+  that drive a clock net.
 
 - Of the repair rounds on run 14 none finished its routing. On run 23 the swap rounds and the
   two-net resize round ecoR1 wrote routed databases; no round of hundreds of nets has. The first passes' counts follow from the nets
