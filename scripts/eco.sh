@@ -37,8 +37,9 @@ cp -a "$root/build/$level/objects/asap7/$level/$source_variant/." "$root/build/$
 "$root/flow/run.sh" "$level" run FLOW_VARIANT="$variant" RUN_SCRIPT="$root/flow/$level/eco.tcl" \
   RUN_LOG_NAME_STEM=6_0_eco "$@"
 # With ECO_ROUTE=held the round stops before routing, and the changed nets are routed in a
-# scratch session that holds every other net as special wiring and releases the held nets at
-# the router's violations. The route step stops eco.sh while violations remain. It is not the
+# scratch session that keeps the nets near them as ordinary wiring, holds every other net as
+# special wiring and releases held nets at the router's violations; the splice stops on any new
+# marker of the router's check around the changed nets. The route step stops eco.sh while violations remain. It is not the
 # default: it serves rounds that change a few nets (the resize rounds ecoR1 and ecoA1 on run 23),
 # and round ecoS2, a repair round, was stopped in the router's first pass at 13.5 GB of memory
 # (ECO record, Releasing held nets at the violations). make integrator-eco sets it.
