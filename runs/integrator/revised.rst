@@ -384,6 +384,69 @@ It fails two checks::
   check of sign-off's rule in the route step itself. That is not done. The deck and the rest of
   sign-off were not run on revised11-eco2.
 
+Revised run 11 with the near-net route: revised11-eco4
+------------------------------------------------------
+
+The ECO route step now keeps every held net within 1 um of a changed net's guides as an ordinary
+net with its wires and checks the router's markers around the changed nets before and after
+(runs/integrator/eco.rst, Near nets and the router's check). Round revised11-eco4 is
+revised11-eco's round database and guides (the same twelve cells and seventeen nets) routed
+again by that step on 12 threads, then the flow's final report and GDS (2 threads)::
+
+   [INFO FLW-0106] 42 markers of the router's check in 2 areas around the changed nets before routing, 72 s
+   [INFO FLW-0107] 4108 routed nets near the changed nets stay ordinary nets with their wires
+   [INFO FLW-0110] 0 violations on changed or released nets, 507 between held nets alone set aside
+   [INFO FLW-0085] changed nets routed in 2340 s, 0 violations
+   [INFO FLW-0091] 38237 held nets compared, 0 differ
+   [INFO FLW-0108] 0 new markers of the router's check in 2 areas, 22 s
+
+Its route ran the router's own schedule, whose second and third passes may rip up wired nets at
+violations: 53 of the near nets' wiring in the scratch DEF differs from the round's, and the
+splice keeps the round's wiring for them (FLW-0091 compares every held net with the round's
+DEF). The changed nets were thus routed against neighbours that the final database does not
+have in 53 places; the router's check around the changed nets and sign-off's routing check and
+DRC deck read no new marker, so the database stands on those checks. The step now runs all three
+passes in rip-up mode INCR (commit ``12e3496``), which routes only nets without wires; that
+version has not run on a revised round.
+
+The whole sign-off run on it (``signoff run signoff/integrator_revised.toml -j 9 --record -D
+base=.../r23 -D results=.../revised11-eco4``, build/signoff/revised11-eco4-full, at commit
+``2092201``) ends::
+
+   PASS  routing      6 of 6 items passed, 1534 s
+   OPEN  ir           1 of 2 items passed, 1751 s
+           fail drop/VSS: 2.0163 % (at most 2), 14.1 mV at u_lane_3 (349.794, 70.841) [open: tool: ...]
+   PASS  lvs          7 of 7 items passed, 2097 s
+   PASS  drc          3 of 3 items passed, 5475 s
+           note: the deck ran on 210 of the die's 1050 windows; --seed draws others
+   SIGNOFF OPEN integrator_revised (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+=====================================  =========================  =========================
+sign-off item                          revised11-eco (held)       revised11-eco4 (near nets)
+=====================================  =========================  =========================
+setup at SS / TT / FF (ps)             +1.1 / +102.3 / +146.0     +0.7 / +102.2 / +146.1
+hold at FF / TT / SS (ps)              +8.16 / +19.3 / +25.45     +8.38 / +19.1 / +25.2
+port-register skew SS / TT / FF (ps)   23.1 / 17.1 / 13.4         23.1 / 17.1 / 13.4
+clock slew at TT                       29.2 ps                    29.2 ps
+data slew, worst at SS                 308.2 ps (place6973/A)     308.2 ps (place6973/A)
+routing                                fail: 6 corner spacings    pass, 0 violations, 603,640 um
+DRC deck                               fail                       pass (210 of 1,050 windows)
+IR drop VDD / VSS                      1.94% / 2.0163%            1.94% / 2.0163% (tool row)
+power at TT                            250.4 mW                   250.4 mW
+verdict                                SIGNOFF FAIL (27 pass)     SIGNOFF OPEN (29 pass, ir open)
+=====================================  =========================  =========================
+
+Every check passes but the IR tool row, whose model point reads as on revised11-eco, so the
+revised outline is not signed off. The run is recorded in runs/signoff.csv (integrator_revised
+rows) and replaces revised11-eco's there. The DRC deck samples windows (210 of 1,050 on this
+die); a run with another --seed was not made.
+
+Make's revised round with the final step (the setup step leaving clock cells alone, the INCR
+passes) sizes thirteen cells and reroutes eighteen nets (revised11-eco3's round; see
+runs/integrator/eco.rst). Its route (revised11-eco5) was started with the router's own schedule,
+7,763 near nets, and stopped in its first pass when that schedule's rip-ups were found; it has
+no routed database, so make's revised output as of this commit is not signed off.
+
 The project's own checks on the revised top:
 
 - Pin comparison (``make check-pins-revised`` on revised run 11 against top run 23): ``PINS PASS

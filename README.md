@@ -62,25 +62,27 @@ ECO round (ecoR1, at commit `23e538f`), which resized one inverter and rerouted 
 
 The revised top (491.616 x 207.036 um, the southern tenth ceded) is revised run 11: the base's
 netlist and scan order from top run 23, the flow variant of commit `08dfcae`'s patches, routed to
-the end, then its ECO round (revised11-eco: twelve cells sized, seventeen nets rerouted). Its
-figures come from the whole sign-off run on revised11-eco (`signoff/integrator_revised.toml`,
-at commit `2e5e29f` on databases built before it) and the project's checks on it
-(`runs/integrator/revised.rst`, Revised run 11; both outlines side by side in
-`runs/integrator/outlines.txt`).
+the end, then its ECO round (twelve cells sized, seventeen nets rerouted), routed again with the
+near-net route step (revised11-eco4). Its figures come from the whole sign-off run on
+revised11-eco4 (`signoff/integrator_revised.toml`, at commit `2092201` on databases built
+before it) and the project's checks on revised run 11 and its first ECO database revised11-eco,
+which has the same cells (`runs/integrator/revised.rst`, Revised run 11 and Revised run 11 with
+the near-net route; both outlines side by side in `runs/integrator/outlines.txt`).
 
 | target | specification | revised outline | run |
 |---|---|---|---|
-| setup | slack at least 0 | +1.1 ps at SS, +102.3 ps at TT, +146.0 ps at FF (before the ECO round: -21.7 ps at SS on 8 AXI read-data paths) | revised11-eco, whole sign-off run |
-| hold | slack at least 0 | +8.16 ps at FF, +19.3 ps at TT, +25.45 ps at SS | as above |
+| setup | slack at least 0 | +0.7 ps at SS, +102.2 ps at TT, +146.1 ps at FF (before the ECO round: -21.7 ps at SS on 8 AXI read-data paths) | revised11-eco4, whole sign-off run |
+| hold | slack at least 0 | +8.38 ps at FF, +19.1 ps at TT, +25.2 ps at SS | as above |
 | port-register clock arrival | within 47.15 ps of the mean | 23.1 / 17.1 / 13.4 ps at SS / TT / FF | as above |
 | clock slew at TT | at most 60 ps | 29.2 ps, clocks check 16 of 16 | as above |
-| data slew | at most 320 ps | electrical check 13 of 13 | as above |
+| data slew | at most 320 ps | worst 308.2 ps at SS, electrical check 13 of 13 | as above |
 | pins | north, west, east in place in the chip's frame, south in order | PINS PASS, 865 pins (682 east and 68 west at their base chip positions, 115 south in order, moved north by 23.004 um) | `make check-pins-revised` on revised run 11 against top run 23 |
 | floorplan, scan chains, layers, SLVT share, SRAM lead | as the base | floorplan check PASS (channels at most 12 um, every west and east pin in the base's northern nine tenths); target check PASS: SLVT 1.25%, SRAM lead at SS, TT and FF, 12 chains, 9,501 of 9,501 scan flops | revised run 11 (before its ECO round; the round changes cell sizes only) |
-| routing, DRC, LVS | clean | detailed routing 0 violations (3 h 30 min on 13 threads, 603,648 um); LVS passes; sign-off's routing check and DRC deck both find 6 corner spacings on M2 and M3 in the east column's south end, each between a net that the ECO round rerouted and one that it held (open; a follow-up round, revised11-eco2, rerouted both nets of each pair and met seven others) | revised run 11, revised11-eco |
-| static IR drop | 2% top | VDD 1.94% (passes); VSS 2.016% at u_lane_3's supply node, the tool row's model point (pending row `integrator_revised:ir`); own estimate 1.69% top share, 2.68% in all | revised11-eco (whole run, ir run, `make check-ir-revised`) |
-| frozen logic, ports, pin order | as the base's start | frozen check 3 of 3 | revised11-eco |
-| verdict | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks pass; routing and DRC fail on the corner spacings; ir failed before its pending row was in place | revised11-eco, whole sign-off run |
+| routing, DRC, LVS | clean | detailed routing 0 violations (3 h 30 min on 13 threads, 603,648 um); after the ECO round routed with the near-net step: routing check 0 violations (603,640 um), DRC deck passes (210 of 1,050 windows, as the command samples them), LVS passes. The first ECO database (revised11-eco, held-net route) failed both on six corner spacings | revised run 11, revised11-eco4 |
+| static IR drop | 2% top | VDD 1.94% (passes); VSS 2.016% at u_lane_3's supply node, the tool row's model point (pending row `integrator_revised:ir`); own estimate 1.69% top share, 2.68% in all | revised11-eco4 (whole run), revised11-eco (`make check-ir-revised`) |
+| frozen logic, ports, pin order | as the base's start | frozen check 3 of 3 | revised11-eco4 |
+| power at TT | reported | 250.4 mW | revised11-eco4 |
+| verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`: 29 checks pass; the one open check is IR drop, a tool row | revised11-eco4, whole sign-off run |
 
 ## Status
 
@@ -89,11 +91,12 @@ The lane and the front end are signed off: a whole `signoff run` on each, record
 final. The base outline's top, run 23 with the ECO round ecoR1, ends its whole sign-off run in
 `SIGNOFF OPEN` (28 checks pass; the one open check is IR drop, a tool row), recorded in
 `runs/signoff.csv`; it is not signed off. The revised outline's top, revised run 11 with its ECO
-round, is routed and its whole sign-off run ends in `SIGNOFF FAIL` (27 checks pass; routing and
-DRC fail on six corner spacings that the ECO round's reroute left, and IR on the tool row's model
-point), also recorded in `runs/signoff.csv`; it is not signed off either, so the block is not.
-Both runs were made on databases built before the commits that record them, not by one `make
-signoff` on a clean checkout, and release 1.0 has not been made.
+round routed by the near-net step (revised11-eco4), ends its whole sign-off run in `SIGNOFF
+OPEN` as well (29 checks pass; the one open check is IR drop, the same tool row), also recorded
+in `runs/signoff.csv`; it is not signed off either, so the block is not. Both runs were made on
+databases built before the commits that record them, not by one `make signoff` on a clean
+checkout; make's ECO round at this commit (clock cells left alone, three INCR passes) has not
+produced either outline's recorded database, and release 1.0 has not been made.
 
 Closed at this commit:
 
@@ -116,9 +119,15 @@ Closed at this commit:
   and hand-off read its database. On run 23 the slew step alone (ecoA1) gave ecoR1's DEF,
   netlist and SPEF line for line, and with the setup step (ecoA3) sign-off's timing group reads
   setup +8.8 ps at SS and hold +3.48 ps at FF (`runs/integrator/eco.rst`, The round in make).
+- The ECO route keeps corner spacing: the held-net route did not check it against held wiring,
+  so nets within 1 um of the changed nets' guides now stay ordinary wiring, and the splice stops
+  on any marker of the router's own check around the changed nets that was not there before
+  routing (seen to fail on revised11-eco2's seven corner spacings). revised11-eco4, the revised
+  round routed that way, passes sign-off's routing check and DRC deck where revised11-eco failed
+  on six corner spacings (`runs/integrator/eco.rst`, Near nets and the router's check).
 - The revised top routed to the end with no router violation (3 h 30 min of detailed routing on
-  13 threads), its ECO round taking setup from -21.7 ps to +1.1 ps at SS, and every timing,
-  clock, electrical, frozen, function and LVS check of its sign-off passing; its pin comparison,
+  13 threads), its ECO round taking setup from -21.7 ps to +0.7 ps at SS, and every check of its
+  whole sign-off run passing but the IR tool row (revised11-eco4); its pin comparison,
   floorplan check, target check, scan shift and IR estimate pass, and both outlines' hand-off
   views are built (`build/handoff/`, not committed). `runs/integrator/outlines.txt` compares the
   two outlines (timing by corner and mode, each interface's worst port, port-register skew, IR by
@@ -141,16 +150,16 @@ Open, each with its figure in `signoff/pending` or the run records:
 - The IR row stays a tool row: the ir check, tried again on run 23 and ecoR1, still draws each
   partition's current at the midpoints of its supply pins (2.14% and 2.02% at the lanes' nodes);
   the project's estimate passes on ecoR1 (`make check-ir`: top share 1.69%, 2.68% in all).
-- The revised outline's sign-off: six corner spacings on M2 and M3 between nets that its ECO
-  round rerouted and nets that it held as special wiring, which the router did not count and
-  sign-off's routing check and DRC deck both find; a follow-up round (revised11-eco2) rerouted
-  both nets of each pair and its routing check found seven new corner spacings against the next
-  held neighbours (`runs/integrator/revised.rst`).
-  The held-net route's blindness to corner spacing against held nets is listed as a weakness of
-  the ECO stage. The revised tree's hold repair inserts 5,304 buffers against the base's 2,299,
-  and eight of them sat on each worst AXI read-data path before the ECO round; its setup margin
-  after the round is +1.1 ps. The ECO round's setup step also sized one clock buffer of the
-  clock slew step (clockslew_29389); it should leave clock cells alone.
+- Make's ECO round at this commit has not been run to a routed database on either outline. Its
+  setup step now leaves clock cells alone (on the revised top it then sizes thirteen cells and
+  reroutes eighteen nets, round revised11-eco3, where the recorded revised11-eco4 sized
+  clockslew_29389 too), and its route runs three passes in rip-up mode INCR. The router's own
+  schedule, which revised11-eco4 used, ripped up 53 near nets in the scratch session (the splice
+  keeps their original wiring; the checks above read no new marker) and stopped on base round
+  ecoA4 with a pin without access point (DRT-1231). The INCR passes cost time: the near nets make
+  each pass rework every window with ordinary wiring (17 min a pass on 12 threads for 4,108 near
+  nets against 2 min held). The revised tree's hold repair inserts 5,304 buffers against the
+  base's 2,299, and its setup margin after the round is +0.7 ps.
 - Flat timing misses setup at SS in the function mode on the revised top too: -14.6 ps on 42
   paths from the AXI read-data ports, against the check's own mean; sign-off passes them.
 - The frame rate needs a memory that accepts about 104 reads on one ID at latency 400, keeps its
@@ -173,7 +182,7 @@ KLayout, and Python 3 with NumPy. `.ci/run` installs the few Debian packages it 
 | `make lane-place`, `make frontend-place`, `make integrator-place` | the flow of one level up to a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `final`) |
 | `make views` | abstract views of each level (LEF, and Liberty one corner a session) |
 | `make signoff` | every level and both outlines of the top rebuilt to GDS, each top through its ECO round, then the whole sign-off of each, recorded in `runs/signoff.csv`, and the project's own checks |
-| `make integrator-eco` | the ECO round on the base's routed top: drivers over the slew limit resized, their nets routed again with every other net held |
+| `make integrator-eco` | the ECO round on the base's routed top: drivers over the slew limit and cells on the worst setup path resized, their nets routed again with every other net kept (near ones as ordinary wiring), and the router's check around them |
 | `make integrator-revised-final`, `make integrator-revised-eco` | the revised outline's flow variant (patches in `eco/revised/`) from the base's netlist and scan order, and its ECO round |
 | `make integrator-handoff`, `make integrator-revised-handoff` | the hand-off views of each outline under `build/handoff/` |
 | `make channel-use`, `make channel-use-revised` | signal wire by layer in the channels and the east column of each outline's final top |
