@@ -108,7 +108,11 @@ test-fourstate-bad:
 # are left alone), and only their nets are routed again while every other net keeps its wiring
 # (ECO_ROUTE=held): nets within 1 um of the changed nets' guides as ordinary wiring, so that the
 # router checks every rule against them, the rest as special wiring. The round stops on any new
-# marker of the router's check around the changed nets.
+# marker of the router's check around the changed nets. The base's round holds every unchanged
+# net as special wiring (ECO_NEAR_REACH=0), as its rounds on run 23 did: with near nets its route
+# stopped on a pin without an access point (DRT-1231, round ecoA4). The revised round keeps the
+# near nets, as revised11-eco4 did.
+ECO_NEAR_REACH_BASE ?= 0
 # A round with nothing to change writes the routed database as it stands. Sign-off and the
 # hand-off read the round's database. On run 23 the round (ecoA3) resized two inverters.
 ECO_VARIANT ?= eco
@@ -117,7 +121,7 @@ eco_results = build/integrator/results/asap7/integrator/$(ECO_VARIANT)
 eco_round = ECO_ROUTE=held ECO_RESIZE=auto ECO_SETUP_SLACK=$(ECO_SETUP_SLACK) scripts/eco.sh integrator
 .PHONY: integrator-eco
 integrator-eco: integrator-final
-	$(eco_round) base $(ECO_VARIANT) NUM_CORES=$(JOBS)
+	ECO_NEAR_REACH=$(ECO_NEAR_REACH_BASE) $(eco_round) base $(ECO_VARIANT) NUM_CORES=$(JOBS)
 
 # SIGN-OFF
 # Every level is rebuilt to GDS first, the partitions ahead of the top, whose ECO round comes

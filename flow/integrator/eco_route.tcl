@@ -301,16 +301,19 @@ if {$step eq "route"} {
   # routing statement within 1 um of a changed net's guides therefore stay ordinary nets with
   # their wires. The router's first passes (rip-up mode INCR) leave nets with wires alone and
   # route the changed nets against them with every rule.
+  # ECO_NEAR_REACH (um, default 1) sets the reach; 0 holds every unchanged net as special
+  # wiring, as the rounds on run 23 did (base round ecoA4 stopped on DRT-1231 with near nets).
   set all_statements [eco_def_routes $results/eco_unrouted.def $routed]
   set dbu [$block getDbUnitsPerMicron]
+  set near_reach [expr {round([expr {[info exists ::env(ECO_NEAR_REACH)] ? $::env(ECO_NEAR_REACH) : 1.0}] * $dbu)}]
   set near_areas {}
   dict for {name guides} $changed {
     foreach guide $guides {
       lassign $guide layer_name via_layer_name x0 y0 x1 y1
-      dict set near_areas [list [expr {$x0 - $dbu}] [expr {$y0 - $dbu}] [expr {$x1 + $dbu}] [expr {$y1 + $dbu}]] 1
+      dict set near_areas [list [expr {$x0 - $near_reach}] [expr {$y0 - $near_reach}] [expr {$x1 + $near_reach}] [expr {$y1 + $near_reach}]] 1
     }
   }
-  set near_areas [dict keys $near_areas]
+  set near_areas [expr {$near_reach > 0 ? [dict keys $near_areas] : {}}]
   set near {}
   dict for {name statements} $all_statements {
     set boxes_of_net [eco_statement_boxes $statements]
@@ -421,21 +424,18 @@ if {$step eq "route"} {
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   set_thread_count $::env(NUM_CORES)
 
-  # Three passes that rework every window, each in rip-up mode INCR (3), which routes only the
-  # nets without wires and leaves every wired net as it is. The router's own schedule ran its
-  # second and third passes in a mode that rips up wired nets at violations: on revised11-eco4
-  # it rerouted 53 near nets in the scratch session, whose new wiring the splice does not take,
-  # and on base round ecoA4 it stopped on a near net's pin without an access point (DRT-1231).
-  # Its later passes take windows around the guides of the nets in a violation, and on test
-  # variant ecoS0 the first of them went from 5.9 to 16.8 GB, probably because the round's guides
-  # cover each net's box on every layer.
+  # The first call stops after the three passes that rework every window. The router's later
+  # passes take windows around the guides of the nets in a violation, and on test variant
+  # ecoS0 the first of them went from 5.9 to 16.8 GB, probably because the round's guides
+  # cover each net's box on every layer. With near nets the second and third passes may rip up
+  # wired nets at violations: on revised11-eco4 53 near nets' wiring in the scratch DEF differs
+  # from the round's, and the splice keeps the round's wiring for them, so only the router's
+  # check after the splice and sign-off judge the changed nets against it. Three passes all in
+  # rip-up mode INCR were tried on base round ecoA4 and stopped, as the router's schedule did,
+  # in the third pass on a near net's pin without an access point (DRT-1231).
   set report $::env(REPORTS_DIR)/eco_route_drc
   set start [clock seconds]
-  detailed_route -single_step_dr -output_drc $report.rpt -verbose 1 {*}$route_args
-  foreach {offset maze_end marker_cost decay} {0 3 0 1.0 -2 8 32 0.95 -5 8 32 0.95} {
-    drt::step_dr 7 $offset $maze_end 8 $marker_cost 16 $decay 3 1
-  }
-  drt::step_end
+  detailed_route -output_drc $report.rpt -droute_end_iter 2 -verbose 1 {*}$route_args
   set markers [eco_own_markers [eco_drc_markers $report.rpt] $changed {}]
   utl::info FLW 85 "changed nets routed in [expr {[clock seconds] - $start}] s, [llength $markers] violations"
   eco_write_scratch $results $changed {}
