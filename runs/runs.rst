@@ -129,7 +129,9 @@ layout and deck groups on its GDS (setup at SS, hold at FF, the routing check's 
 ecoR1 row the whole sign-off run after the ECO round that resized one inverter and rerouted its
 two nets (SIGNOFF OPEN on the IR tool row alone). The ecoA3 row is sign-off's timing group after
 the round of make integrator-eco with its setup step, which resized two inverters
-(runs/integrator/eco.rst, The round in make). Revised 11 is the revised outline on run 23's
+(runs/integrator/eco.rst, The round in make); make's base round at the current commit (ecoA4)
+gives ecoA3's DEF, netlist and SPEF line for line (runs/integrator/eco.rst, Near nets and the
+router's check). Revised 11 is the revised outline on run 23's
 netlist and scan order (runs/integrator/revised.rst): its global-route row is the flow's repair
 report, its timing-group row sign-off's timing group on its GDS, and the eco row the whole
 sign-off run after its ECO round (SIGNOFF FAIL; the DRC column gives the routing check's six

@@ -544,6 +544,8 @@ The route step now changes in two ways (commit ``bd82d44``):
 - The router's check around the changed nets (their guide boxes, 1 um wider, merged) runs in
   the export step on the unrouted round (FLW-0106) and again in the splice before fill; any
   marker that was not there before stops the round (FLW-0108, FLW-0109).
+- ``ECO_NEAR_REACH`` (um, default 1) sets the reach, and 0 holds every unchanged net as special
+  wiring as before. make's base round sets 0 (below), the revised round keeps 1.
 
 Round revised11-eco4 routed revised11-eco's round database and guides again with the new step
 (export, route and splice on 12 threads, in build/integrator/results/.../revised11-eco4)::
@@ -589,6 +591,35 @@ database, variant revised11-eco3, 12 threads) was stopped at 70% of its first pa
 window with every net, so its three INCR passes would take about as long as the full route's
 first pass each.
 
+Base round ecoA4 (make's round on run 23: the same two inverters as ecoA3, four nets, 2,785 near
+nets, 3 then 6 threads) stopped in the route step's third pass::
+
+   [INFO FLW-0107] 2785 routed nets near the changed nets stay ordinary nets with their wires
+   [INFO DRT-0199]   Number of violations = 473.    (pass 0; pass 1: 390)
+   [ERROR DRT-1231] Pin u_mover.g_lane\[2\].u_drain.g_slot\[0\].g_word\[3\].value\[51\]$_DFF_P_/D does not have access point
+
+The router's own schedule ripped up wired nets in its second and third passes (53 near nets of
+revised11-eco4 differ in its scratch DEF), so the three passes were run again all in rip-up mode
+INCR (drt::step_dr with rip-up mode 3, commit ``12e3496``); the route stopped on the same pin in
+the third pass (pass 0: 473, pass 1: 390 violations, all on held nets). Whose net that pin is on,
+and why it has no access point, was not found. The step keeps the router's schedule, as
+revised11-eco4 ran it, and the base's round in make sets ``ECO_NEAR_REACH=0``: its four nets are
+then routed against special wiring alone, as in ecoA3, whose routing check passed. That round
+(ecoA4 again, route and splice steps, 6 threads):
+
+::
+
+   [INFO FLW-0107] 0 routed nets near the changed nets stay ordinary nets with their wires
+   [INFO FLW-0083] 34812 nets held as special wiring, 864602 shapes, 20 s
+   [INFO FLW-0085] changed nets routed in 114 s, 0 violations
+   [INFO FLW-0091] 34851 held nets compared, 0 differ
+   [INFO FLW-0092] 4 changed nets compared, 0 differ
+   [INFO FLW-0108] 0 new markers of the router's check in 2 areas, 28 s
+
+Its final DEF, netlist and SPEF equal ecoA3's line for line once the date lines are left out,
+so ecoA3's timing and layout groups (above) stand for make's base round at this commit; the
+whole run on record for the base stays ecoR1's.
+
 revised11-eco3 was also the first round with the setup step skipping clock cells. Its first
 attempt stopped in an assertion of the timer (a table index out of range) after its last size
 change, where the step's closing message read the endpoint from a path object after the trials
@@ -605,6 +636,10 @@ What was not checked
   routing check. The near-net reach of 1 um around the guides was not varied, and the markers
   that the route step sets aside are judged only by the router's check around the changed nets
   and by sign-off.
+- With near nets the router's schedule rips up some of them in the scratch session, and the
+  splice keeps their old wiring (53 nets on revised11-eco4); the INCR-only schedule that would
+  avoid it stopped on DRT-1231 on the base. The base's round therefore runs without near nets,
+  so its corner spacing to held wiring rests on sign-off's routing check alone.
 - The setup step sized a clock cell on the revised round (clockslew_29389); it now skips cells
   that drive a clock net.
 

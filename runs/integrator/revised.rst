@@ -405,9 +405,10 @@ violations: 53 of the near nets' wiring in the scratch DEF differs from the roun
 splice keeps the round's wiring for them (FLW-0091 compares every held net with the round's
 DEF). The changed nets were thus routed against neighbours that the final database does not
 have in 53 places; the router's check around the changed nets and sign-off's routing check and
-DRC deck read no new marker, so the database stands on those checks. The step now runs all three
-passes in rip-up mode INCR (commit ``12e3496``), which routes only nets without wires; that
-version has not run on a revised round.
+DRC deck read no new marker, so the database stands on those checks. Three passes all in rip-up
+mode INCR, which routes only nets without wires, were tried on the base's round (ecoA4) and
+stopped there on a pin without an access point, as the router's schedule did, so the step keeps
+the router's schedule (runs/integrator/eco.rst, Near nets and the router's check).
 
 The whole sign-off run on it (``signoff run signoff/integrator_revised.toml -j 9 --record -D
 base=.../r23 -D results=.../revised11-eco4``, build/signoff/revised11-eco4-full, at commit
@@ -441,11 +442,11 @@ revised outline is not signed off. The run is recorded in runs/signoff.csv (inte
 rows) and replaces revised11-eco's there. The DRC deck samples windows (210 of 1,050 on this
 die); a run with another --seed was not made.
 
-Make's revised round with the final step (the setup step leaving clock cells alone, the INCR
-passes) sizes thirteen cells and reroutes eighteen nets (revised11-eco3's round; see
-runs/integrator/eco.rst). Its route (revised11-eco5) was started with the router's own schedule,
-7,763 near nets, and stopped in its first pass when that schedule's rip-ups were found; it has
-no routed database, so make's revised output as of this commit is not signed off.
+Make's revised round with the setup step leaving clock cells alone sizes thirteen cells and
+reroutes eighteen nets (revised11-eco3's round; see runs/integrator/eco.rst). Its route
+(revised11-eco5, 7,763 near nets) was stopped in its first pass to free the machine, so it has no
+routed database, and make's revised output as of this commit is not the database signed off
+here.
 
 The project's own checks on the revised top:
 

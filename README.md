@@ -95,7 +95,7 @@ round routed by the near-net step (revised11-eco4), ends its whole sign-off run 
 OPEN` as well (29 checks pass; the one open check is IR drop, the same tool row), also recorded
 in `runs/signoff.csv`; it is not signed off either, so the block is not. Both runs were made on
 databases built before the commits that record them, not by one `make signoff` on a clean
-checkout; make's ECO round at this commit (clock cells left alone, three INCR passes) has not
+checkout; make's ECO round at this commit (clock cells left alone) has not
 produced either outline's recorded database, and release 1.0 has not been made.
 
 Closed at this commit:
@@ -120,7 +120,8 @@ Closed at this commit:
   netlist and SPEF line for line, and with the setup step (ecoA3) sign-off's timing group reads
   setup +8.8 ps at SS and hold +3.48 ps at FF (`runs/integrator/eco.rst`, The round in make).
 - The ECO route keeps corner spacing: the held-net route did not check it against held wiring,
-  so nets within 1 um of the changed nets' guides now stay ordinary wiring, and the splice stops
+  so nets within 1 um of the changed nets' guides now stay ordinary wiring in the revised
+  round (the base's round holds them, see the open items), and the splice stops
   on any marker of the router's own check around the changed nets that was not there before
   routing (seen to fail on revised11-eco2's seven corner spacings). revised11-eco4, the revised
   round routed that way, passes sign-off's routing check and DRC deck where revised11-eco failed
@@ -150,15 +151,16 @@ Open, each with its figure in `signoff/pending` or the run records:
 - The IR row stays a tool row: the ir check, tried again on run 23 and ecoR1, still draws each
   partition's current at the midpoints of its supply pins (2.14% and 2.02% at the lanes' nodes);
   the project's estimate passes on ecoR1 (`make check-ir`: top share 1.69%, 2.68% in all).
-- Make's ECO round at this commit has not been run to a routed database on either outline. Its
-  setup step now leaves clock cells alone (on the revised top it then sizes thirteen cells and
-  reroutes eighteen nets, round revised11-eco3, where the recorded revised11-eco4 sized
-  clockslew_29389 too), and its route runs three passes in rip-up mode INCR. The router's own
-  schedule, which revised11-eco4 used, ripped up 53 near nets in the scratch session (the splice
-  keeps their original wiring; the checks above read no new marker) and stopped on base round
-  ecoA4 with a pin without access point (DRT-1231). The INCR passes cost time: the near nets make
-  each pass rework every window with ordinary wiring (17 min a pass on 12 threads for 4,108 near
-  nets against 2 min held). The revised tree's hold repair inserts 5,304 buffers against the
+- Make's revised ECO round at this commit has not been run to a routed database. Its setup step
+  now leaves clock cells alone (on the revised top it then sizes thirteen cells and reroutes
+  eighteen nets, round revised11-eco3, where the recorded revised11-eco4 sized clockslew_29389
+  too). With near nets the router's schedule ripped up 53 of them in the scratch session (the
+  splice keeps their original wiring; the checks above read no new marker), and on the base's
+  round (ecoA4) the route stopped on a pin without access point (DRT-1231), with that schedule
+  and with three INCR passes alike; the base's round in make therefore holds every unchanged net
+  as special wiring (`ECO_NEAR_REACH=0`), as run 23's rounds did. Near nets cost time: each pass
+  reworks every window with ordinary wiring (17 min a pass on 12 threads for 4,108 near nets
+  against 2 min held). The revised tree's hold repair inserts 5,304 buffers against the
   base's 2,299, and its setup margin after the round is +0.7 ps.
 - Flat timing misses setup at SS in the function mode on the revised top too: -14.6 ps on 42
   paths from the AXI read-data ports, against the check's own mean; sign-off passes them.
