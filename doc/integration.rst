@@ -62,16 +62,16 @@ figure lies midway between its early and late arrival under the 5% derates.
      - 412.8
      - 319.9
      - 267.3
-     - 489.0 to 489.3
-     - 382.3 to 382.5
-     - 320.1 to 320.4
+     - 489.4 to 489.6
+     - 382.5 to 382.7
+     - 320.3 to 320.5
    * - ``clk`` at ``u_lane_2/clk`` and ``u_lane_3/clk``
      - 389.9 to 390.0
      - 298.7
      - 247.0
-     - 499.1 to 499.3
-     - 391.4 to 391.6
-     - 328.7 to 329.0
+     - 499.4 to 499.7
+     - 391.6 to 391.8
+     - 328.9 to 329.1
    * - front end's own tree
      - 212.3
      - 161.5
@@ -90,9 +90,9 @@ figure lies midway between its early and late arrival under the 5% derates.
      - 551.4
      - 414.5
      - 336.7
-     - 671.7
-     - 510.5
-     - 418.5
+     - 672.1
+     - 510.7
+     - 418.6
    * - ``apb_clk``, mean over the top's registers
      - 283.2
      - 207.3
@@ -109,7 +109,9 @@ before it. The revised tree is about 120 ps longer at SS than the base's. The pi
 figures and the means are the ``CLOCK`` lines of the functional-mode constraint
 sessions of the hand-off: ``make integrator-handoff`` on base top run 23 after
 its ECO round ecoR1, and ``make integrator-revised-handoff`` on revised run 11
-after its ECO round (revised11-eco), with their extracted parasitics. The
+after its ECO round as routed again by the near-net step (revised11-eco4), with their
+extracted parasitics; on the first routing of that round (revised11-eco) the revised figures
+were up to 0.4 ps lower. The
 partitions' trees are the midpoints of the shortest and longest clock tree
 paths in the views of lane run 9 and front-end run 12. Run 14's figures, which
 this table held before, were 330.0, 395.3 and 400.0 ps at the pins and 561.5 ps
