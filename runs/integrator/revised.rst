@@ -442,6 +442,15 @@ revised outline is not signed off. The run is recorded in runs/signoff.csv (inte
 rows) and replaces revised11-eco's there. The DRC deck samples windows (210 of 1,050 on this
 die); a run with another --seed was not made.
 
+The project's flat timing on that sign-off folder (``make check-flat-timing-revised
+INTEGRATOR_REVISED_SIGNOFF=build/signoff/revised11-eco4-full``, build/checks-eco4) fails the
+function mode at SS as on revised11-eco: -13.27 ps on 38 endpoints (revised11-eco: -14.6 ps on
+42), the worst ``axi_rdata[203]`` to ``u_r_input.slot_0_data[203]``, against its own mean; hold
+passes at every corner (FF: +0.67 ps inside the front end, +2.72 ps inside the lanes), and the
+other corners and the shift mode pass (pending row check-flat-timing-revised). A second draw of
+the DRC deck's windows (``--only drc --seed 2``) was started and stopped unfinished at 36 of 210
+windows, to land.
+
 Make's revised round with the setup step leaving clock cells alone sizes thirteen cells and
 reroutes eighteen nets (revised11-eco3's round; see runs/integrator/eco.rst). Its route
 (revised11-eco5, 7,763 near nets) was stopped in its first pass to free the machine, so it has no

@@ -162,8 +162,9 @@ Open, each with its figure in `signoff/pending` or the run records:
   reworks every window with ordinary wiring (17 min a pass on 12 threads for 4,108 near nets
   against 2 min held). The revised tree's hold repair inserts 5,304 buffers against the
   base's 2,299, and its setup margin after the round is +0.7 ps.
-- Flat timing misses setup at SS in the function mode on the revised top too: -14.6 ps on 42
-  paths from the AXI read-data ports, against the check's own mean; sign-off passes them.
+- Flat timing misses setup at SS in the function mode on the revised top too: -13.27 ps on 38
+  paths, the worst from the AXI read-data ports, against the check's own mean, on revised11-eco4
+  (-14.6 ps on 42 on revised11-eco); sign-off passes them.
 - The frame rate needs a memory that accepts about 104 reads on one ID at latency 400, keeps its
   worst read latency under about 512 cycles, and returns write responses of different lanes
   without holding a due one back (`doc/integration.rst`); the tilt run takes 268,219 cycles.
