@@ -433,9 +433,18 @@ if {$step eq "route"} {
   # check after the splice and sign-off judge the changed nets against it. Three passes all in
   # rip-up mode INCR were tried on base round ecoA4 and stopped, as the router's schedule did,
   # in the third pass on a near net's pin without an access point (DRT-1231).
+  # With near nets the call stops after the first two passes (window offsets 0 and -2): each of
+  # the three near-net routes that stopped on DRT-1231 (ecoA4 twice, revised11-eco5 on
+  # u_mover.g_lane[3].u_fill.filled[0]/SE, a near net's pin) stopped in the third pass, whose
+  # windows are offset by -5, while pin_access in the same scratch session gives every pin of
+  # an ordinary net a preferred access point (revised11-eco5: 28,715 pins, none without). The
+  # cause inside the router was not found. Violations left on the changed nets go to the
+  # release rounds below, whose passes keep offset 0. Without near nets the router's three
+  # passes stay, as the base's rounds ran them.
+  set end_iter [expr {[dict size $near] > 0 ? 1 : 2}]
   set report $::env(REPORTS_DIR)/eco_route_drc
   set start [clock seconds]
-  detailed_route -output_drc $report.rpt -droute_end_iter 2 -verbose 1 {*}$route_args
+  detailed_route -output_drc $report.rpt -droute_end_iter $end_iter -verbose 1 {*}$route_args
   set markers [eco_own_markers [eco_drc_markers $report.rpt] $changed {}]
   utl::info FLW 85 "changed nets routed in [expr {[clock seconds] - $start}] s, [llength $markers] violations"
   eco_write_scratch $results $changed {}
