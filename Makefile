@@ -325,3 +325,14 @@ signoff-integrator-revised: $(revised_eco)/6_final.gds
 
 # HAND-OFF VIEWS OF BOTH OUTLINES
 include scripts/handoff_views.mk
+
+# RELEASE
+# The release's manifest names each outline's hand-off (its commit and database) and the SHA-256
+# of every view, and of the partitions' GDS, so that a rebuild can be compared with it.
+RELEASE ?= 1.0
+.PHONY: release-manifest
+release-manifest:
+	mkdir -p runs/release
+	scripts/release_manifest.sh $(RELEASE) $(HANDOFF_DIR) $(call results,lane)/6_final.gds \
+	  $(call results,frontend)/6_final.gds > runs/release/$(RELEASE).txt.new
+	mv runs/release/$(RELEASE).txt.new runs/release/$(RELEASE).txt

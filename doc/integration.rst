@@ -62,16 +62,16 @@ figure lies midway between its early and late arrival under the 5% derates.
      - 412.8
      - 319.9
      - 267.3
-     - 489.4 to 489.6
-     - 382.5 to 382.7
-     - 320.3 to 320.5
+     - 502.8 to 503.0
+     - 391.6 to 391.9
+     - 326.6 to 326.9
    * - ``clk`` at ``u_lane_2/clk`` and ``u_lane_3/clk``
      - 389.9 to 390.0
      - 298.7
      - 247.0
-     - 499.4 to 499.7
-     - 391.6 to 391.8
-     - 328.9 to 329.1
+     - 513.1 to 513.3
+     - 400.9 to 401.1
+     - 335.4 to 335.6
    * - front end's own tree
      - 212.3
      - 161.5
@@ -90,9 +90,9 @@ figure lies midway between its early and late arrival under the 5% derates.
      - 551.4
      - 414.5
      - 336.7
-     - 672.1
-     - 510.7
-     - 418.6
+     - 684.3
+     - 518.9
+     - 424.5
    * - ``apb_clk``, mean over the top's registers
      - 283.2
      - 207.3
@@ -104,14 +104,14 @@ figure lies midway between its early and late arrival under the 5% derates.
 By these figures (pin plus the partition's own tree, against the top's mean at
 SS) the base's western lanes (0 and 1) see ``clk`` 33 ps after the top's mean,
 its eastern lanes (2 and 3) 10 ps after it and the front end 1.5 ps after it; in the revised
-block the lanes see it 1 to 11 ps before the mean and the front end 45 ps
-before it. The revised tree is about 120 ps longer at SS than the base's. The pin
-figures and the means are the ``CLOCK`` lines of the functional-mode constraint
-sessions of the hand-off: ``make integrator-handoff`` on base top run 23 after
-its ECO round ecoR1, and ``make integrator-revised-handoff`` on revised run 11
-after its ECO round as routed again by the near-net step (revised11-eco4), with their
-extracted parasitics; on the first routing of that round (revised11-eco) the revised figures
-were up to 0.4 ps lower. The
+block the western lanes see it 10 ps before the mean, the eastern lanes 0.4 ps after it and the
+front end 57 ps before it. The revised tree is about 133 ps longer at SS than the base's. The
+pin figures and the means are the ``CLOCK`` lines of the functional-mode constraint sessions of
+the hand-off: ``make integrator-handoff`` on base top run 23 after make's ECO round (ecoA4,
+whose figures equal those of round ecoR1 that the table held before), and ``make
+integrator-revised-handoff`` on revised run 11 after make's revised ECO round (revised11-eco5),
+with their extracted parasitics. On revised11-eco4, whose round also sized a clock buffer
+(clockslew_29389), the revised lane and mean figures were 6 to 14 ps lower (mean 672.1 ps at SS). The
 partitions' trees are the midpoints of the shortest and longest clock tree
 paths in the views of lane run 9 and front-end run 12. Run 14's figures, which
 this table held before, were 330.0, 395.3 and 400.0 ps at the pins and 561.5 ps

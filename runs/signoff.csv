@@ -35,19 +35,19 @@ integrator_revised,bench_cycles,547048
 integrator_revised,bench_frame_cycles,262226
 integrator_revised,bench_reorder_frame_cycles,269923
 integrator_revised,bench_tilt_frame_cycles,268219
-integrator_revised,cell_area_um2,6696.75
+integrator_revised,cell_area_um2,6696.68
 integrator_revised,core_area_um2,100172
 integrator_revised,die_area_um2,101782
 integrator_revised,excepted_endpoints,1984
 integrator_revised,exceptions,14
-integrator_revised,hold_slack_ns,0.008382
+integrator_revised,hold_slack_ns,0.007152
 integrator_revised,max_delays_ns,0.943
 integrator_revised,period_ns,0.943
-integrator_revised,power_mw,250.39
-integrator_revised,setup_slack_ns,0.000662
+integrator_revised,power_mw,250.388
+integrator_revised,setup_slack_ns,0.00185
 integrator_revised,synth_cells,25878
 integrator_revised,timed_endpoints,41518
-integrator_revised,wire_length_um,603639
+integrator_revised,wire_length_um,603645
 lane,bench_cycles,43236
 lane,cell_area_um2,3395.62
 lane,core_area_um2,16677.3

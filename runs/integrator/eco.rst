@@ -628,6 +628,53 @@ Without the clock buffer the round sized thirteen cells (the ten hold buffers an
 buffer of revised11-eco, an inverter _23725_ and the hold buffer hold9492) and stopped at +2.4 ps
 in its own view (FLW-0124), 18 nets to reroute.
 
+Two router passes with near nets
+--------------------------------
+
+Make's revised round (revised11-eco5: the thirteen cells of revised11-eco3's round, 18 nets,
+``ECO_ROUTE=held ECO_RESIZE=auto ECO_SETUP_SLACK=8 scripts/eco.sh integrator revised11
+revised11-eco5``, 12 threads, at commit ``d3750ee``) stopped in the route step's third pass as
+ecoA4 had, on another near net's pin::
+
+   [INFO FLW-0107] 7763 routed nets near the changed nets stay ordinary nets with their wires
+   [INFO DRT-0199]   Number of violations = 869.    (pass 0, 14 min 40 s)
+   [INFO DRT-0199]   Number of violations = 744.    (pass 1, 15 min 3 s)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_mover.g_lane\[3\].u_fill.filled\[0\]$_SDFFE_PP0P_/SE does not have access point
+
+The pin is on net8390, a scan-enable net with 56 cell pins (flops of the mover's fill buffers
+for lanes 2 and 3 and of the control unit), which the step kept as a near net. A probe of the same scratch session (the route step up to the
+router, then ``pin_access`` and each ordinary net's instance pins read back from the database,
+8 threads) found a preferred access point on every one of 28,715 pins, the SE pin above
+included::
+
+   PROBE 28715 checked, 0 pins without a preferred access point, 13 s
+
+So the access point is there after pin access and is missing to the router's third pass. All
+three near-net routes that stopped on DRT-1231 (ecoA4 with the router's schedule, ecoA4 with
+three INCR passes, revised11-eco5) stopped in the third pass, whose windows are offset by -5
+global-routing cells; revised11-eco4 was the only one to pass it. Why the router loses the access
+point there was not found (the router's source is not on the machine). With near nets the route
+step now stops the router after its first two passes (offsets 0 and -2, commit ``495adab``);
+violations left on the changed nets would go to the release rounds, whose passes keep offset 0.
+Without near nets the three passes stay, so the base's round (``ECO_NEAR_REACH=0``) is
+unchanged. revised11-eco5's route and splice steps again on its export (12 threads)::
+
+   [INFO FLW-0107] 7763 routed nets near the changed nets stay ordinary nets with their wires
+   [INFO DRT-0199]   Number of violations = 869.    (pass 0)
+   [INFO DRT-0199]   Number of violations = 744.    (pass 1)
+   [INFO FLW-0110] 0 violations on changed or released nets, 744 between held nets alone set aside
+   [INFO FLW-0085] changed nets routed in 1412 s, 0 violations
+   [INFO FLW-0089] 18 of 18 changed nets spliced
+   [INFO FLW-0091] 38236 held nets compared, 0 differ
+   [INFO FLW-0092] 18 changed nets compared, 0 differ
+   [INFO FLW-0108] 0 new markers of the router's check in 2 areas, 35 s
+
+The route step took 23 min 32 s against revised11-eco4's 39 min with 4,108 near nets and three
+passes. The scratch DEF's wiring differs from the round's on 79 near nets (sets of routing
+statements compared, the changed nets left out): the first two passes rip up near nets too, and
+the splice keeps their old wiring as before.
+
 What was not checked
 --------------------
 
@@ -636,10 +683,13 @@ What was not checked
   routing check. The near-net reach of 1 um around the guides was not varied, and the markers
   that the route step sets aside are judged only by the router's check around the changed nets
   and by sign-off.
-- With near nets the router's schedule rips up some of them in the scratch session, and the
-  splice keeps their old wiring (53 nets on revised11-eco4); the INCR-only schedule that would
-  avoid it stopped on DRT-1231 on the base. The base's round therefore runs without near nets,
-  so its corner spacing to held wiring rests on sign-off's routing check alone.
+- With near nets the router's passes rip up some of them in the scratch session, and the
+  splice keeps their old wiring (53 nets on revised11-eco4, 79 on revised11-eco5 with two
+  passes); the INCR-only schedule that would avoid it stopped on DRT-1231 on the base. The
+  base's round runs without near nets, so its corner spacing to held wiring rests on sign-off's
+  routing check alone; the two-pass schedule with near nets was not tried on the base.
+- Why the router's third pass loses a near net's access point (DRT-1231) was not found; the
+  route step avoids that pass with near nets rather than mending its cause.
 - The setup step sized a clock cell on the revised round (clockslew_29389); it now skips cells
   that drive a clock net.
 

@@ -452,10 +452,61 @@ the DRC deck's windows (``--only drc --seed 2``) was started and stopped unfinis
 windows, to land.
 
 Make's revised round with the setup step leaving clock cells alone sizes thirteen cells and
-reroutes eighteen nets (revised11-eco3's round; see runs/integrator/eco.rst). Its route
-(revised11-eco5, 7,763 near nets) was stopped in its first pass to free the machine, so it has no
-routed database, and make's revised output as of this commit is not the database signed off
-here.
+reroutes eighteen nets (revised11-eco3's round; see runs/integrator/eco.rst). Its first route
+(revised11-eco5, 7,763 near nets) was stopped in its first pass to free the machine.
+
+Make's revised round: revised11-eco5
+------------------------------------
+
+revised11-eco5 is make's revised round at commit ``495adab``: ``ECO_ROUTE=held ECO_RESIZE=auto
+ECO_SETUP_SLACK=8 scripts/eco.sh integrator revised11 revised11-eco5`` with the revised flow's
+settings, 12 threads. Its resize and setup steps gave the same thirteen cells as revised11-eco3
+(setup in the round's own view from -21.3 to +2.4 ps, FLW-0124; no clock cell), 18 changed
+nets. Its route stopped in the router's third pass on DRT-1231, a near net's pin; with near nets
+the route step now stops the router after two passes (runs/integrator/eco.rst, Two router passes
+with near nets), and the route and splice steps ran again on its export: 0 violations on the
+changed nets, route step 1,412 s, 0 new markers of the router's check, then the final report and
+GDS (finished 8 min after the splice).
+
+The whole sign-off run on it (``signoff run signoff/integrator_revised.toml -j 11 --record -D
+base=.../r23 -D results=.../revised11-eco5``, build/signoff/revised11-eco5-full, at commit
+``495adab``, 70 min) ends::
+
+   PASS  slack        30 of 30 items passed, 216 s
+   PASS  routing      6 of 6 items passed, 1346 s
+   PASS  lvs          7 of 7 items passed, 1839 s
+   OPEN  ir           1 of 2 items passed, 1857 s
+           fail drop/VSS: 2.0163 % (at most 2), 14.1 mV at u_lane_3 (349.794, 70.841) [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 2868 s
+   PASS  drc          3 of 3 items passed, 4203 s
+           note: the deck ran on 210 of the die's 1050 windows; --seed draws others
+   SIGNOFF OPEN integrator_revised (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+=====================================  ==========================  ==========================
+sign-off item                          revised11-eco4              revised11-eco5 (make)
+=====================================  ==========================  ==========================
+cells sized in the round               12 (one clock buffer)       13 (no clock cell)
+near nets, router passes, route step   4,108, three, 2,340 s       7,763, two, 1,412 s
+setup at SS / TT / FF (ps)             +0.7 / +102.2 / +146.1      +1.85 / +93.7 / +139.7
+hold at FF / TT / SS (ps)              +8.38 / +19.1 / +25.2       +7.15 / +19.1 / +25.2
+port-register skew SS / TT / FF (ps)   23.1 / 17.1 / 13.4          23.1 / 17.1 / 13.4
+clock slew at TT                       29.2 ps                     29.2 ps
+data slew, worst at SS                 308.2 ps (place6973/A)      308.2 ps (place6973/A)
+routing                                pass, 0, 603,640 um         pass, 0, 603,645 um
+DRC deck (210 of 1,050 windows)        pass                        pass
+IR drop VDD / VSS                      1.94% / 2.0163%             1.94% / 2.0163% (tool row)
+power at TT                            250.4 mW                    250.4 mW
+verdict                                SIGNOFF OPEN (29 pass)      SIGNOFF OPEN (29 pass)
+=====================================  ==========================  ==========================
+
+The worst setup path at SS is ``axi_rdata[152]`` into the R input FIFO (+1.85 ps), the worst
+hold at FF ``scan_in[4]`` into lane 1's scan input (+7.15 ps). Without the clock buffer that
+revised11-eco4's round sized, the revised clock reaches the top's registers 12.2 ps later at SS
+(mean 684.3 against 672.1 ps, hand-off's constraint sessions, doc/integration.rst), and the
+typical and fast corners lose 6 to 9 ps of setup margin; SS gains 1.2 ps. The run is recorded in
+runs/signoff.csv and replaces revised11-eco4's there: revised11-eco5 is the database that make's
+revised round gives at this commit, and the revised hand-off (``make integrator-revised-handoff
+HANDOFF_REVISED=.../revised11-eco5``, build/handoff/revised) is taken from it.
 
 The project's own checks on the revised top:
 
