@@ -87,10 +87,12 @@ top 23, final             detailed route      +3.6       0           n/a        
 top 23, sign-off groups   extracted, GDS      +3.6       0           +4.0       0         0       6,387      42,141
 top 23 ecoR1, sign-off    extracted, GDS      +2.5       0           +3.4       0         0       6,387      42,141
 top 23 ecoA3, timing      extracted, GDS      +8.8       0           +3.48      0         0       6,387      42,141
+top 23 ecoA4, sign-off    extracted, GDS      +8.85      0           +3.48      0         0       6,387      42,141
 revised 11, global route  global route        -16.7      n/a         +15.0      0         n/a     n/a        n/a
 revised 11, timing group  extracted, GDS      -21.7      -86.0       +7.2       0         0       n/a        44,504
 revised 11 eco, sign-off  extracted, GDS      +1.1       0           +8.16      0         6       6,697      44,504
 revised 11 eco4 sign-off  extracted, GDS      +0.7       0           +8.38      0         0       6,697      44,504
+revised 11 eco5 sign-off  extracted, GDS      +1.85      0           +7.15      0         0       6,697      44,504
 ========================  ==================  =========  ==========  =========  ========  ======  =========  ======
 
 Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
@@ -131,10 +133,13 @@ two nets (SIGNOFF OPEN on the IR tool row alone). The ecoA3 row is sign-off's ti
 the round of make integrator-eco with its setup step, which resized two inverters
 (runs/integrator/eco.rst, The round in make); make's base round at the current commit (ecoA4)
 gives ecoA3's DEF, netlist and SPEF line for line (runs/integrator/eco.rst, Near nets and the
-router's check). Revised 11 is the revised outline on run 23's
+router's check), and the ecoA4 row is the whole sign-off run on it (SIGNOFF OPEN on the IR tool
+row alone; runs/integrator/eco.rst, Whole sign-off on make's base round). Revised 11 is the revised outline on run 23's
 netlist and scan order (runs/integrator/revised.rst): its global-route row is the flow's repair
 report, its timing-group row sign-off's timing group on its GDS, and the eco row the whole
 sign-off run after its ECO round (SIGNOFF FAIL; the DRC column gives the routing check's six
 corner spacings), and the eco4 row the whole sign-off run on the same round routed again with
-the near-net step (SIGNOFF OPEN on the IR tool row alone; runs/integrator/revised.rst). n/a marks
-a figure that the run's report did not give.
+the near-net step (SIGNOFF OPEN on the IR tool row alone; runs/integrator/revised.rst), and the
+eco5 row the whole sign-off run on make's revised round at commit 495adab (thirteen cells,
+eighteen nets, two router passes with near nets; SIGNOFF OPEN on the IR tool row alone). n/a
+marks a figure that the run's report did not give.

@@ -675,6 +675,48 @@ passes. The scratch DEF's wiring differs from the round's on 79 near nets (sets 
 statements compared, the changed nets left out): the first two passes rip up near nets too, and
 the splice keeps their old wiring as before.
 
+Whole sign-off on make's base round
+-----------------------------------
+
+The whole sign-off run on ecoA4 (``signoff run signoff/integrator.toml -j 14 --record -D
+results=.../ecoA4``, build/signoff/ecoA4-whole, on the tree of commit ``495adab``, 60 min)
+ends::
+
+   PASS  slack        30 of 30 items passed, 238 s
+   PASS  routing      6 of 6 items passed, 1498 s
+   OPEN  ir           0 of 2 items passed, 1538 s
+           fail drop/VDD: 2.1439 % (at most 2), 15 mV at u_lane_1 (148.944, 93.616) [open: tool: ...]
+           fail drop/VSS: 2.0234 % (at most 2), 14.2 mV at u_lane_2 (349.794, 158.454) [open: tool: ...]
+   PASS  lvs          7 of 7 items passed, 1897 s
+   PASS  drc          3 of 3 items passed, 3631 s
+           note: the deck ran on 240 of the die's 1200 windows; --seed draws others
+   SIGNOFF OPEN integrator (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ==========================  ==========================
+sign-off item                          ecoR1 (one inverter)        ecoA4 (make's round)
+=====================================  ==========================  ==========================
+setup at SS / TT / FF (ps)             +2.5 / +117.4 / +160.1      +8.85 / +117.4 / +160.3
+hold at FF / TT / SS (ps)              +3.4 / +18.4 / +30.5        +3.48 / +18.4 / +30.5
+port-register skew SS / TT / FF (ps)   35.0 / 25.2 / 19.1          35.0 / 25.2 / 19.1
+clock slew at TT                       33.3 ps                     33.3 ps
+data slew, worst at SS                 under 320 ps                314.6 ps (wire12367/A)
+routing, DRC, LVS                      pass                        pass
+IR drop VDD / VSS                      2.14% / 2.02%               2.1439% / 2.0234% (tool row)
+power at TT                            249.7 mW                    249.7 mW
+verdict                                SIGNOFF OPEN (28 pass)      SIGNOFF OPEN (28 pass)
+=====================================  ==========================  ==========================
+
+The worst setup path at SS is now ``u_lane_1/band_drain_pair[1]`` into lane 1's drain burst
+address (+8.85 ps), the worst hold at FF ``scan_in[2]`` into lane 0's scan input (+3.48 ps).
+The run is recorded in runs/signoff.csv and replaces ecoR1's there; the base hand-off (``make
+integrator-handoff HANDOFF_BASE=.../ecoA4``, build/handoff/base) is taken from ecoA4. A first
+whole run on ecoA4 at -j 3 beside revised11-eco5's route (build/signoff/ecoA4-full) was
+stopped in its DRC deck at about 30 of 240 windows, since at that rate the deck alone would have run
+about seven hours; its timing, layout and IR checks had finished (the same figures as above), and
+the flat timing and IR estimate were read from its folder (build/checks-ecoA4): flat setup at SS
+-20.01 ps on 19 port paths (pending row check-flat-timing), IR estimate top share 1.69%, 2.68%
+with a partition's own drop (``IR PASS``).
+
 What was not checked
 --------------------
 

@@ -520,8 +520,18 @@ The project's own checks on the revised top:
   partition's range, 1,049 s).
 - Scan shift simulation on the same folder: ``SCAN SHIFT PASS`` (12 chains, 9,085 cycles,
   79,564 bits compared, 0 errors, 3,120 s). The round changes cell sizes only.
-- IR estimate (``make check-ir-revised`` on revised11-eco-full): ``IR PASS``, top share at most
-  1.69% (u_lane_3's VSS), 2.68% with a partition's own drop.
+- IR estimate (``make check-ir-revised`` on revised11-eco-full, and again on
+  revised11-eco5-full, build/checks-eco5): ``IR PASS``, top share at most 1.69% (u_lane_3's VSS),
+  2.68% with a partition's own drop, on both.
+- Flat timing on revised11-eco5-full (build/checks-eco5) fails at SS in the function mode only:
+  setup -26.89 ps on 114 endpoints, the worst from ``ing_data[52]`` into the front end's ingress
+  (then ``ing_valid`` -19.30 ps and ``axi_rdata[152]`` -13.28 ps), against the check's own mean;
+  sign-off passes them at +1.85 ps. The top's clock reaches its registers and the lanes' pins 12 to 14 ps
+  later at SS than on revised11-eco4, whose round sized a clock buffer, while the front end's
+  clock pin is unchanged (414.6 ps, doc/integration.rst); the input budgets count from a mean
+  that moved later, against the same capture clock in the front end. Hold passes at every corner (FF: front end
+  +0.67 ps, lanes +2.72 ps), and the shift mode and the typical and fast corners pass (pending row
+  check-flat-timing-revised).
 - Flat timing on revised11-eco-full fails at SS in the function mode only: setup -14.6 ps on 42
   endpoints (before the round -36.8 ps on 117), the worst from ``axi_rdata[152]`` into the R
   input FIFO, against the check's own mean, which takes in the partitions' registers; sign-off

@@ -29,17 +29,19 @@ sign-off figures in `runs/signoff.csv`. Timing is at the slow corner (setup) and
 (hold) with the specification's derates and uncertainty, scan flops and clock gates in, on
 extracted parasitics. Every path through an SRAM rests on its typical-only view. The top's
 figures on the current RTL come from top run 23, the flow of commit `0ce60f0` (the flow's stages
-are the same at this commit) routed to the end, and from the whole sign-off run on it after one
-ECO round (ecoR1, at commit `23e538f`), which resized one inverter and rerouted its two nets:
+are the same at this commit) routed to the end, and from the whole sign-off run on it after
+make's ECO round (ecoA4, made with the ECO scripts of commit `dfcd7e4`, which make runs
+unchanged for the base at this commit; sign-off on the tree of commit `495adab`), which resized
+two inverters and rerouted four nets:
 `SIGNOFF OPEN`, every check passing but the IR tool row.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top +2.5 ps at SS, +117.4 ps at TT, +160.1 ps at FF (run 23 before the ECO round: +3.6 ps; run 14: -42.0 ps) | lane run 9, front-end run 12, top run 23 with ECO round ecoR1 (whole sign-off runs) |
-| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps (+0.68 ps in flat timing); top +3.4 ps at FF, +18.4 ps at TT, +30.5 ps at SS (run 14: -13.3 ps) | as above |
+| core clock, setup at SS | 943 ps, slack at least 0 | lane +36.4 ps, front end +18.2 ps; top +8.85 ps at SS, +117.4 ps at TT, +160.3 ps at FF (run 23 before the ECO round: +3.6 ps; run 14: -42.0 ps) | lane run 9, front-end run 12, top run 23 with ECO round ecoA4 (whole sign-off runs) |
+| hold at FF | slack at least 0 | lane +2.7 ps, front end +0.54 ps (+0.68 ps in flat timing); top +3.48 ps at FF, +18.4 ps at TT, +30.5 ps at SS (run 14: -13.3 ps) | as above |
 | port-register clock arrival | within 47.15 ps of the mean | lane and front end pass; top 35.0 / 25.2 / 19.1 ps at SS / TT / FF, 0 of 848 port registers over (run 14: 84.8 ps) | as above |
-| clock slew at TT | at most 60 ps | top 33.3 ps, 0 of 9,531 clock pins over (run 14: 165.4 ps) | top run 23 |
-| data slew | at most 320 ps | top run 23: one pin at SS (_31278_/Y, 372.5 ps), none at TT and FF (run 14: 110, 29 and 45 pins); after the resize round ecoR1 (INVx2, its two nets rerouted) none, the electrical check passing 13 of 13 | top run 23 (timing group), ECO round ecoR1 (whole sign-off run) |
+| clock slew at TT | at most 60 ps | top 33.3 ps, 0 of 9,531 clock pins over (run 14: 165.4 ps) | top run 23 with ECO round ecoA4 |
+| data slew | at most 320 ps | top run 23: one pin at SS (_31278_/Y, 372.5 ps), none at TT and FF (run 14: 110, 29 and 45 pins); after make's ECO round ecoA4 (two inverters resized, four nets rerouted) none, worst 314.6 ps at SS (wire12367/A), the electrical check passing 13 of 13 | top run 23 (timing group), ECO round ecoA4 (whole sign-off run) |
 | sustained rate | second frame at most 264,765 cycles | 262,226 cycles at memory latency 400, in order on one read ID; 269,923 with write responses returned out of order across lanes (listed) | bench runs workload and reorder on the current RTL |
 | ingress to line-buffer write | at most 10 cycles | 5 edges | front-end bench, lane RTL |
 | lane cells | about 20,000 placed | 19,558 synthesized, 23,197 routed with 2,630 hold buffers | lane run 9 |
@@ -52,59 +54,61 @@ ECO round (ecoR1, at commit `23e538f`), which resized one inverter and rerouted 
 | channels between partitions | at most 12 um | 7.920 um (front end to lanes) and 11.988 um (between the lanes) | top floorplan (FLW-0010) |
 | layers | partitions M1 to M5, top M1 to M7, M8 and M9 power | partitions route M2 to M5 (sign-off routing check); top M2 to M7 with straps on M8 and M9 | lane run 9, front-end run 12; top flow |
 | outline | base fixed at RTL freeze, revised cedes the southern tenth | base 491.616 x 230.04 um, revised 491.616 x 207.036 um; every west and east pin at its base position in the chip's frame and the south pins in order (pin comparison PASS, 865 pins) | revised run 11 routed, against top run 23 |
-| static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21%, 0.34%; top 2.14% VDD and 2.02% VSS at the lanes' supply nodes (tool row: the check draws a partition's current at its pins' midpoints); own estimate 1.69% top share, 2.68% with a partition's own drop (run 14, old grid: 4.51% and 4.89%) | partition runs 9 and 12, top run 23 with ECO round ecoR1 (whole sign-off run and `make checks`) |
+| static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21%, 0.34%; top 2.14% VDD and 2.02% VSS at the lanes' supply nodes (tool row: the check draws a partition's current at its pins' midpoints); own estimate 1.69% top share, 2.68% with a partition's own drop (run 14, old grid: 4.51% and 4.89%) | partition runs 9 and 12, top run 23 with ECO round ecoA4 (whole sign-off run and `make check-ir`) |
 | routing time | the top from placement to GDS in about 2.5 hours on 8 threads | clock tree to GDS 5 h 40 min: tree 17 min and global routing 58 min on 12 threads, detailed routing 4 h 16 min on 13 (39 h 36 min of CPU), final stage 9 min (run 14: 7 h 7 min of detailed routing on 14 threads) | top run 23 |
 | mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, front end 26 and 19, top 27 and 17 | sign-off function checks on the current RTL (top), CI on `f322f95` (partitions) |
 | coverage | 90% of lines and branches | lane 99.7 / 99.6%, front end 97.9 / 97.1%, top 99.87 / 99.84% | as above |
-| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top: DRC, LVS, routing (run 14's M4 corner spacing is gone), placement, grid, macros and power pass, 249.7 mW | lane run 9, front-end run 12, top run 23 with ECO round ecoR1 |
+| DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top: DRC (240 of 1,200 windows, as the command samples them), LVS, routing (run 14's M4 corner spacing is gone), placement, grid, macros and power pass, 249.7 mW | lane run 9, front-end run 12, top run 23 with ECO round ecoA4 |
 
 ### Revised outline
 
 The revised top (491.616 x 207.036 um, the southern tenth ceded) is revised run 11: the base's
 netlist and scan order from top run 23, the flow variant of commit `08dfcae`'s patches, routed to
-the end, then its ECO round (twelve cells sized, seventeen nets rerouted), routed again with the
-near-net route step (revised11-eco4). Its figures come from the whole sign-off run on
-revised11-eco4 (`signoff/integrator_revised.toml`, at commit `2092201` on databases built
-before it) and the project's checks on revised run 11 and its first ECO database revised11-eco,
-which has the same cells (`runs/integrator/revised.rst`, Revised run 11 and Revised run 11 with
-the near-net route; both outlines side by side in `runs/integrator/outlines.txt`).
+the end, then make's revised ECO round at commit `495adab` (thirteen cells sized, eighteen nets
+rerouted with the near-net route step, revised11-eco5). Its figures come from the whole sign-off
+run on revised11-eco5 (`signoff/integrator_revised.toml`, at commit `495adab`) and the
+project's checks on revised run 11 and its ECO databases, which have the same cells and
+placement (`runs/integrator/revised.rst`, Revised run 11 and Make's revised round; both outlines
+side by side in `runs/integrator/outlines.txt`).
 
 | target | specification | revised outline | run |
 |---|---|---|---|
-| setup | slack at least 0 | +0.7 ps at SS, +102.2 ps at TT, +146.1 ps at FF (before the ECO round: -21.7 ps at SS on 8 AXI read-data paths) | revised11-eco4, whole sign-off run |
-| hold | slack at least 0 | +8.38 ps at FF, +19.1 ps at TT, +25.2 ps at SS | as above |
+| setup | slack at least 0 | +1.85 ps at SS, +93.7 ps at TT, +139.7 ps at FF (before the ECO round: -21.7 ps at SS on 8 AXI read-data paths) | revised11-eco5, whole sign-off run |
+| hold | slack at least 0 | +7.15 ps at FF, +19.1 ps at TT, +25.2 ps at SS | as above |
 | port-register clock arrival | within 47.15 ps of the mean | 23.1 / 17.1 / 13.4 ps at SS / TT / FF | as above |
 | clock slew at TT | at most 60 ps | 29.2 ps, clocks check 16 of 16 | as above |
 | data slew | at most 320 ps | worst 308.2 ps at SS, electrical check 13 of 13 | as above |
 | pins | north, west, east in place in the chip's frame, south in order | PINS PASS, 865 pins (682 east and 68 west at their base chip positions, 115 south in order, moved north by 23.004 um) | `make check-pins-revised` on revised run 11 against top run 23 |
 | floorplan, scan chains, layers, SLVT share, SRAM lead | as the base | floorplan check PASS (channels at most 12 um, every west and east pin in the base's northern nine tenths); target check PASS: SLVT 1.25%, SRAM lead at SS, TT and FF, 12 chains, 9,501 of 9,501 scan flops | revised run 11 (before its ECO round; the round changes cell sizes only) |
-| routing, DRC, LVS | clean | detailed routing 0 violations (3 h 30 min on 13 threads, 603,648 um); after the ECO round routed with the near-net step: routing check 0 violations (603,640 um), DRC deck passes (210 of 1,050 windows, as the command samples them), LVS passes. The first ECO database (revised11-eco, held-net route) failed both on six corner spacings | revised run 11, revised11-eco4 |
-| static IR drop | 2% top | VDD 1.94% (passes); VSS 2.016% at u_lane_3's supply node, the tool row's model point (pending row `integrator_revised:ir`); own estimate 1.69% top share, 2.68% in all | revised11-eco4 (whole run), revised11-eco (`make check-ir-revised`) |
-| frozen logic, ports, pin order | as the base's start | frozen check 3 of 3 | revised11-eco4 |
-| power at TT | reported | 250.4 mW | revised11-eco4 |
-| verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`: 29 checks pass; the one open check is IR drop, a tool row | revised11-eco4, whole sign-off run |
+| routing, DRC, LVS | clean | detailed routing 0 violations (3 h 30 min on 13 threads, 603,648 um); after make's ECO round routed with the near-net step: routing check 0 violations (603,645 um), DRC deck passes (210 of 1,050 windows, as the command samples them), LVS passes. The first ECO database (revised11-eco, held-net route) failed both on six corner spacings | revised run 11, revised11-eco5 |
+| static IR drop | 2% top | VDD 1.94% (passes); VSS 2.016% at u_lane_3's supply node, the tool row's model point (pending row `integrator_revised:ir`); own estimate 1.69% top share, 2.68% in all | revised11-eco5 (whole run and `make check-ir-revised`) |
+| frozen logic, ports, pin order | as the base's start | frozen check 3 of 3 | revised11-eco5 |
+| power at TT | reported | 250.4 mW | revised11-eco5 |
+| verdict | `SIGNOFF PASS` | `SIGNOFF OPEN`: 29 checks pass; the one open check is IR drop, a tool row | revised11-eco5, whole sign-off run |
 
 ## Status
 
 The lane and the front end are signed off: a whole `signoff run` on each, recorded in
 `runs/signoff.csv`, ends in `SIGNOFF PASS` (lane run 9 and front-end run 12). Their databases are
-final. The base outline's top, run 23 with the ECO round ecoR1, ends its whole sign-off run in
-`SIGNOFF OPEN` (28 checks pass; the one open check is IR drop, a tool row), recorded in
-`runs/signoff.csv`; it is not signed off. The revised outline's top, revised run 11 with its ECO
-round routed by the near-net step (revised11-eco4), ends its whole sign-off run in `SIGNOFF
-OPEN` as well (29 checks pass; the one open check is IR drop, the same tool row), also recorded
-in `runs/signoff.csv`; it is not signed off either, so the block is not. Both runs were made on
-databases built before the commits that record them, not by one `make signoff` on a clean
-checkout; make's ECO round at this commit (clock cells left alone) has not
-produced either outline's recorded database, and release 1.0 has not been made.
+final. The base outline's top, run 23 with make's ECO round (ecoA4: two inverters resized, four
+nets rerouted), ends its whole sign-off run in `SIGNOFF OPEN` (28 checks pass; the one
+open check is IR drop, a tool row), recorded in `runs/signoff.csv`; it is not signed off. The
+revised outline's top, revised run 11 with make's revised ECO round (revised11-eco5: thirteen
+cells resized, eighteen nets rerouted with the near-net step), ends its whole sign-off run in
+`SIGNOFF OPEN` as well (29 checks pass; the one open check is IR drop, the same tool row), also
+recorded; it is not signed off either, so the block is not. Both ECO rounds are the ones that
+make's stages give at this commit, run on the routed databases of top run 23 and revised run 11,
+which were built before it; no single `make signoff` on a clean checkout has run, since the top's
+routing does not fit in its 6 hours (open items). Release 1.0 is made from these databases and is
+not signed off (Release 1.0, below).
 
 Closed at this commit:
 
 - The partitions from synthesis to GDS, their views, and their own target check (SRAM lead,
   floorplan, SLVT share) at SS, TT and FF.
-- A clean route of the top on the current RTL (run 23), and after one ECO round (ecoR1) a whole
-  sign-off run in which every check passes but the IR tool row: function, coverage, mutants,
-  gate-level simulation, equivalence, RTL match, structure, crossings, setup, hold,
+- A clean route of the top on the current RTL (run 23), and after make's ECO round (ecoA4) a
+  whole sign-off run in which every check passes but the IR tool row: function, coverage,
+  mutants, gate-level simulation, equivalence, RTL match, structure, crossings, setup, hold,
   port-register skew, clock and data slew, placement, grid, macros, routing, power, DRC and LVS.
 - The read path at its cause (an R input FIFO, one read ID, beat_space from flops), the port
   budgets read on each stage's parasitics, the clock slew step, slew margins and a 150 um wire
@@ -115,24 +119,27 @@ Closed at this commit:
   cells with a reroute of their nets alone (`ECO_RESIZE`, with `ECO_ROUTE=held`). `make signoff`
   runs it on each outline's routed top (`make integrator-eco`, `ECO_RESIZE=auto`: each driver
   over the slew limit gets the smallest larger drive strength that brings it under, and cells on
-  the worst path are sized while setup in the flow's view is under 8 ps), and the top's sign-off
-  and hand-off read its database. On run 23 the slew step alone (ecoA1) gave ecoR1's DEF,
-  netlist and SPEF line for line, and with the setup step (ecoA3) sign-off's timing group reads
-  setup +8.8 ps at SS and hold +3.48 ps at FF (`runs/integrator/eco.rst`, The round in make).
+  the worst path, clock cells left alone, are sized while setup in the flow's view is under
+  8 ps), and the top's sign-off and hand-off read its database. On run 23 it takes setup at SS
+  from +3.6 ps to +8.85 ps (ecoA4, `runs/integrator/eco.rst`, The round in make); on revised
+  run 11 from -21.7 ps to +1.85 ps (revised11-eco5).
 - The ECO route keeps corner spacing: the held-net route did not check it against held wiring,
-  so nets within 1 um of the changed nets' guides now stay ordinary wiring in the revised
-  round (the base's round holds them, see the open items), and the splice stops
-  on any marker of the router's own check around the changed nets that was not there before
-  routing (seen to fail on revised11-eco2's seven corner spacings). revised11-eco4, the revised
-  round routed that way, passes sign-off's routing check and DRC deck where revised11-eco failed
-  on six corner spacings (`runs/integrator/eco.rst`, Near nets and the router's check).
+  so nets within 1 um of the changed nets' guides stay ordinary wiring in the revised round (the
+  base's round holds them, see the open items), and the splice stops on any marker of the
+  router's own check around the changed nets that was not there before routing (seen to fail on
+  revised11-eco2's seven corner spacings). With near nets the router runs two passes, since each
+  near-net route that stopped on a pin without an access point (DRT-1231) stopped in the third.
+  revised11-eco5, make's revised round routed that way, passes sign-off's routing check and DRC
+  deck, where revised11-eco failed on six corner spacings (`runs/integrator/eco.rst`, Near nets
+  and the router's check, Two router passes with near nets).
 - The revised top routed to the end with no router violation (3 h 30 min of detailed routing on
-  13 threads), its ECO round taking setup from -21.7 ps to +0.7 ps at SS, and every check of its
-  whole sign-off run passing but the IR tool row (revised11-eco4); its pin comparison,
-  floorplan check, target check, scan shift and IR estimate pass, and both outlines' hand-off
-  views are built (`build/handoff/`, not committed). `runs/integrator/outlines.txt` compares the
-  two outlines (timing by corner and mode, each interface's worst port, port-register skew, IR by
-  rail, routing use of the channels and the east column).
+  13 threads) and, after make's ECO round, every check of its whole sign-off run passing but the
+  IR tool row (revised11-eco5); its pin comparison, floorplan check, target check, scan shift and
+  IR estimate pass, and both outlines' hand-off views are built from make's rounds
+  (`build/handoff/`, not committed; their SHA-256 in `runs/release/1.0.txt`).
+  `runs/integrator/outlines.txt` compares the two outlines (timing by corner and mode, each
+  interface's worst port, port-register skew, IR by rail, routing use of the channels and the
+  east column).
 - Both outlines' scripts: the revised flow variant (`make integrator-revised-*`, patches in
   `eco/`), its [frozen] check and pin comparison, the own checks on the revised sign-off folder,
   `make signoff` over both outlines, and the hand-off targets of both outlines.
@@ -140,36 +147,55 @@ Closed at this commit:
 Open, each with its figure in `signoff/pending` or the run records:
 
 - Routing time. Run 23's detailed routing took 4 h 16 min on 13 threads (revised run 11: 3 h 30
-  min), and the top went from
-  the clock tree to GDS in 5 h 40 min, against the 2.5 hours on 8 threads from placement that
-  `make signoff` needs in order to fit in 6 hours. About two thirds of the first pass goes to the east column,
-  which holds 58% of the global-route guides; a wider east column (run 22) only spread the same
-  wire, and derating its low layers did not route.
+  min), and the top went from the clock tree to GDS in 5 h 40 min, against the 2.5 hours on 8
+  threads from placement that `make signoff` needs in order to fit in 6 hours. About two thirds
+  of the first pass goes to the east column, which holds 58% of the global-route guides; a wider
+  east column (run 22) only spread the same wire, and derating its low layers did not route.
+  So `make signoff` has not been run on a clean checkout, and neither was it at the release.
+- The IR row stays a tool row: the ir check, tried again on run 23, ecoR1, ecoA4 and
+  revised11-eco5, still draws each partition's current at the midpoints of its supply pins
+  (base: 2.14% VDD and 2.02% VSS at the lanes' nodes; revised: VSS 2.016%); the project's
+  estimate passes (`make check-ir`: top share 1.69%, 2.68% in all, on ecoA4; revised 1.69% and
+  2.68% on revised11-eco5).
 - Flat timing misses setup at SS in the function mode on paths from the ports into the
-  partitions, measured against a mean that takes in the partitions' registers: -23.4 ps on 29
-  paths on run 23 (run 21n: -19.6 ps on 19); sign-off passes the same paths.
-- The IR row stays a tool row: the ir check, tried again on run 23 and ecoR1, still draws each
-  partition's current at the midpoints of its supply pins (2.14% and 2.02% at the lanes' nodes);
-  the project's estimate passes on ecoR1 (`make check-ir`: top share 1.69%, 2.68% in all).
-- Make's revised ECO round at this commit has not been run to a routed database. Its setup step
-  now leaves clock cells alone (on the revised top it then sizes thirteen cells and reroutes
-  eighteen nets, round revised11-eco3, where the recorded revised11-eco4 sized clockslew_29389
-  too). With near nets the router's schedule ripped up 53 of them in the scratch session (the
-  splice keeps their original wiring; the checks above read no new marker), and on the base's
-  round (ecoA4) the route stopped on a pin without access point (DRT-1231), with that schedule
-  and with three INCR passes alike; the base's round in make therefore holds every unchanged net
-  as special wiring (`ECO_NEAR_REACH=0`), as run 23's rounds did. Near nets cost time: each pass
-  reworks every window with ordinary wiring (17 min a pass on 12 threads for 4,108 near nets
-  against 2 min held). The revised tree's hold repair inserts 5,304 buffers against the
-  base's 2,299, and its setup margin after the round is +0.7 ps.
-- Flat timing misses setup at SS in the function mode on the revised top too: -13.27 ps on 38
-  paths, the worst from the AXI read-data ports, against the check's own mean, on revised11-eco4
-  (-14.6 ps on 42 on revised11-eco); sign-off passes them.
+  partitions, measured against a mean that takes in the partitions' registers: -20.01 ps on 19
+  paths on ecoA4 (run 23 before the round: -23.4 ps on 29), and on the revised top -26.89 ps on
+  114 paths on revised11-eco5, the worst from `ing_data[52]` into the front end (revised11-eco4,
+  whose round also sized a clock buffer: -13.27 ps on 38); sign-off passes the same paths. Hold
+  passes at every corner, inside each partition too.
+- The ECO route with near nets: why the router's third pass loses a near net's access point
+  (DRT-1231) was not found, and the step avoids that pass instead. The router's passes rip up
+  some near nets in the scratch session (79 on revised11-eco5) and the splice keeps their
+  original wiring; only the router's check after the splice and sign-off judge the changed nets
+  against it. The base's round holds every unchanged net as special wiring
+  (`ECO_NEAR_REACH=0`, as run 23's rounds did), so its corner spacing to them rests on
+  sign-off's routing check. Near nets cost time (23.5 min for two passes on 12 threads with
+  7,763 near nets, against 2 min held). The revised tree's hold repair inserts 5,304 buffers
+  against the base's 2,299, and its setup margin after the round is +1.85 ps.
 - The frame rate needs a memory that accepts about 104 reads on one ID at latency 400, keeps its
   worst read latency under about 512 cycles, and returns write responses of different lanes
   without holding a due one back (`doc/integration.rst`); the tilt run takes 268,219 cycles.
 - The specification's limits give planned sizes (`cells`) of 40,000 a lane, 44,000 for the front
   end and 20,000 for the top; the plan gives the counts by unit.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It delivers both outlines from the best
+routed databases, which are those of make's ECO rounds at that commit: the base top from top run
+23 with round ecoA4, the revised top from revised run 11 with round revised11-eco5, and the lane
+(run 9) and front end (run 12) as signed off. Each outline's hand-off (`make integrator-handoff`,
+`make integrator-revised-handoff`: GDS, LEF abstract, Liberty at SS, TT and FF, final netlist,
+SPEF for each corner, SDC of each mode and corner, pin placement) was built from those databases,
+and `runs/release/1.0.txt` (`make release-manifest`) lists the SHA-256 of every view and of the
+partitions' GDS. The hand-off was built at commit `495adab` with uncommitted changes to the run
+records and the release target, none to the flow, ECO or hand-off scripts.
+
+Release 1.0 is not signed off. Both tops end their whole sign-off runs in `SIGNOFF OPEN` on the
+IR tool row (pending rows `integrator:ir` and `integrator_revised:ir`), the project's flat timing
+misses setup on port paths at SS (pending rows `check-flat-timing` and
+`check-flat-timing-revised`), and `make signoff` was not run on a clean checkout at the release
+commit, because the top's routing does not fit in its 6 hours. `signoff run --release` was not
+run, since items are pending.
 
 ## Using the repository
 
@@ -188,6 +214,7 @@ KLayout, and Python 3 with NumPy. `.ci/run` installs the few Debian packages it 
 | `make integrator-eco` | the ECO round on the base's routed top: drivers over the slew limit and cells on the worst setup path resized, their nets routed again with every other net kept (near ones as ordinary wiring), and the router's check around them |
 | `make integrator-revised-final`, `make integrator-revised-eco` | the revised outline's flow variant (patches in `eco/revised/`) from the base's netlist and scan order, and its ECO round |
 | `make integrator-handoff`, `make integrator-revised-handoff` | the hand-off views of each outline under `build/handoff/` |
+| `make release-manifest` | the SHA-256 of both outlines' hand-off views and of the partitions' GDS in `runs/release/$(RELEASE).txt` |
 | `make channel-use`, `make channel-use-revised` | signal wire by layer in the channels and the east column of each outline's final top |
 | `make checks` | the project's own checks on the sign-off outputs under `build/signoff/` (flat timing, scan shift, targets, the partitions' IR estimate) and each on its bad input |
 | `python3 model/oti_model.py --case tests/cases/workload.cfg` | the reference model's row checksums of a case |
@@ -204,6 +231,6 @@ KLayout, and Python 3 with NumPy. `.ci/run` installs the few Debian packages it 
 | `designs/`, `signoff/` | the design descriptions and sign-off configurations of every level, the specification's limits, and the list of open items |
 | `flow/` | ORFS configurations, SDC by mode, and the project's own synthesis, floorplan, grid, scan and clock scripts |
 | `scripts/` | report and picture scripts, and the project's own checks |
-| `runs/` | run records, report excerpts and layout pictures |
+| `runs/` | run records, report excerpts, layout pictures and the release manifest (`runs/release/`) |
 | `doc/` | the specification (`plan.rst`), the interface, the review table and the integration notes |
 | `eco/` | the revised outline's patches to the top's flow scripts |
