@@ -180,7 +180,7 @@ Open, each with its figure in `signoff/pending` or the run records:
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It delivers both outlines from the best
+Release 1.0 is commit `bb58ba2` (tag `v1.0`). It delivers both outlines from the best
 routed databases, which are those of make's ECO rounds at that commit: the base top from top run
 23 with round ecoA4, the revised top from revised run 11 with round revised11-eco5, and the lane
 (run 9) and front end (run 12) as signed off. Each outline's hand-off (`make integrator-handoff`,
@@ -195,7 +195,8 @@ IR tool row (pending rows `integrator:ir` and `integrator_revised:ir`), the proj
 misses setup on port paths at SS (pending rows `check-flat-timing` and
 `check-flat-timing-revised`), and `make signoff` was not run on a clean checkout at the release
 commit, because the top's routing does not fit in its 6 hours. `signoff run --release` was not
-run, since items are pending.
+run, since items are pending. The test command of CI (`bash .ci/run`) passes on a clean clone of the
+release commit (887 s, beside one six-thread flow run).
 
 ## Using the repository
 
