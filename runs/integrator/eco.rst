@@ -675,6 +675,25 @@ passes. The scratch DEF's wiring differs from the round's on 79 near nets (sets 
 statements compared, the changed nets left out): the first two passes rip up near nets too, and
 the splice keeps their old wiring as before.
 
+The two-pass schedule was also tried on the base's round with near nets (variant ecoA5:
+``ECO_NEAR_REACH=1`` on run 23, the same two inverters and four nets as ecoA4, 2,785 near nets,
+6 threads, commit ``77fb386``). It stopped without a routed database::
+
+   [INFO DRT-0199]   Number of violations = 473.    (pass 0, 20 min 13 s)
+   [INFO DRT-0199]   Number of violations = 394.    (pass 1)
+   [INFO FLW-0110] 5 violations on changed or released nets, 389 between held nets alone set aside
+   [INFO FLW-0085] changed nets routed in 2455 s, 5 violations
+   [INFO FLW-0101] release round 1: 0 held nets released, 2 routed nets unrouted, 10 s
+   [INFO FLW-0102] release round 1 routed in 1277 s, 8 violations
+   [WARNING FLW-0105] release round 1 left 8 violations against 5 and is dropped
+   [ERROR FLW-0103] 5 routing violations remain after 1 release rounds
+
+The five markers are one place on M2 at (469.75, 131.64) um, between the changed net net8068 and
+the near net _21107_ (end-of-line keep-out, end-of-line spacing and metal spacing): the first two
+passes, which leave the near net's wiring in place, did not clear it, and the release round,
+which unrouted both and routed them again in one pass over the die, left eight. The base's round
+in make therefore keeps ``ECO_NEAR_REACH=0``.
+
 Whole sign-off on make's base round
 -----------------------------------
 
@@ -729,7 +748,8 @@ What was not checked
   splice keeps their old wiring (53 nets on revised11-eco4, 79 on revised11-eco5 with two
   passes); the INCR-only schedule that would avoid it stopped on DRT-1231 on the base. The
   base's round runs without near nets, so its corner spacing to held wiring rests on sign-off's
-  routing check alone; the two-pass schedule with near nets was not tried on the base.
+  routing check alone; the two-pass schedule with near nets left five markers at one place on
+  the base's round (ecoA5) that its release round did not clear.
 - Why the router's third pass loses a near net's access point (DRT-1231) was not found; the
   route step avoids that pass with near nets rather than mending its cause.
 - The setup step sized a clock cell on the revised round (clockslew_29389); it now skips cells

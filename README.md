@@ -169,7 +169,8 @@ Open, each with its figure in `signoff/pending` or the run records:
   original wiring; only the router's check after the splice and sign-off judge the changed nets
   against it. The base's round holds every unchanged net as special wiring
   (`ECO_NEAR_REACH=0`, as run 23's rounds did), so its corner spacing to them rests on
-  sign-off's routing check. Near nets cost time (23.5 min for two passes on 12 threads with
+  sign-off's routing check; with near nets and two passes it stopped on five markers at one place
+  between a changed net and a near one, which its release round did not clear (round ecoA5). Near nets cost time (23.5 min for two passes on 12 threads with
   7,763 near nets, against 2 min held). The revised tree's hold repair inserts 5,304 buffers
   against the base's 2,299, and its setup margin after the round is +1.85 ps.
 - The frame rate needs a memory that accepts about 104 reads on one ID at latency 400, keeps its
