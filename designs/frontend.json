@@ -43,7 +43,7 @@
     "seconds": 30,
     "plusargs": [
       "+case=frontend_pixels",
-      "+case=frontend_clamp",
+      "+case=frontend_clamp +reset",
       "+case=frontend_framing",
       "+case=frontend_pixels +gaps +seed=2"
     ]

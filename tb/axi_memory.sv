@@ -212,6 +212,15 @@ module axi_memory (
     return sum;
   endfunction
 
+  function automatic bit rows_committed(input int rows);
+    for (int b = 0; b < 64 * rows; b++) begin
+      if (committed[b] == 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic longint frame_span(input int frame);
     if (frame >= TRACKED_FRAMES || first_beat[frame] < 0) begin
       return -1;

@@ -426,6 +426,39 @@ module frontend_tb;
     end
   end
 
+  // OUTPUTS IN RESET AND BETWEEN LAYERS
+  // ing_ready is on the port reset and is judged from the second edge of a reset. The logic enters
+  // reset an edge later and its outputs are flops, so they are judged from the third edge until the
+  // next cfg_start, because a reset abandons the running layer.
+  int reset_edges = 0;
+  bit outputs_quiet = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_edges >= 1 && ing_ready) begin
+        fail($sformatf("ing_ready high in cycle %0d of a reset", reset_edges + 1));
+      end
+      if (reset_edges >= 2) begin
+        outputs_quiet = 1'b1;
+      end
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
+    end
+    if (cfg_start) begin
+      outputs_quiet = 1'b0;
+    end
+    if (outputs_quiet && (pix_valid || anc_valid || anc_end || evt_framing)) begin
+      string phase;
+      phase = "in reset";
+      if (rst_n) begin
+        phase = "between a reset and the next layer start";
+      end
+      fail($sformatf("pix_valid %0d anc_valid %0d anc_end %0d evt_framing %0d at cycle %0d, %s", pix_valid,
+                     anc_valid, anc_end, evt_framing, cycle, phase));
+    end
+  end
+
   // EXTRA BEATS
   // The ingress driver repeats one beat at a time, so the next one is armed at the falling edge after
   // the driver has moved past the previous one.
@@ -468,7 +501,7 @@ module frontend_tb;
   // LAYER START
   // The initial process and its tasks drive the front end at the falling edge. Verilator runs their
   // non-blocking assignments as blocking ones, which at the rising edge race the front end's flops.
-  task automatic start_layer();
+  task automatic start_layer(input bit at_once = 1'b0);
     anchors_checked = 0;
     anchor_next = 0;
     last_end = -4;
@@ -478,12 +511,15 @@ module frontend_tb;
     frames_seen = 0;
     framing_errors = 0;
     latency = -1;
-    repeat (2) @(negedge clk);
+    if (!at_once) begin
+      repeat (2) @(negedge clk);
+    end
 
     // Configuration, offset table included, then the layer start. Idle cycles between writes carry
-    // noise on cfg_addr and cfg_data, which the front end must ignore.
+    // noise on cfg_addr and cfg_data, which the front end must ignore. With at_once the first write
+    // goes in the first cycle after a reset.
     foreach (cfg_writes[i]) begin
-      repeat (xorshift(config_random) % 3) begin
+      repeat (at_once && i == 0 ? 0 : xorshift(config_random) % 3) begin
         cfg_valid <= 1'b0;
         cfg_addr <= 6'(xorshift(config_random));
         cfg_data <= xorshift(config_random);
@@ -528,18 +564,25 @@ module frontend_tb;
     repeat (4) @(negedge clk);
     start_layer();
 
-    // A reset in the middle of the first frame, after which the layer runs again from the start
+    // A reset of the specification's minimum length (100 ns) in the middle of the first frame, after
+    // which the layer runs again from the start
     if ($test$plusargs("reset")) begin
-      while (pixel_count < 1500) begin
+      limit_cycles = longint'(cycle) + 40_000 * frames + 20_000;
+      while (pixel_count < 1500 && longint'(cycle) < limit_cycles) begin
         @(negedge clk);
+      end
+      if (pixel_count < 1500) begin
+        fail($sformatf("watchdog: %0d pixel beats before the reset", pixel_count));
       end
       $display("%s: reset at cycle %0d after %0d pixel beats", case_name, cycle, pixel_count);
       rst_n <= 1'b0;
       layer_running = 1'b0;
-      repeat (4) @(negedge clk);
+      repeat (int'($ceil(100.0 / period_ns))) @(negedge clk);
       rst_n <= 1'b1;
-      ingress.stop(4096);
-      start_layer();
+      fork
+        ingress.stop(4096);
+        start_layer(1'b1);
+      join
     end
 
     limit_cycles = longint'(cycle) + 40_000 * frames + 20_000;

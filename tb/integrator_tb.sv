@@ -862,12 +862,43 @@ module integrator_tb;
     ingress.missing_frame = -1;
   endtask
 
+  // Every sample of the steep case lies in its first nine build rows. Those rows are compared once
+  // they are in memory, and the rest of the layer is abandoned with a core reset to keep the run short.
+  task automatic check_leading_rows(input string name, input int rows);
+    logic [31:0] status;
+    longint limit;
+    load_case(name);
+    if (board.expected_status != 5'd0) begin
+      fail($sformatf("%s raises status bits, which a part of its layer cannot be checked against", name));
+    end
+    start_layer(32'd0, 0);
+    limit = longint'(cycle) + 100_000;
+    while (!memory.rows_committed(rows) && longint'(cycle) < limit) begin
+      wait_core(64);
+    end
+    if (!memory.rows_committed(rows)) begin
+      fail($sformatf("%s: build rows 0 to %0d not written by cycle %0d", name, rows - 1, cycle));
+    end
+    read_ok(STATUS, status);
+    if (status !== BUSY) begin
+      fail($sformatf("%s: STATUS 0x%08h after %0d build rows, BUSY alone expected", name, status, rows));
+    end
+    for (int y = 0; y < rows; y++) begin
+      board.check_row(y, memory.row_checksum(y));
+    end
+    board.finish_rows(rows);
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    settle_after_reset();
+    ingress.stop(4096);
+  endtask
+
   task automatic test_tilt();
     memory_plain(100);
     load_case("tilt");
     start_layer(DONE, 0);
     finish_layer(DONE, 32'd0, 1'b1);
     print_span("tilt_frame_cycles", case_frames - 1 < 3 ? case_frames - 1 : 3, 0);
+    check_leading_rows("steep", 12);
   endtask
 
   // REGISTER TESTS

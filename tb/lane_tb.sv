@@ -621,6 +621,10 @@ module lane_tb;
     if (band_done !== whole) begin
       fail($sformatf("band_done is %0d after the last drained pair", band_done));
     end
+    if (whole && lb_limit !== '1) begin
+      fail($sformatf("lb_limit is %0d (row %0d beat %0d) after the layer's last gather", lb_limit, lb_limit >> 8,
+                     lb_limit[7:0]));
+    end
     between_layers = whole;
     if (footprint_errors != (whole || whole_layer == 0 ? expected_errors : 0)) begin
       fail($sformatf("%0d footprint errors, expected %0d", footprint_errors, expected_errors));

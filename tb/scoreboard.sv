@@ -71,14 +71,14 @@ module scoreboard;
     end
   endtask
 
-  task automatic finish_rows();
-    if (rows_checked != ROWS) begin
-      fail($sformatf("%s: %0d build rows compared, expected %0d", case_name, rows_checked, ROWS));
+  task automatic finish_rows(input int rows = ROWS);
+    if (rows_checked != rows) begin
+      fail($sformatf("%s: %0d build rows compared, expected %0d", case_name, rows_checked, rows));
     end
     if (mismatches != 0) begin
-      fail($sformatf("%s: %0d of %0d build rows differ from the model", case_name, mismatches, ROWS));
+      fail($sformatf("%s: %0d of %0d build rows differ from the model", case_name, mismatches, rows));
     end
-    $display("%s: all %0d build row checksums match", case_name, ROWS);
+    $display("%s: all %0d build row checksums match", case_name, rows);
   endtask
 
 endmodule

@@ -27,6 +27,7 @@ class LaneCase:
     pairs: int = 6         # row pairs with listed words, built over filled words in a partial layer
     whole_layer: bool = False
     mask_rows: int = 2
+    ties: int = 0          # samples moved onto an exact rounding tie
 
     @property
     def anchor_rows(self):
@@ -34,10 +35,12 @@ class LaneCase:
 
 
 # The first two start deep in the frame, so that row numbers, footprints and limits use their upper bits.
+# In lane_half_step u = x + 0.3125, a weight of 40 / 128 whose upper half in the lane's split multiply is
+# odd. A tie with an odd p01 - p00 then carries through the lowest bit of that half product.
 CASES = [
     LaneCase("lane_basic", 1, 5, (0.99, -0.0087, 3.2, 0.0087, 0.99, 142.3, 0, 0, 1), (0, 128, 384, 512)),
     LaneCase("lane_edge", 3, 9, (1.01, 0, 2.5, 0.03, 0.99, 270, 0, 0, 1), (0, 128, 384, 512)),
-    LaneCase("lane_half_step", 0, 13, (1, 0, 0.25, 0, 1, 0.5, 0, 0, 1), (0, 128, 384, 512)),
+    LaneCase("lane_half_step", 0, 13, (1, 0, 0.3125, 0, 1, 0.5, 0, 0, 1), (0, 128, 384, 512), ties=8),
     LaneCase("lane_slow", 2, 19, (1, 0, 0.5, 0, 0.9, 10, 0, 0, 1), (0, 128, 384, 512), pairs=8),
     LaneCase("lane_layer", 2, 17, (1, 0, 0, 0, 1, 0, 0, 0, 1), (0, 128, 384, 512), rows=8, frames=2, pairs=4,
              whole_layer=True),
@@ -73,10 +76,70 @@ def preload_words(case, pair):
     return words
 
 
-def expected_pairs(case, layer, preloads):
+def preload_integral(preloads, pair, row, column):
+    """Integral that the bench fills into one build pixel before its pair is built."""
+    if pair not in preloads:
+        return 0
+    word = preloads[pair][(row & 1) * 128 + column // 2]
+    return (word >> (32 * (column & 1))) & model.MAX_INTEGRAL
+
+
+def plant_ties(case, layout, pixels, preloads):
+    """Moves pixel p11 of spaced build pixels so that each exact sample lies halfway between two results.
+
+    Only windows with an odd p01 - p00 are taken, and only where the integral cannot saturate, so that each
+    tie decides its drained word. The windows share no pixel, so a moved pixel leaves the other ties alone.
+    """
+    one = 1 << model.SUBPIXEL_BITS
+    half = 1 << (2 * model.SUBPIXEL_BITS + 3)   # half a result step in the exact sum
+    used = set()
+    planted = 0
+    for y in range(0, 2 * case.pairs, 3):
+        for column in range(5, model.LANE_COLUMNS, 37):
+            x = model.LANE_COLUMNS * case.lane + column
+            if planted == case.ties or not layout.accumulated[y, x]:
+                continue
+            ui = int(layout.ui[y, x])
+            vi = int(layout.vi[y, x])
+            fu = int(layout.fu[y, x])
+            fv = int(layout.fv[y, x])
+            window = {(vi, ui), (vi, ui + 1), (vi + 1, ui), (vi + 1, ui + 1)}
+            p00 = int(pixels[vi, ui])
+            p01 = int(pixels[vi, ui + 1])
+            p10 = int(pixels[vi + 1, ui])
+            p11 = int(pixels[vi + 1, ui + 1])
+            weight = fu * fv
+            if weight == 0 or (p01 - p00) % 2 == 0 or window & used:
+                continue
+            if preload_integral(preloads, y // 2, y, column) > model.MAX_INTEGRAL - 2 * model.MAX_SAMPLE:
+                continue
+
+            # Solve weight * p11 = rest modulo a result step, as near the old p11 as possible
+            rest = half - ((p00 * (one - fu) + p01 * fu) * (one - fv) + p10 * (one - fu) * fv)
+            shift = (weight & -weight).bit_length() - 1
+            if rest % (1 << shift) != 0:
+                continue
+            modulus = (2 * half) >> shift
+            target = (rest >> shift) * pow(weight >> shift, -1, modulus) % modulus
+            change = (target - p11) % modulus
+            if change >= modulus // 2:
+                change -= modulus
+            moved = p11 + change
+            if moved < 0:
+                moved += modulus
+            if moved > model.MAX_PIXEL:
+                moved -= modulus
+
+            pixels[vi + 1, ui + 1] = moved
+            total = (p00 * (one - fu) + p01 * fu) * (one - fv) + (p10 * (one - fu) + moved * fu) * fv
+            assert total % (2 * half) == half
+            used |= window
+            planted += 1
+    assert planted == case.ties, f"{case.name}: {planted} of {case.ties} rounding ties placed"
+
+
+def expected_pairs(case, layout, pixels, preloads):
     """Drained words of the first row pairs, built over zeros or over the preloaded words."""
-    layout = model.geometry(layer)
-    _, pixels = model.corrected_frame(layer, 0)
     columns = slice(model.LANE_COLUMNS * case.lane, model.LANE_COLUMNS * (case.lane + 1))
     drained = {}
     for pair in range(case.pairs):
@@ -98,7 +161,7 @@ def expected_pairs(case, layer, preloads):
                          for row in range(2) for k in range(128)]
     rows = model.BUILD_ROWS if case.whole_layer else 2 * case.pairs
     errors = int(layout.window_error[:rows, columns].sum())
-    return drained, errors, layout
+    return drained, errors
 
 
 def whole_layer_pairs(case, layer):
@@ -118,14 +181,18 @@ def source_rows(layout, case):
 
 def write_case(case):
     layer = layer_of(case)
+    layout = model.geometry(layer)
+    pixels = np.vstack([model.corrected_frame(layer, frame)[1] for frame in range(layer.frames)])
     # Every tile SRAM starts from full-range words, so that each bit of a read word reaches a sum.
     preloads = {} if case.whole_layer else {pair: preload_words(case, pair) for pair in range(case.pairs)}
-    drained, errors, layout = expected_pairs(case, layer, preloads)
+    if case.ties:
+        assert not case.whole_layer
+        plant_ties(case, layout, pixels, preloads)
+    drained, errors = expected_pairs(case, layout, pixels, preloads)
     if case.whole_layer:
         drained = whole_layer_pairs(case, layer)
         errors *= case.frames
     rows = source_rows(layout, case)
-    pixels = np.vstack([model.corrected_frame(layer, frame)[1] for frame in range(layer.frames)])
     first_beat = layer.lane_base[case.lane] // 4
 
     lines = [f"# generated by {COMMAND}", f"subpixel {model.SUBPIXEL_BITS}",
