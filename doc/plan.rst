@@ -1815,7 +1815,7 @@ checksums and status of each top-level case. The generator also checks each
 case's homography against the conditions of the Line buffer section.
 
 - The top-level testbench (``tb/integrator_tb.sv``) is written from this
-  specification by an engineer other than the RTL's author. It drives ingress
+  specification and the model, not from the RTL. It drives ingress
   from the raw pixel pattern, answers AXI from a frame-memory model with
   configurable latency, back-pressure and error responses, and compares each
   build row's checksum after the layer.
@@ -1823,7 +1823,11 @@ case's homography against the conditions of the Line buffer section.
   (``tb/lane_tb.sv``, ``tb/frontend_tb.sv``), so that mutants at those levels
   run in seconds. The lane bench runs lane_basic, lane_edge, lane_half_step,
   lane_slow and lane_layer, and the front-end bench runs frontend_pixels,
-  frontend_clamp and frontend_framing.
+  frontend_clamp and frontend_framing. In lane_half_step (u = x + 0.3125) one
+  pixel in each of eight windows is set so that a sample falls exactly halfway
+  between two results, which the model rounds up. The clamp run holds a reset
+  of 100 ns in its first frame and configures the layer again from the first
+  cycle after it.
 - Assertions cover valid/ready stability on ingress, the five AXI channels and
   APB, one-hot line-buffer bank selects, one access per SRAM per cycle, and the
   merge of both samples into one accumulator word. They use the concurrent
@@ -1878,8 +1882,11 @@ gives the activity for power.
      - a missing beat and an extra beat
      - FRAMING_ERR, FRAMES frames completed, DONE
    * - tilt
-     - v = 1.1 y / (1 + 0.1 y / 1024)
-     - checksums, ``FIGURE tilt_frame_cycles``, not held to the limit
+     - v = 1.1 y / (1 + 0.1 y / 1024), then case steep (v about 8 y, every
+       build row reading slots that new rows have just filled) up to its
+       twelfth build row, after which a core reset abandons the layer
+     - checksums, ``FIGURE tilt_frame_cycles``, not held to the limit; for
+       steep, STATUS BUSY alone and the first 12 row checksums
 
 Every top-level run and every lane and front-end run passes on the RTL at
 SUBPIXEL_BITS 7. The frame times are in the Throughput section. The apb run
@@ -1887,8 +1894,11 @@ takes 27,570 cycles, since it no longer waits for a whole layer.
 
 Sign-off runs the benches on RTL and on netlists, with mutants and coverage
 in CI. The sign-off bar is 85% of 30 mutants (26) and 70% of 20 control
-mutants (14). The figures below come from CI on commit ``f322f95``, on the
-frozen RTL.
+mutants (14). The figures below come from the function checks
+(``signoff run --only lock,design,bench,mutants,coverage``, as CI runs them) on
+the benches of commit ``da0b588``, on the RTL of the freeze and its read-path
+change. The survivors and the tests added for earlier ones are in the mutant
+records under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -1899,18 +1909,18 @@ frozen RTL.
      - Lines covered
      - Branches covered
    * - lane
-     - 27 of 30
+     - 28 of 30
      - 15 of 20
      - 99.7%
      - 99.6%
    * - front end
-     - 26 of 30
+     - 27 of 30
      - 19 of 20
      - 97.9%
      - 97.1%
    * - integrator
      - 27 of 30
-     - 17 of 20
+     - 19 of 20
      - 99.9%
      - 99.8%
 

@@ -56,7 +56,7 @@ two inverters and rerouted four nets:
 | outline | base fixed at RTL freeze, revised cedes the southern tenth | base 491.616 x 230.04 um, revised 491.616 x 207.036 um; every west and east pin at its base position in the chip's frame and the south pins in order (pin comparison PASS, 865 pins) | revised run 11 routed, against top run 23 |
 | static IR drop | at most 3% per rail (2% top, 1% in a partition) | lane 0.19% VDD, 0.99% VSS; front end 0.21%, 0.34%; top 2.14% VDD and 2.02% VSS at the lanes' supply nodes (tool row: the check draws a partition's current at its pins' midpoints); own estimate 1.69% top share, 2.68% with a partition's own drop (run 14, old grid: 4.51% and 4.89%) | partition runs 9 and 12, top run 23 with ECO round ecoA4 (whole sign-off run and `make check-ir`) |
 | routing time | the top from placement to GDS in about 2.5 hours on 8 threads | clock tree to GDS 5 h 40 min: tree 17 min and global routing 58 min on 12 threads, detailed routing 4 h 16 min on 13 (39 h 36 min of CPU), final stage 9 min (run 14: 7 h 7 min of detailed routing on 14 threads) | top run 23 |
-| mutants | 26 of 30, 14 of 20 in control | lane 27 and 15, front end 26 and 19, top 27 and 17 | sign-off function checks on the current RTL (top), CI on `f322f95` (partitions) |
+| mutants | 26 of 30, 14 of 20 in control | lane 28 and 15, front end 27 and 19, top 27 and 19; each survivor listed with its reason in the level's `runs/*/mutants.rst` | sign-off function checks (`--only lock,design,bench,mutants,coverage`) on the benches of `da0b588` |
 | coverage | 90% of lines and branches | lane 99.7 / 99.6%, front end 97.9 / 97.1%, top 99.87 / 99.84% | as above |
 | DRC, LVS, antennas, power | clean | lane and front end: DRC, LVS, grid, IR drop pass (the kit has no antenna rules); top: DRC (240 of 1,200 windows, as the command samples them), LVS, routing (run 14's M4 corner spacing is gone), placement, grid, macros and power pass, 249.7 mW | lane run 9, front-end run 12, top run 23 with ECO round ecoA4 |
 
@@ -153,7 +153,8 @@ Open, each with its figure in `signoff/pending` or the run records:
   east column (run 22) only spread the same wire, and derating its low layers did not route.
   So `make signoff` has not been run on a clean checkout, and neither was it at the release.
 - The IR row stays a tool row: the ir check, tried again on run 23, ecoR1, ecoA4 and
-  revised11-eco5, still draws each partition's current at the midpoints of its supply pins
+  revised11-eco5, and once more on ecoA4 and revised11-eco5 in runs of the ir check alone
+  (`build/signoff/ecoA4-ir`, `build/signoff/revised11-eco5-ir`, same figures), still draws each partition's current at the midpoints of its supply pins
   (base: 2.14% VDD and 2.02% VSS at the lanes' nodes; revised: VSS 2.016%); the project's
   estimate passes (`make check-ir`: top share 1.69%, 2.68% in all, on ecoA4; revised 1.69% and
   2.68% on revised11-eco5).
@@ -163,6 +164,14 @@ Open, each with its figure in `signoff/pending` or the run records:
   114 paths on revised11-eco5, the worst from `ing_data[52]` into the front end (revised11-eco4,
   whose round also sized a clock buffer: -13.27 ps on 38); sign-off passes the same paths. Hold
   passes at every corner, inside each partition too.
+- Mutant survivors, each with its reason in the level's mutant record (`runs/lane/mutants.rst`,
+  `runs/frontend/mutants.rst`, `runs/integrator/mutants.rst`): in the lane 9 and 23 of the 30
+  and 91, 92, 101, 103 and 104 of the control draw (SRAM enables on idle cycles, a reset that a
+  longer one covers, a frame counter that only a layer of 33 frames reaches, and write limits
+  that come early but keep the write rule); in the front end 9, 23, 28 and control 101 (a
+  bus field while its valid is low, and counters that only a whole frame reaches, which would
+  take 4.6 times the bench's time); in the top 19, 22, 28 and control 100. They rest on the RTL
+  and scratch runs; no equivalence proof was run on them.
 - The ECO route with near nets: why the router's third pass loses a near net's access point
   (DRT-1231) was not found, and the step avoids that pass instead. The router's passes rip up
   some near nets in the scratch session (79 on revised11-eco5) and the splice keeps their
