@@ -77,20 +77,45 @@ def test_stepping_matches_formula():
                 assert values == model.homography_numerators(layer.h, 16 * j, y)
 
 
+def anchor_bound(exact):
+    """Distance allowed between an anchor and the exact coordinate, in LSBs of 2^-S."""
+    bound = Fraction(52, 100)
+    if abs(exact) > 1024 << model.SUBPIXEL_BITS:
+        # Beyond the frame the reciprocal's relative error (RECIPROCAL_BOUND LSBs of at least
+        # 2^22) grows with the coordinate. Such samples are dropped, but the case steep reaches
+        # six frame heights below the frame.
+        bound += abs(exact) * Fraction(RECIPROCAL_BOUND, 1 << 22)
+    return bound
+
+
+def anchor_misses(layer, anchors, points):
+    u, v, w = anchors
+    scale = 1 << model.SUBPIXEL_BITS
+    misses = []
+    for y, j in points:
+        nu, nv, _ = model.homography_numerators(layer.h, 16 * j, y)
+        for value, numerator in ((u, nu), (v, nv)):
+            exact = Fraction(numerator * 1024 * scale, int(w[y, j]))
+            if abs(int(value[y, j]) - exact) > anchor_bound(exact):
+                misses.append((y, j))
+    return misses
+
+
 def test_anchor_accuracy():
     generator = random.Random(7)
     layers = [make_cases.build_layer(case) for case in make_cases.CASES]
     layers += [random_layer(generator) for _ in range(4)]
-    scale = 1 << model.SUBPIXEL_BITS
     for layer in layers:
-        u, v, w = model.anchors(layer)
-        for y, j in [(0, 0), (1023, 64), (511, 32)] + [(generator.randrange(1024), generator.randrange(65))
-                                                       for _ in range(40)]:
-            nu, nv, _ = model.homography_numerators(layer.h, 16 * j, y)
-            exact_u = Fraction(nu * 1024 * scale, int(w[y, j]))
-            exact_v = Fraction(nv * 1024 * scale, int(w[y, j]))
-            assert abs(int(u[y, j]) - exact_u) <= Fraction(52, 100), (y, j)
-            assert abs(int(v[y, j]) - exact_v) <= Fraction(52, 100), (y, j)
+        points = [(0, 0), (1023, 64), (511, 32)] + [(generator.randrange(1024), generator.randrange(65))
+                                                    for _ in range(40)]
+        assert anchor_misses(layer, model.anchors(layer), points) == []
+
+
+def test_altered_anchor_is_caught():
+    layer = make_cases.build_layer(make_cases.CASES[0])
+    u, v, w = (array.copy() for array in model.anchors(layer))
+    v[511, 32] += 1
+    assert anchor_misses(layer, (u, v, w), [(0, 0), (511, 32)]) == [(511, 32)]
 
 
 # SCALAR AND VECTOR PATHS
