@@ -448,17 +448,25 @@ top's target check passes (``make check-targets-integrator`` on build/signoff/ec
 Hand-off of the base
 --------------------
 
-``make integrator-handoff HANDOFF_BASE=build/integrator/results/asap7/integrator/ecoR1`` wrote
-the base outline's views from run 23 after the ECO round ecoR1 (build/handoff/base, manifest at
-commit 08dfcae): GDS, LEF abstract, netlist, pin placement, Liberty and SPEF at SS, TT and FF,
-and the SDC of each mode at each corner::
+``make integrator-handoff HANDOFF_BASE=build/integrator/results/asap7/integrator/ecoA4`` writes
+the base outline's views from run 23 after make's ECO round ecoA4 (build/handoff/base): GDS, LEF
+abstract, netlist, pin placement, Liberty and SPEF at SS, TT and FF, and the SDC of each mode at
+each corner. Release 1.0's manifest (runs/release/1.0.txt) lists them with the revised outline's,
+as built at commit 495adab with uncommitted changes to the run records::
 
-   136549672 integrator.gds          146096 integrator.lef         5295705 integrator.v
+   136550758 integrator.gds          146096 integrator.lef         5295705 integrator.v
        44594 integrator_pins.csv     633260 integrator_SS.lib     632133 integrator_TT.lib
-      631715 integrator_FF.lib     74385583 integrator_SS.spef   (one extraction serves every corner)
+      631715 integrator_FF.lib     74385921 integrator_SS.spef   (one extraction serves every corner)
       371185 integrator_func_SS.sdc  388044 integrator_shift_SS.sdc (and TT, FF)
 
-The revised outline has no routed database, so its hand-off was not made.
+Both outlines' hand-offs were built again from the same databases in a clean worktree of commit
+fc5a78d (``make -j 2 integrator-handoff integrator-revised-handoff HANDOFF_DIR=build/handoff-s10``)
+and compared with the manifest by scripts/release_manifest.sh. Every GDS, LEF, netlist, pin
+file, SDC and the typical Liberty came out byte for byte the same. Each SPEF differs only in its
+``*DATE`` line, and the SS and FF Liberty only in the order of the two timing groups of
+``apb_rst_n`` (one against clk, one against apb_clk), whose sorted lines are equal. The views
+therefore follow from committed files, and the manifest's hashes of the SPEF and of those four
+Liberty files are not reproducible as they stand.
 
 What was not checked
 --------------------

@@ -198,7 +198,10 @@ routed databases, which are those of make's ECO rounds at that commit: the base 
 SPEF for each corner, SDC of each mode and corner, pin placement) was built from those databases,
 and `runs/release/1.0.txt` (`make release-manifest`) lists the SHA-256 of every view and of the
 partitions' GDS. The hand-off was built at commit `495adab` with uncommitted changes to the run
-records and the release target, none to the flow, ECO or hand-off scripts.
+records and the release target, none to the flow, ECO or hand-off scripts. Built again from the
+same databases in a clean worktree of commit `fc5a78d`, every view matched the manifest but the
+SPEF's date line and the order of two timing groups of one pin in the SS and FF Liberty
+(`runs/integrator/closure.rst`, Hand-off of the base).
 
 Release 1.0 is not signed off. Both tops end their whole sign-off runs in `SIGNOFF OPEN` on the
 IR tool row (pending rows `integrator:ir` and `integrator_revised:ir`), the project's flat timing
