@@ -155,3 +155,8 @@ Not checked
   the bench against the mutant netlist of the before-run. The copies are not part of the bench.
 - The power-up reset of every run is still eight cycles, shorter than the specification's
   100 ns. Only the mid-traffic reset is at the minimum length.
+
+The front end's whole sign-off run on run 12's database with this bench
+(``signoff run signoff/frontend.toml -j 3 --record --out build/signoff/frontend-s10``, tree of
+commit 42c4b5a) ends in ``SIGNOFF PASS`` with 28 checks passed, gate-level runs 8 of 8, and
+recorded figures equal to run 12's.

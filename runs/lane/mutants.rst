@@ -154,6 +154,14 @@ Not checked
   proof of their equivalence was run.
 - The scratch runs used copies of the bench and of lane_layer against the mutant netlist of the
   before-run. They are not part of the bench.
-- Gate-level runs of the changed case and check were not made in either run.
 - The bench resets the lane for four cycles, not the specification's 100 ns. For mutant 9 every
   length from two cycles on gives the same result.
+
+Whole sign-off with the new bench
+---------------------------------
+
+The lane's whole sign-off run on run 9's database with this bench
+(``signoff run signoff/lane.toml -j 3 --record --out build/signoff/lane-s10``, tree of commit
+42c4b5a) ends in ``SIGNOFF PASS`` with 28 checks passed. Its gate-level runs (12 of 12, the
+changed half-step case among them, on the synthesized and the final netlist) pass, and its
+recorded figures equal run 9's.
