@@ -128,8 +128,6 @@ Not checked
   DONE and the end of its layer are not exercised.
 - Mutant 19 has no test. A lane-level check of ``lb_limit`` against the write rule would reach
   it more directly than any top-level stimulus.
-- The revised outline's whole run with this bench is recorded below only as far as it had
-  finished when these records were written.
 
 Whole sign-off with the new bench
 ---------------------------------
@@ -139,4 +137,7 @@ The base outline's whole sign-off run on make's ECO round ecoA4 with this bench
 build/signoff/ecoA4-s10``, tree of commit 42c4b5a) ends in ``SIGNOFF OPEN`` with 28 checks
 passed and the IR tool row open, as ecoA4-whole did. Its gate-level runs (24 of 24, the tilt
 run with the steep case among them, on the synthesized and the final netlist) and its mutants
-pass, and every recorded figure equals ecoA4-whole's.
+pass, and every recorded figure equals ecoA4-whole's. The revised outline's whole run on make's revised round with this bench
+(``signoff run signoff/integrator_revised.toml -j 5 --record``, build/signoff/revised11-eco5-s10,
+same tree) ends in ``SIGNOFF OPEN`` with 29 checks passed and the IR tool row open (VSS 2.0163%),
+gate-level runs 24 of 24, and its recorded figures equal revised11-eco5-full's.

@@ -33,7 +33,10 @@ are the same at this commit) routed to the end, and from the whole sign-off run 
 make's ECO round (ecoA4, made with the ECO scripts of commit `dfcd7e4`, which make runs
 unchanged for the base at this commit; sign-off on the tree of commit `495adab`), which resized
 two inverters and rerouted four nets:
-`SIGNOFF OPEN`, every check passing but the IR tool row.
+`SIGNOFF OPEN`, every check passing but the IR tool row. The same run on the benches of commit
+`42c4b5a` (build/signoff/ecoA4-s10) gave the same verdict and figures, and the partitions' whole
+runs on them (lane-s10, frontend-s10) `SIGNOFF PASS` with their recorded figures unchanged;
+the revised outline's whole run on them (revised11-eco5-s10) likewise repeats its verdict and figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
