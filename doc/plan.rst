@@ -1948,7 +1948,8 @@ Besides the sign-off command, our own scripts cover what it does not measure:
        after either reset
    * - ``scripts/flat_timing.sh``
      - setup and hold across the hierarchy, every level's final netlist and
-       SPEF, every mode and corner
+       SPEF, every mode and corner, with the port budgets counted from the
+       mean clock arrival over the top's own registers
 
 Each is run once on a bad input that must fail, from ``make test`` (four-state
 simulation, floorplan check) or ``make signoff`` (the others).

@@ -8,8 +8,8 @@ BAD_SIGNOFF ?= $(LANE_SIGNOFF)
 
 partition_folders = --lane $(LANE_SIGNOFF) --frontend $(FRONTEND_SIGNOFF)
 
-.PHONY: checks check-flat-timing check-flat-timing-bad check-scan-shift-bad check-targets-bad check-ir check-ir-bad
-checks: check-flat-timing check-flat-timing-bad check-scan-shift-bad check-targets-bad check-ir check-ir-bad
+.PHONY: checks check-flat-timing check-flat-timing-bad check-flat-timing-no-helper check-scan-shift-bad check-targets-bad check-ir check-ir-bad
+checks: check-flat-timing check-flat-timing-bad check-flat-timing-no-helper check-scan-shift-bad check-targets-bad check-ir check-ir-bad
 
 # PARTITION IR DROP
 # The ir check draws a partition's whole current at the midpoints of its M5 pins. This estimate
@@ -38,6 +38,14 @@ check-flat-timing-bad:
 	! scripts/flat_timing.sh $(partition_folders) --sdc func=tests/cases/flat_timing_tight.sdc --modes func --corners slow \
 	  --out $(CHECKS_DIR)/flat-timing-bad integrator $(INTEGRATOR_SIGNOFF) > $(CHECKS_DIR)/flat-timing-bad.log
 	grep "^FLAT FAIL func slow" $(CHECKS_DIR)/flat-timing-bad.log
+
+# Constraints that never source the mean-arrival helper leave the budgets' reference unset to the
+# top's registers: the check must stop on it.
+check-flat-timing-no-helper:
+	mkdir -p $(CHECKS_DIR)
+	! scripts/flat_timing.sh $(partition_folders) --sdc func=tests/cases/flat_timing_no_helper.sdc --modes func --corners slow \
+	  --out $(CHECKS_DIR)/flat-timing-no-helper integrator $(INTEGRATOR_SIGNOFF) > $(CHECKS_DIR)/flat-timing-no-helper.log
+	grep "^FLAT ERROR func slow: the SDC never sourced the mean-arrival helper" $(CHECKS_DIR)/flat-timing-no-helper.log
 
 # SCAN SHIFT AND TARGETS BY LEVEL
 define level_checks

@@ -29,10 +29,87 @@ proc read_parasitics {} {
 }
 read_parasitics
 
+# BUDGET REFERENCE
+# The port budgets count from the mean clock arrival over the top's own registers (the
+# integration notes), which is the mean that sign-off finds with the partitions as views. In
+# this flat session the SDC's at_mean_arrival would also average the partitions' registers and
+# so move every budget. Once the SDC has sourced the mean-arrival helper, its register list is
+# narrowed to the registers outside the partition instances; the mean over all registers is
+# printed beside it.
+set ::flat_partitions {}
+foreach {instance spef} $::env(FLAT_SPEF) {
+  if {$instance ne "-"} { lappend ::flat_partitions $instance }
+}
+set ::flat_narrowed 0
+proc flat_in_partition {pin} {
+  set name [sta::get_full_name $pin]
+  foreach instance $::flat_partitions {
+    if {[string match "$instance/*" $name]} { return 1 }
+  }
+  return 0
+}
+proc flat_narrow {command code result op} {
+  if {![string match "*/opt/signoff/sdc.tcl*" $command] || ![llength $::flat_partitions]} return
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    puts "FLAT ERROR $::env(FLAT_MODE) $::env(FLAT_CORNER): the SDC's helper has no ::clock_arrival::latencies"
+    exit 1
+  }
+  if {[info commands ::clock_arrival::all_latencies] ne ""} {
+    rename ::clock_arrival::all_latencies {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    set removed 0
+    dict for {clock pins} [all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {[::flat_in_partition $pin]} {
+          incr removed
+        } else {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    if {!$removed} {
+      puts "FLAT ERROR $::env(FLAT_MODE) $::env(FLAT_CORNER): no register inside $::flat_partitions"
+      exit 1
+    }
+    return $found
+  }
+  incr ::flat_narrowed
+}
+
 # CONSTRAINTS
 set ::clock_tree_built 1
 cd $::env(FLAT_ROOT)
+trace add execution source leave flat_narrow
 source $::env(FLAT_SDC)
+trace remove execution source leave flat_narrow
+if {[llength $::flat_partitions] && !$::flat_narrowed} {
+  puts "FLAT ERROR $mode $corner: the SDC never sourced the mean-arrival helper"
+  exit 1
+}
+proc flat_mean {latencies clock} {
+  set sum 0.0
+  set count 0
+  if {![dict exists $latencies $clock]} { return [list 0 0.0] }
+  dict for {pin corners} [dict get $latencies $clock] {
+    dict for {key time} $corners { set sum [expr {$sum + $time}] }
+    incr count
+  }
+  return [list $count [expr {$count ? $sum / $count : 0.0}]]
+}
+if {[llength $::flat_partitions]} {
+  set skip [::clock_arrival::macros]
+  foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    set name [get_name $clock]
+    lassign [flat_mean [::clock_arrival::latencies $skip] $name] top_count top_mean
+    lassign [flat_mean [::clock_arrival::all_latencies $skip] $name] all_count all_mean
+    puts [format "FLAT %-6s %-8s budget reference %s: mean over the top's %d registers %.1f ps, over all %d registers %.1f ps" \
+            $mode $corner $name $top_count [sta::time_sta_ui $top_mean] $all_count [sta::time_sta_ui $all_mean]]
+  }
+}
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock

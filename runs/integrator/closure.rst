@@ -468,6 +468,44 @@ file, SDC and the typical Liberty came out byte for byte the same. Each SPEF dif
 therefore follow from committed files, and the manifest's hashes of the SPEF and of those four
 Liberty files are not reproducible as they stand.
 
+Flat timing's budget reference
+------------------------------
+
+The port budgets count from the mean clock arrival over the top's own registers: the
+integration notes say so, and sign-off finds that mean with the partitions as views. The flat
+check read the same SDC in a flat session, where the SDC's ``at_mean_arrival`` also averaged
+the partitions' 20,000 registers, which sit later in the clock than the top's. Every budget then
+moved by the difference, so the check measured its ports against another reference than the one
+that it was meant to repeat. scripts/flat_timing.tcl now narrows the helper's register list to the
+registers outside the partition instances once the SDC has sourced it, prints both means, and
+stops (FLAT ERROR) when the SDC never sources the helper or no register lies inside a partition.
+A flat run with clocks but no helper (tests/cases/flat_timing_no_helper.sdc, ``make
+check-flat-timing-no-helper``) stops on it, and the tight-clock case still fails on slack
+(``make check-flat-timing-bad``: FLAT FAIL func slow). Both on build/signoff/ecoA4-s10, folder
+build/checks-s11::
+
+   FLAT func   slow     budget reference clk: mean over the top's 9027 registers 551.4 ps, over all 29027 registers 584.1 ps
+   FLAT func   slow     setup worst      5.69 ps  total       0.00 ps  failing 0
+   FLAT func   fast     hold  worst      0.68 ps  total       0.00 ps  failing 0
+   FLAT TIMING PASS: integrator
+
+==============================  ==============================  ==============================
+flat timing (SS, function)      mean over all registers         mean over the top's registers
+==============================  ==============================  ==============================
+base, ecoA4                     -20.01 ps on 19 endpoints       +5.69 ps (sign-off +8.85 ps)
+revised, revised11-eco5         -26.89 ps on 114 endpoints      -11.76 ps on 2 (sign-off +1.85)
+==============================  ==============================  ==============================
+
+The older figures are from build/checks-ecoA4 and build/checks-eco5, the newer from
+build/checks-s11 on the whole sign-off folders ecoA4-s10 and revised11-eco5-s10 (the same
+databases). The base's flat timing now passes in both modes at SS, TT and FF (1,911 s), with hold
+at FF +0.68 ps inside the front end and +2.72 ps inside the lanes, so the pending row
+check-flat-timing is removed. The revised top still misses on two paths from ``ing_data[52]``
+into the front end's ingress entry register (-11.76 and -4.17 ps), at least 13.6 ps worse than
+sign-off, which times the front end by its view and whose worst path anywhere reads +1.85 ps. The
+path's slack in the view was not read, so how the 13.6 ps divide between the view and the wires
+is not known. That row stays in signoff/pending.
+
 What was not checked
 --------------------
 

@@ -143,6 +143,10 @@ Closed at this commit:
   `runs/integrator/outlines.txt` compares the two outlines (timing by corner and mode, each
   interface's worst port, port-register skew, IR by rail, routing use of the channels and the
   east column).
+- The base top's flat timing (`make check-flat-timing` on ecoA4's whole sign-off folder, both
+  netlists and all three SPEFs in one session a corner and mode): setup +5.69 ps at SS, hold
+  +0.68 ps at FF inside the front end and +2.72 ps inside the lanes, every corner and mode
+  passing, with the budgets counted from the top's own registers.
 - Both outlines' scripts: the revised flow variant (`make integrator-revised-*`, patches in
   `eco/`), its [frozen] check and pin comparison, the own checks on the revised sign-off folder,
   `make signoff` over both outlines, and the hand-off targets of both outlines.
@@ -157,16 +161,18 @@ Open, each with its figure in `signoff/pending` or the run records:
   So `make signoff` has not been run on a clean checkout, and neither was it at the release.
 - The IR row stays a tool row: the ir check, tried again on run 23, ecoR1, ecoA4 and
   revised11-eco5, and once more on ecoA4 and revised11-eco5 in runs of the ir check alone
-  (`build/signoff/ecoA4-ir`, `build/signoff/revised11-eco5-ir`, same figures), still draws each partition's current at the midpoints of its supply pins
+  (`build/signoff/ecoA4-ir`, `build/signoff/revised11-eco5-ir`, and again `ecoA4-ir11` and `revised11-eco5-ir11`, same figures), still draws each partition's current at the midpoints of its supply pins
   (base: 2.14% VDD and 2.02% VSS at the lanes' nodes; revised: VSS 2.016%); the project's
   estimate passes (`make check-ir`: top share 1.69%, 2.68% in all, on ecoA4; revised 1.69% and
   2.68% on revised11-eco5).
-- Flat timing misses setup at SS in the function mode on paths from the ports into the
-  partitions, measured against a mean that takes in the partitions' registers: -20.01 ps on 19
-  paths on ecoA4 (run 23 before the round: -23.4 ps on 29), and on the revised top -26.89 ps on
-  114 paths on revised11-eco5, the worst from `ing_data[52]` into the front end (revised11-eco4,
-  whose round also sized a clock buffer: -13.27 ps on 38); sign-off passes the same paths. Hold
-  passes at every corner, inside each partition too.
+- Flat timing now counts the port budgets from the mean clock arrival over the top's own
+  registers, as the integration notes and sign-off do; it had averaged the partitions' registers
+  too, 33 ps later at SS (`runs/integrator/closure.rst`, Flat timing's budget reference). The
+  base passes (ecoA4: setup +5.69 ps at SS, hold +0.68 ps at FF; against the old mean -20.01 ps
+  on 19 paths). The revised top still misses setup at SS in the function mode on two paths from
+  `ing_data[52]` into the front end's ingress, -11.76 and -4.17 ps (revised11-eco5; -26.89 ps on
+  114 paths against the old mean), where sign-off passes (pending row
+  `check-flat-timing-revised`). Hold passes at every corner, inside each partition too.
 - Mutant survivors, each with its reason in the level's mutant record (`runs/lane/mutants.rst`,
   `runs/frontend/mutants.rst`, `runs/integrator/mutants.rst`): in the lane 9 and 23 of the 30
   and 91, 92, 101, 103 and 104 of the control draw (SRAM enables on idle cycles, a reset that a
@@ -208,8 +214,8 @@ SPEF's date line and the order of two timing groups of one pin in the SS and FF 
 
 Release 1.0 is not signed off. Both tops end their whole sign-off runs in `SIGNOFF OPEN` on the
 IR tool row (pending rows `integrator:ir` and `integrator_revised:ir`), the project's flat timing
-misses setup on port paths at SS (pending rows `check-flat-timing` and
-`check-flat-timing-revised`), and `make signoff` was not run on a clean checkout at the release
+of the revised top misses setup on two port paths at SS (pending row `check-flat-timing-revised`;
+at the release both outlines' flat timing missed, counted from the mean over all registers), and `make signoff` was not run on a clean checkout at the release
 commit, because the top's routing does not fit in its 6 hours. `signoff run --release` was not
 run, since items are pending. The test command of CI (`bash .ci/run`) passes on a clean clone of the
 release commit (887 s, beside one six-thread flow run).
