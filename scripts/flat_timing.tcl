@@ -109,6 +109,9 @@ if {[llength $::flat_partitions]} {
     puts [format "FLAT %-6s %-8s budget reference %s: mean over the top's %d registers %.1f ps, over all %d registers %.1f ps" \
             $mode $corner $name $top_count [sta::time_sta_ui $top_mean] $all_count [sta::time_sta_ui $all_mean]]
   }
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "FLAT $mode $corner budget reference pin [lindex [split $key ,] 0]: [join [lrange [split $key ,] 1 end] ,]"
+  }
 }
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {

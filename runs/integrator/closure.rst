@@ -496,7 +496,12 @@ base, ecoA4                     -20.01 ps on 19 endpoints       +5.69 ps (sign-o
 revised, revised11-eco5         -26.89 ps on 114 endpoints      -11.76 ps on 2 (sign-off +1.85)
 ==============================  ==============================  ==============================
 
-The older figures are from build/checks-ecoA4 and build/checks-eco5, the newer from
+The check now prints the register that the SDC's helper picks, and it is the one that sign-off's
+own constraints name (its timing/func/SS/audit.sdc): on ecoA4 ``u_control.layer_lane_base[7]``
+for clk and ``u_regfile.g_byte[0].g_homography[1].homography_byte[7]`` for apb_clk
+(build/checks-s11/flat-ref-base, the function mode at SS, 482 s), and on revised11-eco5 the clk
+register ``u_mover.g_lane[2].u_drain.g_slot[2].g_word[1].value[19]`` that the revised path below
+starts from. The older figures are from build/checks-ecoA4 and build/checks-eco5, the newer from
 build/checks-s11 on the whole sign-off folders ecoA4-s10 and revised11-eco5-s10 (the same
 databases). The base's flat timing now passes in both modes at SS, TT and FF (1,911 s), with hold
 at FF +0.68 ps inside the front end and +2.72 ps inside the lanes, so the pending row
