@@ -42,7 +42,7 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+case=frontend_pixels",
+      "+case=frontend_pixels +restart",
       "+case=frontend_clamp +reset",
       "+case=frontend_framing",
       "+case=frontend_pixels +gaps +seed=2"

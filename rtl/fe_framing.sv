@@ -173,6 +173,7 @@ module fe_framing
   end
 
   // FRAMED BEAT
+  // A beat counted in the layer_start cycle belongs to the abandoned frame and is dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_masked <= 1'b0;
@@ -182,7 +183,7 @@ module fe_framing
       evt_framing <= 1'b0;
     end else begin
       beat_masked <= start || (counted && phase == PHASE_MASKED);
-      beat_active <= counted && phase == PHASE_ACTIVE;
+      beat_active <= counted && phase == PHASE_ACTIVE && !layer_start;
       frame_first <= start;
       beat_last <= counted && phase == PHASE_ACTIVE && phase_ending;
       evt_framing <= eol_error || early || gap_error;

@@ -178,16 +178,23 @@ module frontend
   );
 
   // CORRECTION AND PIXEL BUS
+  // Beats of the abandoned frame that are in these stages as a layer starts are dropped. The lanes
+  // clear their write fronts on the same edge and would otherwise take such a beat as the new front.
+  logic              beat_kept;
   logic              corrected_valid;
+  logic              corrected_kept;
   logic              corrected_last;
   logic [63:0]       corrected_pixels;
   logic [ROW_W-1:0]  corrected_row;
   logic [BEAT_W-1:0] corrected_index;
 
+  assign beat_kept = beat_active && !layer_start;
+  assign corrected_kept = corrected_valid && !layer_start;
+
   fe_correct u_correct (
     .clk              (clk),
     .rst_n            (frontend_rst_n),
-    .beat_active      (beat_active),
+    .beat_active      (beat_kept),
     .beat_last        (beat_last),
     .beat_pixels      (beat_pixels),
     .beat_row         (beat_row),
@@ -204,7 +211,7 @@ module frontend
   fe_pixel_bus u_pixel_bus (
     .clk              (clk),
     .rst_n            (frontend_rst_n),
-    .corrected_valid  (corrected_valid),
+    .corrected_valid  (corrected_kept),
     .corrected_last   (corrected_last),
     .corrected_pixels (corrected_pixels),
     .corrected_row    (corrected_row),

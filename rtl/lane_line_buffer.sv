@@ -22,7 +22,10 @@ module lane_line_buffer
 );
 
   // PIXEL BUS REGISTERS
+  // Beats on the bus or in this register as the layer starts belong to the abandoned frame. They
+  // are dropped, so that neither the banks nor the cleared write front take one.
   logic              beat_valid;
+  logic              beat_kept;
   logic [63:0]       beat_data;
   logic [ROW_W-1:0]  beat_row;
   logic [BEAT_W-1:0] beat_index;
@@ -31,9 +34,11 @@ module lane_line_buffer
     if (!bus_rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= pix_valid;
+      beat_valid <= pix_valid && !layer_start;
     end
   end
+
+  assign beat_kept = beat_valid && !layer_start;
 
   always_ff @(posedge clk) begin
     beat_data <= pix_data;
@@ -48,7 +53,7 @@ module lane_line_buffer
   logic [7:0] write_addr;
 
   assign window_beat = {1'b0, beat_index} - {1'b0, base_beat};
-  assign in_window = beat_valid & !window_beat[8] & !window_beat[7];
+  assign in_window = beat_kept & !window_beat[8] & !window_beat[7];
   assign write_addr = {beat_row[2:1], window_beat[6:1]};
 
   always_comb begin
@@ -70,7 +75,7 @@ module lane_line_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
+    if (beat_kept) begin
       front <= {beat_row, beat_index};
     end
   end

@@ -229,14 +229,17 @@ module frontend_tb;
 
   // LANE WRITE LIMITS
   // Each emulated lane moves its limit ahead of the pixel front and now and then freezes it for a
-  // while, so that ingress must close exactly at the slowest lane's limit.
+  // while, so that ingress must close exactly at the slowest lane's limit. As in the lanes, every
+  // limit is 0 in the cycle after cfg_start is taken and opens from row 8 on.
   int limit [LANES];
   int frozen [LANES];
   int pixel_front = 0;   // registered, so the lane limits see it an edge late
+  logic start_taken = 1'b0;
 
   always @(posedge clk) begin
+    start_taken <= cfg_start;
     for (int l = 0; l < LANES; l++) begin
-      if (!layer_running) begin
+      if (!layer_running || start_taken) begin
         limit[l] = 2048 + 256 * l;
         frozen[l] = 0;
       end else if (frozen[l] > 0) begin
@@ -248,7 +251,7 @@ module frontend_tb;
         target = pixel_front + 1 + random_below(limit_random, 600);
         limit[l] = target > limit[l] ? target : limit[l];
       end
-      lb_limit[POS_W * l +: POS_W] <= POS_W'(limit[l]);
+      lb_limit[POS_W * l +: POS_W] <= start_taken ? '0 : POS_W'(limit[l]);
     end
   end
 
@@ -265,6 +268,7 @@ module frontend_tb;
 
   // ANCHOR READY
   int anchors_checked = 0;
+  bit anchors_held = 1'b0;
   int anchor_delay [LANES];
   logic [LANES-1:0] ready_before [2];
 
@@ -274,6 +278,8 @@ module frontend_tb;
     for (int l = 0; l < LANES; l++) begin
       if (!layer_running) begin
         anchor_delay[l] = 0;
+        lb_anc_ready[l] <= 1'b0;
+      end else if (anchors_held) begin
         lb_anc_ready[l] <= 1'b0;
       end else if (anc_valid && anc_index == 7'd0) begin
         anchor_delay[l] = anchors_checked < anchor_rows ? 20 + random_below(ready_random, 280) : 4;
@@ -334,15 +340,22 @@ module frontend_tb;
   end
 
   // INGRESS ACCEPTANCE
+  // After a start in mid-frame the count begins again at the next accepted sof.
   longint accepted_at [$];
   int accepted_count = 0;
   int held_cycles = 0;
+  int accept_run = 0;          // accepted beats in a row, up to this edge
+  bit awaiting_sof = 1'b0;
 
   always @(posedge clk) begin
+    accept_run = ing_valid && ing_ready ? accept_run + 1 : 0;
     if (layer_running && ing_valid && !ing_ready) begin
       held_cycles++;
     end
-    if (layer_running && ing_valid && ing_ready && !framing_case) begin
+    if (ing_valid && ing_ready && ing_sof) begin
+      awaiting_sof = 1'b0;
+    end
+    if (layer_running && ing_valid && ing_ready && !framing_case && !awaiting_sof) begin
       int row;
       row = (accepted_count / 256) % (mask_rows + rows);
       if (accepted_count < frames * (mask_rows + rows) * 256 && row >= mask_rows) begin
@@ -354,6 +367,8 @@ module frontend_tb;
 
   // PIXEL BUS MONITOR
   int pixel_count = 0;
+  int pixel_run = 0;           // pixel beats in a row, up to this edge
+  longint restarted = -1;      // cycle of the last start in mid-frame
   int frames_seen = 0;
   int framing_errors = 0;
   int latency = -1;
@@ -377,6 +392,11 @@ module frontend_tb;
     end
     if (rst_n && evt_framing) begin
       framing_errors++;
+    end
+    pixel_run = pix_valid ? pixel_run + 1 : 0;
+    if (rst_n && pix_valid && awaiting_sof) begin
+      fail($sformatf("pixel beat (row %0d beat %0d) %0d cycles after the layer start, before the next frame",
+                     pix_row, pix_beat, longint'(cycle) - restarted));
     end
     if (rst_n && pix_valid) begin
       int frame;
@@ -539,6 +559,58 @@ module frontend_tb;
     ingress.start(seed, frames + 1, rows, mask_rows);
   endtask
 
+  // LAYER START IN MID-FRAME
+  // The layer starts again while ingress beats of its second frame fill the framing, correction and
+  // pixel-bus stages. Anchor rows are held back first, so that no anchor row is cut short. The beat
+  // that leaves on the edge that takes cfg_start is the last of the abandoned frame, and the lanes
+  // drop it. The rest of that frame keeps arriving for a while, and the stream then begins again.
+  task automatic restart_layer();
+    longint limit_cycles;
+    int in_flight;
+    limit_cycles = longint'(cycle) + 40_000;
+    while (pixel_count < rows * 256 + 3 * 256) begin
+      if (longint'(cycle) > limit_cycles) begin
+        fail($sformatf("watchdog: %0d pixel beats before the layer start in mid-frame", pixel_count));
+      end
+      @(negedge clk);
+    end
+    anchors_held = 1'b1;
+    repeat (400) @(negedge clk);
+    while (anchor_next != 0 || pixel_run < 4 || accept_run < 4) begin
+      if (longint'(cycle) > limit_cycles) begin
+        fail("watchdog: no cycle for the layer start in mid-frame");
+      end
+      @(negedge clk);
+    end
+    cfg_start <= 1'b1;
+    @(negedge clk);
+    cfg_start <= 1'b0;
+    restarted = longint'(cycle);
+    @(negedge clk);
+
+    // Active beats accepted but not yet on the pixel bus
+    in_flight = accepted_at.size();
+    if (in_flight < 3) begin
+      fail($sformatf("layer start in mid-frame with only %0d beats in flight", in_flight));
+    end
+    $display("%s: layer start at cycle %0d after %0d pixel beats, %0d beats in flight", case_name, restarted,
+             pixel_count, in_flight);
+    awaiting_sof = 1'b1;
+    anchors_held = 1'b0;
+    anchors_checked = 0;
+    anchor_next = 0;
+    last_end = -4;
+    accepted_at.delete();
+    accepted_count = 0;
+    pixel_count = 0;
+    pixel_front <= 0;
+    frames_seen = 0;
+    framing_errors = 0;
+    repeat (300) @(negedge clk);
+    ingress.stop(4096);
+    ingress.start(seed, frames + 1, rows, mask_rows);
+  endtask
+
   // RUN
   string case_name = "frontend_pixels";
 
@@ -564,6 +636,9 @@ module frontend_tb;
     rst_n <= 1'b1;
     repeat (4) @(negedge clk);
     start_layer();
+    if ($test$plusargs("restart")) begin
+      restart_layer();
+    end
 
     // A reset of the specification's minimum length (100 ns) in the middle of the first frame, after
     // which the layer runs again from the start

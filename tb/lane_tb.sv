@@ -229,6 +229,11 @@ module lane_tb;
   longint started = 0;
   bit layer_running = 1'b0;
   bit between_layers = 1'b1;
+  int pixel_row = 0;
+  int pixel_beat = 0;
+  bit tail_running = 1'b0;     // pixel bus beats after the last layer's rows
+  int pixel_delay = 0;
+  longint pixels_from = 0;
 
   // The lane holds its own copy of each setting, with the register map's reset value
   function automatic logic [31:0] reset_value(input logic [5:0] address);
@@ -279,6 +284,13 @@ module lane_tb;
     between_layers = 1'b0;
     @(negedge clk);
     cfg_start <= 1'b0;
+    if (tail_running) begin
+      $display("%s: layer start with row %0d beat %0d the last beat on the pixel bus", case_name, pix_row, pix_beat);
+    end
+    tail_running = 1'b0;
+    pixel_row = 0;
+    pixel_beat = 0;
+    pixels_from = longint'(cycle) + longint'(pixel_delay);
     repeat (4) @(negedge clk);
     layer_running = 1'b1;
   endtask
@@ -335,16 +347,19 @@ module lane_tb;
   end
 
   // PIXEL BUS
-  int pixel_row = 0;
-  int pixel_beat = 0;
-
+  // With tail_running the bus goes on past the layer's rows with noise, as the front end does when
+  // DONE comes before the last rows of a frame have arrived. The next layer start ends it, and its
+  // last beat is on the bus in the cycle after cfg_start, as the last one that the front end can
+  // send. A layer's own rows can be held back by pixel_delay cycles, as they wait for the next
+  // frame's masked rows.
   always @(posedge clk) begin
     pix_valid <= 1'b0;
-    if (layer_running && pixel_row < source_rows && (pixel_row * 256 + pixel_beat) < int'(lb_limit) && !stall()) begin
+    if (((layer_running && pixel_row < source_rows && longint'(cycle) >= pixels_from) || tail_running)
+        && (pixel_row * 256 + pixel_beat) < int'(lb_limit) && !stall()) begin
       pix_valid <= 1'b1;
       pix_row <= ROW_W'(pixel_row);
       pix_beat <= BEAT_W'(pixel_beat);
-      pix_last <= whole_run && pixel_row % rows == rows - 1 && pixel_beat == 255;
+      pix_last <= whole_run && !tail_running && pixel_row % rows == rows - 1 && pixel_beat == 255;
       if (pixels.exists(pixel_row * 256 + pixel_beat)) begin
         pix_data <= pixels[pixel_row * 256 + pixel_beat];
       end else begin
@@ -581,8 +596,6 @@ module lane_tb;
     anchor_row = 0;
     anchor_next = 0;
     anchor_wait = 0;
-    pixel_row = 0;
-    pixel_beat = 0;
     fill_pair = 0;
     fill_word = 0;
     blocked_cycles = 0;
@@ -685,7 +698,16 @@ module lane_tb;
     // A second layer, with another frame count, must start from pair 0 of frame 0 again, and so
     // must a layer after a reset in mid-traffic.
     if (whole_layer != 0) begin
+      // The second layer starts while beats still come after the first one's DONE, with the beat
+      // of the start cycle inside this lane's window. Its own rows come later than its anchors and
+      // fills, so a write front left by the old beats would let it gather from the old rows.
+      tail_running = 1'b1;
+      while (pixel_row * 256 + pixel_beat < (source_rows + 1) * 256 + first_beat) begin
+        @(negedge clk);
+      end
+      pixel_delay = 1024;
       run_layer(1'b0, 1, -1, 1'b0);
+      pixel_delay = 0;
       run_layer(1'b0, 1, 1500 + random_below(1000), 1'b0);
       run_layer(1'b0, 1, -1, 1'b1);
 
