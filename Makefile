@@ -153,6 +153,10 @@ test: test-mutant-units-kill test-mutant-units-kill-bad
 include scripts/mutants.mk
 test: test-mutant-proofs test-mutant-proofs-bad
 
+# STATUS COHERENCE
+include scripts/status_coherence.mk
+test: test-status-coherence test-status-coherence-bad
+
 # Both outlines are signed off. The revised outline starts from the base's netlist and scan order
 # once the base's tree is built, so its run goes on beside the base's routing under make -j.
 signoff: signoff-integrator signoff-integrator-revised

@@ -105,6 +105,7 @@ module integrator
   logic             waiting;
   logic             acknowledge_error;
   logic [8:0]       apb_status;
+  logic             status_valid;
   logic [8:0]       core_status;
   logic [10:0]      rows;
   logic [3:0]       mask_rows;
@@ -139,6 +140,7 @@ module integrator
     .waiting           (waiting),
     .acknowledge_error (acknowledge_error),
     .core_status       (apb_status),
+    .status_valid      (status_valid),
     .rows              (rows),
     .mask_rows         (mask_rows),
     .frames            (frames),
@@ -166,8 +168,10 @@ module integrator
     .request             (request),
     .waiting             (waiting),
     .apb_status          (apb_status),
+    .status_valid        (status_valid),
     .clk                 (clk),
     .core_crossing_rst_n (core_crossing_rst_n),
+    .core_rst_n          (core_rst_n),
     .command_valid       (command_valid),
     .reply_valid         (reply_valid),
     .reply_error         (reply_error),

@@ -1,4 +1,4 @@
-// Toggle handshake from the APB domain into the core, and status synchronizers back.
+// Toggle handshake from the APB domain into the core, and a sampled copy of the status back.
 module top_crossing (
   // APB HALF
   input  logic       apb_clk,
@@ -6,10 +6,12 @@ module top_crossing (
   input  logic       request,              // one apb_clk cycle per core access
   output logic       waiting,
   output logic [8:0] apb_status,           // {enables 4, 3, 2, 0, STATUS[4:0]}
+  output logic       status_valid,         // apb_status sampled since the APB reset
 
   // CORE HALF
   input  logic       clk,
   input  logic       core_crossing_rst_n,
+  input  logic       core_rst_n,
   output logic       command_valid,        // one clk cycle per core access
   input  logic       reply_valid,
   input  logic       reply_error,
@@ -17,11 +19,23 @@ module top_crossing (
   input  logic [8:0] core_status
 );
 
-  logic request_toggle;
-  logic request_seen;
-  logic request_taken;
-  logic acknowledge_toggle;
-  logic acknowledge_seen;
+  logic       request_toggle;
+  logic       request_seen;
+  logic       request_taken;
+  logic       command_pending;
+  logic       acknowledge_toggle;
+  logic       acknowledge_seen;
+  logic       acknowledge_taken;
+  logic       acknowledge_arrived;
+  logic [8:0] reply_status;
+  logic       sample_toggle;
+  logic       sample_sent;
+  logic       sample_arrived;
+  logic       sample_stale;
+  logic       sample_seen;
+  logic       sample_taken;
+  logic       sampled_seen;
+  logic [8:0] status_held;
 
   // REQUEST
   always_ff @(posedge apb_clk) begin
@@ -50,15 +64,34 @@ module top_crossing (
   assign command_valid = request_seen != request_taken;
 
   // ACKNOWLEDGE
-  // The error bit is written with the toggle and is stable for two apb_clk edges before the
-  // APB half samples it.
+  // The core's reset leaves this half alone, so that a reply sent before the reset acts still
+  // reaches the APB half. A command that meets the core in reset, or that the reset cuts off
+  // before its reply, is answered here with an error, since the reset then undoes it.
   always_ff @(posedge clk) begin
     if (!core_crossing_rst_n) begin
+      command_pending <= 1'b0;
       acknowledge_toggle <= 1'b0;
       acknowledge_error <= 1'b0;
-    end else if (reply_valid) begin
-      acknowledge_toggle <= !acknowledge_toggle;
-      acknowledge_error <= reply_error;
+    end else begin
+      if (reply_valid) begin
+        command_pending <= 1'b0;
+        acknowledge_toggle <= !acknowledge_toggle;
+        acknowledge_error <= reply_error;
+      end else if ((command_valid || command_pending) && !core_rst_n) begin
+        command_pending <= 1'b0;
+        acknowledge_toggle <= !acknowledge_toggle;
+        acknowledge_error <= 1'b1;
+      end else if (command_valid) begin
+        command_pending <= 1'b1;
+      end
+    end
+  end
+
+  // The status after the reply travels with the acknowledge, so that a read after a core write
+  // returns its effect.
+  always_ff @(posedge clk) begin
+    if (reply_valid || ((command_valid || command_pending) && !core_rst_n)) begin
+      reply_status <= core_status;
     end
   end
 
@@ -71,14 +104,79 @@ module top_crossing (
 
   assign waiting = request_toggle != acknowledge_seen;
 
-  // STATUS
-  for (genvar bit_index = 0; bit_index < 9; bit_index++) begin : g_status
-    oti_sync u_sync (
-      .clk   (apb_clk),
-      .rst_n (apb_crossing_rst_n),
-      .d     (core_status[bit_index]),
-      .q     (apb_status[bit_index])
-    );
+  always_ff @(posedge apb_clk) begin
+    if (!apb_crossing_rst_n) begin
+      acknowledge_taken <= 1'b0;
+    end else begin
+      acknowledge_taken <= acknowledge_seen;
+    end
   end
+
+  assign acknowledge_arrived = acknowledge_seen != acknowledge_taken;
+
+  // STATUS
+  // The APB half asks for a sample with a toggle, and the core copies its status into
+  // status_held when the toggle arrives. The copy stays still until the APB half has taken it and
+  // asked again, so every bit of a read comes from the same clk cycle. The first toggle after a
+  // reset only asks, because nothing was copied for the reset value.
+  // A sample asked for before an acknowledge may be older than the status that came with it, so
+  // it is dropped.
+  assign sample_arrived = sample_toggle == sampled_seen;
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_crossing_rst_n) begin
+      sample_toggle <= 1'b0;
+      sample_sent <= 1'b0;
+      sample_stale <= 1'b0;
+      status_valid <= 1'b0;
+    end else begin
+      if (sample_arrived) begin
+        sample_toggle <= !sample_toggle;
+        sample_sent <= 1'b1;
+        status_valid <= status_valid || sample_sent;
+      end
+      if (acknowledge_arrived) begin
+        sample_stale <= !sample_arrived;
+      end else if (sample_arrived) begin
+        sample_stale <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (acknowledge_arrived) begin
+      apb_status <= reply_status;
+    end else if (sample_arrived && sample_sent && !sample_stale) begin
+      apb_status <= status_held;
+    end
+  end
+
+  oti_sync u_sample_sync (
+    .clk   (clk),
+    .rst_n (core_crossing_rst_n),
+    .d     (sample_toggle),
+    .q     (sample_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!core_crossing_rst_n) begin
+      sample_taken <= 1'b0;
+    end else begin
+      sample_taken <= sample_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_seen != sample_taken) begin
+      status_held <= core_status;
+    end
+  end
+
+  oti_sync u_sampled_sync (
+    .clk   (apb_clk),
+    .rst_n (apb_crossing_rst_n),
+    .d     (sample_taken),
+    .q     (sampled_seen)
+  );
 
 endmodule

@@ -23,6 +23,7 @@ module top_regfile
   input  logic             waiting,
   input  logic             acknowledge_error,
   input  logic [8:0]       core_status,         // {enables 4, 3, 2, 0, STATUS[4:0]}
+  input  logic             status_valid,
 
   // HELD FOR THE CORE
   output logic [10:0]      rows,
@@ -104,8 +105,9 @@ module top_regfile
   assign needs_core = apb_pwrite && (select_ctrl || select_status || select_enable || select_offset_high);
 
   // An access starts on any selected cycle that is not already being answered, so a transfer whose
-  // setup phase fell inside the reset is served as a new one once the reset ends.
-  assign setup = apb_psel && !access_wait && !(apb_penable && apb_pready);
+  // setup phase fell inside the reset is served as a new one once the reset ends and the status
+  // has been sampled.
+  assign setup = apb_psel && status_valid && !access_wait && !(apb_penable && apb_pready);
   assign local_write = setup && apb_pwrite && !needs_core;
   assign request = setup && needs_core && core_running;
 
@@ -148,8 +150,9 @@ module top_regfile
   end
 
   // RESPONSE
-  // Local accesses complete with no wait state. A core access waits for the acknowledge, and ends
-  // with an error at once if the core is in reset or enters reset meanwhile.
+  // Local accesses complete with no wait state. A core access ends with an error at once if the
+  // core is in reset, else it waits for the acknowledge, which carries the core's outcome also when
+  // the core enters reset meanwhile.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       apb_pready <= 1'b0;
@@ -166,10 +169,10 @@ module top_regfile
           access_wait <= 1'b1;
         end
       end
-      if (access_wait && (!core_running || !waiting)) begin
+      if (access_wait && !waiting) begin
         access_wait <= 1'b0;
         apb_pready <= 1'b1;
-        apb_pslverr <= !core_running || acknowledge_error;
+        apb_pslverr <= acknowledge_error;
       end
     end
   end
@@ -363,7 +366,7 @@ module top_regfile
       offset_index <= 8'd0;
     end else if (local_write && select_offset_index && apb_pstrb[0]) begin
       offset_index <= apb_pwdata[7:0];
-    end else if (access_wait && core_running && !waiting && !acknowledge_error && command_offset) begin
+    end else if (access_wait && !waiting && !acknowledge_error && command_offset) begin
       offset_index <= offset_index + 8'd1;
     end
   end

@@ -41,9 +41,10 @@ module top_reset (
     .rst_n     (apb_running_core)
   );
 
-  // Either reset clears both halves of every crossing, so that no handshake is left half done.
-  assign core_crossing_rst_n = core_rst_n && apb_running_core;
-  assign apb_crossing_rst_n = apb_local_rst_n && core_running_apb;
+  // Only apb_rst_n clears the crossings, both halves. A core reset leaves the handshakes to run
+  // on, so that a reply sent before it acts is not lost and the status goes on being sampled.
+  assign core_crossing_rst_n = apb_running_core;
+  assign apb_crossing_rst_n = apb_local_rst_n;
 
   // PARTITION RESETS
   always_ff @(posedge clk) begin

@@ -147,10 +147,10 @@ reason = "asynchronous reset inputs, each taken through oti_reset_sync into both
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing.request_toggle", "u_crossing.acknowledge_toggle", "u_control.status_done", "u_control.busy", "u_control.status_framing", "u_control.status_axi", "u_control.status_footprint", "u_control.irq_enable"]
-reason = "request and acknowledge toggles of the APB handshake, and level status and enable bits read by the register file, each through its own oti_sync"
+from = ["u_crossing.request_toggle", "u_crossing.acknowledge_toggle", "u_crossing.sample_toggle", "u_crossing.sample_taken"]
+reason = "request and acknowledge toggles of the APB handshake, and the ask and return toggles of the status sample, each through its own oti_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regfile.g_byte*", "u_regfile.mask_rows", "u_regfile.offset_index", "u_regfile.command_*", "u_crossing.acknowledge_error"]
-reason = "held data: the register file holds the configuration and command from the request toggle until the acknowledge, and the core loads it on the synchronized request; the error bit is held from the acknowledge toggle and read after the synchronized acknowledge"
+from = ["u_regfile.g_byte*", "u_regfile.mask_rows", "u_regfile.offset_index", "u_regfile.command_*", "u_crossing.acknowledge_error", "u_crossing.reply_status", "u_crossing.status_held"]
+reason = "held data: the register file holds the configuration and command from the request toggle until the acknowledge, and the core loads it on the synchronized request; the error bit and the status of a reply are written with the acknowledge toggle, which a core reset does not clear, and are read after the synchronized acknowledge; the core copies all STATUS and enable bits into status_held in one clk cycle on the synchronized ask toggle and keeps them until the APB half has read them after the synchronized return toggle and asked again"

@@ -31,7 +31,8 @@ module integrator_tb;
   localparam real EDGE_CLEAR_NS = 0.1;      // from a waking edge to a reset edge
   localparam int CORE_RESET_SETTLE = 4;     // clk edges from rst_n low to quiet ports
   localparam int APB_RESET_SETTLE = 3;      // apb_clk edges from apb_rst_n low to apb_pready low
-  localparam int APB_SETTLE = 8;            // apb_clk edges after apb_rst_n before zero-wait accesses
+  // STATUS and IRQ_ENABLE reads may wait after apb_rst_n while the core's values are brought across
+  localparam int APB_SETTLE = 12;           // apb_clk edges after apb_rst_n before zero-wait accesses
   localparam longint FRAME_CYCLES = 262144;
   localparam longint FRAME_CYCLES_MOST = 264765;   // 1% over FRAME_CYCLES
 
@@ -734,7 +735,7 @@ module integrator_tb;
   endtask
 
   task automatic settle_after_reset();
-    wait_apb(2 * APB_SETTLE);
+    wait_apb(APB_SETTLE + 4);
     wait_core(16);
   endtask
 
@@ -1369,6 +1370,330 @@ module integrator_tb;
     finish_layer(DONE, 32'd0, 1'b1);
   endtask
 
+  // STATUS AND IRQ_ENABLE THROUGH AN APB RESET
+  // A layer that waits for ing_sof holds BUSY. Reads start in the first cycle after each release
+  // and follow back to back, with the release at four points of the apb_clk period.
+  task automatic test_status_kept();
+    ingress.stop(4096);
+    write_ok(STATUS, STICKY);
+    write_ok(IRQ_ENABLE, STICKY);
+    write_ok(CTRL, 32'd1);
+    wait_apb(3);
+    expect_register(STATUS, BUSY, "STATUS of a layer waiting for ing_sof");
+    expect_register(IRQ_ENABLE, STICKY, "IRQ_ENABLE before the APB reset");
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      @(negedge apb_clk);
+      #(2.3 * pulse);
+      pulse_resets(1'b0, 1'b1, RESET_NS);
+      for (int i = 0; i < 6; i++) begin
+        if ((i + pulse) % 2 == 0) begin
+          expect_register(IRQ_ENABLE, STICKY, $sformatf("read %0d after APB reset %0d", i, pulse));
+        end else begin
+          expect_register(STATUS, BUSY, $sformatf("read %0d after APB reset %0d", i, pulse));
+        end
+      end
+    end
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    settle_after_reset();
+    expect_register(STATUS, 32'd0, "STATUS after the core reset");
+  endtask
+
+  // CORE ACCESSES RACING A CORE RESET
+  // rst_n falls a set time after the edge that samples the setup phase of an OFFSET_HI or START,
+  // and is held for the minimum length. The reply must tell what the core did.
+  localparam real RACE_FIRST = 0.05;        // apb_clk periods from the setup edge to rst_n falling
+  localparam real RACE_STEP = 0.17;
+  localparam int RACE_POINTS = 24;
+  localparam int RACE_WORD = 71;
+  localparam int RACE_ROWS = 4;             // build rows compared after a race on RACE_WORD
+
+  task automatic race_core_reset(input logic [11:0] address, input logic [31:0] data, input real delay,
+                                 output bit error);
+    fork
+      apb_request(APB_WRITE, address, data, 4'hF, "");
+      begin
+        do begin
+          @(posedge apb_clk);
+        end while (!(apb_psel && !apb_penable));
+        #(delay * 10.0);
+        rst_n = 1'b0;
+        #(RESET_NS);
+        rst_n = 1'b1;
+      end
+    join
+    error = apb_error;
+    settle_after_reset();
+  endtask
+
+  // Word RACE_WORD of the table is loaded from the case, and the race writes another value.
+  // Columns 284 to 287 of an identity layer then show which word the table holds.
+  task automatic check_race_word(input real delay);
+    logic [31:0] low;
+    logic [31:0] kept_low;
+    logic [31:0] kept_high;
+    int word;
+    int differing;
+    bit error;
+    longint limit;
+
+    word = 0;
+    foreach (case_settings[i]) begin
+      if (case_settings[i].address == OFFSET_LO) begin
+        low = case_settings[i].data;
+      end else if (case_settings[i].address == OFFSET_HI) begin
+        if (word == RACE_WORD) begin
+          kept_low = low;
+          kept_high = case_settings[i].data;
+        end
+        word++;
+      end
+    end
+    if (word != 256) begin
+      fail($sformatf("%s writes %0d offset words, 256 expected", case_name, word));
+    end
+
+    write_ok(OFFSET_INDEX, RACE_WORD);
+    write_ok(OFFSET_LO, 32'h7FF0_7FF0);
+    race_core_reset(OFFSET_HI, 32'h7FF0_7FF0, delay, error);
+    expect_register(OFFSET_INDEX, RACE_WORD + (error ? 0 : 1),
+                    $sformatf("OFFSET_INDEX after OFFSET_HI with pslverr %0d", error));
+
+    memory.clear_tallies();
+    write_ok(STATUS, STICKY);
+    write_ok(CTRL, 32'd1);
+    wait_core(256);
+    ingress.start(case_seed, 1, case_rows, case_mask_rows);
+    limit = longint'(cycle) + 40_000;
+    while (!memory.rows_committed(RACE_ROWS) && longint'(cycle) < limit) begin
+      wait_core(64);
+    end
+    if (!memory.rows_committed(RACE_ROWS)) begin
+      fail($sformatf("%s: build rows 0 to %0d not written by cycle %0d", case_name, RACE_ROWS - 1, cycle));
+    end
+    differing = 0;
+    for (int y = 0; y < RACE_ROWS; y++) begin
+      differing += int'(memory.row_checksum(y) !== board.expected_rows[y]);
+    end
+    $display("OFFSET_HI with rst_n falling %.2f periods after setup: pslverr %0d, %0d of %0d build rows differ",
+             delay, error, differing, RACE_ROWS);
+    if (error && differing != 0) begin
+      fail($sformatf("OFFSET_HI to word %0d with rst_n falling %.2f periods after setup ended with pslverr, %s",
+                     RACE_WORD, delay, "yet the word was written"));
+    end
+    if (!error && differing == 0) begin
+      fail($sformatf("OFFSET_HI to word %0d with rst_n falling %.2f periods after setup ended without pslverr, %s",
+                     RACE_WORD, delay, "yet the word was not written"));
+    end
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    settle_after_reset();
+    ingress.stop(4096);
+
+    write_ok(OFFSET_INDEX, RACE_WORD);
+    write_ok(OFFSET_LO, kept_low);
+    write_ok(OFFSET_HI, kept_high);
+  endtask
+
+  // Kinds: OFFSET_HI while idle, OFFSET_HI while BUSY, START while BUSY
+  task automatic sweep_core_access(input int kind);
+    string what;
+    int outcomes [2];
+    what = kind == 0 ? "OFFSET_HI while idle" : kind == 1 ? "OFFSET_HI while BUSY" : "START while BUSY";
+    outcomes = '{0, 0};
+    for (int point = 0; point < RACE_POINTS; point++) begin
+      real delay;
+      logic [31:0] word;
+      logic [31:0] index;
+      logic [31:0] status;
+      bit error;
+      delay = RACE_FIRST + RACE_STEP * point;
+      word = 32'((29 * point + 3) % 256);
+      if (kind != 0) begin
+        write_ok(CTRL, 32'd1);
+      end
+      write_ok(OFFSET_INDEX, word);
+      write_ok(OFFSET_LO, 32'h0010_0020 + point);
+      if (kind == 2) begin
+        race_core_reset(CTRL, 32'd1, delay, error);
+      end else begin
+        race_core_reset(OFFSET_HI, 32'h0030_0040 + point, delay, error);
+      end
+      outcomes[error]++;
+      if (kind != 0 && !error) begin
+        fail($sformatf("%s with rst_n falling %.2f periods after setup ended without pslverr", what, delay));
+      end
+      read_ok(OFFSET_INDEX, index);
+      if (index !== 32'((word + ((kind == 0 && !error) ? 1 : 0)) % 256)) begin
+        fail($sformatf("%s with rst_n falling %.2f periods after setup, pslverr %0d: OFFSET_INDEX %0d -> %0d",
+                       what, delay, error, word, index));
+      end
+      read_ok(STATUS, status);
+      if (status[1] !== 1'b0) begin
+        fail($sformatf("%s with rst_n falling %.2f periods after setup: BUSY after the core reset", what, delay));
+      end
+    end
+    $display("%s over %0d core reset races: %0d performed, %0d ended with pslverr", what, RACE_POINTS,
+             outcomes[0], outcomes[1]);
+  endtask
+
+  task automatic test_access_race();
+    ingress.stop(4096);
+    memory_plain(40);
+    load_case("restart");
+    memory.base = case_acc_base;
+    program_case();
+    write_ok(IRQ_ENABLE, 32'd0);
+    check_race_word(0.52);
+    check_race_word(0.87);
+    for (int kind = 0; kind < 3; kind++) begin
+      sweep_core_access(kind);
+    end
+  endtask
+
+  // RESTART AFTER AN EARLY DONE
+  // Layer A (case shifted, v = y - 32) reads no source row beyond 992, so DONE sets while the last
+  // rows of its frame still arrive. Layer B (case restart, the identity) is started at once and
+  // must take none of them, which its first build rows show. The rest of layer B is abandoned with
+  // a core reset.
+  localparam int RESTART_ROWS = 8;
+
+  task automatic test_restart();
+    setting_t first_settings [$];
+    logic [31:0] status;
+    longint limit;
+
+    memory_plain(40);
+    load_case("shifted");
+    memory.base = case_acc_base;
+    memory.fill_garbage(case_seed);
+    memory.clear_tallies();
+    program_case();
+    write_ok(STATUS, STICKY);
+    write_ok(IRQ_ENABLE, 32'd0);
+    write_ok(CTRL, 32'd1);
+    limit = longint'(cycle) + FRAME_CYCLES * 3 / 2;
+    if (watchdog_cycles < limit + 100_000) begin
+      watchdog_cycles = limit + 100_000;
+    end
+    wait_core(256);
+    ingress.start(case_seed, 1, case_rows, case_mask_rows);
+
+    // Layer B must start within a few rows of DONE, so STATUS is read back to back
+    status = 32'd0;
+    while (status[0] !== 1'b1) begin
+      if (longint'(cycle) > limit) begin
+        fail($sformatf("%s: DONE not set by cycle %0d", case_name, cycle));
+      end
+      read_ok(STATUS, status);
+    end
+    if (status !== DONE) begin
+      fail($sformatf("%s: STATUS 0x%08h after the layer, expected 0x%08h", case_name, status, DONE));
+    end
+    if (ingress.frame != 0) begin
+      fail($sformatf("%s: DONE at cycle %0d after the end of the frame, so no START can meet it", case_name, cycle));
+    end
+    $display("%s: DONE at cycle %0d, with source row %0d of the frame arriving", case_name, cycle,
+             ingress.row - case_mask_rows);
+    memory.check_layer(1);
+    for (int y = 0; y < 1024; y++) begin
+      board.check_row(y, memory.row_checksum(y));
+    end
+    board.finish_rows();
+
+    // Layer B: only the registers that differ from layer A's are written
+    first_settings = case_settings;
+    load_case("restart");
+    if (case_settings.size() != first_settings.size()) begin
+      fail("cases shifted and restart differ in their register writes");
+    end
+    memory.clear_tallies();
+    write_ok(STATUS, STICKY);
+    foreach (case_settings[i]) begin
+      if (case_settings[i].address != first_settings[i].address) begin
+        fail("cases shifted and restart differ in their register writes");
+      end
+      if (case_settings[i].data != first_settings[i].data) begin
+        write_ok(case_settings[i].address, case_settings[i].data);
+      end
+    end
+    write_ok(CTRL, 32'd1);
+    if (ingress.frame != 0) begin
+      fail($sformatf("%s: START at cycle %0d after the end of the abandoned frame", case_name, cycle));
+    end
+    $display("%s: START at cycle %0d, with source row %0d of the abandoned frame arriving", case_name, cycle,
+             ingress.row - case_mask_rows);
+
+    // The frame of layer B follows the abandoned one
+    while (ingress.frame == 0) begin
+      wait_core(64);
+    end
+    ingress.stop(4096);
+    ingress.start(case_seed, 1, case_rows, case_mask_rows);
+    limit = longint'(cycle) + 40_000;
+    while (!memory.rows_committed(RESTART_ROWS) && longint'(cycle) < limit) begin
+      wait_core(64);
+    end
+    if (!memory.rows_committed(RESTART_ROWS)) begin
+      fail($sformatf("%s: build rows 0 to %0d not written by cycle %0d", case_name, RESTART_ROWS - 1, cycle));
+    end
+    read_ok(STATUS, status);
+    if (status !== BUSY) begin
+      fail($sformatf("%s: STATUS 0x%08h after %0d build rows, BUSY alone expected", case_name, status, RESTART_ROWS));
+    end
+    for (int y = 0; y < RESTART_ROWS; y++) begin
+      board.check_row(y, memory.row_checksum(y));
+    end
+    board.finish_rows(RESTART_ROWS);
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    settle_after_reset();
+    ingress.stop(4096);
+  endtask
+
+  // STATUS COHERENCE
+  // This test needs a synchronizer model that delays each bit by a random extra cycle, and so runs
+  // outside the sign-off bench. STATUS is read back to back over each layer, and no read may
+  // return a value that the register never held.
+  task automatic test_status_coherence();
+    int layers;
+    layers = 20;
+    void'($value$plusargs("layers=%d", layers));
+    // Short frames, so that each layer begins soon after its START
+    memory_plain(40);
+    write_ok(ROWS, 32'd8);
+    write_ok(IRQ_ENABLE, 32'd0);
+    ingress.start(seed, -1, 8, 1);
+    for (int layer = 0; layer < layers; layer++) begin
+      logic [31:0] status;
+      bit busy_seen;
+      int reads_after_done;
+      longint limit;
+      memory.clear_tallies();
+      write_ok(STATUS, STICKY);
+      write_ok(CTRL, 32'd1);
+      limit = longint'(cycle) + FRAME_CYCLES * 3 / 2;
+      watchdog_cycles = limit + 100_000;
+      busy_seen = 1'b0;
+      reads_after_done = 0;
+      while (reads_after_done < 8) begin
+        if (longint'(cycle) > limit) begin
+          fail($sformatf("layer %0d: DONE not set by cycle %0d", layer, cycle));
+        end
+        read_ok(STATUS, status);
+        if (status[1:0] == 2'b11) begin
+          fail($sformatf("layer %0d: STATUS 0x%08h, a value never held: BUSY and DONE set, DONE cleared before START",
+                         layer, status));
+        end
+        if (busy_seen && status[1:0] == 2'b00) begin
+          fail($sformatf("layer %0d: STATUS 0x%08h, a value never held: BUSY and DONE clear after BUSY was read set",
+                         layer, status));
+        end
+        busy_seen |= status[1];
+        reads_after_done += int'(status[0]);
+      end
+      $display("layer %0d: DONE read at cycle %0d", layer, cycle);
+    end
+    ingress.stop(4096);
+  endtask
+
 
   // RUN SELECTION
   string test_name = "workload";
@@ -1407,9 +1732,20 @@ module integrator_tb;
       "gaps": test_gaps();
       "short": test_short();
       "axi": test_axi();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_status_kept();
+        test_access_race();
+      end
       "apb": test_apb();
-      "framing": test_framing();
+      "framing": begin
+        test_framing();
+        test_restart();
+      end
+      "status_kept": test_status_kept();
+      "access_race": test_access_race();
+      "restart": test_restart();
+      "status_coherence": test_status_coherence();
       "tilt": test_tilt();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

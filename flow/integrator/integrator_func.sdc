@@ -80,7 +80,8 @@ set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 # APB AND CORE CROSSINGS
 # APB to core paths end on synchronizer first stages or on registers that load held data after the request has been synchronized.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
-# Core to APB paths are status and acknowledge bits into synchronizers, or held data read after the acknowledge.
+# Core to APB paths are the acknowledge and status-sample toggles into synchronizers, or held data (the
+# reply's error and status, the sampled status) read after them.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
 # Hold between the asynchronous clocks is meaningless, since the receiving synchronizer or held data covers it.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]

@@ -39,6 +39,11 @@ CASES = [
     Case("short", 67, 16, 4, 3, 0x30000040, (1, 0, 0, 0, 15 / 1023, 0, 0, 0, 1), 127, True),
     Case("rows512", 79, 512, 2, 1, 0x40000000, (1, 0, 0, 0, 0.5, 0, 0, 0, 1), 1023),
     Case("tilt", 97, 1024, 2, 1, 0x50000000, (1, 0, 0, 0, 1.1, 0, 0, 0.1 / 1024, 1), 127),
+    # Build rows 0 to 31 lie above the frame and source rows 993 to 1023 are never read, so DONE
+    # sets before the frame has arrived. The identity follows at once with the same offsets and
+    # only its first build rows are compared.
+    Case("shifted", 109, 1024, 1, 1, 0x70000000, (1, 0, 0, 0, 1, -32, 0, 0, 1), 127),
+    Case("restart", 109, 1024, 1, 1, 0x70000000, (1, 0, 0, 0, 1, 0, 0, 0, 1), 127),
     # Eight source rows per build row, so every row reads the line-buffer slots of the row before it
     # with new rows in them. Lane 0 enters the frame at its column 128 on every row, and lane 2 at its
     # column 253 on build row 0 only. All samples fall in build rows 0 to 8.
