@@ -640,9 +640,10 @@ receiver off with ``ing_ready``.
 A homography that lets the needed source row run ahead of the arriving one
 slows the frame further, so a tilted camera can miss the frame rate even when
 it uses one source row per build row on average. Frame memory that is ready
-only half of the time at 400 cycles of latency also makes the frame slightly
-longer than the specification's limit. The conditions and the measured frame
-times are in *Layer integrator specification*, section Throughput.
+only half of the time at 400 cycles of latency can also make the frame
+slightly longer than the specification's limit. The conditions and the
+measured frame times are in *Layer integrator specification*, section
+Throughput.
 
 A layer runs as follows.
 
@@ -650,15 +651,18 @@ A layer runs as follows.
    OFFSET_LO and OFFSET_HI for each of the 256 words.
 2. Write the configuration registers, clear STATUS by writing 1 to its bits and
    set IRQ_ENABLE.
-3. Write START. BUSY is set, and the layer begins at the next ``ing_sof``, so
-   the rest of a frame already under way is discarded.
-4. After FRAMES frames, the last row pairs drain to frame memory. DONE is set
-   once the last write response has returned, which is about 512 cycles plus
-   the memory's write latency after the last build row (not yet measured). BUSY
-   then clears and ``irq`` rises if DONE is enabled.
+3. Write START. BUSY is set. The layer begins at an ``ing_sof`` accepted while
+   the START access is under way, or else at the first one accepted after it
+   completes. The rest of a frame already under way is discarded.
+4. After FRAMES frames, the last row pairs drain to frame memory. The core sets
+   DONE 3 ``clk`` cycles after the handshake of the last write response, which
+   comes about 290 cycles plus the memory's write latency after the last pixel
+   of the last build row while memory is always ready. BUSY clears in the same
+   cycle, ``irq`` rises one cycle later if DONE is enabled, and an APB read of
+   STATUS returns DONE at most eight ``apb_clk`` periods later.
 5. Read the images from frame memory. Build pixel (x, y) is the 32-bit word at
-   ACC_BASE + 4 (1024 y + x), with the maximum in bits [31:20] and the
-   integral in bits [19:0]. The image of a layer is 4 MB.
+   ACC_BASE + 4 (1024 y + x) modulo 2^32, with the maximum in bits [31:20] and
+   the integral in bits [19:0]. The image of a layer is 4 MB.
 
 The time from START to DONE is up to one frame for the next ``ing_sof``, then
 FRAMES frame periods, then the final drain. FRAMING_ERR, AXI_ERR and
@@ -690,13 +694,17 @@ memory meets all of the following.
 - Memory never holds a due write response back while it waits for another
   ID's. Held responses bring every lane to its 63 open writes, and its drain
   then stops.
-- Every channel is ready or valid at least 75% of the time. At 50% the frame
-  is 265,335 cycles at 400 cycles of latency and 267,245 at 200.
+- Every channel is ready or valid at least 75% of the time. At 50% and 400
+  cycles of latency the frame takes 265,335 cycles with ``+seed=1``, and
+  264,147 to 266,029 cycles over seeds 1 to 20. At 200 cycles of latency it
+  takes 267,245 to 269,852 cycles over seeds 1 to 10.
 
 The frame-memory model of the top-level bench sets the return order with
 ``+order``, the latency with ``+latency``, a random extra latency of 0 to N - 1
 cycles for each burst with ``+jitter=N`` and the share of cycles in which each
-channel is ready or valid with ``+ready``. The order applies to R beats and B
+channel is ready or valid with ``+ready``. Each channel's ready or valid is
+drawn at random in each cycle from ``+seed`` (1 by default, which the figures
+below use unless they name a seed). The order applies to R beats and B
 responses alike.
 
 .. list-table::

@@ -384,7 +384,7 @@ APB, interrupt and scan
      - 12
      - ``apb_clk``
      -
-     - byte address, bits [1:0] ignored
+     - byte address. An access with bits [1:0] not zero is unmapped.
    * - ``apb_pwdata``
      - in
      - 32
@@ -472,13 +472,13 @@ core.
      - CTRL
      - WO, reads 0
      - 0
-     - [0] START (needs the core)
+     - [0] START (a write needs the core)
    * - 0x008
      - STATUS
      - RO, W1C
      - 0
      - [0] DONE, [1] BUSY (RO), [2] FRAMING_ERR, [3] AXI_ERR,
-       [4] FOOTPRINT_ERR (W1C needs the core)
+       [4] FOOTPRINT_ERR (a write needs the core)
    * - 0x00C
      - IRQ_ENABLE
      - RW
@@ -504,7 +504,8 @@ core.
      - ACC_BASE
      - RW
      - 0
-     - [31:6] byte address of build pixel (0, 0) in frame memory
+     - [31:6] byte address of build pixel (0, 0) in frame memory. Pixel (x, y)
+       is at ACC_BASE + 4 (1024 y + x) modulo 2^32.
    * - 0x020 to 0x02C
      - LANE_BASE0 to LANE_BASE3
      - RW
@@ -544,11 +545,49 @@ order listed.
   starts the next layer.
 - DONE is set when the layer's FRAMES frames have been accumulated, every lane
   has drained its last row pair and the last write response has returned.
+  DONE can come before the last frame's ingress ends, and before any frame has
+  arrived if no build pixel falls in the frame, since rows that no build row
+  reads are not waited for. The rest of those frames is accepted and discarded.
 - ``irq`` is a ``clk`` flop and follows (STATUS & IRQ_ENABLE) one cycle later.
 - Values outside the ranges given for ROWS, MASK_ROWS, FRAMES and LANE_BASE are
   stored but not checked, and the results of such a layer are undefined. The
   front end takes the highest set bit of MASK_ROWS as the masked row count, so
   any other MASK_ROWS value leaves the black level and the framing undefined.
+
+The core sets a STATUS bit in its own register within the ``clk`` cycles below,
+counted from the clock edge that takes its event. An APB read returns the bit at
+most eight ``apb_clk`` periods later (Access timing and errors).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Bit
+     - Event
+     - ``clk`` cycles
+   * - DONE
+     - handshake of the layer's last write response (``axi_bvalid`` and
+       ``axi_bready``)
+     - 3
+   * - AXI_ERR
+     - handshake of a write response other than OKAY
+     - 2
+   * - AXI_ERR
+     - handshake of a read beat other than OKAY
+     - 3, plus the cycles in which the beat waits in the read buffers for its
+       lane's fill buffer
+   * - FRAMING_ERR
+     - acceptance of the offending ingress beat
+     - 3
+   * - FOOTPRINT_ERR
+     - the lane's check of the offending sample
+     - before DONE
+
+- A beat accepted right behind an early ``ing_sof`` waits in the ingress buffer
+  until the frame that the ``ing_sof`` cut short has been completed. A framing
+  error of that beat sets FRAMING_ERR 2 cycles after the beat leaves the buffer.
+- FOOTPRINT_ERR is always set before DONE, because the row pair of the
+  offending sample is drained and written back after the sample.
 
 Access timing and errors
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,12 +595,14 @@ Access timing and errors
 - An access that stays in the APB domain completes with zero wait states.
 - An access that needs the core crosses to ``clk`` through a held-data
   handshake, and ``apb_pready`` stays low until the acknowledge returns. These
-  are writes to CTRL with START set, W1C writes to STATUS, writes to
-  IRQ_ENABLE and writes to OFFSET_HI.
-- STATUS and IRQ_ENABLE are held in the core and read through two-stage
-  synchronizers, so a read can lag an event in the core by up to three
-  ``apb_clk`` periods. A read that follows the completion of a write to the same
-  register returns the written result.
+  are every write to CTRL, STATUS, IRQ_ENABLE and OFFSET_HI, whatever the data.
+- STATUS and IRQ_ENABLE are held in the core. The register file reads a copy
+  of all their bits taken in one ``clk`` cycle, so every read returns a value
+  that the registers held together. A new copy is asked for as soon as the last
+  one has arrived, every three or four ``apb_clk`` periods, so a read returns a
+  change in the core at most eight periods later. A core access brings back the
+  status as it stands after the access, so a read that follows the completion
+  of a write to STATUS or IRQ_ENABLE returns the written result.
 - ``apb_pslverr`` is set on an access to an unmapped address, on START or
   OFFSET_HI while a layer runs, and on any access that needs the core while the
   APB domain sees the core in reset. A failed write changes nothing, and a
@@ -571,7 +612,8 @@ Access timing and errors
 - Writes to ID are ignored without error. Reads of CTRL and OFFSET_HI return 0
   without error.
 
-The mapped addresses are 0x000 to 0x02C, 0x040 to 0x060 and 0x080 to 0x088.
+The mapped addresses are the word-aligned addresses 0x000 to 0x02C, 0x040 to
+0x060 and 0x080 to 0x088.
 
 Requests that meet
 ------------------
@@ -604,15 +646,25 @@ below, or the order is stated to be free.
    * - APB access that needs the core while the core is in reset
      - Completes at once with ``apb_pslverr`` and is not performed. Accesses
        that stay in the APB domain are served normally, and STATUS reads 0.
+   * - APB access that needs the core while ``rst_n`` is asserted, before the
+       APB domain sees the core in reset
+     - The outcome is the core's. If the core replied before its reset acted,
+       the access completes without ``apb_pslverr`` and was performed (a
+       committed offset-table word and the step of OFFSET_INDEX are kept, and
+       a started layer is abandoned by the reset). Otherwise it completes with
+       ``apb_pslverr`` and changed nothing. A refused access always completes
+       with ``apb_pslverr``.
    * - APB access that needs the core in the first two ``apb_clk`` periods
        after ``rst_n`` rises
      - Completes with ``apb_pslverr`` and is not performed while the APB domain
        still sees the core in reset. From then on it is performed. It is never
        half performed.
    * - APB access in the first cycle after ``apb_rst_n`` rises
-     - ``apb_pready`` stays low until the APB domain leaves reset, up to three
-       ``apb_clk`` periods later. The access then completes normally, including
-       one whose setup phase fell in that time.
+     - ``apb_pready`` stays low until the APB domain leaves reset and the
+       first copy of STATUS has arrived, up to eight ``apb_clk`` periods later.
+       The access then completes normally, including one whose setup phase
+       fell in that time, and a read of STATUS or IRQ_ENABLE returns the kept
+       value.
    * - Ingress beat in the first cycle after ``rst_n`` rises
      - ``ing_ready`` is low until the front end leaves reset. The first beats
        it accepts are discarded, since no layer runs.
@@ -624,8 +676,9 @@ below, or the order is stated to be free.
        START, or after the layer's last frame
      - Accepted and discarded.
    * - START in the middle of an incoming frame
-     - The layer begins at the next ``ing_sof``. The rest of the current frame
-       is discarded.
+     - The layer begins at an ``ing_sof`` accepted while the START access is
+       under way, or else at the first one accepted after it completes. The
+       rest of the current frame is discarded.
    * - Fill of row pair p in frame f against the drain of pair p in frame f - 1
        (same addresses)
      - The fill's reads are issued only after every write response of that
@@ -635,7 +688,9 @@ below, or the order is stated to be free.
      - A waiting fill word wins the SRAM's port and drain reads take the other
        cycles. Word i is filled only after word i has been drained. The tile
        mover reads burst b of a fill only after the AW of burst b of the row
-       pair that last used the SRAM has been issued.
+       pair that last used the SRAM has entered the AW output slice, so at the
+       pins a fill's AR can precede the last two such AWs while they wait for
+       ``axi_awready``.
    * - Line-buffer write and gather read on one bank in one cycle
      - The write wins, and the read waits for the next free cycle of the bank.
    * - Line-buffer write of source row r over row r - 8 against a gather that

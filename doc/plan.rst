@@ -115,10 +115,13 @@ from another partition (the configuration, pixel and anchor buses) and the
 reset is then still taken, and ``ing_ready`` falls in the first cycle of a
 reset.
 
-Each reset is also synchronized into the other domain. Either reset clears both
+Each reset is also synchronized into the other domain. ``apb_rst_n`` clears both
 halves of every crossing between ``apb_clk`` and ``clk``, so that no handshake
-is left half done. No port accepts a transfer while the logic behind it is in
-reset.
+is left half done. ``rst_n`` leaves the crossings running. The core half answers
+a command that meets the core in reset, or that a core reset cuts off before
+the core's reply, with an error, and a reply that the core sent before its
+reset acted still reaches the APB half. An access therefore reports what the
+core did. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -145,9 +148,12 @@ reset.
      - local accesses are served, and accesses that need the core end at once
        with ``apb_pslverr``
      - ``apb_pready`` low. An access that the APB master still holds after
-       the release is served as a new access.
+       the release is served as a new access. A core access that
+       ``apb_rst_n`` cuts off may already have been performed. A held START is
+       then refused as BUSY, and a held OFFSET_HI is served against the reset
+       values of OFFSET_INDEX and OFFSET_LO.
    * - APB/core crossings
-     - both halves cleared
+     - keep running, and the core half answers commands with an error
      - both halves cleared
    * - offset table
      - kept
@@ -171,20 +177,24 @@ domain, ``apb_clk``, which both resets must reach.
      - ns
    * - The reset reaches the APB domain. Up to one period passes before the
        first synchronizer stage samples it, one more for the second stage, and
-       the synchronized reset acts at the next edge. From then on both halves
-       of every crossing are held in reset, since the core half clears within
-       four ``clk`` cycles (3.8 ns).
+       the synchronized reset acts at the next edge. For ``apb_rst_n``, both
+       halves of every crossing are held in reset from then on, since the core
+       half clears within four ``clk`` cycles (3.8 ns).
      - 3
      - 30
-   * - Both halves stay in reset for one APB access that needs the core. The
-       longest is a START, which takes seven periods from its setup phase to
-       the edge that samples ``apb_pready``. About 21 ns of it (22 ``clk``
-       cycles) are spent in the core on the request synchronizer, the sixteen
-       configuration writes and the reply. The rest goes to the setup phase,
-       two acknowledge synchronizer stages and the registered ``apb_pready``.
-       Any access in flight at assertion has then ended, and a reply that the
-       core still sends to it falls while the core half is held, so it is
-       dropped instead of being delivered after the release.
+   * - For ``apb_rst_n``, both halves stay in reset for one APB access that
+       needs the core. The longest is a START, which takes seven periods from
+       its setup phase to the edge that samples ``apb_pready``. About 21 ns of
+       it (22 ``clk`` cycles) are spent in the core on the request
+       synchronizer, the sixteen configuration writes and the reply. The rest
+       goes to the setup phase, two acknowledge synchronizer stages and the
+       registered ``apb_pready``. Any access in flight at assertion has then
+       ended, and a reply that the core still sends to it falls while the core
+       half is held, so it is dropped instead of being delivered after the
+       release. The core keeps running under ``apb_rst_n`` alone, so such an
+       access may have been performed. ``rst_n`` does not clear the
+       crossings, and the core half answers every command that meets the core
+       in reset at once, so the crossings set no length on ``rst_n``.
      - 7
      - 70
    * - Minimum reset length
@@ -399,8 +409,8 @@ beats return in request order and a queue of lane numbers routes them to the
 lanes. With one ID for each lane, an interconnect that returned the lanes'
 beats out of order left the fill buffers of the other lanes empty (the reorder
 run). Build pixel (x, y) is the 32-bit word at
-ACC_BASE + 4 (1024 y + x), with the integral in bits [19:0] and the maximum in
-[31:20]. A lane's row of a tile is 1 KB of contiguous memory.
+ACC_BASE + 4 (1024 y + x) modulo 2^32, with the integral in bits [19:0] and the
+maximum in [31:20]. A lane's row of a tile is 1 KB of contiguous memory.
 
 - Bursts are two beats of 256 bits (64 B, eight accumulator words). A row pair
   of a lane is 2 KB in 32 bursts. A beat holds four accumulator words, word
@@ -419,11 +429,13 @@ ACC_BASE + 4 (1024 y + x), with the integral in bits [19:0] and the maximum in
 - Reads run one row pair ahead of the fill port within a frame, never across
   a frame boundary. Reading one pair at a time would cost a memory latency
   and a pair's fill time, more than the 512 cycles of a row pair.
-- Burst b of the fill of pair p is read once the AW of burst b of pair p - 4,
-  the last tenant of the same SRAM, has been issued, and every write response
-  of pair p in the previous frame is in. The fill then never reads memory that
-  is still being written. Write responses are counted for each lane, since
-  responses of one ID return in order.
+- Burst b of the fill of pair p is read once every write response of pair p
+  in the previous frame is in and the AW of burst b of pair p - 4, the last
+  tenant of the same SRAM, has entered the AW output slice. The fill then never
+  reads memory that is still being written. At the pins a fill's AR can
+  precede the last two such AWs while they wait for ``axi_awready``. Write
+  responses are counted for each lane, since responses of one ID return in
+  order.
 - At most 32 read bursts a lane are in flight, and ARs go round-robin over
   the lanes. The top does not use ``band_fill_credit``, but the lane still
   gates ``fill_ready`` with it.
@@ -812,8 +824,12 @@ Top
        port
    * - APB access to the core
      - request toggle, two-stage synchronizer and edge detect in the core,
-       command and reply, acknowledge toggle, two stages back and the
-       registered ``apb_pready``
+       command and reply, acknowledge toggle with the error bit and a copy of
+       the status, two stages back and the registered ``apb_pready``
+   * - STATUS to the APB domain
+     - ask toggle, two stages and edge detect in the core, copy of every
+       STATUS and enable bit in one ``clk`` cycle, return toggle, two stages
+       back, copy into the register file, then the next ask
    * - configuration
      - sixteen ``cfg_*`` writes, one a cycle, then ``cfg_start``
        (``top_layer_control``)
@@ -882,8 +898,9 @@ Measured
 ~~~~~~~~
 
 The top-level bench reports the time from the first to the last accumulator
-write of a frame after the first, on the frozen RTL (CI on commit ``f322f95``
-for the listed runs; the half-bandwidth figure is from an earlier RTL).
+write of a frame after the first. The runs are from CI on commit ``f322f95``,
+except the half-bandwidth figure, which is from the RTL of commit ``c421ef6``
+with ``+seed=1``.
 
 .. list-table::
    :header-rows: 1
@@ -897,9 +914,10 @@ for the listed runs; the half-bandwidth figure is from an earlier RTL).
      - 262,226
      - met
    * - workload, ``+ready=50 +latency=400``
-     - latency 400, ready or valid half of the time on every channel
-     - 265,368
-     - 603 over
+     - latency 400, ready or valid drawn at random in each cycle with a
+       chance of one half on every channel
+     - 265,335
+     - 570 over
    * - axi
      - latency about 400 with jitter, ready or valid half of the time,
        IDs interleaved, one error response each way
@@ -912,8 +930,10 @@ for the listed runs; the half-bandwidth figure is from an earlier RTL).
 
 - The workload's 82 cycles over 262,144 put the lanes' overhead o below 0.1
   cycle a row.
-- At exactly half bandwidth and 400 cycles of latency the frame is 603 cycles
-  over, so the memory condition stated at the top of this section is not quite
+- At half bandwidth and 400 cycles of latency the frame moves with the draw of
+  ready and valid cycles. Over seeds 1 to 20 it takes 264,147 to 266,029
+  cycles, 618 under to 1,264 over the limit, and 16 of the 20 runs are over.
+  The memory condition stated at the top of this section is therefore not quite
   sufficient. This is an open weakness of the plan. With ready always high the
   frame took 262,223 cycles at 20, 100 and 400 cycles of latency.
 
@@ -1871,16 +1891,25 @@ gives the activity for power.
      - checksums, AXI_ERR and ``irq``
    * - resets
      - each reset alone in mid-traffic, both at 100 ns alone and together, from
-       a random state and in each cycle of an APB-to-core transfer
+       a random state and in each cycle of an APB-to-core transfer; OFFSET_HI
+       and START with ``rst_n`` falling at 24 offsets after the setup phase;
+       four ``apb_rst_n`` pulses with a layer waiting
      - port values during reset, access in the first cycle after each reset,
-       block works again
+       block works again; ``apb_pslverr`` exactly when the access changed
+       nothing (OFFSET_INDEX, and the table word through an identity layer), a
+       refused access always failed; reads after ``apb_rst_n`` return the kept
+       STATUS and IRQ_ENABLE
    * - apb
      - accesses in the first rows of a layer, which a core reset then abandons
      - reset values, START and OFFSET_HI while busy, unmapped addresses,
        ``apb_pstrb``, W1C, interrupt enables
    * - framing
-     - a missing beat and an extra beat
-     - FRAMING_ERR, FRAMES frames completed, DONE
+     - a missing beat and an extra beat; then case shifted (v = y - 32), whose
+       DONE comes before its frame ends, and START of case restart right after
+       it
+     - FRAMING_ERR, FRAMES frames completed, DONE; the new layer's first eight
+       build rows against the model, and no beat of the abandoned frame reaches
+       a lane
    * - tilt
      - v = 1.1 y / (1 + 0.1 y / 1024), then case steep (v about 8 y, every
        build row reading slots that new rows have just filled) up to its
@@ -1889,7 +1918,10 @@ gives the activity for power.
        steep, STATUS BUSY alone and the first 12 row checksums
 
 Every top-level run and every lane and front-end run passes on the RTL at
-SUBPIXEL_BITS 7. The frame times are in the Throughput section. The apb run
+SUBPIXEL_BITS 7. The project's own test ``make test-status-coherence`` builds the
+top's bench with a synchronizer model that takes each change zero or one edge
+late at random, reads STATUS back to back over 20 layer ends and fails on any
+value that the register never held. The frame times are in the Throughput section. The apb run
 takes 27,570 cycles, since it no longer waits for a whole layer.
 
 Sign-off runs the benches on RTL and on netlists, with mutants and coverage
