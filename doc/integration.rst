@@ -659,7 +659,7 @@ A layer runs as follows.
    comes about 290 cycles plus the memory's write latency after the last pixel
    of the last build row while memory is always ready. BUSY clears in the same
    cycle, ``irq`` rises one cycle later if DONE is enabled, and an APB read of
-   STATUS returns DONE at most eight ``apb_clk`` periods later.
+   STATUS returns DONE at most twelve ``apb_clk`` periods later.
 5. Read the images from frame memory. Build pixel (x, y) is the 32-bit word at
    ACC_BASE + 4 (1024 y + x) modulo 2^32, with the maximum in bits [31:20] and
    the integral in bits [19:0]. The image of a layer is 4 MB.

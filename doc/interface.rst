@@ -556,7 +556,7 @@ order listed.
 
 The core sets a STATUS bit in its own register within the ``clk`` cycles below,
 counted from the clock edge that takes its event. An APB read returns the bit at
-most eight ``apb_clk`` periods later (Access timing and errors).
+most twelve ``apb_clk`` periods later (Access timing and errors).
 
 .. list-table::
    :header-rows: 1
@@ -600,9 +600,11 @@ Access timing and errors
   of all their bits taken in one ``clk`` cycle, so every read returns a value
   that the registers held together. A new copy is asked for as soon as the last
   one has arrived, every three or four ``apb_clk`` periods, so a read returns a
-  change in the core at most eight periods later. A core access brings back the
-  status as it stands after the access, so a read that follows the completion
-  of a write to STATUS or IRQ_ENABLE returns the written result.
+  change in the core at most eight periods later. The sample in flight when a
+  core access completes is dropped, which can stretch this to twelve periods.
+  A core access brings back the status as it stands after the access, so a
+  read that follows the completion of a write to STATUS or IRQ_ENABLE returns
+  the written result.
 - ``apb_pslverr`` is set on an access to an unmapped address, on START or
   OFFSET_HI while a layer runs, and on any access that needs the core while the
   APB domain sees the core in reset. A failed write changes nothing, and a
