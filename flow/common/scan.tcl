@@ -122,20 +122,27 @@ proc chain_end {port net} {
   }
 
   # buffer_ports leaves out a port that the RTL ties low, so the chain's last flop would drive
-  # the pin straight. The port gets a buffer of its own at the nearest point of the core. It is
-  # marked do not touch only after global_connect, which skips such instances.
+  # the pin straight. The port gets a buffer of its own beside that flop. It is marked do not
+  # touch only after global_connect, which skips such instances. The buffer sits at the flop and
+  # drives the wire to the pin, because repair can't split a net ahead of a do-not-touch load
+  # (RSZ-3006), and the flop's net also feeds its functional loads.
   set block [ord::get_db_block]
   set index [regsub -all {[^0-9]} [$port getName] ""]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_out_buffer_$index]
   set port_net [odb::dbNet_create $block scan_out_port_$index]
   $port connect $port_net
+  set box [$port getBBox]
+  set near [list [$box xMin] [$box yMin]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set near [[$iterm getInst] getLocation] }
+  }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $port_net
 
-  set box [$port getBBox]
   set core [$block getCoreArea]
-  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  lassign $near near_x near_y
+  set x [expr {min(max($near_x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($near_y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   lappend ::scan_port_buffers $buffer
