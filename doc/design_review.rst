@@ -44,10 +44,11 @@ Findings
        over a drain read. Each tile SRAM is handed over by itself after its
        two rows, so it is free for 1,536 cycles. The write side holds three
        beats a lane.
-     - workload, 262,226 cycles a frame, and axi, 316,492 cycles with
-       latency about 400 and back-pressure (CI on commit f322f95). At exactly half bandwidth and
-       400 cycles of latency the frame takes 265,368 cycles, 603 over the
-       limit, which is open.
+     - workload, 262,226 cycles a frame, and axi, 264,901 cycles with
+       latency about 400 and back-pressure (sign-off bench check on commit afaed66). At half
+       bandwidth and 400 cycles of latency the frame takes 264,147 to 266,029
+       cycles over 20 draws of ready and valid, up to 1,264 over the limit,
+       which is open.
    * - 3
      - With ROWS 1024 and FRAMES 2, tile 0 of the second frame is filled while
        the first frame still runs, so a zero fill "in the first frame" decided

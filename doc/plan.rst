@@ -898,9 +898,10 @@ Measured
 ~~~~~~~~
 
 The top-level bench reports the time from the first to the last accumulator
-write of a frame after the first. The runs are from CI on commit ``f322f95``,
-except the half-bandwidth figure, which is from the RTL of commit ``c421ef6``
-with ``+seed=1``.
+write of a frame after the first. The runs are the sign-off bench check on the
+RTL of commit ``afaed66``, and the half-bandwidth figure is a run of the same
+bench on the RTL of commit ``c421ef6`` with ``+seed=1``. The mends between the
+two commits act only at a layer start and in the APB crossing.
 
 .. list-table::
    :header-rows: 1
@@ -921,7 +922,7 @@ with ``+seed=1``.
    * - axi
      - latency about 400 with jitter, ready or valid half of the time,
        IDs interleaved, one error response each way
-     - 316,492
+     - 264,901
      - not checked
    * - tilt
      - latency 100, always ready
@@ -935,7 +936,7 @@ with ``+seed=1``.
   cycles, 618 under to 1,264 over the limit, and 16 of the 20 runs are over.
   The memory condition stated at the top of this section is therefore not quite
   sufficient. This is an open weakness of the plan. With ready always high the
-  frame took 262,223 cycles at 20, 100 and 400 cycles of latency.
+  frame takes 262,226 cycles at 20, 100 and 400 cycles of latency.
 
 Sub-pixel fraction width
 ------------------------
