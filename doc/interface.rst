@@ -647,7 +647,8 @@ below, or the order is stated to be free.
        later read returns the new one.
    * - APB access that needs the core while the core is in reset
      - Completes at once with ``apb_pslverr`` and is not performed. Accesses
-       that stay in the APB domain are served normally, and STATUS reads 0.
+       that stay in the APB domain are served normally, and STATUS reads 0 once
+       a copy taken after the core entered reset has arrived.
    * - APB access that needs the core while ``rst_n`` is asserted, before the
        APB domain sees the core in reset
      - The outcome is the core's. If the core replied before its reset acted,

@@ -23,6 +23,8 @@ module top_crossing (
   logic       request_seen;
   logic       request_taken;
   logic       command_pending;
+  logic       core_held;
+  logic       refuse;
   logic       acknowledge_toggle;
   logic       acknowledge_seen;
   logic       acknowledge_taken;
@@ -67,17 +69,23 @@ module top_crossing (
   // The core's reset leaves this half alone, so that a reply sent before the reset acts still
   // reaches the APB half. A command that meets the core in reset, or that the reset cuts off
   // before its reply, is answered here with an error, since the reset then undoes it.
+  // The error reply waits until the core has been held for one edge, so that the status sent with
+  // it is the core's reset value. A new command in the edge after the release is the core's.
+  assign refuse = core_held && (command_pending || (command_valid && !core_rst_n));
+
   always_ff @(posedge clk) begin
     if (!core_crossing_rst_n) begin
+      core_held <= 1'b0;
       command_pending <= 1'b0;
       acknowledge_toggle <= 1'b0;
       acknowledge_error <= 1'b0;
     end else begin
+      core_held <= !core_rst_n;
       if (reply_valid) begin
         command_pending <= 1'b0;
         acknowledge_toggle <= !acknowledge_toggle;
         acknowledge_error <= reply_error;
-      end else if ((command_valid || command_pending) && !core_rst_n) begin
+      end else if (refuse) begin
         command_pending <= 1'b0;
         acknowledge_toggle <= !acknowledge_toggle;
         acknowledge_error <= 1'b1;
@@ -90,7 +98,7 @@ module top_crossing (
   // The status after the reply travels with the acknowledge, so that a read after a core write
   // returns its effect.
   always_ff @(posedge clk) begin
-    if (reply_valid || ((command_valid || command_pending) && !core_rst_n)) begin
+    if (reply_valid || refuse) begin
       reply_status <= core_status;
     end
   end

@@ -1403,14 +1403,24 @@ module integrator_tb;
   // and is held for the minimum length. The reply must tell what the core did.
   localparam real RACE_FIRST = 0.05;        // apb_clk periods from the setup edge to rst_n falling
   localparam real RACE_STEP = 0.17;
+  localparam real RACE_FIRST_SHORT = 0.01;  // for IRQ_ENABLE
+  localparam real RACE_STEP_SHORT = 0.004;
   localparam int RACE_POINTS = 24;
   localparam int RACE_WORD = 71;
   localparam int RACE_ROWS = 4;             // build rows compared after a race on RACE_WORD
 
+  // IRQ_ENABLE and STATUS are read back to back from the completion of the access.
   task automatic race_core_reset(input logic [11:0] address, input logic [31:0] data, input real delay,
-                                 output bit error);
+                                 output bit error, output logic [31:0] enable, output logic [31:0] status);
     fork
-      apb_request(APB_WRITE, address, data, 4'hF, "");
+      begin
+        apb_request(APB_WRITE, address, data, 4'hF, "");
+        error = apb_error;
+        apb_request(APB_READ_OK, IRQ_ENABLE, 32'd0, 4'd0, "");
+        enable = apb_result;
+        apb_request(APB_READ_OK, STATUS, 32'd0, 4'd0, "");
+        status = apb_result;
+      end
       begin
         do begin
           @(posedge apb_clk);
@@ -1421,7 +1431,6 @@ module integrator_tb;
         rst_n = 1'b1;
       end
     join
-    error = apb_error;
     settle_after_reset();
   endtask
 
@@ -1432,6 +1441,8 @@ module integrator_tb;
     logic [31:0] kept_low;
     logic [31:0] kept_high;
     int word;
+    logic [31:0] enable;
+    logic [31:0] status;
     int differing;
     bit error;
     longint limit;
@@ -1454,7 +1465,7 @@ module integrator_tb;
 
     write_ok(OFFSET_INDEX, RACE_WORD);
     write_ok(OFFSET_LO, 32'h7FF0_7FF0);
-    race_core_reset(OFFSET_HI, 32'h7FF0_7FF0, delay, error);
+    race_core_reset(OFFSET_HI, 32'h7FF0_7FF0, delay, error, enable, status);
     expect_register(OFFSET_INDEX, RACE_WORD + (error ? 0 : 1),
                     $sformatf("OFFSET_INDEX after OFFSET_HI with pslverr %0d", error));
 
@@ -1493,42 +1504,92 @@ module integrator_tb;
     write_ok(OFFSET_HI, kept_high);
   endtask
 
-  // Kinds: OFFSET_HI while idle, OFFSET_HI while BUSY, START while BUSY
+  // IRQ_ENABLE holds STICKY before each race. An access that the core can't refuse and that ends
+  // with pslverr was cut off by the reset, so the reads after it return the reset values. Any other
+  // read may return the status after the access, or the reset value once the reset has cleared it.
+  // The core answers a write to IRQ_ENABLE in the cycle after it takes it, so the reset cuts one off
+  // only when rst_n falls within about a clk period of the setup edge. Those races are spread over
+  // that period.
+  localparam int RACE_KINDS = 5;
+  localparam logic [31:0] RACE_ENABLE = 32'h05;   // IRQ_ENABLE written by a race
+
   task automatic sweep_core_access(input int kind);
     string what;
+    logic [11:0] address;
+    bit waiting;
+    bit refusable;
+    logic [31:0] after_enable;
+    logic [31:0] after_status;
     int outcomes [2];
-    what = kind == 0 ? "OFFSET_HI while idle" : kind == 1 ? "OFFSET_HI while BUSY" : "START while BUSY";
+    case (kind)
+      0: begin
+        what = "OFFSET_HI while idle";
+        address = OFFSET_HI;
+        waiting = 1'b0;
+      end
+      1: begin
+        what = "OFFSET_HI while BUSY";
+        address = OFFSET_HI;
+        waiting = 1'b1;
+      end
+      2: begin
+        what = "START while BUSY";
+        address = CTRL;
+        waiting = 1'b1;
+      end
+      3: begin
+        what = "START while idle";
+        address = CTRL;
+        waiting = 1'b0;
+      end
+      default: begin
+        what = "IRQ_ENABLE while BUSY";
+        address = IRQ_ENABLE;
+        waiting = 1'b1;
+      end
+    endcase
+    refusable = waiting && address != IRQ_ENABLE;
+    after_enable = address == IRQ_ENABLE ? RACE_ENABLE : STICKY;
+    after_status = (waiting || address == CTRL) ? BUSY : 32'd0;
     outcomes = '{0, 0};
     for (int point = 0; point < RACE_POINTS; point++) begin
       real delay;
       logic [31:0] word;
+      logic [31:0] data;
       logic [31:0] index;
+      logic [31:0] enable;
       logic [31:0] status;
       bit error;
-      delay = RACE_FIRST + RACE_STEP * point;
+      delay = address == IRQ_ENABLE ? RACE_FIRST_SHORT + RACE_STEP_SHORT * point : RACE_FIRST + RACE_STEP * point;
       word = 32'((29 * point + 3) % 256);
-      if (kind != 0) begin
+      data = address == OFFSET_HI ? 32'h0030_0040 + point : address == CTRL ? 32'd1 : RACE_ENABLE;
+      if (waiting) begin
         write_ok(CTRL, 32'd1);
       end
+      write_ok(IRQ_ENABLE, STICKY);
       write_ok(OFFSET_INDEX, word);
       write_ok(OFFSET_LO, 32'h0010_0020 + point);
-      if (kind == 2) begin
-        race_core_reset(CTRL, 32'd1, delay, error);
-      end else begin
-        race_core_reset(OFFSET_HI, 32'h0030_0040 + point, delay, error);
-      end
+      race_core_reset(address, data, delay, error, enable, status);
       outcomes[error]++;
-      if (kind != 0 && !error) begin
-        fail($sformatf("%s with rst_n falling %.2f periods after setup ended without pslverr", what, delay));
+      if (refusable && !error) begin
+        fail($sformatf("%s with rst_n falling %.3f periods after setup ended without pslverr", what, delay));
+      end
+      if (error && !refusable && (enable !== 32'd0 || status !== 32'd0)) begin
+        fail($sformatf("%s with rst_n falling %.3f periods after setup ended with pslverr, %s 0x%02h and 0x%02h",
+                       what, delay, "yet IRQ_ENABLE and STATUS read right after it return", enable, status));
+      end
+      if ((enable !== 32'd0 && enable !== after_enable) || (status !== 32'd0 && status !== after_status)) begin
+        fail($sformatf("%s with rst_n falling %.3f periods after setup, pslverr %0d: %s 0x%02h and 0x%02h",
+                       what, delay, error, "IRQ_ENABLE and STATUS read right after it return", enable, status));
       end
       read_ok(OFFSET_INDEX, index);
-      if (index !== 32'((word + ((kind == 0 && !error) ? 1 : 0)) % 256)) begin
-        fail($sformatf("%s with rst_n falling %.2f periods after setup, pslverr %0d: OFFSET_INDEX %0d -> %0d",
+      if (index !== 32'((word + ((address == OFFSET_HI && !waiting && !error) ? 1 : 0)) % 256)) begin
+        fail($sformatf("%s with rst_n falling %.3f periods after setup, pslverr %0d: OFFSET_INDEX %0d -> %0d",
                        what, delay, error, word, index));
       end
       read_ok(STATUS, status);
       if (status[1] !== 1'b0) begin
-        fail($sformatf("%s with rst_n falling %.2f periods after setup: BUSY after the core reset", what, delay));
+        fail($sformatf("%s with rst_n falling %.3f periods after setup: BUSY after the core reset", what, delay));
       end
     end
     $display("%s over %0d core reset races: %0d performed, %0d ended with pslverr", what, RACE_POINTS,
@@ -1544,7 +1605,7 @@ module integrator_tb;
     write_ok(IRQ_ENABLE, 32'd0);
     check_race_word(0.52);
     check_race_word(0.87);
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < RACE_KINDS; kind++) begin
       sweep_core_access(kind);
     end
   endtask
