@@ -46,8 +46,8 @@ Findings
        beats a lane.
      - workload, 262,226 cycles a frame, and axi, 264,901 cycles with
        latency about 400 and back-pressure (sign-off bench check on commit afaed66). At half
-       bandwidth and 400 cycles of latency the frame takes 264,147 to 266,029
-       cycles over 20 draws of ready and valid, up to 1,264 over the limit,
+       bandwidth and 400 cycles of latency the frame takes 264,131 to 266,270
+       cycles over 20 draws of ready and valid (commit ace31d7), up to 1,505 over the limit,
        which is open.
    * - 3
      - With ROWS 1024 and FRAMES 2, tile 0 of the second frame is filled while

@@ -695,9 +695,9 @@ memory meets all of the following.
   ID's. Held responses bring every lane to its 63 open writes, and its drain
   then stops.
 - Every channel is ready or valid at least 75% of the time. At 50% and 400
-  cycles of latency the frame takes 265,335 cycles with ``+seed=1``, and
-  264,147 to 266,029 cycles over seeds 1 to 20. At 200 cycles of latency it
-  takes 267,245 to 269,852 cycles over seeds 1 to 10.
+  cycles of latency the frame takes 265,008 cycles with ``+seed=1``, and
+  264,131 to 266,270 cycles over seeds 1 to 20. At 200 cycles of latency it
+  takes 267,967 to 269,871 cycles over seeds 1 to 10.
 
 The frame-memory model of the top-level bench sets the return order with
 ``+order``, the latency with ``+latency``, a random extra latency of 0 to N - 1
@@ -726,7 +726,9 @@ return in AR order under every ``+order``, and only the write responses of the
 four lanes change their order. The figures below are cycles from the first to
 the last accumulator write of the second frame, measured by the top-level bench
 on the RTL of this change. The oldest order uses ``+test=workload`` and the
-others ``+test=reorder``, each with the plusargs of its row and column.
+others ``+test=reorder``, each with the plusargs of its row and column. The
+oldest order at ``+ready=50`` was measured again on the RTL of commit
+``ace31d7``.
 
 .. list-table::
    :header-rows: 1
@@ -748,8 +750,8 @@ others ``+test=reorder``, each with the plusargs of its row and column.
      - 310,353
    * - oldest
      - 50
-     - 267,245
-     - 265,335
+     - 268,041
+     - 265,008
      - 314,299
    * - ready
      - 100

@@ -899,9 +899,8 @@ Measured
 
 The top-level bench reports the time from the first to the last accumulator
 write of a frame after the first. The runs are the sign-off bench check on the
-RTL of commit ``afaed66``, and the half-bandwidth figure is a run of the same
-bench on the RTL of commit ``c421ef6`` with ``+seed=1``. The mends between the
-two commits act only at a layer start and in the APB crossing.
+RTL of commit ``afaed66``, and the half-bandwidth figures are runs of the same
+bench on the RTL of commit ``ace31d7``, the one in the table with ``+seed=1``.
 
 .. list-table::
    :header-rows: 1
@@ -917,8 +916,8 @@ two commits act only at a layer start and in the APB crossing.
    * - workload, ``+ready=50 +latency=400``
      - latency 400, ready or valid drawn at random in each cycle with a
        chance of one half on every channel
-     - 265,335
-     - 570 over
+     - 265,008
+     - 243 over
    * - axi
      - latency about 400 with jitter, ready or valid half of the time,
        IDs interleaved, one error response each way
@@ -932,8 +931,8 @@ two commits act only at a layer start and in the APB crossing.
 - The workload's 82 cycles over 262,144 put the lanes' overhead o below 0.1
   cycle a row.
 - At half bandwidth and 400 cycles of latency the frame moves with the draw of
-  ready and valid cycles. Over seeds 1 to 20 it takes 264,147 to 266,029
-  cycles, 618 under to 1,264 over the limit, and 16 of the 20 runs are over.
+  ready and valid cycles. Over seeds 1 to 20 it takes 264,131 to 266,270
+  cycles, 634 under to 1,505 over the limit, and 16 of the 20 runs are over.
   The memory condition stated at the top of this section is therefore not quite
   sufficient. This is an open weakness of the plan. With ready always high the
   frame takes 262,226 cycles at 20, 100 and 400 cycles of latency.
