@@ -21,6 +21,22 @@ no.  draw     place                   change                                    
 109  control  rtl/lane_gather.sv:73   lane 0 ``last_valid`` moves when no pixel issues  caught by steep
 ===  =======  ======================  ================================================  ======================
 
+On the mended RTL
+-----------------
+
+The function checks on the RTL of commit ``ace31d7`` (``signoff run signoff/integrator.toml -j 3
+--only lock,design,bench,mutants,coverage --out build/s13/int-function2``), after the mends of the
+pixel-bus beats at a layer start and of the APB crossing, caught 27 of 30 and 19 of 20, with lines
+99.87% and branches 99.85% covered. The changed modules renumbered the draw, and the
+four survivors are the mutants of the table above under new numbers: 20 is 19 (``passed[2]`` of
+lane 2), 22 and 100 keep theirs, and 27 is 28 (``offset`` loads in every cycle). The project's own
+proofs and unit tests keep the old numbers as their names. An earlier run on commit ``afaed66``
+(build/s13/int-function) caught 26 of 30, the fourth survivor being 15 in the new crossing
+(``command_valid || command_pending`` inverted in the load of ``reply_status``). Reasoning about it
+found that the error reply of a core access cut off by the reset carried the status from before
+the reset; the reply now waits one edge (commit ``ace31d7``) and a read right after such a reply is
+checked in the resets run.
+
 Steep case (91, 109)
 --------------------
 
