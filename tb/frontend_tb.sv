@@ -128,6 +128,7 @@ module frontend_tb;
   } stream_position_t;
 
   stream_position_t extra_beats [$];
+  int error_beats [$];         // stream index of the beat that raises each framing error
 
   task automatic load(input string name);
     int file;
@@ -184,6 +185,10 @@ module frontend_tb;
           extra_beats.push_back('{frame: a, row: b, beat: c});
           framing_case = 1'b1;
         end
+        "error": begin
+          void'($fscanf(file, "%d", a));
+          error_beats.push_back(a);
+        end
         "black": begin
           void'($fscanf(file, "%d %d %d", a, b, c));
           black[a] = b;
@@ -210,7 +215,8 @@ module frontend_tb;
       endcase
     end
     $fclose(file);
-    if (key != "end" || frames > MAX_FRAMES || anchor_rows > MAX_ANCHOR_ROWS || cfg_writes.size() == 0) begin
+    if (key != "end" || frames > MAX_FRAMES || anchor_rows > MAX_ANCHOR_ROWS || cfg_writes.size() == 0
+        || error_beats.size() != expected_errors) begin
       fail($sformatf("%s.vec is incomplete", name));
     end
   endtask
@@ -499,6 +505,53 @@ module frontend_tb;
     end
   end
 
+  // FRAMING ERRORS
+  // Each evt_framing pulse answers the oldest error of the case that is not yet reported, so a gap
+  // reported twice fails at its second pulse. Cycles in which ingress is held are not counted,
+  // because a beat right behind an early ing_sof waits in the ingress buffer until its frame is done.
+  localparam int FRAMING_LATENCY = 3;   // open ingress cycles allowed from acceptance to the pulse
+  int stream_beats = 0;        // beats accepted since the stream started
+  int error_next = 0;
+  int pending_beats [$];       // accepted error beats not yet reported
+  int pending_waits [$];
+
+  always @(posedge clk) begin
+    foreach (pending_waits[i]) begin
+      pending_waits[i] += int'(ing_ready);
+    end
+
+    if (rst_n && evt_framing) begin
+      if (pending_beats.size() == 0) begin
+        fail($sformatf("evt_framing at cycle %0d with no framing error outstanding, %0d beats into the stream",
+                       cycle, stream_beats));
+      end
+      void'(pending_beats.pop_front());
+      void'(pending_waits.pop_front());
+    end
+
+    if (ing_valid && ing_ready) begin
+      while (error_next < error_beats.size() && error_beats[error_next] == stream_beats) begin
+        pending_beats.push_back(stream_beats);
+        pending_waits.push_back(0);
+        error_next++;
+      end
+      stream_beats++;
+    end
+
+    if (pending_waits.size() > 0 && pending_waits[0] > FRAMING_LATENCY) begin
+      fail($sformatf("no evt_framing for the framing error of stream beat %0d by cycle %0d", pending_beats[0],
+                     cycle));
+    end
+  end
+
+  task automatic start_stream();
+    stream_beats = 0;
+    error_next = 0;
+    pending_beats.delete();
+    pending_waits.delete();
+    ingress.start(seed, frames + 1, rows, mask_rows);
+  endtask
+
   // PORT ASSERTIONS
   // No beat beyond the slowest lane's limit, written with |-> as in "SVA(system verilog assertions)基础", section 6.
   a_within_limit: assert property (@(posedge clk) disable iff (!rst_n)
@@ -556,7 +609,7 @@ module frontend_tb;
     cfg_start <= 1'b0;
     layer_running = 1'b1;
     repeat (8) @(negedge clk);
-    ingress.start(seed, frames + 1, rows, mask_rows);
+    start_stream();
   endtask
 
   // LAYER START IN MID-FRAME
@@ -608,7 +661,7 @@ module frontend_tb;
     framing_errors = 0;
     repeat (300) @(negedge clk);
     ingress.stop(4096);
-    ingress.start(seed, frames + 1, rows, mask_rows);
+    start_stream();
   endtask
 
   // RUN

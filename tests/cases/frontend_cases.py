@@ -32,9 +32,12 @@ CASES = [
     FrontEndCase("frontend_pixels", 31, 16, 2, 2, (0.97, 0.02, 1.5, -0.01, 1.1, 3.25, 0.00004, 0.00009, 1.02), 12),
     # w starts above 2 from row 5 on and falls below 0.5 along every row, where u saturates
     FrontEndCase("frontend_clamp", 43, 8, 8, 1, (7.9, 0, 3.0, 0, 1, 0.5, -0.0018, 0.002, 1.99), 10),
-    # Two repeated beats leave two stray beats ahead of the sof of frame 2, which count as one error.
-    FrontEndCase("frontend_framing", 59, 8, 1, 3, (1, 0, 0, 0, 1, 0, 0, 0, 1), 4,
-                 missing=(0, 3, 40), extra=((1, 4, 100), (1, 6, 17))),
+    # Frame 0 loses a beat, so the sof of frame 1 comes early. Three repeated beats in frame 1 leave
+    # three stray beats ahead of the sof of frame 2, which count as one error. A repeat of the last
+    # beat of frames 2 and 3 keeps their pixels intact and leaves one stray beat, which is an error
+    # ahead of frame 3 and none after the layer's last frame.
+    FrontEndCase("frontend_framing", 59, 8, 1, 4, (1, 0, 0, 0, 1, 0, 0, 0, 1), 4,
+                 missing=(0, 3, 40), extra=((1, 4, 100), (1, 6, 17), (1, 7, 200), (2, 8, 255), (3, 8, 255))),
 ]
 
 
@@ -90,10 +93,30 @@ def check_extra(case):
         raise ValueError(f"{case.name}: repeated beats must be in stream order and two beats apart")
 
 
+def error_beats(layer, beats, errors):
+    """Stream index of the beat that raises each framing error, found by counting the errors of prefixes."""
+    def count(length):
+        return model.ingress_frames(layer, beats[:length])[1]
+
+    indices = []
+    for error in range(1, errors + 1):
+        low = indices[-1] if indices else 0
+        high = len(beats)
+        while low < high:
+            middle = (low + high) // 2
+            if count(middle + 1) >= error:
+                high = middle
+            else:
+                low = middle + 1
+        indices.append(low)
+    return indices
+
+
 def write_case(case):
     check_extra(case)
     layer = layer_of(case)
-    frames, errors = model.ingress_frames(layer, stream(case, layer))
+    beats = list(stream(case, layer))
+    frames, errors = model.ingress_frames(layer, beats)
     if len(frames) != case.frames:
         raise RuntimeError(f"{case.name}: the stream completes {len(frames)} frames")
     u, v, _ = model.anchors(layer)
@@ -108,6 +131,8 @@ def write_case(case):
         lines.append("missing {} {} {}".format(*case.missing))
     for position in case.extra:
         lines.append("extra {} {} {}".format(*position))
+    for index in error_beats(layer, beats, errors):
+        lines.append(f"error {index}")
     for frame, (masked, active) in enumerate(frames):
         clean = int((active == model.raw_active(layer.seed, frame, layer.rows)).all())
         lines.append(f"black {frame} {model.black_level(masked)} {clean}")
