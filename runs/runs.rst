@@ -26,6 +26,8 @@ lane 8, clock tree        clock tree          +18.8      0           +5.0       
 lane 8, global route      global route        +13.9      0           +5.0       0         n/a     3,451      23,446
 lane 8, sign-off timing   extracted           +12.1      0           +0.6       0         0       3,451      23,446
 lane 9, sign-off          extracted, GDS      +36.4      0           +2.7       0         0       3,396      23,197
+lane 10, global route     global route        +5.4       0           +4.7       0         n/a     n/a        n/a
+lane 10, sign-off         extracted, GDS      +32.0      0           +1.05      0         0       3,385      22,998
 front end 1               placement           -95.7      -24,742     -13.9      n/a       n/a     n/a        24,032
 front end 2               placement           -10.2      n/a         n/a        n/a       n/a     n/a        32,055
 front end 3               placement           -16.7      -735        -7.4       n/a       n/a     n/a        31,547
@@ -44,6 +46,8 @@ front end 12, clock tree  clock tree          +4.9       0           +4.6       
 front end 12, routing     global route        +4.9       0           +5.0       0         n/a     n/a        28,305
 front end 12, final       detailed route      +18.2      0           +0.5       0         0       n/a        28,305
 front end 12, sign-off    extracted, GDS      +18.2      0           +0.5       0         0       3,452      28,305
+front end 13, routing     global route        +4.9       0           +5.0       0         n/a     n/a        28,478
+front end 13, sign-off    extracted, GDS      +22.0      0           +0.7       0         0       3,472      28,477
 top 1                     global placement    -929.9     -1,269,215  n/a        n/a       n/a     4,070      28,075
 top 2                     placement           -288.4     -2,882.5    +0.7       n/a       n/a     4,494      21,819
 top 3                     placement           -176.7     -5,867.4    +0.6       n/a       n/a     4,487      22,387

@@ -1,17 +1,17 @@
 name,figure,value
-frontend,bench_cycles,20383
-frontend,cell_area_um2,3452.11
+frontend,bench_cycles,30549
+frontend,cell_area_um2,3472.49
 frontend,core_area_um2,7838.21
 frontend,die_area_um2,7860.6
 frontend,excepted_endpoints,0
 frontend,exceptions,2
-frontend,hold_slack_ns,0.000543
+frontend,hold_slack_ns,0.00073
 frontend,period_ns,0.943
-frontend,power_mw,15.977
-frontend,setup_slack_ns,0.018187
-frontend,synth_cells,26475
+frontend,power_mw,15.8067
+frontend,setup_slack_ns,0.022019
+frontend,synth_cells,26546
 frontend,timed_endpoints,10298
-frontend,wire_length_um,115687
+frontend,wire_length_um,111549
 integrator,bench_axi_frame_cycles,265619
 integrator,bench_cycles,547048
 integrator,bench_frame_cycles,262226
@@ -49,15 +49,15 @@ integrator_revised,synth_cells,25878
 integrator_revised,timed_endpoints,41518
 integrator_revised,wire_length_um,603645
 lane,bench_cycles,43438
-lane,cell_area_um2,3395.62
+lane,cell_area_um2,3384.62
 lane,core_area_um2,16677.3
 lane,die_area_um2,16779.3
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.002721
+lane,hold_slack_ns,0.001052
 lane,period_ns,0.943
-lane,power_mw,55.4562
-lane,setup_slack_ns,0.036356
-lane,synth_cells,19558
+lane,power_mw,55.447
+lane,setup_slack_ns,0.032047
+lane,synth_cells,19539
 lane,timed_endpoints,19090
-lane,wire_length_um,136406
+lane,wire_length_um,138054

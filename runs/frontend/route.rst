@@ -162,6 +162,55 @@ a repeated framing error in one gap), which took the mutant figure from 25 to 26
 survivors of run 12 include the registered reset frontend_rst_n stuck at 1, so the bench
 stays near the 85% bar.
 
+Run 13: the mended RTL
+----------------------
+
+Run 13 rebuilds the front end from synthesis on the RTL of commit ``ace31d7``, whose framing,
+correction and pixel-bus stages drop every beat in flight in the layer-start cycle (commit
+``adc960a``). The flow is run 12's except the scan_out port buffer, which now sits beside the
+chain's last flop (commit ``7586def``); the lane's global route had stopped on RSZ-3006 with the
+buffer at the pin, and both partitions were placed again from global placement with it. The
+flow ran on four threads (``make frontend-views JOBS=4``). Detailed routing took 51.5 min and
+ended with no violation (4,789, 419, 203, 11, 2, 2 and 0 after each pass).
+
+The whole sign-off run (build/signoff/frontend-s13, recorded in runs/signoff.csv) ends in
+``SIGNOFF PASS``::
+
+    PASS  slack        36 of 36 items passed, 676 s
+    PASS  gatesim      8 of 8 items passed, 1071 s
+    PASS  mutants      2 of 2 items passed, 1490 s
+    SIGNOFF PASS frontend: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+====================  ==============================  ==============================
+figure                run 12 (sign-off)               run 13 (sign-off)
+====================  ==============================  ==============================
+synthesized cells     26,475                          26,546
+setup at SS           +18.2 ps                        +22.0 ps
+hold at FF            +0.54 ps                        +0.73 ps
+placed cells          28,305                          28,477
+utilization           53.6%                           53.9%
+detailed route        49 min on 4 threads             51.5 min on 4 threads, 0 violations
+IR drop               0.21% VDD                       0.18%
+power at TT           15.98 mW                        15.81 mW
+mutants               27 of 30, 19 of 20              26 of 30, 19 of 20
+coverage              97.9% lines, 97.1% branches     97.9% lines, 97.1% branches
+====================  ==============================  ==============================
+
+The project's target check and scan shift on the sign-off folder pass (``make check-targets-frontend
+check-scan-shift-frontend FRONTEND_SIGNOFF=build/signoff/frontend-s13 CHECKS_DIR=build/checks-s13``):
+the SRAM leads the registers' mean by 57.8 ps at SS (-5 to 91 allowed), 43.9 ps at TT and 36.5 ps
+at FF, the SLVT share is 2.04% (581 of 28,477 cells), and both chains shift 131 bits with no error
+(2,375 of 2,375 scan flops).
+
+The survivors are 9, 23 and 28 of run 12's record, 102 (run 12's 101, the same mutant under a new
+number), and 0, new in this draw: ``gap_reported`` never set in ``fe_framing``, so a gap between
+two frames pulses ``evt_framing`` on every beat instead of once. A copy of that mutant made by hand
+failed the bench of frontend-s13 by its total of framing errors (23 against 22), and why the
+mutant check's run passed was not found. The bench now matches every ``evt_framing`` pulse to its
+error (commit ``90c70f8``). The function checks on it (``signoff run signoff/frontend.toml -j 3
+--only lock,design,bench,gatesim,mutants,coverage --out build/signoff/frontend-s13-function``) pass
+every check and catch 27 of 30 and 19 of 20, with survivors 9, 23, 28 and 102.
+
 Not checked
 -----------
 

@@ -552,3 +552,32 @@ What was not checked
   quotes them.
 - The clock slew step's final version has run on run 14's tree only.
 - The hold margin of 15 ps has not been compared with sign-off on a routed top.
+
+Top run 24: the mended RTL
+--------------------------
+
+Run 24 is the top on the RTL of commit ``ace31d7``, whose crossing is cleared by ``apb_rst_n``
+alone, answers for a core in reset and brings STATUS across as one sample, against the views of
+lane run 10 and front-end run 13. The flow is run 23's (commit ``7586def`` and later change only
+the partitions' scan buffer, the RTL and the records), run with ``flow/run.sh integrator 5_1_grt
+NUM_CORES=10``. Synthesis took 1.3 min, placement 13 min and the tree stage 17.7 min.
+
+==========================  ======================  ======================
+figure                      run 23                  run 24
+==========================  ======================  ======================
+placed cells, cell area     42,141 routed           34,982 placed, 5,331 um2 without taps
+setup after placement       see Top run 23          +7.15 ps (flow's view)
+hold after placement        see Top run 23          +0.91 ps
+hold buffers of the tree    2,299                   959
+setup after the tree        see Top run 23          +5.23 ps (repair_timing's view)
+==========================  ======================  ======================
+
+The worst setup endpoints after the tree's repair are the front end's ``cfg_data`` and
+``ing_data`` inputs, as on run 23. The tree's hold repair inserted 959 buffers against run 23's
+2,299; why was not looked into.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- Detailed routing, the final stage, make's ECO round, the revised outline, the hand-off and every
+  sign-off check of run 24 were not run.

@@ -313,3 +313,61 @@ Not checked
 - The SRAM clock lead of the routed lane is 51.7 to 93.1 ps by the project's target check on
   run 8, above the plan's 40 to 50 ps; run 9's figure comes from the same check in make signoff.
 - VSS drop is 0.99% against a partition share of 1%, so little margin is left.
+
+Run 10: the mended RTL
+----------------------
+
+Run 10 rebuilds the lane from synthesis on the RTL of commit ``ace31d7``, whose line buffer drops
+the pixel-bus beat on the bus and the one in its own register in the layer-start cycle (commit
+``adc960a``). The flow is run 9's except the scan_out port buffer, which now sits beside the
+chain's last flop (commit ``7586def``). The first attempt stopped in global route's repair::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'scan_out_buffer_1/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _01307_
+
+Chain 1's last flop sat 60 um from the pin and drove a functional inverter and the port buffer,
+and repair can't split a net ahead of a do-not-touch load. With the buffer beside the flop, the
+lane placed again from global placement routes through. The flow ran on four threads (``make
+lane-views JOBS=4``). Detailed routing took 64 min and ended with no violation (7,790, 849, 446,
+30, 4, 1 and 0 after each pass).
+
+The whole sign-off run (build/signoff/lane-s13, recorded in runs/signoff.csv) fails on IR drop
+alone::
+
+    PASS  slack        36 of 36 items passed, 756 s
+    FAIL  ir           1 of 2 items passed, 1150 s
+            fail drop/VSS: 1.1979 % (at most 1), 8.38 mV at clkbuf_4_14_0_clk_regs (131.976, 45.63)
+    SIGNOFF FAIL lane (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst drop lies on one VSS rail, y = 45.63 um, from x = 127.5 to 141.3 um, right under tile
+SRAM 1 (its lower edge at 46.56 um). That rail is the top rail of the last cell row below the SRAM,
+0.93 um from it, inside the SRAM grid's 1 um halo of ``flow/common/pdn_partition.tcl``, so the core
+grid drops no M2 to M5 via on it. The rails below it have a via stack under every VSS strap (six
+in x = 124 to 142 um), that one has none and is fed from its ends, 17 um apart. Run 9 had the same
+gap and read 0.99%; in run 10 a clock buffer (clkbuf_4_14_0_clk_regs) and tile 1's read flops sit
+on that rail. The fix is a halo no deeper than the rows' own 0.54 um keep-out
+(``MACRO_ROWS_HALO_Y``) below and above each SRAM, so that every rail of a row gets its vias. It
+changes the grid of both partitions and needs both to be built again from the floorplan, which
+did not fit in this round; it is not made.
+
+====================  ==============================  ==============================
+figure                run 9 (sign-off)                run 10 (sign-off)
+====================  ==============================  ==============================
+synthesized cells     19,558                          19,539
+setup at SS           +36.4 ps                        +32.0 ps
+hold at FF            +2.7 ps                         +1.05 ps
+cells, cell area      23,197, 3,396 um2               22,998, 3,385 um2
+utilization           54.4%                           54.4%
+detailed route        63 min, 0 violations            64 min on 4 threads, 0 violations
+IR drop               VDD 0.19%, VSS 0.99%            VDD 0.19%, VSS 1.20% (fails, limit 1%)
+power at TT           55.5 mW                         55.4 mW
+mutants               28 of 30, 15 of 20              28 of 30, 15 of 20
+coverage              99.7% lines, 99.6% branches     99.7% lines, 99.6% branches
+====================  ==============================  ==============================
+
+The project's floorplan, target and scan-shift checks on the sign-off folder pass (``make
+check-targets-lane check-scan-shift-lane LANE_SIGNOFF=build/signoff/lane-s13
+CHECKS_DIR=build/checks-s13``): SRAM lead 46.5 to 85.6 ps at SS (-44 to 148 allowed) and 21.1 to
+48.6 ps at FF, SLVT share 1.10%, 4,398 of 4,398 scan flops on the two chains, 130 bits shifted
+with no error. The seven mutant survivors are those of the lane's mutant record under the numbers
+9, 23, 91, 92, 100 (the record's 101), 102 (its 103) and 104.

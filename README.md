@@ -13,12 +13,45 @@ in ASAP7 at 1.06 GHz (943 ps) and makes four build pixels per cycle, one in each
 
 ![Top run 23, routed](runs/integrator/r23_final.png)
 
-The picture is top run 23 on the current RTL after detailed routing and fill
-(runs/integrator/closure.rst, Top run 23): the front end at the west edge, the four lanes with
-the southern two mirrored and their pins on the spine between them, and the top's own logic in
-the east column.
+The picture is top run 23 after detailed routing and fill (runs/integrator/closure.rst, Top run
+23), a layout of the RTL before the mends below: the front end at the west edge, the four lanes
+with the southern two mirrored and their pins on the spine between them, and the top's own logic
+in the east column.
 
 ## Targets and results
+
+The figures in this section are of commit `ace31d7`'s RTL where they say so, and otherwise of the
+layouts of the earlier RTL. The RTL was mended after those layouts:
+
+- The front end and the lanes drop every pixel-bus beat in flight in the cycle in which a layer
+  starts, so a layer started after an early DONE no longer accumulates rows of the abandoned frame
+  (commit `adc960a`).
+- The top's APB crossing is cleared by `apb_rst_n` alone. A core access that races `rst_n` reports
+  what the core did, STATUS and the enables cross as one sample taken in one `clk` cycle, and
+  accesses after `apb_rst_n` wait for the first sample, so reads return the kept values (commits
+  `afaed66` and `ace31d7`; specification, Resets, and Ports and registers, Access timing and
+  errors).
+
+On that RTL the partitions were built again, and the top has been placed and its tree built, but
+not routed:
+
+| target | specification | measured on the mended RTL | run |
+|---|---|---|---|
+| function | benches pass | top 16 of 16 runs, front end 4 of 4, lane 6 of 6, on RTL and both netlists of each partition | top function checks (build/s13/int-function2), whole sign-off runs lane-s13 and frontend-s13 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 and 19, front end 27 and 19 (26 and 19 in frontend-s13, before the framing check of `90c70f8`), lane 28 and 15 | as above, front end's function checks on `90c70f8` (build/signoff/frontend-s13-function) |
+| coverage | 90% of lines and branches | top 99.87 / 99.85%, front end 97.9 / 97.1%, lane 99.7 / 99.6% | as above |
+| core clock, setup at SS | slack at least 0 | lane +32.0 ps, front end +22.0 ps; top +7.15 ps after placement (flow's view) | lane run 10, front-end run 13 (whole sign-off runs); top run 24 |
+| hold at FF | slack at least 0 | lane +1.05 ps, front end +0.73 ps | lane run 10, front-end run 13 |
+| static IR drop | at most 1% in a partition | front end 0.18%; lane VDD 0.19%, VSS 1.20% (fails) | lane run 10, front-end run 13 |
+| DRC, LVS, routing | clean | lane and front end: 0 router violations, DRC and LVS pass | as above |
+| SRAM lead, SLVT share, scan | as the plan | lane 46.5 to 85.6 ps at SS, 1.10% SLVT; front end 57.8 ps, 2.04%; every scan flop on a chain, shift passes | `make check-targets-*`, `make check-scan-shift-*` on lane-s13 and frontend-s13 |
+| verdict | `SIGNOFF PASS` | front end `SIGNOFF PASS`; lane `SIGNOFF FAIL` on IR drop alone; top not routed | frontend-s13, lane-s13 |
+
+The front-end bench gained a check of every framing error's pulse after frontend-s13 (commit
+`90c70f8`). The front end's function checks on it (lock, design, bench, gatesim, mutants and
+coverage) pass and catch the new draw's survivor 0 (runs/frontend/route.rst, Run 13).
+
+### Layouts of the RTL before the mends
 
 The RTL was frozen at commit `3ec4d32`, and the read path of the top changed under the freeze at
 `5d53ee6` (an R input FIFO at the pins, every read on AXI ID 0, and the fill buffers' ready from
@@ -96,21 +129,36 @@ side by side in `runs/integrator/outlines.txt`).
 
 ## Status
 
-The lane and the front end are signed off: a whole `signoff run` on each, recorded in
-`runs/signoff.csv`, ends in `SIGNOFF PASS` (lane run 9 and front-end run 12). Their databases are
-final. The base outline's top, run 23 with make's ECO round (ecoA4: two inverters resized, four
-nets rerouted), ends its whole sign-off run in `SIGNOFF OPEN` (28 checks pass; the one
-open check is IR drop, a tool row), recorded in `runs/signoff.csv`; it is not signed off. The
-revised outline's top, revised run 11 with make's revised ECO round (revised11-eco5: thirteen
-cells resized, eighteen nets rerouted with the near-net step), ends its whole sign-off run in
-`SIGNOFF OPEN` as well (29 checks pass; the one open check is IR drop, the same tool row), also
-recorded; it is not signed off either, so the block is not. Both ECO rounds are the ones that
-make's stages give at this commit, run on the routed databases of top run 23 and revised run 11,
-which were built before it; no single `make signoff` on a clean checkout has run, since the top's
-routing does not fit in its 6 hours (open items). Release 1.0 is made from these databases and is
-not signed off (Release 1.0, below).
+The block is not signed off. On the current RTL (commit `ace31d7`, mended as above) the front end
+is signed off: its whole `signoff run` (front-end run 13, build/signoff/frontend-s13) ends in
+`SIGNOFF PASS`, recorded in `runs/signoff.csv`. The lane's whole run on the same RTL (lane run 10,
+build/signoff/lane-s13) passes every check but IR drop, where VSS reads 1.20% against the
+partition's 1%, so it ends in `SIGNOFF FAIL`. The top on the current RTL (run 24) has been
+synthesized, placed and its clock tree built against these partitions' views, but not routed, so
+neither outline of the top has a sign-off run on it. The base top of run 23 with make's ECO round
+(ecoA4), the revised top of revised run 11 with its round (revised11-eco5) and release 1.0 are
+layouts of the RTL before the mends. Their whole sign-off runs ended in `SIGNOFF OPEN` on the IR
+tool row, and they no longer match the RTL; the figures of the earlier layouts in this README are
+theirs. No single `make signoff` on a clean checkout has run, since the top's routing does not
+fit in its 6 hours (open items).
 
-Closed at this commit:
+Closed on the current RTL:
+
+- Beats of an abandoned frame never reach a lane after a layer start, core accesses that race
+  `rst_n` report what the core did, every STATUS read returns a value that the registers held
+  together, and reads after `apb_rst_n` return the kept STATUS and IRQ_ENABLE. Each has a test
+  that fails on the RTL before the mend: the front end's restart run, the lane's layer-start
+  beat, the top's restart, access_race and status_kept tests, and `make
+  test-status-coherence`, which builds the top's bench with a synchronizer model that takes each
+  change zero or one edge late at random (its bad input, the per-bit crossing, fails on every
+  seed).
+- The documents state what the RTL does for unaligned APB addresses, the writes that need the
+  core, fill reads against AWs in the output slice, early DONE, addresses modulo 2^32, accesses
+  cut off by either reset, the `ing_sof` that begins a layer and how soon each STATUS bit sets.
+- The front end from synthesis to GDS (run 13), with its target check, scan shift and whole
+  sign-off.
+
+Closed on the layouts of the earlier RTL:
 
 - The partitions from synthesis to GDS, their views, and their own target check (SRAM lead,
   floorplan, SLVT share) at SS, TT and FF.
@@ -165,6 +213,18 @@ Closed at this commit:
 
 Open, each with its figure in `signoff/pending` or the run records:
 
+- The top on the current RTL. Run 24 was placed (+7.15 ps of setup in the flow's view) and its
+  tree built on 10 threads, and the rest of its flow, the revised outline, both ECO rounds, the
+  hand-off and the whole sign-off of both outlines were not run on it (`runs/integrator/closure.rst`,
+  Top run 24). The scripts of make's ECO rounds stay in the tree; on the earlier layouts they ran
+  at commit `dfcd7e4` (base) and `495adab` (revised), and whether the new layout needs them is open.
+- The lane's IR drop on the current RTL, VSS 1.20% against 1% (lane run 10). The worst rail is the
+  top rail of the last cell row under tile SRAM 1, inside the SRAM grid's 1 um halo, which gets no
+  M2 to M5 via and is fed from its ends 17 um apart. The planned fix, a halo no deeper than the rows'
+  0.54 um keep-out, changes the grid of both partitions and was not made (`runs/lane/route.rst`,
+  Run 10).
+- The IR tool rows could not be tried again: the routed tops they judge are layouts of the earlier
+  RTL and were not on this machine.
 - Routing time. Run 23's detailed routing took 4 h 16 min on 13 threads (revised run 11: 3 h 30
   min), and the top went from the clock tree to GDS in 5 h 40 min, against the 2.5 hours on 8
   threads from placement that `make signoff` needs in order to fit in 6 hours. About two thirds
@@ -258,7 +318,7 @@ KLayout, and Python 3 with NumPy. `.ci/run` installs the few Debian packages it 
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command of CI: model self-checks, `signoff run --only lock,design,bench,mutants,coverage` at every level, the four-state simulation (also on a bad input), `signoff run --early` on every level, the lane's flow through global placement and the floorplan check (also on a bad input), the pin comparison of the two outlines (also on bad inputs), and the channel-use report on a one-net case (also on a bad input) |
+| `bash .ci/run` | the test command of CI: model self-checks, `signoff run --only lock,design,bench,mutants,coverage` at every level, the four-state simulation (also on a bad input), `signoff run --early` on every level, the lane's flow through global placement and the floorplan check (also on a bad input), the pin comparison of the two outlines (also on bad inputs), the channel-use report on a one-net case (also on a bad input), the mutant proofs and directed module tests (each also on a bad input), and the status coherence test with its synchronizer model (also on the per-bit crossing) |
 | `make test` | the same checks one after another |
 | `make lane-place`, `make frontend-place`, `make integrator-place` | the flow of one level up to a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `final`) |
 | `make views` | abstract views of each level (LEF, and Liberty one corner a session) |
