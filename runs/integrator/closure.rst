@@ -574,7 +574,8 @@ setup after the tree        see Top run 23          +5.23 ps (repair_timing's vi
 
 The placement report is in runs/integrator/r24_place.txt and the picture in
 runs/integrator/r24_placed.png: 25,954 synthesized cells, 9,536 scan flops (run 23: 9,501; the
-sample and reply registers of the new crossing account for the rest), 11 SLVT cells.
+new crossing's reply status, status copy and APB-side status, nine flops each, are scan flops
+where the old status synchronizer stages were not), 11 SLVT cells.
 
 The worst setup endpoints after the tree's repair are the front end's ``cfg_data`` and
 ``ing_data`` inputs, as on run 23. The tree's hold repair inserted 959 buffers against run 23's
