@@ -32,8 +32,8 @@ layouts of the earlier RTL. The RTL was mended after those layouts:
   `afaed66` and `ace31d7`; specification, Resets, and Ports and registers, Access timing and
   errors).
 
-On that RTL the partitions were built again, and the top has been placed and its tree built, but
-not routed:
+On that RTL the partitions were built again with the flow of commit `7586def`, and the top has
+been placed and its tree built, but not routed:
 
 | target | specification | measured on the mended RTL | run |
 |---|---|---|---|
