@@ -94,6 +94,7 @@ top 23 ecoA3, timing      extracted, GDS      +8.8       0           +3.48      
 top 23 ecoA4, sign-off    extracted, GDS      +8.85      0           +3.48      0         0       6,387      42,141
 top 24, placed            placement           +7.15      0           +0.91      n/a       n/a     5,331      34,982
 top 24, clock tree        clock tree          +5.2       n/a         +15.0      n/a       n/a     n/a        37,131
+top 24, global route      global route        +5.21      0           +14.1      0         n/a     n/a        43,503
 revised 11, global route  global route        -16.7      n/a         +15.0      0         n/a     n/a        n/a
 revised 11, timing group  extracted, GDS      -21.7      -86.0       +7.2       0         0       n/a        44,504
 revised 11 eco, sign-off  extracted, GDS      +1.1       0           +8.16      0         6       6,697      44,504

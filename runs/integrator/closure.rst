@@ -560,7 +560,8 @@ Run 24 is the top on the RTL of commit ``ace31d7``, whose crossing is cleared by
 alone, answers for a core in reset and brings STATUS across as one sample, against the views of
 lane run 10 and front-end run 13. The flow is run 23's (commit ``7586def`` and later change only
 the partitions' scan buffer, the RTL and the records), run with ``flow/run.sh integrator 5_1_grt
-NUM_CORES=10``. Synthesis took 1.3 min, placement 13 min and the tree stage 17.7 min.
+NUM_CORES=10``. Synthesis took 1.3 min, placement 13 min, the tree stage 17.7 min and global
+routing with its repair 1 h 13 min (run 23: 58 min on 12 threads).
 
 ==========================  ======================  ======================
 figure                      run 23                  run 24
@@ -570,6 +571,8 @@ setup after placement       see Top run 23          +7.15 ps (flow's view)
 hold after placement        see Top run 23          +0.91 ps
 hold buffers of the tree    2,299                   959
 setup after the tree        see Top run 23          +5.23 ps (repair_timing's view)
+global route                0 overflow, +5.4 ps     0 overflow, +5.21 ps, hold +14.1 ps
+global-route wire           see Top run 23          704,878 um, 43,503 cells
 ==========================  ======================  ======================
 
 The placement report is in runs/integrator/r24_place.txt and the picture in
@@ -585,4 +588,7 @@ What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
 - Detailed routing, the final stage, make's ECO round, the revised outline, the hand-off and every
-  sign-off check of run 24 were not run.
+  sign-off check of run 24 were not run. Its global route is on the flow's estimated parasitics;
+  the repair after it removed 56 buffers, sized 92 cells and inserted 1,589 for slew and 90 for
+  hold, and the worst setup paths before that repair ended on the front end's ``ing_data`` inputs
+  (-4.9 ps), as the revised top's flat miss does.

@@ -33,14 +33,14 @@ layouts of the earlier RTL. The RTL was mended after those layouts:
   errors).
 
 On that RTL the partitions were built again with the flow of commit `7586def`, and the top has
-been placed and its tree built, but not routed:
+been placed and globally routed, but not routed in detail:
 
 | target | specification | measured on the mended RTL | run |
 |---|---|---|---|
 | function | benches pass | top 16 of 16 runs, front end 4 of 4, lane 6 of 6, on RTL and both netlists of each partition | top function checks (build/s13/int-function2), whole sign-off runs lane-s13 and frontend-s13 |
 | mutants | 26 of 30, 14 of 20 in control | top 27 and 19, front end 27 and 19 (26 and 19 in frontend-s13, before the framing check of `90c70f8`), lane 28 and 15 | as above, front end's function checks on `90c70f8` (build/signoff/frontend-s13-function) |
 | coverage | 90% of lines and branches | top 99.87 / 99.85%, front end 97.9 / 97.1%, lane 99.7 / 99.6% | as above |
-| core clock, setup at SS | slack at least 0 | lane +32.0 ps, front end +22.0 ps; top +7.15 ps after placement (flow's view) | lane run 10, front-end run 13 (whole sign-off runs); top run 24 |
+| core clock, setup at SS | slack at least 0 | lane +32.0 ps, front end +22.0 ps; top +5.21 ps after global routing, 0 overflow (flow's view) | lane run 10, front-end run 13 (whole sign-off runs); top run 24 |
 | hold at FF | slack at least 0 | lane +1.05 ps, front end +0.73 ps | lane run 10, front-end run 13 |
 | static IR drop | at most 1% in a partition | front end 0.18%; lane VDD 0.19%, VSS 1.20% (fails) | lane run 10, front-end run 13 |
 | DRC, LVS, routing | clean | lane and front end: 0 router violations, DRC and LVS pass | as above |
@@ -134,7 +134,8 @@ is signed off: its whole `signoff run` (front-end run 13, build/signoff/frontend
 `SIGNOFF PASS`, recorded in `runs/signoff.csv`. The lane's whole run on the same RTL (lane run 10,
 build/signoff/lane-s13) passes every check but IR drop, where VSS reads 1.20% against the
 partition's 1%, so it ends in `SIGNOFF FAIL`. The top on the current RTL (run 24) has been
-synthesized, placed and its clock tree built against these partitions' views, but not routed, so
+synthesized, placed, its clock tree built and globally routed against these partitions' views,
+but not routed in detail, so
 neither outline of the top has a sign-off run on it. The base top of run 23 with make's ECO round
 (ecoA4), the revised top of revised run 11 with its round (revised11-eco5) and release 1.0 are
 layouts of the RTL before the mends. Their whole sign-off runs ended in `SIGNOFF OPEN` on the IR
@@ -213,8 +214,8 @@ Closed on the layouts of the earlier RTL:
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top on the current RTL. Run 24 was placed (+7.15 ps of setup in the flow's view) and its
-  tree built on 10 threads, and the rest of its flow, the revised outline, both ECO rounds, the
+- The top on the current RTL. Run 24 was placed, its tree built and globally routed on 10
+  threads (0 overflow, +5.21 ps of setup in the flow's view), and detailed routing, the revised outline, both ECO rounds, the
   hand-off and the whole sign-off of both outlines were not run on it (`runs/integrator/closure.rst`,
   Top run 24). The scripts of make's ECO rounds stay in the tree; on the earlier layouts they ran
   at commit `dfcd7e4` (base) and `495adab` (revised), and whether the new layout needs them is open.
