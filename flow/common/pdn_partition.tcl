@@ -17,5 +17,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # SRAM GRID
 # The SRAM rails are horizontal M4 across the macro, joined to the straps above them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1.0 1.0 1.0 1.0}
+# The halo keeps the core grid's M2-M5 vias off the macro. Below and above it stays under the
+# rows' own halo (MACRO_ROWS_HALO_Y, 0.54 um), so that the rails of the rows next to an SRAM
+# keep their vias to the M5 straps; at 1 um they had none and were fed only from their ends.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1.0 0.4}
 add_pdn_connect -grid sram -layers {M4 M5}
