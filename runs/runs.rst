@@ -28,6 +28,8 @@ lane 8, sign-off timing   extracted           +12.1      0           +0.6       
 lane 9, sign-off          extracted, GDS      +36.4      0           +2.7       0         0       3,396      23,197
 lane 10, global route     global route        +5.4       0           +4.7       0         n/a     n/a        n/a
 lane 10, sign-off         extracted, GDS      +32.0      0           +1.05      0         0       3,385      22,998
+lane 11, global route     global route        +5.5       0           +4.45      0         n/a     n/a        n/a
+lane 11, sign-off         extracted, GDS      +22.2      0           +2.5       0         0       3,426      23,507
 front end 1               placement           -95.7      -24,742     -13.9      n/a       n/a     n/a        24,032
 front end 2               placement           -10.2      n/a         n/a        n/a       n/a     n/a        32,055
 front end 3               placement           -16.7      -735        -7.4       n/a       n/a     n/a        31,547
@@ -107,7 +109,9 @@ runs/lane/route.rst: the final row is the flow's own report with one SPEF for bo
 the sign-off row the whole sign-off run on the extracted layout and its GDS. Lane 8 is the
 second routing of runs/lane/route.rst, with drain_ready registered in the RTL; its last row
 comes from the sign-off command's layout and timing groups alone, without GDS. Lane 9 is
-the lane of the frozen RTL, signed off whole (SIGNOFF PASS). Front end 11 and 12
+the lane of the frozen RTL, signed off whole (SIGNOFF PASS). Lanes 10 and 11 are the lane of
+the mended RTL (runs/lane/route.rst): run 10 with the SRAM grid's 1 um halo (SIGNOFF FAIL on IR
+drop alone), run 11 with 0.4 um (SIGNOFF PASS); their global-route rows are the flow's report. Front end 11 and 12
 are the routed front end of runs/frontend/route.rst (run 12 with the SRAM grid's smaller
 halo): their final rows are read in one session for each corner from the SPEF, and their
 sign-off rows come from the whole sign-off run. Figures in

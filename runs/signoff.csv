@@ -49,15 +49,15 @@ integrator_revised,synth_cells,25878
 integrator_revised,timed_endpoints,41518
 integrator_revised,wire_length_um,603645
 lane,bench_cycles,43438
-lane,cell_area_um2,3384.62
+lane,cell_area_um2,3426.13
 lane,core_area_um2,16677.3
 lane,die_area_um2,16779.3
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.001052
+lane,hold_slack_ns,0.002499
 lane,period_ns,0.943
-lane,power_mw,55.447
-lane,setup_slack_ns,0.032047
+lane,power_mw,55.5519
+lane,setup_slack_ns,0.022238
 lane,synth_cells,19539
 lane,timed_endpoints,19090
-lane,wire_length_um,138054
+lane,wire_length_um,139766

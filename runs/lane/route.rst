@@ -371,3 +371,56 @@ CHECKS_DIR=build/checks-s13``): SRAM lead 46.5 to 85.6 ps at SS (-44 to 148 allo
 48.6 ps at FF, SLVT share 1.10%, 4,398 of 4,398 scan flops on the two chains, 130 bits shifted
 with no error. The seven mutant survivors are those of the lane's mutant record under the numbers
 9, 23, 91, 92, 100 (the record's 101), 102 (its 103) and 104.
+
+Run 11: the SRAM grid's halo
+----------------------------
+
+Run 11 is run 10 with the SRAM grid's halo in ``flow/common/pdn_partition.tcl`` cut to 1.0 um
+left and right and 0.4 um below and above (``-halo {1.0 0.4}``, as the front end's grid has had
+since its run 12), commit ``db0d077``. Synthesis and the first three floorplan steps were
+kept; the grid and every later stage ran again on three threads (``make lane-views JOBS=3``,
+1 h 45 min from the grid to the views, detailed routing 70 min).
+
+The rail that failed in run 10, VSS at y = 45.63 um, now has a via stack to the M5 straps on
+every strap: 20 VIA23, VIA34 and VIA45 stacks between x = 100 and 160 um in the new grid, against
+4 in run 10's database (the same count as the rails below it). The rails of the other rows are
+unchanged. The abstract (lane.lef) is the same as run 10's byte for byte, so the top's database
+needs no change for it; the timing views differ.
+
+Detailed routing ended with no violation (7,355, 814, 627, 24, 2, 1, 1, 8 and 0 after each
+pass). Global routing had no overflow and read setup +5.5 ps and hold +4.45 ps in the flow's
+view.
+
+The whole sign-off run (build/signoff/lane-s14, recorded in runs/signoff.csv)::
+
+    PASS  slack        36 of 36 items passed, 480 s
+    PASS  ir           2 of 2 items passed, 907 s
+    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+====================  ==============================  ==============================
+figure                run 10 (sign-off)               run 11 (sign-off)
+====================  ==============================  ==============================
+SRAM grid halo        1.0 um on every side            1.0 um left and right, 0.4 um
+                                                      below and above
+setup at SS           +32.0 ps                        +22.2 ps
+hold at FF            +1.05 ps                        +2.5 ps
+cells, cell area      22,998, 3,385 um2               23,507, 3,426 um2
+utilization           54.4%                           54.6%
+detailed route        64 min on 4 threads             70 min on 3 threads
+IR drop               VDD 0.19%, VSS 1.20% (fails)    VDD 0.19%, VSS 0.17%
+worst VSS point       clkbuf_4_14_0_clk_regs          clkbuf_4_5_0_clk_regs
+                      (131.976, 45.63)                (77.274, 33.21)
+power at TT           55.4 mW                         55.6 mW
+mutants               28 of 30, 15 of 20              28 of 30, 15 of 20
+coverage              99.7% lines, 99.6% branches     99.7% lines, 99.6% branches
+verdict               SIGNOFF FAIL (IR)               SIGNOFF PASS
+====================  ==============================  ==============================
+
+The placement is not run 10's: the grid changed before global placement, and the placer and the
+repairs took a different course (509 more cells, setup 9.8 ps less). The project's floorplan,
+target and scan-shift checks on the sign-off folder pass (``make check-targets-lane
+check-scan-shift-lane LANE_SIGNOFF=build/signoff/lane-s14 CHECKS_DIR=build/checks-s14``):
+utilization 54.6%, SRAM lead 46.4 to 93.5 ps at SS (-44 to 148 allowed), 29.5 to 69.1 ps at TT
+and 21.3 to 55.5 ps at FF, SLVT share 1.02%, 4,398 of 4,398 scan flops on the two chains, 130
+bits shifted with no error. The seven mutant survivors are run 10's (9, 23, 91, 92, 100, 102
+and 104).

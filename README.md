@@ -37,15 +37,15 @@ been placed and globally routed, but not routed in detail:
 
 | target | specification | measured on the mended RTL | run |
 |---|---|---|---|
-| function | benches pass | top 16 of 16 runs, front end 4 of 4, lane 6 of 6, on RTL and both netlists of each partition | top function checks (build/s13/int-function2), whole sign-off runs lane-s13 and frontend-s13 |
+| function | benches pass | top 16 of 16 runs, front end 4 of 4, lane 6 of 6, on RTL and both netlists of each partition | top function checks (build/s13/int-function2), whole sign-off runs lane-s14 and frontend-s13 |
 | mutants | 26 of 30, 14 of 20 in control | top 27 and 19, front end 27 and 19 (26 and 19 in frontend-s13, before the framing check of `90c70f8`), lane 28 and 15 | as above, front end's function checks on `90c70f8` (build/signoff/frontend-s13-function) |
 | coverage | 90% of lines and branches | top 99.87 / 99.85%, front end 97.9 / 97.1%, lane 99.7 / 99.6% | as above |
-| core clock, setup at SS | slack at least 0 | lane +32.0 ps, front end +22.0 ps; top +5.21 ps after global routing, 0 overflow (flow's view) | lane run 10, front-end run 13 (whole sign-off runs); top run 24 |
-| hold at FF | slack at least 0 | lane +1.05 ps, front end +0.73 ps | lane run 10, front-end run 13 |
-| static IR drop | at most 1% in a partition | front end 0.18%; lane VDD 0.19%, VSS 1.20% (fails) | lane run 10, front-end run 13 |
+| core clock, setup at SS | slack at least 0 | lane +22.2 ps, front end +22.0 ps; top +5.21 ps after global routing, 0 overflow (flow's view) | lane run 11, front-end run 13 (whole sign-off runs); top run 24 |
+| hold at FF | slack at least 0 | lane +2.5 ps, front end +0.73 ps | lane run 11, front-end run 13 |
+| static IR drop | at most 1% in a partition | front end 0.18%; lane VDD 0.19%, VSS 0.17% | lane run 11, front-end run 13 |
 | DRC, LVS, routing | clean | lane and front end: 0 router violations, DRC and LVS pass | as above |
-| SRAM lead, SLVT share, scan | as the plan | lane 46.5 to 85.6 ps at SS, 1.10% SLVT; front end 57.8 ps, 2.04%; every scan flop on a chain, shift passes | `make check-targets-*`, `make check-scan-shift-*` on lane-s13 and frontend-s13 |
-| verdict | `SIGNOFF PASS` | front end `SIGNOFF PASS`; lane `SIGNOFF FAIL` on IR drop alone; top not routed | frontend-s13, lane-s13 |
+| SRAM lead, SLVT share, scan | as the plan | lane 46.4 to 93.5 ps at SS, 1.02% SLVT; front end 57.8 ps, 2.04%; every scan flop on a chain, shift passes | `make check-targets-*`, `make check-scan-shift-*` on lane-s14 and frontend-s13 |
+| verdict | `SIGNOFF PASS` | front end and lane `SIGNOFF PASS`; top not signed off | frontend-s13, lane-s14 |
 
 The front-end bench gained a check of every framing error's pulse after frontend-s13 (commit
 `90c70f8`). The front end's function checks on it (lock, design, bench, gatesim, mutants and
@@ -130,13 +130,12 @@ side by side in `runs/integrator/outlines.txt`).
 ## Status
 
 The block is not signed off. On the current RTL (commit `ace31d7`, mended as above) the front end
-is signed off: its whole `signoff run` (front-end run 13, build/signoff/frontend-s13) ends in
-`SIGNOFF PASS`, recorded in `runs/signoff.csv`. The lane's whole run on the same RTL (lane run 10,
-build/signoff/lane-s13) passes every check but IR drop, where VSS reads 1.20% against the
-partition's 1%, so it ends in `SIGNOFF FAIL`. The top on the current RTL (run 24) has been
-synthesized, placed, its clock tree built and globally routed against these partitions' views,
-but not routed in detail, so
-neither outline of the top has a sign-off run on it. The base top of run 23 with make's ECO round
+and the lanes are signed off: the whole `signoff run` of the front end (front-end run 13,
+build/signoff/frontend-s13) and of the lane (lane run 11, build/signoff/lane-s14, with the SRAM
+grid's halo of commit `db0d077`) end in `SIGNOFF PASS`, recorded in `runs/signoff.csv`. The top on
+the current RTL (run 24) has been synthesized, placed, its clock tree built and globally routed
+against the views of front-end run 13 and lane run 10 (whose abstract is lane run 11's byte for
+byte; the timing views differ), but not routed in detail, so neither outline of the top has a sign-off run on it. The base top of run 23 with make's ECO round
 (ecoA4), the revised top of revised run 11 with its round (revised11-eco5) and release 1.0 are
 layouts of the RTL before the mends. Their whole sign-off runs ended in `SIGNOFF OPEN` on the IR
 tool row, and they no longer match the RTL; the figures of the earlier layouts in this README are
@@ -219,11 +218,6 @@ Open, each with its figure in `signoff/pending` or the run records:
   hand-off and the whole sign-off of both outlines were not run on it (`runs/integrator/closure.rst`,
   Top run 24). The scripts of make's ECO rounds stay in the tree; on the earlier layouts they ran
   at commit `dfcd7e4` (base) and `495adab` (revised), and whether the new layout needs them is open.
-- The lane's IR drop on the current RTL, VSS 1.20% against 1% (lane run 10). The worst rail is the
-  top rail of the last cell row under tile SRAM 1, inside the SRAM grid's 1 um halo, which gets no
-  M2 to M5 via and is fed from its ends 17 um apart. The planned fix, a halo no deeper than the rows'
-  0.54 um keep-out, changes the grid of both partitions and was not made (`runs/lane/route.rst`,
-  Run 10).
 - The IR tool rows could not be tried again: the routed tops they judge are layouts of the earlier
   RTL and were not on this machine.
 - Routing time. Run 23's detailed routing took 4 h 16 min on 13 threads (revised run 11: 3 h 30
