@@ -97,11 +97,14 @@ top 23 ecoA4, sign-off    extracted, GDS      +8.85      0           +3.48      
 top 24, placed            placement           +7.15      0           +0.91      n/a       n/a     5,331      34,982
 top 24, clock tree        clock tree          +5.2       n/a         +15.0      n/a       n/a     n/a        37,131
 top 24, global route      global route        +5.21      0           +14.1      0         n/a     n/a        43,503
+top 24, final             detailed route      -10.23     -87.4       +8.7       0         0       n/a        n/a
+top 24, sign-off groups   extracted, GDS      -10.2      -87.4       +8.84      0         0       n/a        n/a
 revised 11, global route  global route        -16.7      n/a         +15.0      0         n/a     n/a        n/a
 revised 11, timing group  extracted, GDS      -21.7      -86.0       +7.2       0         0       n/a        44,504
 revised 11 eco, sign-off  extracted, GDS      +1.1       0           +8.16      0         6       6,697      44,504
 revised 11 eco4 sign-off  extracted, GDS      +0.7       0           +8.38      0         0       6,697      44,504
 revised 11 eco5 sign-off  extracted, GDS      +1.85      0           +7.15      0         0       6,697      44,504
+revised 12, placed        placement           -26.7      -26.7       n/a        n/a       n/a     n/a        n/a
 ========================  ==================  =========  ==========  =========  ========  ======  =========  ======
 
 Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
@@ -152,5 +155,10 @@ sign-off run after its ECO round (SIGNOFF FAIL; the DRC column gives the routing
 corner spacings), and the eco4 row the whole sign-off run on the same round routed again with
 the near-net step (SIGNOFF OPEN on the IR tool row alone; runs/integrator/revised.rst), and the
 eco5 row the whole sign-off run on make's revised round at commit 495adab (thirteen cells,
-eighteen nets, two router passes with near nets; SIGNOFF OPEN on the IR tool row alone). n/a
+eighteen nets, two router passes with near nets; SIGNOFF OPEN on the IR tool row alone). Top 24
+is the top on the mended RTL against the views of lane run 10 and front-end run 13
+(runs/integrator/closure.rst, Top run 24): its final row is the flow's final report, and its
+sign-off row sign-off's timing and routing groups on its GDS with lane run 11's views (setup at
+SS, hold at FF, the routing check's count). Revised 12 is the revised outline on run 24's
+netlist and scan order, taken to the clock tree (runs/integrator/revised.rst, Revised run 12). n/a
 marks a figure that the run's report did not give.

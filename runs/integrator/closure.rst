@@ -569,7 +569,7 @@ figure                      run 23                  run 24
 placed cells, cell area     42,141 routed           34,982 placed, 5,331 um2 without taps
 setup after placement       see Top run 23          +7.15 ps (flow's view)
 hold after placement        see Top run 23          +0.91 ps
-hold buffers of the tree    2,299                   959
+hold buffers of the tree    2,299                   2,676 and 959 (two repairs)
 setup after the tree        see Top run 23          +5.23 ps (repair_timing's view)
 global route                0 overflow, +5.4 ps     0 overflow, +5.21 ps, hold +14.1 ps
 global-route wire           see Top run 23          704,878 um, 43,503 cells
@@ -581,14 +581,86 @@ new crossing's reply status, status copy and APB-side status, nine flops each, a
 where the old status synchronizer stages were not), 11 SLVT cells.
 
 The worst setup endpoints after the tree's repair are the front end's ``cfg_data`` and
-``ing_data`` inputs, as on run 23. The tree's hold repair inserted 959 buffers against run 23's
-2,299; why was not looked into.
+``ing_data`` inputs, as on run 23. The tree step's two hold repairs inserted 2,676 and 959 buffers (run 23's
+record gives 2,299); why they differ was not looked into.
+
+Detailed routing and the final stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 24 was then routed in detail from its global route with ``flow/run.sh integrator route
+NUM_CORES=12`` (the ORFS steps 5_2_route to 5_route only, since 5_1_grt stood), beside lane
+run 11 on three threads. Detailed routing ended with no violation after 3 h 50 min on 12 threads
+(35 h 35 min of CPU), against run 23's 4 h 16 min on 13::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 35:34:44, elapsed time = 03:50:05, memory = 23579.93 (MB), peak = 27381.78 (MB)
+
+=================  =========================  =========================
+pass               run 23 (13 threads)        run 24 (12 threads)
+=================  =========================  =========================
+0                  13,983 in 54 min           12,893 in 49 min
+1                  1,830 in 1 h 13 min        1,674 in 1 h 6 min
+2                  1,355 in 44 min            1,322 in 35 min
+3                  30 in 26 min               64 in 27 min
+4 (guide tiles)    2 in 30 min                4 in 33 min
+5 (guide tiles)    2 in 11 min                4 in 3 min
+6 (stubborn)       0 in 19 min                0 in 18 min
+total              4 h 16 min                 3 h 50 min
+=================  =========================  =========================
+
+The wire is 604,967 um and 448,701 vias (run 23: 586,458 um). The final stage
+(``flow/run.sh integrator do-finish``, then ``do-gds``, 8 threads) took 12 minutes. The flow's
+final report reads setup -10.23 ps at SS (TNS -87.4 ps), where global routing read +5.21 ps. The
+picture of the routed top is runs/integrator/r24_final.png (scripts/layout_png.py on its
+6_final.def, with the cell libraries' LEFs only, so the partitions show as outlines).
+
+Sign-off groups on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's timing group (build/signoff/int-r24-timing, ``-j 6``, 641 s) and routing group
+(build/signoff/int-r24-routing, ``-j 2``) on run 24's 6_final, with the views of lane run 11 and
+front-end run 13::
+
+    FAIL  slack        29 of 30 items passed, 200 s
+            fail setup/func/SS: -0.010227 ns (at least 0), u_lane_1/band_drain_pair[3] to u_mover.g_lane[1].u_drain.burst_address[18]$_DFF_P_/D; 13 of 20451 endpoints miss, by 0.0874 ns in all
+    PASS  clocks       16 of 16 items passed, 640 s
+    PASS  routing      6 of 6 items passed, 1086 s
+
+Every other timing item passes: hold at FF +8.84 ps (both modes), setup at TT +109.2 ps and at FF
++156.4 ps, port-register skew 46.2 ps at SS against 47.15 ps, clock slew 36.4 ps at TT against
+60 ps, no data pin over 320 ps (worst 315.7 ps at SS), the shift mode with +566 ps. The routing
+group passes its rules, opens and shorts. The other groups (DRC, LVS, IR, function, layout) were
+not run on run 24.
+
+The 13 missing endpoints are the drains' ``burst_address`` registers behind the lanes'
+``band_drain_pair`` outputs. The top was placed, its tree built and repaired against the views of
+lane run 10; sign-off reads lane run 11's, whose clock-to-output on these pins is about 10 ps
+later. At the smallest load and slew of the slow view, ``band_drain_pair[3]`` rises after
+329.37 ps in run 10's view and 339.69 ps in run 11's (lane_slow.lib, the first entry of its
+cell_rise table), which is the size of the miss. Lane run 11 placed its logic anew after the grid
+change (runs/lane/route.rst, Run 11), so its output paths are not run 10's.
+
+The ECO round of ``make integrator-eco`` (``scripts/eco.sh integrator base eco`` with the
+Makefile's settings, run directly, since make would rebuild the top from synthesis once the lane's
+views are newer than its database) resized three cells on the worst path and stopped::
+
+    [INFO FLW-0070] routed: setup WNS -10.2 ps, TNS -87.4 ps; hold WNS 8.7 ps
+    [INFO FLW-0124] setup -5.8 ps at u_mover.g_lane[0].u_drain.burst_address[20]$_DFF_P_/D: no size change gains 0.1 ps
+    [INFO FLW-0070] resized: setup WNS -5.8 ps, TNS -44.0 ps; hold WNS 8.7 ps
+    [ERROR FLW-0109] the router's check finds 1 new markers around the changed nets: {{Corner Spacing} M3 {(454.4460, 139.1500) - (454.4640, 139.1530)} {net:_22055_ net:net8302}}
+
+So the round has no routed database (build/integrator/results/asap7/integrator/eco holds its
+unrouted one), and resizing alone reaches -5.8 ps. The miss is the partition views' change, not
+the top's own logic: the top is to be placed and repaired again against lane run 11's views, or
+the round is to be given a change that moves the drains' clock or their input path by 10 ps;
+neither has been done.
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-- Detailed routing, the final stage, make's ECO round, the revised outline, the hand-off and every
-  sign-off check of run 24 were not run. Its global route is on the flow's estimated parasitics;
+- The ECO round did not finish (above), and the revised outline, the hand-off and the whole
+  sign-off of run 24 were not run: only the timing and routing groups were.
+- Run 24's global route is on the flow's estimated parasitics;
   the repair after it removed 56 buffers, sized 92 cells and inserted 1,589 for slew and 90 for
   hold, and the worst setup paths before that repair ended on the front end's ``ing_data`` inputs
   (-4.9 ps), as the revised top's flat miss does.

@@ -617,3 +617,18 @@ swap was not made: it needs a round of the footprint-keeping ECO with named cell
 view-based hold on the same ports, and the whole revised sign-off again (about 90 minutes on 12
 jobs), which did not fit before this record. The pending row check-flat-timing-revised stays, on
 revised11-eco5.
+
+Revised run 12: the mended RTL
+------------------------------
+
+Revised run 12 is the revised outline on top run 24's netlist and final scan order (the mended RTL
+of commit ``ace31d7``), taken through ``make integrator-revised-cts REVISED_JOBS=3
+REVISED_BASE=<absolute path of the base's results>``; the absolute path makes make take the base
+as it stands rather than build the base's tree again. The chains came out in the base's order
+(make compares them). Global placement took 5.6 min, the tree step 19.8 min on three threads. The
+detailed placement reads setup -26.7 ps at SS in the flow's view (base run 24: +7.15 ps), and
+the tree step's two hold repairs inserted 4,860 and 268 buffers (base run 24: 2,676 and 959).
+Global routing was started on six threads (``flow/run.sh integrator do-5_1_grt
+FLOW_VARIANT=revised ...``, as make's revised stage runs it); its routing took 43 min 47 s and
+ended at 756,100 um, and its repair had not finished when the run was stopped, so the revised
+outline has no global-route figure, no detailed route and no sign-off on the mended RTL.

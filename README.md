@@ -11,12 +11,12 @@ into ping-pong tiles. The top moves the tiles to and from frame memory over 256-
 east edge and holds the APB register file, layer control and the interrupt. The block is built
 in ASAP7 at 1.06 GHz (943 ps) and makes four build pixels per cycle, one in each lane.
 
-![Top run 23, routed](runs/integrator/r23_final.png)
+![Top run 24, routed](runs/integrator/r24_final.png)
 
-The picture is top run 23 after detailed routing and fill (runs/integrator/closure.rst, Top run
-23), a layout of the RTL before the mends below: the front end at the west edge, the four lanes
-with the southern two mirrored and their pins on the spine between them, and the top's own logic
-in the east column.
+The picture is top run 24, the mended RTL below, after detailed routing and fill
+(runs/integrator/closure.rst, Top run 24): the front end at the west edge, the four lanes with the
+southern two mirrored and their pins on the spine between them, and the top's own logic in the
+east column. It is not signed off.
 
 ## Targets and results
 
@@ -32,19 +32,21 @@ layouts of the earlier RTL. The RTL was mended after those layouts:
   `afaed66` and `ace31d7`; specification, Resets, and Ports and registers, Access timing and
   errors).
 
-On that RTL the partitions were built again with the flow of commit `7586def`, and the top has
-been placed and globally routed, but not routed in detail:
+On that RTL the partitions were built again with the flow of commit `7586def` (the lane with the
+grid of commit `db0d077`), and the top was routed to GDS (run 24) and read by sign-off's timing
+and routing groups; it misses setup by 10.2 ps and is not signed off:
 
 | target | specification | measured on the mended RTL | run |
 |---|---|---|---|
 | function | benches pass | top 16 of 16 runs, front end 4 of 4, lane 6 of 6, on RTL and both netlists of each partition | top function checks (build/s13/int-function2), whole sign-off runs lane-s14 and frontend-s13 |
 | mutants | 26 of 30, 14 of 20 in control | top 27 and 19, front end 27 and 19 (26 and 19 in frontend-s13, before the framing check of `90c70f8`), lane 28 and 15 | as above, front end's function checks on `90c70f8` (build/signoff/frontend-s13-function) |
 | coverage | 90% of lines and branches | top 99.87 / 99.85%, front end 97.9 / 97.1%, lane 99.7 / 99.6% | as above |
-| core clock, setup at SS | slack at least 0 | lane +22.2 ps, front end +22.0 ps; top +5.21 ps after global routing, 0 overflow (flow's view) | lane run 11, front-end run 13 (whole sign-off runs); top run 24 |
+| core clock, setup at SS | slack at least 0 | lane +22.2 ps, front end +22.0 ps; top -10.2 ps (row below) | lane run 11, front-end run 13 (whole sign-off runs); top run 24 |
 | hold at FF | slack at least 0 | lane +2.5 ps, front end +0.73 ps | lane run 11, front-end run 13 |
 | static IR drop | at most 1% in a partition | front end 0.18%; lane VDD 0.19%, VSS 0.17% | lane run 11, front-end run 13 |
 | DRC, LVS, routing | clean | lane and front end: 0 router violations, DRC and LVS pass | as above |
 | SRAM lead, SLVT share, scan | as the plan | lane 46.4 to 93.5 ps at SS, 1.02% SLVT; front end 57.8 ps, 2.04%; every scan flop on a chain, shift passes | `make check-targets-*`, `make check-scan-shift-*` on lane-s14 and frontend-s13 |
+| top, timing and routing groups | slack at least 0, port skew at most 47.15 ps, clock slew at most 60 ps, data slew at most 320 ps, routing clean | setup -10.2 ps at SS (13 endpoints, TNS -87.4 ps), hold +8.84 ps at FF, port skew 46.2 ps, clock slew 36.4 ps, data slew 315.7 ps, routing passes | top run 24 (build/signoff/int-r24-timing and int-r24-routing) |
 | verdict | `SIGNOFF PASS` | front end and lane `SIGNOFF PASS`; top not signed off | frontend-s13, lane-s14 |
 
 The front-end bench gained a check of every framing error's pulse after frontend-s13 (commit
@@ -135,7 +137,11 @@ build/signoff/frontend-s13) and of the lane (lane run 11, build/signoff/lane-s14
 grid's halo of commit `db0d077`) end in `SIGNOFF PASS`, recorded in `runs/signoff.csv`. The top on
 the current RTL (run 24) has been synthesized, placed, its clock tree built and globally routed
 against the views of front-end run 13 and lane run 10 (whose abstract is lane run 11's byte for
-byte; the timing views differ), but not routed in detail, so neither outline of the top has a sign-off run on it. The base top of run 23 with make's ECO round
+byte; the timing views differ) and routed to GDS with no router violation (3 h 50 min on 12
+threads). Sign-off's timing group on it, with lane run 11's views, misses setup at SS by 10.2 ps
+on 13 drain registers behind the lanes' `band_drain_pair` outputs, about the 10 ps by which lane
+run 11's clock-to-output there is later than run 10's, and make's ECO round stopped at -5.8 ps on
+a new M3 corner spacing. Neither outline of the top has a whole sign-off run on the mended RTL. The base top of run 23 with make's ECO round
 (ecoA4), the revised top of revised run 11 with its round (revised11-eco5) and release 1.0 are
 layouts of the RTL before the mends. Their whole sign-off runs ended in `SIGNOFF OPEN` on the IR
 tool row, and they no longer match the RTL; the figures of the earlier layouts in this README are
@@ -213,15 +219,19 @@ Closed on the layouts of the earlier RTL:
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top on the current RTL. Run 24 was placed, its tree built and globally routed on 10
-  threads (0 overflow, +5.21 ps of setup in the flow's view), and detailed routing, the revised outline, both ECO rounds, the
-  hand-off and the whole sign-off of both outlines were not run on it (`runs/integrator/closure.rst`,
-  Top run 24). The scripts of make's ECO rounds stay in the tree; on the earlier layouts they ran
+- The top on the current RTL. Run 24 is routed with no violation, and sign-off's timing group
+  reads setup -10.2 ps at SS on 13 endpoints, all else in the group passing (build/signoff/int-r24-timing).
+  The cause is the lane's new timing view (lane run 11): the top was placed and repaired against
+  run 10's. Make's ECO round (resize) reached -5.8 ps and stopped on a new M3 corner spacing
+  marker, so it wrote no routed database. The top is to be repaired against run 11's views, by a
+  new placement or by an ECO that moves the drains' clock or input path; the revised outline
+  (revised run 12, to its clock tree), the hand-off and the whole sign-off of both outlines were
+  not run on it (`runs/integrator/closure.rst`, Top run 24). The scripts of make's ECO rounds stay in the tree; on the earlier layouts they ran
   at commit `dfcd7e4` (base) and `495adab` (revised), and whether the new layout needs them is open.
 - The IR tool rows could not be tried again: the routed tops they judge are layouts of the earlier
   RTL and were not on this machine.
 - Routing time. Run 23's detailed routing took 4 h 16 min on 13 threads (revised run 11: 3 h 30
-  min), and the top went from the clock tree to GDS in 5 h 40 min, against the 2.5 hours on 8
+  min; run 24: 3 h 50 min on 12 threads), and the top went from the clock tree to GDS in 5 h 40 min, against the 2.5 hours on 8
   threads from placement that `make signoff` needs in order to fit in 6 hours. About two thirds
   of the first pass goes to the east column, which holds 58% of the global-route guides; a wider
   east column (run 22) only spread the same wire, and derating its low layers did not route.
