@@ -655,6 +655,15 @@ the top's own logic: the top is to be placed and repaired again against lane run
 the round is to be given a change that moves the drains' clock or their input path by 10 ps;
 neither has been done.
 
+The worst path (int-r24-timing, timing/func/SS/setup.rpt) reaches ``u_lane_1/clk`` at 456.1 ps,
+leaves ``band_drain_pair[3]`` 386.2 ps later, crosses to the east column through four wire
+buffers (wire9086, wire14033, wire9085, wire14000; 207 ps with place8051) and ends through ten
+gates of the drain's address adder at 1,467.8 ps. The lanes' clock passes three delay buffers
+(``clock_delay_lanes_0`` to ``_2``, BUFx4 and BUFx2 in LVT) ahead of its trunk; as on the revised
+outline's front-end branch (runs/integrator/revised.rst), a faster or slower variant of one of
+them moves every lane's clock by a few picoseconds without a reroute. Which way and how far it can
+go depends on the paths into the lanes (hold at FF) and out of them, which were not read here.
+
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
