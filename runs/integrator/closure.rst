@@ -662,7 +662,29 @@ gates of the drain's address adder at 1,467.8 ps. The lanes' clock passes three 
 (``clock_delay_lanes_0`` to ``_2``, BUFx4 and BUFx2 in LVT) ahead of its trunk; as on the revised
 outline's front-end branch (runs/integrator/revised.rst), a faster or slower variant of one of
 them moves every lane's clock by a few picoseconds without a reroute. Which way and how far it can
-go depends on the paths into the lanes (hold at FF) and out of them, which were not read here.
+go depends on the paths into the lanes (hold at FF) and out of them.
+
+flow/integrator/probe_lane_clock.tcl swaps them to SLVT one by one in a flat session
+(``scripts/flat_timing.sh --lane build/signoff/lane-s14 --frontend build/signoff/frontend-s13
+--modes func --corners "slow fast" --extra flow/integrator/probe_lane_clock.tcl``, on run 24's
+netlist from int-r24-routing and SPEF from int-r24-timing; output in
+build/s14/flat-probe-lane-clock) and reads the worst slack through the lanes' pins. Flat timing
+reads the miss out of the lanes as -13.37 ps at SS, worse than the views' -10.2 ps:
+
+==================  ==============  ==============  ==============  ==============
+SLVT buffers        into, setup SS  out, setup SS   into, hold FF   out, hold FF
+==================  ==============  ==============  ==============  ==============
+none                +111.82 ps      -13.37 ps       +16.31 ps       +39.56 ps
+_2                  +107.83 ps      -8.55 ps        +17.94 ps       +38.17 ps
+_2 and _1           +104.46 ps      -4.75 ps        +18.86 ps       +37.37 ps
+_2, _1 and _0       +101.23 ps      -1.10 ps        +19.70 ps       +36.63 ps
+==================  ==============  ==============  ==============  ==============
+
+Three swaps gain 12.3 ps out of the lanes at SS and cost nothing at hold; with the ECO round's
+resizes (4.4 ps) they would clear the miss. The swap was not made: it needs a round with named
+cells, the router's check on the unchanged footprints and the whole sign-off again. The flat
+check itself fails on run 24 (the miss above; inside the lanes setup +22.24 ps and hold +2.50 ps
+at FF).
 
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
