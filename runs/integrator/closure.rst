@@ -680,7 +680,8 @@ _2 and _1           +104.46 ps      -4.75 ps        +18.86 ps       +37.37 ps
 _2, _1 and _0       +101.23 ps      -1.10 ps        +19.70 ps       +36.63 ps
 ==================  ==============  ==============  ==============  ==============
 
-Three swaps gain 12.3 ps out of the lanes at SS and cost nothing at hold; with the ECO round's
+Three swaps gain 12.3 ps out of the lanes at SS and leave hold at FF at +19.70 ps into the lanes
+and +36.63 ps out of them; with the ECO round's
 resizes (4.4 ps) they would clear the miss. The swap was not made: it needs a round with named
 cells, the router's check on the unchanged footprints and the whole sign-off again. The flat
 check itself fails on run 24 (the miss above; inside the lanes setup +22.24 ps and hold +2.50 ps
