@@ -102,16 +102,17 @@ test-fourstate-bad:
 	grep "^UNKNOWN  axi_awvalid " $(TEST_DIR)/fourstate-bad/fourstate.log
 
 # ECO ROUND
-# The top's last violations are fixed on its routed database by one scripted round: each driver
+# The top's last violations are fixed on its routed database by one scripted round. The revised
+# outline's round (eco_round) works so: each driver
 # over the slew limit gets a larger drive strength (ECO_RESIZE=auto), cells on the worst path are
 # sized while the worst setup slack in the flow's view is under ECO_SETUP_SLACK ps (clock cells
 # are left alone), and only their nets are routed again while every other net keeps its wiring
 # (ECO_ROUTE=held): nets within 1 um of the changed nets' guides as ordinary wiring, so that the
 # router checks every rule against them, the rest as special wiring. The round stops on any new
-# marker of the router's check around the changed nets. The base's round holds every unchanged
-# net as special wiring (ECO_NEAR_REACH=0), as its rounds on run 23 did: with near nets its route
-# stopped on a pin without an access point (DRT-1231, round ecoA4). The revised round keeps the
-# near nets, as revised11-eco4 did.
+# marker of the router's check around the changed nets. The base's sizing rounds held every
+# unchanged net as special wiring (ECO_NEAR_REACH=0), as its rounds on run 23 did: with near nets
+# its route stopped on a pin without an access point (DRT-1231, round ecoA4). The revised round
+# keeps the near nets, as revised11-eco4 did. The base's round now keeps footprints (below).
 ECO_NEAR_REACH_BASE ?= 0
 # A round with nothing to change writes the routed database as it stands. Sign-off and the
 # hand-off read the round's database. On run 23 the round (ecoA3) resized two inverters.
@@ -119,9 +120,17 @@ ECO_VARIANT ?= eco
 ECO_SETUP_SLACK ?= 8
 eco_results = build/integrator/results/asap7/integrator/$(ECO_VARIANT)
 eco_round = ECO_ROUTE=held ECO_RESIZE=auto ECO_SETUP_SLACK=$(ECO_SETUP_SLACK) scripts/eco.sh integrator
+# The base's round keeps every footprint (ECO_MODE=swap), so no wire changes and nothing is
+# routed again: the lanes' clock delay buffers get their SLVT variants (ECO_SWAP_CELLS; on run 24
+# the lanes' clock-to-output misses the drains' address registers by 10.2 ps, and the flat probe
+# flow/integrator/probe_lane_clock.tcl read 12.3 ps back from these three swaps), then cells on the
+# worst path get faster variants while setup is under ECO_SETUP_SLACK. On run 24 make's sizing
+# round stopped on a corner spacing that its reroute made (runs/integrator/closure.rst).
+ECO_BASE_SWAP_CELLS ?= clock_delay_lanes_0 clock_delay_lanes_1 clock_delay_lanes_2
 .PHONY: integrator-eco
 integrator-eco: integrator-final
-	ECO_NEAR_REACH=$(ECO_NEAR_REACH_BASE) $(eco_round) base $(ECO_VARIANT) NUM_CORES=$(JOBS)
+	ECO_MODE=swap ECO_SWAP_CELLS="$(ECO_BASE_SWAP_CELLS)" ECO_SETUP_SLACK=$(ECO_SETUP_SLACK) \
+	  scripts/eco.sh integrator base $(ECO_VARIANT) NUM_CORES=$(JOBS)
 
 # SIGN-OFF
 # Every level is rebuilt to GDS first, the partitions ahead of the top, whose ECO round comes

@@ -22,7 +22,7 @@ for kind in results logs reports objects; do
   mkdir -p "$root/build/$level/$kind/asap7/$level/$variant"
 done
 # Outputs of an earlier round in the same folder must not stand in for this one's.
-rm -f "$results/$variant/eco_unrouted.odb" "$results/$variant/6_1_fill.odb" "$results/$variant/6_final.odb"
+rm -f "$results/$variant"/eco_* "$results/$variant"/6_*
 cp "$results/$source_variant/6_final.odb" "$results/$variant/eco_source.odb"
 cp "$results/$source_variant/6_final.sdc" "$results/$variant/eco_source.sdc"
 # The final stages look for the routed database and its constraints of their own variant.

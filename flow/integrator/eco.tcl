@@ -93,6 +93,33 @@ if {[env_var_equals ECO_MODE swap]} {
   set margin [expr {[info exists ::env(ECO_SWAP_MARGIN)] ? $::env(ECO_SWAP_MARGIN) : 10.0}]
   set hold_start [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set hold_floor [expr {$hold_start - 0.5}]
+
+  # NAMED SWAPS
+  # With ECO_SWAP_CELLS naming instances, each gets the fastest variant of its footprint first.
+  # On top run 24 these are the lanes' clock delay buffers clock_delay_lanes_0 to _2, which sit
+  # between the clock root and the lanes' trunk alone: flow/integrator/probe_lane_clock.tcl read
+  # the flat miss out of the lanes at SS going from -13.37 to -1.10 ps with all three in SLVT, and
+  # hold at FF at +19.70 ps into and +36.63 ps out of the lanes (runs/integrator/closure.rst). A
+  # name that is no cell, a cell without a faster variant, or swaps that lower the worst hold
+  # slack by more than 0.5 ps stop the round.
+  if {[info exists ::env(ECO_SWAP_CELLS)]} {
+    foreach name $::env(ECO_SWAP_CELLS) {
+      set cell [get_cells -quiet $name]
+      if {[llength $cell] != 1} { utl::error FLW 127 "ECO_SWAP_CELLS names $name, which is not one cell" }
+      set inst [sta::sta_to_db_inst $cell]
+      set original [[$inst getMaster] getName]
+      set faster [eco_faster_masters [$inst getMaster]]
+      if {[llength $faster] == 0} { utl::error FLW 128 "$name ($original) has no faster variant of its footprint" }
+      replace_cell $cell [[lindex $faster end] getName]
+      utl::info FLW 129 "$name: $original -> [[lindex $faster end] getName]"
+    }
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$hold < $hold_floor} {
+      utl::error FLW 130 [format "the named swaps lower the worst hold slack from %.1f to %.1f ps" $hold_start $hold]
+    }
+    eco_report "after the named swaps"
+    eco_paths "after the named swaps"
+  }
   set swapped 0
   set unfixed {}
   set candidates {}
@@ -167,6 +194,64 @@ if {[env_var_equals ECO_MODE swap]} {
   }
   utl::info FLW 114 "$swapped cells swapped, [llength $unfixed] pins not fixed by a swap: [lrange $unfixed 0 19]"
   eco_report "after the swaps"
+
+  # SETUP BY SWAPPING
+  # With ECO_SETUP_SLACK (ps) set, cells on the worst path in the function mode get a faster
+  # variant of their footprint while the worst setup slack is under it: each standard cell that
+  # drives a pin of the path is tried with each faster variant, and the one swap that raises the
+  # worst slack most is kept, unless it lowers the worst hold slack by more than 0.5 ps from the
+  # start of the round. Clock cells are left alone, as in the sizing step below. It stops when no
+  # swap gains 0.1 ps or after ECO_SETUP_STEPS swaps (default 20).
+  if {[info exists ::env(ECO_SETUP_SLACK)]} {
+    set target $::env(ECO_SETUP_SLACK)
+    set steps [expr {[info exists ::env(ECO_SETUP_STEPS)] ? $::env(ECO_SETUP_STEPS) : 20}]
+    set_case_analysis 0 [get_ports scan_en]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+      if {$worst >= $target} break
+      set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+      set path_pins [[$path_end path] pins]
+      set end_name [get_full_name [[$path_end path] pin]]
+      set best {}
+      set best_gain 0.1
+      set seen {}
+      foreach path_pin $path_pins {
+        if {[$path_pin is_top_level_port]} continue
+        if {[get_property $path_pin direction] ne "output"} continue
+        set cell [$path_pin instance]
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set inst [sta::sta_to_db_inst $cell]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set out_net [[$inst findITerm [get_property $path_pin lib_pin_name]] getNet]
+        if {$out_net ne "NULL" && [$out_net getSigType] eq "CLOCK"} continue
+        set now_master [$master getName]
+        foreach faster [eco_faster_masters $master] {
+          replace_cell $cell [$faster getName]
+          set gain [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] - $worst}]
+          set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+          if {$gain > $best_gain && $hold >= $hold_floor} {
+            set best [list $cell $name $now_master [$faster getName]]
+            set best_gain $gain
+          }
+          replace_cell $cell $now_master
+        }
+      }
+      if {[llength $best] == 0} {
+        utl::info FLW 131 [format "setup %.1f ps at %s: no swap gains 0.1 ps" $worst $end_name]
+        break
+      }
+      lassign $best cell name from to
+      replace_cell $cell $to
+      incr swapped
+      utl::info FLW 132 [format "setup %.1f -> %.1f ps: %s %s -> %s" $worst \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] $name $from $to]
+    }
+    unset_case_analysis [get_ports scan_en]
+    eco_report "after the setup swaps"
+  }
   eco_paths "after the swaps"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
