@@ -126,7 +126,10 @@ eco_round = ECO_ROUTE=held ECO_RESIZE=auto ECO_SETUP_SLACK=$(ECO_SETUP_SLACK) sc
 # flow/integrator/probe_lane_clock.tcl read 12.3 ps back from these three swaps), then cells on the
 # worst path get faster variants while setup is under ECO_SETUP_SLACK. On run 24 make's sizing
 # round stopped on a corner spacing that its reroute made (runs/integrator/closure.rst).
-ECO_BASE_SWAP_CELLS ?= clock_delay_lanes_0 clock_delay_lanes_1 clock_delay_lanes_2
+# The input and hold buffers on the ports into the front end get their SLVT variants as well: on
+# run 24 the flat check read -1.58 ps at SS from ing_data into the front end, which sign-off,
+# timing the front end by its view, does not see (flow/integrator/eco_swap_cells.txt).
+ECO_BASE_SWAP_CELLS ?= $(shell grep -v '^\#' flow/integrator/eco_swap_cells.txt)
 .PHONY: integrator-eco
 integrator-eco: integrator-final
 	ECO_MODE=swap ECO_SWAP_CELLS="$(ECO_BASE_SWAP_CELLS)" ECO_SETUP_SLACK=$(ECO_SETUP_SLACK) \
