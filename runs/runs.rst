@@ -99,6 +99,7 @@ top 24, clock tree        clock tree          +5.2       n/a         +15.0      
 top 24, global route      global route        +5.21      0           +14.1      0         n/a     n/a        43,503
 top 24, final             detailed route      -10.23     -87.4       +8.7       0         0       n/a        n/a
 top 24, sign-off groups   extracted, GDS      -10.2      -87.4       +8.84      0         0       n/a        n/a
+top 24 eco, swap round    extracted, GDS      +11.7      0           +8.84      0         0       6,504      n/a
 revised 11, global route  global route        -16.7      n/a         +15.0      0         n/a     n/a        n/a
 revised 11, timing group  extracted, GDS      -21.7      -86.0       +7.2       0         0       n/a        44,504
 revised 11 eco, sign-off  extracted, GDS      +1.1       0           +8.16      0         6       6,697      44,504
@@ -159,6 +160,10 @@ eighteen nets, two router passes with near nets; SIGNOFF OPEN on the IR tool row
 is the top on the mended RTL against the views of lane run 10 and front-end run 13
 (runs/integrator/closure.rst, Top run 24): its final row is the flow's final report, and its
 sign-off row sign-off's timing and routing groups on its GDS with lane run 11's views (setup at
-SS, hold at FF, the routing check's count). Revised 12 is the revised outline on run 24's
-netlist and scan order, taken to the clock tree (runs/integrator/revised.rst, Revised run 12). n/a
+SS, hold at FF, the routing check's count), and its eco row the whole sign-off run after the
+base's footprint-keeping round, 46 cells swapped to SLVT and no wire changed
+(build/signoff/int-r24-eco2-whole, SIGNOFF OPEN on the IR tool row alone). Revised 12 is the revised outline on run 24's
+netlist and scan order, taken to the clock tree; its global route ended with no overflow, and
+the incremental route after its repair did not end and was stopped (runs/integrator/revised.rst,
+Revised run 12). n/a
 marks a figure that the run's report did not give.

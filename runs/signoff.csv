@@ -12,24 +12,24 @@ frontend,setup_slack_ns,0.022019
 frontend,synth_cells,26546
 frontend,timed_endpoints,10298
 frontend,wire_length_um,111549
-integrator,bench_axi_frame_cycles,265619
-integrator,bench_cycles,547048
+integrator,bench_axi_frame_cycles,264901
+integrator,bench_cycles,547091
 integrator,bench_frame_cycles,262226
 integrator,bench_reorder_frame_cycles,269923
 integrator,bench_tilt_frame_cycles,268219
-integrator,cell_area_um2,6387.44
+integrator,cell_area_um2,6504.44
 integrator,core_area_um2,111537
 integrator,die_area_um2,113091
-integrator,excepted_endpoints,1984
+integrator,excepted_endpoints,1992
 integrator,exceptions,14
-integrator,hold_slack_ns,0.003478
+integrator,hold_slack_ns,0.008839
 integrator,max_delays_ns,0.943
 integrator,period_ns,0.943
-integrator,power_mw,249.681
-integrator,setup_slack_ns,0.008848
-integrator,synth_cells,25878
-integrator,timed_endpoints,41518
-integrator,wire_length_um,586362
+integrator,power_mw,250.358
+integrator,setup_slack_ns,0.011686
+integrator,synth_cells,25949
+integrator,timed_endpoints,41630
+integrator,wire_length_um,604968
 integrator_revised,bench_axi_frame_cycles,265619
 integrator_revised,bench_cycles,547048
 integrator_revised,bench_frame_cycles,262226

@@ -632,3 +632,23 @@ Global routing was started on six threads (``flow/run.sh integrator do-5_1_grt
 FLOW_VARIANT=revised ...``, as make's revised stage runs it); its routing took 43 min 47 s and
 ended at 756,100 um, and its repair had not finished when the run was stopped, so the revised
 outline has no global-route figure, no detailed route and no sign-off on the mended RTL.
+
+The stage was run again from the tree's database on eight threads (``flow/run.sh integrator
+do-route FLOW_VARIANT=revised PROJECT_DIR=... DESIGN_CONFIG=<build/revised-flow's config.mk>
+NUM_CORES=8 BASE_SCAN_ORDER=<the base's scan order>``, log kept outside the build folder). The
+first global route needed 24 extra iterations and ended with no overflow (GRT-0096: M2 40.6%,
+M3 32.3%, M4 43.3% used), 756,100 um, in 38 min 44 s, the same figures as the first attempt. The
+repair after it (repair_design on global-route parasitics) inserted 1,846 buffers in 888 nets
+and resized 199 cells (349 slew and 871 long-wire violations found), and detailed placement
+moved cells 0.1 um on average. The incremental global route of the repaired nets
+(``global_route -end_incremental``) then did not end: after about 2 h it had only taken the
+non-default rule off 15 clock nets, one by one, to reduce congestion (GRT-0273: the clock-gate
+nets of ``u_regfile``'s homography bytes, ``clknet_0_u_regfile.g_byte[N].g_homography[M]`` and
+their gates' outputs), and it was stopped with no 5_1_grt.odb. The first attempt's log
+(build/integrator/logs/asap7/integrator/revised/5_1_grt.log, written when it was stopped) ends at
+the same command. Revised run 11 on the earlier RTL came through the same step with 1,817
+buffers (1 h 15 min for the whole stage on four threads), so the mended RTL's revised top sits
+just past what the incremental route resolves. Not yet tried: reading where the incremental
+route overflows (its congestion report is only written at its end), the tree built with
+``-apply_ndr none`` (``signoff help closing`` gives it for another stop, ODB-0445), and
+lower global-route layer adjustments over the regfile's region.

@@ -16,7 +16,9 @@ in ASAP7 at 1.06 GHz (943 ps) and makes four build pixels per cycle, one in each
 The picture is top run 24, the mended RTL below, after detailed routing and fill
 (runs/integrator/closure.rst, Top run 24): the front end at the west edge, the four lanes with the
 southern two mirrored and their pins on the spine between them, and the top's own logic in the
-east column. It is not signed off.
+east column. The base's ECO round after it changed threshold variants only, so the picture is
+also that of the database that sign-off read; its whole sign-off run ends in `SIGNOFF OPEN` on
+the IR tool row alone.
 
 ## Targets and results
 
@@ -33,21 +35,26 @@ layouts of the earlier RTL. The RTL was mended after those layouts:
   errors).
 
 On that RTL the partitions were built again with the flow of commit `7586def` (the lane with the
-grid of commit `db0d077`), and the top was routed to GDS (run 24) and read by sign-off's timing
-and routing groups; it misses setup by 10.2 ps and is not signed off:
+grid of commit `db0d077`), the top was routed to GDS (run 24), and make's base ECO round of
+commit `8b0dfc6` swapped 46 cells to their SLVT variants with no wire changed (the lanes' clock
+delay buffers, the input and hold buffers on 20 ingress ports, three gates on the worst path).
+The whole sign-off run on that database (build/signoff/int-r24-eco2-whole) ends in `SIGNOFF OPEN`
+with every check passing but the IR tool row. The revised outline is not yet routed on this RTL:
 
 | target | specification | measured on the mended RTL | run |
 |---|---|---|---|
 | function | benches pass | top 16 of 16 runs, front end 4 of 4, lane 6 of 6, on RTL and both netlists of each partition | top function checks (build/s13/int-function2), whole sign-off runs lane-s14 and frontend-s13 |
 | mutants | 26 of 30, 14 of 20 in control | top 27 and 19, front end 27 and 19 (26 and 19 in frontend-s13, before the framing check of `90c70f8`), lane 28 and 15 | as above, front end's function checks on `90c70f8` (build/signoff/frontend-s13-function) |
 | coverage | 90% of lines and branches | top 99.87 / 99.85%, front end 97.9 / 97.1%, lane 99.7 / 99.6% | as above |
-| core clock, setup at SS | slack at least 0 | lane +22.2 ps, front end +22.0 ps; top -10.2 ps (row below) | lane run 11, front-end run 13 (whole sign-off runs); top run 24 |
-| hold at FF | slack at least 0 | lane +2.5 ps, front end +0.73 ps | lane run 11, front-end run 13 |
-| static IR drop | at most 1% in a partition | front end 0.18%; lane VDD 0.19%, VSS 0.17% | lane run 11, front-end run 13 |
-| DRC, LVS, routing | clean | lane and front end: 0 router violations, DRC and LVS pass | as above |
-| SRAM lead, SLVT share, scan | as the plan | lane 46.4 to 93.5 ps at SS, 1.02% SLVT; front end 57.8 ps, 2.04%; every scan flop on a chain, shift passes | `make check-targets-*`, `make check-scan-shift-*` on lane-s14 and frontend-s13 |
-| top, timing and routing groups | slack at least 0, port skew at most 47.15 ps, clock slew at most 60 ps, data slew at most 320 ps, routing clean | setup -10.2 ps at SS (13 endpoints, TNS -87.4 ps), hold +8.84 ps at FF, port skew 46.2 ps, clock slew 36.4 ps, data slew 315.7 ps, routing passes | top run 24 (build/signoff/int-r24-timing and int-r24-routing) |
-| verdict | `SIGNOFF PASS` | front end and lane `SIGNOFF PASS`; top not signed off | frontend-s13, lane-s14 |
+| core clock, setup at SS | slack at least 0 | lane +22.2 ps, front end +22.0 ps; top +11.7 ps at SS, +114.6 ps at TT, +159.9 ps at FF (before the ECO round -10.2 ps) | lane run 11, front-end run 13, top run 24 after its ECO round (whole sign-off runs lane-s14, frontend-s13, int-r24-eco2-whole) |
+| hold at FF | slack at least 0 | lane +2.5 ps, front end +0.73 ps; top +8.84 ps at FF, +20.2 ps at TT, +34.5 ps at SS | as above |
+| static IR drop | at most 1% in a partition, 2% at the top | front end 0.18%; lane VDD 0.19%, VSS 0.17%; top 2.1471% VDD and 2.027% VSS at the lanes' supply nodes (tool row: the check draws a partition's current at its pins' midpoints); own estimate 1.70% top share, 1.89% with a partition's own drop | as above, and `make check-ir` on int-r24-eco2-whole |
+| DRC, LVS, routing | clean | lane, front end and top: 0 router violations, routing check, DRC (top: 240 of 1,200 windows, as the command samples them) and LVS pass | as above |
+| flat timing of the top | slack at least 0 | setup +6.70 ps at SS, hold +0.85 ps at FF (inside the front end) and +2.50 ps inside the lanes, every corner and mode | `make check-flat-timing` on int-r24-eco2-whole (build/checks-s15) |
+| SRAM lead, SLVT share, scan | as the plan | lane 46.4 to 93.5 ps at SS, 1.02% SLVT; front end 57.8 ps, 2.04%; top 1.34% SLVT of 158,235 cells, every SRAM's lead in range at SS, TT and FF, 9,536 of 9,536 scan flops on 12 chains, shift 79,781 bits with 0 errors | `make check-targets-*`, `make check-scan-shift-*` on lane-s14, frontend-s13 and int-r24-eco2-whole |
+| top, clocks and slews | port skew at most 47.15 ps, clock slew at most 60 ps, data slew at most 320 ps | port skew 46.2 / 35.7 / 29.4 ps at SS / TT / FF (0 of 848 port registers over), clock slew 36.4 ps at TT, data slew 315.7 ps at SS | int-r24-eco2-whole |
+| power at TT | reported | top 250.36 mW | int-r24-eco2-whole |
+| verdict | `SIGNOFF PASS` | front end and lane `SIGNOFF PASS`; base top `SIGNOFF OPEN`, 28 checks passing, IR the one open check (tool row); revised top not routed | frontend-s13, lane-s14, int-r24-eco2-whole |
 
 The front-end bench gained a check of every framing error's pulse after frontend-s13 (commit
 `90c70f8`). The front end's function checks on it (lock, design, bench, gatesim, mutants and
@@ -134,14 +141,21 @@ side by side in `runs/integrator/outlines.txt`).
 The block is not signed off. On the current RTL (commit `ace31d7`, mended as above) the front end
 and the lanes are signed off: the whole `signoff run` of the front end (front-end run 13,
 build/signoff/frontend-s13) and of the lane (lane run 11, build/signoff/lane-s14, with the SRAM
-grid's halo of commit `db0d077`) end in `SIGNOFF PASS`, recorded in `runs/signoff.csv`. The top on
-the current RTL (run 24) has been synthesized, placed, its clock tree built and globally routed
-against the views of front-end run 13 and lane run 10 (whose abstract is lane run 11's byte for
-byte; the timing views differ) and routed to GDS with no router violation (3 h 50 min on 12
-threads). Sign-off's timing group on it, with lane run 11's views, misses setup at SS by 10.2 ps
-on 13 drain registers behind the lanes' `band_drain_pair` outputs, about the 10 ps by which lane
-run 11's clock-to-output there is later than run 10's, and make's ECO round stopped at -5.8 ps on
-a new M3 corner spacing. Neither outline of the top has a whole sign-off run on the mended RTL. The base top of run 23 with make's ECO round
+grid's halo of commit `db0d077`) end in `SIGNOFF PASS`, recorded in `runs/signoff.csv`. The base
+top on the current RTL (run 24) was placed, its clock tree built and globally routed against the
+views of front-end run 13 and lane run 10 (whose abstract is lane run 11's byte for byte; the
+timing views differ) and routed to GDS with no router violation (3 h 50 min on 12 threads). With
+lane run 11's views it missed setup at SS by 10.2 ps on 13 drain registers behind the lanes'
+`band_drain_pair` outputs, about the 10 ps by which lane run 11's clock-to-output there is later
+than run 10's. Make's base ECO round (commit `8b0dfc6`) now keeps every footprint: it swaps the
+lanes' three clock delay buffers and the top's input and hold buffers on 20 ingress ports to
+SLVT, cells that two flat probes chose, then three gates on the worst path, with no wire changed.
+The whole sign-off run on that database (build/signoff/int-r24-eco2-whole, recorded in
+`runs/signoff.csv`) ends in `SIGNOFF OPEN`: every check passes (setup +11.7 ps at SS, hold
++8.84 ps at FF, DRC, LVS, routing, function, mutants) but the IR tool row, and the project's
+checks on it pass (`runs/integrator/closure.rst`, ECO round by swaps). The revised outline on the
+mended RTL (revised run 12) is placed and its tree built; its global-route stage did not end
+(the incremental route after the repair), so it is not routed or signed off. The base top of run 23 with make's ECO round
 (ecoA4), the revised top of revised run 11 with its round (revised11-eco5) and release 1.0 are
 layouts of the RTL before the mends. Their whole sign-off runs ended in `SIGNOFF OPEN` on the IR
 tool row, and they no longer match the RTL; the figures of the earlier layouts in this README are
@@ -163,6 +177,9 @@ Closed on the current RTL:
   cut off by either reset, the `ing_sof` that begins a layer and how soon each STATUS bit sets.
 - The front end from synthesis to GDS (run 13), with its target check, scan shift and whole
   sign-off.
+- The base top to GDS (run 24) and make's footprint-keeping ECO round on it, with every check of
+  its whole sign-off run passing but the IR tool row, and its flat timing, scan shift, target,
+  floorplan and IR estimate checks passing (build/signoff/int-r24-eco2-whole, build/checks-s15).
 
 Closed on the layouts of the earlier RTL:
 
@@ -179,7 +196,11 @@ Closed on the layouts of the earlier RTL:
 - The ECO stage writes a routed database in footprint-keeping rounds (`ECO_MODE=swap`: faster
   threshold variants with the same LEF on the routing and cut layers, no reroute), and resizes
   cells with a reroute of their nets alone (`ECO_RESIZE`, with `ECO_ROUTE=held`). `make signoff`
-  runs it on each outline's routed top (`make integrator-eco`, `ECO_RESIZE=auto`: each driver
+  runs it on each outline's routed top. Before commit `9d1ab16` the base's round was the sizing
+  round below; since then it keeps footprints (`ECO_MODE=swap` with the cells named in
+  `flow/integrator/eco_swap_cells.txt`, then faster variants on the worst path while setup in
+  the flow's view is under 8 ps). The revised outline's round (`make integrator-revised-eco`,
+  `ECO_RESIZE=auto`: each driver
   over the slew limit gets the smallest larger drive strength that brings it under, and cells on
   the worst path, clock cells left alone, are sized while setup in the flow's view is under
   8 ps), and the top's sign-off and hand-off read its database. On run 23 it takes setup at SS
@@ -187,7 +208,7 @@ Closed on the layouts of the earlier RTL:
   run 11 from -21.7 ps to +1.85 ps (revised11-eco5).
 - The ECO route keeps corner spacing: the held-net route did not check it against held wiring,
   so nets within 1 um of the changed nets' guides stay ordinary wiring in the revised round (the
-  base's round holds them, see the open items), and the splice stops on any marker of the
+  base's sizing rounds held them, see the open items), and the splice stops on any marker of the
   router's own check around the changed nets that was not there before routing (seen to fail on
   revised11-eco2's seven corner spacings). With near nets the router runs two passes, since each
   near-net route that stopped on a pin without an access point (DRT-1231) stopped in the third.
@@ -219,25 +240,25 @@ Closed on the layouts of the earlier RTL:
 
 Open, each with its figure in `signoff/pending` or the run records:
 
-- The top on the current RTL. Run 24 is routed with no violation, and sign-off's timing group
-  reads setup -10.2 ps at SS on 13 endpoints, all else in the group passing (build/signoff/int-r24-timing).
-  The cause is the lane's new timing view (lane run 11): the top was placed and repaired against
-  run 10's. Make's ECO round (resize) reached -5.8 ps and stopped on a new M3 corner spacing
-  marker, so it wrote no routed database. The top is to be repaired against run 11's views, by a
-  new placement or by an ECO that moves the drains' clock or input path; the revised outline
-  (revised run 12, to its clock tree), the hand-off and the whole sign-off of both outlines were
-  not run on it (`runs/integrator/closure.rst`, Top run 24). The scripts of make's ECO rounds stay in the tree; on the earlier layouts they ran
-  at commit `dfcd7e4` (base) and `495adab` (revised), and whether the new layout needs them is open.
-- The IR tool rows could not be tried again: the routed tops they judge are layouts of the earlier
-  RTL and were not on this machine.
+- The revised outline on the current RTL. Revised run 12 (run 24's netlist and scan order) is
+  placed and its tree built; its global route ends with no overflow (756,100 um), but the
+  incremental route after the repair's 1,846 buffers did not end in about 2 h (twice) and was
+  stopped, so its detailed routing, ECO round and whole sign-off have not been run
+  (`runs/integrator/revised.rst`, Revised run 12). The hand-off of both outlines on the current
+  RTL has not been built. The sizing ECO scripts (`ECO_RESIZE`, `ECO_ROUTE=held`) stay in the
+  tree and serve the revised round; on the earlier layouts they ran at commit `dfcd7e4` (base)
+  and `495adab` (revised).
+- The base's swap list names cells of run 24: a top placed again needs the list drawn again with
+  `flow/integrator/probe_lane_clock.tcl` and `flow/integrator/probe_ingress_swap.tcl`.
 - Routing time. Run 23's detailed routing took 4 h 16 min on 13 threads (revised run 11: 3 h 30
   min; run 24: 3 h 50 min on 12 threads), and the top went from the clock tree to GDS in 5 h 40 min, against the 2.5 hours on 8
   threads from placement that `make signoff` needs in order to fit in 6 hours. About two thirds
   of the first pass goes to the east column, which holds 58% of the global-route guides; a wider
   east column (run 22) only spread the same wire, and derating its low layers did not route.
   So `make signoff` has not been run on a clean checkout, and neither was it at the release.
-- The IR row stays a tool row: the ir check, tried again on run 23, ecoR1, ecoA4 and
-  revised11-eco5, and once more on ecoA4 and revised11-eco5 in runs of the ir check alone
+- The IR row stays a tool row: the ir check, tried again on run 24 after its ECO round
+  (int-r24-eco2-whole: 2.1471% VDD at u_lane_1's node, 2.027% VSS at u_lane_2's; own estimate
+  1.70% top share, 1.89% in all), on run 23, ecoR1, ecoA4 and revised11-eco5, and once more on ecoA4 and revised11-eco5 in runs of the ir check alone
   (`build/signoff/ecoA4-ir`, `build/signoff/revised11-eco5-ir`, and again `ecoA4-ir11` and `revised11-eco5-ir11`, same figures), still draws each partition's current at the midpoints of its supply pins
   (base: 2.14% VDD and 2.02% VSS at the lanes' nodes; revised: VSS 2.016%); the project's
   estimate passes (`make check-ir`: top share 1.69%, 2.68% in all, on ecoA4; revised 1.69% and
@@ -276,9 +297,10 @@ Open, each with its figure in `signoff/pending` or the run records:
   (DRT-1231) was not found, and the step avoids that pass instead. The router's passes rip up
   some near nets in the scratch session (79 on revised11-eco5) and the splice keeps their
   original wiring; only the router's check after the splice and sign-off judge the changed nets
-  against it. The base's round holds every unchanged net as special wiring
-  (`ECO_NEAR_REACH=0`, as run 23's rounds did), so its corner spacing to them rests on
-  sign-off's routing check; with near nets and two passes it stopped on five markers at one place
+  against it. The base's sizing rounds held every unchanged net as special wiring
+  (`ECO_NEAR_REACH=0`, as run 23's rounds did), so their corner spacing to them rested on
+  sign-off's routing check (on run 24 such a round stopped on a new M3 corner spacing, and the
+  base's round now changes no wire); with near nets and two passes it stopped on five markers at one place
   between a changed net and a near one, which its release round did not clear (round ecoA5). Near nets cost time (23.5 min for two passes on 12 threads with
   7,763 near nets, against 2 min held). The revised tree's hold repair inserts 5,304 buffers
   against the base's 2,299, and its setup margin after the round is +1.85 ps.
@@ -328,7 +350,7 @@ KLayout, and Python 3 with NumPy. `.ci/run` installs the few Debian packages it 
 | `make lane-place`, `make frontend-place`, `make integrator-place` | the flow of one level up to a stage (`synth`, `floorplan`, `place`, `cts`, `route`, `final`) |
 | `make views` | abstract views of each level (LEF, and Liberty one corner a session) |
 | `make signoff` | every level and both outlines of the top rebuilt to GDS, each top through its ECO round, then the whole sign-off of each, recorded in `runs/signoff.csv`, and the project's own checks |
-| `make integrator-eco` | the ECO round on the base's routed top: drivers over the slew limit and cells on the worst setup path resized, their nets routed again with every other net kept (near ones as ordinary wiring), and the router's check around them |
+| `make integrator-eco` | the ECO round on the base's routed top: the cells of `flow/integrator/eco_swap_cells.txt`, then cells on the worst setup path, swapped to faster threshold variants with the same LEF, no wire changed |
 | `make integrator-revised-final`, `make integrator-revised-eco` | the revised outline's flow variant (patches in `eco/revised/`) from the base's netlist and scan order, and its ECO round |
 | `make integrator-handoff`, `make integrator-revised-handoff` | the hand-off views of each outline under `build/handoff/` |
 | `make release-manifest` | the SHA-256 of both outlines' hand-off views and of the partitions' GDS in `runs/release/$(RELEASE).txt` |
