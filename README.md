@@ -244,8 +244,9 @@ Open, each with its figure in `signoff/pending` or the run records:
   placed and its tree built; its global route ends with no overflow (756,100 um), but the
   incremental route after the repair's 1,846 buffers did not end in about 2 h (twice) and was
   stopped, so its detailed routing, ECO round and whole sign-off have not been run
-  (`runs/integrator/revised.rst`, Revised run 12). The hand-off of both outlines on the current
-  RTL has not been built. The sizing ECO scripts (`ECO_RESIZE`, `ECO_ROUTE=held`) stay in the
+  (`runs/integrator/revised.rst`, Revised run 12). The hand-off on the current
+  RTL has been built for the base alone (`make integrator-handoff` on the round's database,
+  SHA-256 in `runs/integrator/r24_handoff.sha256`). The sizing ECO scripts (`ECO_RESIZE`, `ECO_ROUTE=held`) stay in the
   tree and serve the revised round; on the earlier layouts they ran at commit `dfcd7e4` (base)
   and `495adab` (revised).
 - The base's swap list names cells of run 24: a top placed again needs the list drawn again with
