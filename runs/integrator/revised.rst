@@ -648,7 +648,22 @@ their gates' outputs), and it was stopped with no 5_1_grt.odb. The first attempt
 (build/integrator/logs/asap7/integrator/revised/5_1_grt.log, written when it was stopped) ends at
 the same command. Revised run 11 on the earlier RTL came through the same step with 1,817
 buffers (1 h 15 min for the whole stage on four threads), so the mended RTL's revised top sits
-just past what the incremental route resolves. Not yet tried: reading where the incremental
+just past what the incremental route resolves.
+
+flow/integrator/probe_revised_grt.tcl repeated the stage up to the repair on the same database
+(``flow/run.sh integrator run FLOW_VARIANT=revised ... NUM_CORES=6
+RUN_SCRIPT=.../probe_revised_grt.tcl``) and then routed every net again from scratch in place of
+the incremental route. The first global route took 2,509 s (24 extra iterations, 756,100 um,
+as before), the repair 2,236 s (1,846 buffers in 888 nets, 199 cells resized; it wrote
+build/integrator/results/asap7/integrator/revised/5_1_probe_repaired.odb), detailed placement
+3 s. The full route after the repair then ran all 30 extra iterations without clearing its
+overflow, took the non-default rule off one clock net
+(``clknet_0_u_regfile.g_byte[0].g_homography[1].homography_clk``, GRT-0273) and started its 30
+iterations again; it was stopped there to end the session, with no figure of the overflow
+(the congestion report is written only at the route's end). So the incremental route is not
+the cause: with the repair's buffers in, the revised top's global route no longer clears its
+overflow within the router's 30 iterations, and the router's fallback takes off one clock
+net's rule per round of 30. Not yet tried: reading where the incremental
 route overflows (its congestion report is only written at its end), the tree built with
 ``-apply_ndr none`` (``signoff help closing`` gives it for another stop, ODB-0445), and
 lower global-route layer adjustments over the regfile's region.

@@ -243,7 +243,8 @@ Open, each with its figure in `signoff/pending` or the run records:
 - The revised outline on the current RTL. Revised run 12 (run 24's netlist and scan order) is
   placed and its tree built; its global route ends with no overflow (756,100 um), but the
   incremental route after the repair's 1,846 buffers did not end in about 2 h (twice) and was
-  stopped, so its detailed routing, ECO round and whole sign-off have not been run
+  stopped; a full route after the repair (`flow/integrator/probe_revised_grt.tcl`) also ran its
+  30 iterations without clearing the overflow, so its detailed routing, ECO round and whole sign-off have not been run
   (`runs/integrator/revised.rst`, Revised run 12). The hand-off on the current
   RTL has been built for the base alone (`make integrator-handoff` on the round's database,
   SHA-256 in `runs/integrator/r24_handoff.sha256`). The sizing ECO scripts (`ECO_RESIZE`, `ECO_ROUTE=held`) stay in the
