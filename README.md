@@ -39,7 +39,8 @@ grid of commit `db0d077`), the top was routed to GDS (run 24), and make's base E
 commit `8b0dfc6` swapped 46 cells to their SLVT variants with no wire changed (the lanes' clock
 delay buffers, the input and hold buffers on 20 ingress ports, three gates on the worst path).
 The whole sign-off run on that database (build/signoff/int-r24-eco2-whole) ends in `SIGNOFF OPEN`
-with every check passing but the IR tool row. The revised outline is not yet routed on this RTL:
+with every check passing but the IR tool row. The revised outline is not yet routed on this RTL.
+The top's figures below are of that run, at commit `8b0dfc6`:
 
 | target | specification | measured on the mended RTL | run |
 |---|---|---|---|
