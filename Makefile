@@ -245,8 +245,24 @@ $(revised)/3_place.odb: $(revised)/3_3_place_gp.odb
 $(revised)/4_cts.odb: $(revised)/3_place.odb
 	$(call revised_run,do-cts)
 
-$(revised)/5_route.odb: $(revised)/4_cts.odb
-	$(call revised_run,do-route)
+# The global-route stage runs in two halves (flow/integrator/revised_grt_repair.tcl and
+# revised_grt_route.tcl): the repair's buffers left the flow's incremental route with overflow in
+# the east column's south-east corner, so every net is routed again after the repair with more of
+# M4 and M6 given to global routing. Either half stops the stage if it writes no database.
+$(revised)/5_1_repaired.odb: $(revised)/4_cts.odb
+	rm -f $@
+	$(call revised_run,run) RUN_SCRIPT=$(shell pwd)/$(REVISED_FLOW)/flow/integrator/revised_grt_repair.tcl \
+	  RUN_LOG_NAME_STEM=5_1_repair
+	test -s $@ || { echo "REVISED FAIL $@ not written" >&2; exit 1; }
+
+$(revised)/5_1_grt.odb: $(revised)/5_1_repaired.odb
+	rm -f $@
+	$(call revised_run,run) RUN_SCRIPT=$(shell pwd)/$(REVISED_FLOW)/flow/integrator/revised_grt_route.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt
+	test -s $@ || { echo "REVISED FAIL $@ not written" >&2; exit 1; }
+
+$(revised)/5_route.odb: $(revised)/5_1_grt.odb
+	for step in 5_2_route 5_3_fillcell 5_route 5_route.sdc; do $(call revised_run,do-$$step) || exit 1; done
 
 $(revised)/6_final.gds: $(revised)/5_route.odb
 	$(call revised_run,do-finish)
