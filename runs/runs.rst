@@ -106,6 +106,8 @@ revised 11 eco, sign-off  extracted, GDS      +1.1       0           +8.16      
 revised 11 eco4 sign-off  extracted, GDS      +0.7       0           +8.38      0         0       6,697      44,504
 revised 11 eco5 sign-off  extracted, GDS      +1.85      0           +7.15      0         0       6,697      44,504
 revised 12, placed        placement           -26.7      -26.7       n/a        n/a       n/a     n/a        n/a
+revised 12, global route  global route        -11.37     -51.0       +13.8      0         n/a     n/a        n/a
+revised 12, routed        detailed route      n/a        n/a         n/a        0         0       n/a        n/a
 ========================  ==================  =========  ==========  =========  ========  ======  =========  ======
 
 Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
@@ -163,7 +165,8 @@ sign-off row sign-off's timing and routing groups on its GDS with lane run 11's 
 SS, hold at FF, the routing check's count), and its eco row the whole sign-off run after the
 base's footprint-keeping round, 46 cells swapped to SLVT and no wire changed
 (build/signoff/int-r24-eco2-whole, SIGNOFF OPEN on the IR tool row alone). Revised 12 is the revised outline on run 24's
-netlist and scan order, taken to the clock tree; its global route ended with no overflow, and
-the incremental route after its repair did not end and was stopped (runs/integrator/revised.rst,
-Revised run 12). n/a
+netlist and scan order: the flow's incremental route after the repair did not end, and its
+global-route row is the second half of the revised stage's route, every net routed again after
+the repair with more of M4 and M6 (hold is the report's worst hold path); its routed row is
+detailed routing's count, with no timing yet (runs/integrator/revised.rst, Revised run 12). n/a
 marks a figure that the run's report did not give.

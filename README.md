@@ -39,7 +39,8 @@ grid of commit `db0d077`), the top was routed to GDS (run 24), and make's base E
 commit `8b0dfc6` swapped 46 cells to their SLVT variants with no wire changed (the lanes' clock
 delay buffers, the input and hold buffers on 20 ingress ports, three gates on the worst path).
 The whole sign-off run on that database (build/signoff/int-r24-eco2-whole) ends in `SIGNOFF OPEN`
-with every check passing but the IR tool row. The revised outline is not yet routed on this RTL.
+with every check passing but the IR tool row. The revised outline is routed on this RTL
+(revised run 12, no router violation) but has had no ECO round or sign-off yet.
 The top's figures below are of that run, at commit `8b0dfc6`:
 
 | target | specification | measured on the mended RTL | run |
@@ -55,7 +56,7 @@ The top's figures below are of that run, at commit `8b0dfc6`:
 | SRAM lead, SLVT share, scan | as the plan | lane 46.4 to 93.5 ps at SS, 1.02% SLVT; front end 57.8 ps, 2.04%; top 1.34% SLVT of 158,235 cells, every SRAM's lead in range at SS, TT and FF, 9,536 of 9,536 scan flops on 12 chains, shift 79,781 bits with 0 errors | `make check-targets-*`, `make check-scan-shift-*` on lane-s14, frontend-s13 and int-r24-eco2-whole |
 | top, clocks and slews | port skew at most 47.15 ps, clock slew at most 60 ps, data slew at most 320 ps | port skew 46.2 / 35.7 / 29.4 ps at SS / TT / FF (0 of 848 port registers over), clock slew 36.4 ps at TT, data slew 315.7 ps at SS | int-r24-eco2-whole |
 | power at TT | reported | top 250.36 mW | int-r24-eco2-whole |
-| verdict | `SIGNOFF PASS` | front end and lane `SIGNOFF PASS`; base top `SIGNOFF OPEN`, 28 checks passing, IR the one open check (tool row); revised top not routed | frontend-s13, lane-s14, int-r24-eco2-whole |
+| verdict | `SIGNOFF PASS` | front end and lane `SIGNOFF PASS`; base top `SIGNOFF OPEN`, 28 checks passing, IR the one open check (tool row); revised top routed (revised run 12), not signed off | frontend-s13, lane-s14, int-r24-eco2-whole |
 
 The front-end bench gained a check of every framing error's pulse after frontend-s13 (commit
 `90c70f8`). The front end's function checks on it (lock, design, bench, gatesim, mutants and
@@ -155,8 +156,9 @@ The whole sign-off run on that database (build/signoff/int-r24-eco2-whole, recor
 `runs/signoff.csv`) ends in `SIGNOFF OPEN`: every check passes (setup +11.7 ps at SS, hold
 +8.84 ps at FF, DRC, LVS, routing, function, mutants) but the IR tool row, and the project's
 checks on it pass (`runs/integrator/closure.rst`, ECO round by swaps). The revised outline on the
-mended RTL (revised run 12) is placed and its tree built; its global-route stage did not end
-(the incremental route after the repair), so it is not routed or signed off. The base top of run 23 with make's ECO round
+mended RTL (revised run 12) is routed with no router violation (602,368 um, 3 h 48 min of
+detailed routing on 14 threads) after a global route in two halves (below); its ECO round and
+sign-off have not been run. The base top of run 23 with make's ECO round
 (ecoA4), the revised top of revised run 11 with its round (revised11-eco5) and release 1.0 are
 layouts of the RTL before the mends. Their whole sign-off runs ended in `SIGNOFF OPEN` on the IR
 tool row, and they no longer match the RTL; the figures of the earlier layouts in this README are
@@ -242,10 +244,14 @@ Closed on the layouts of the earlier RTL:
 Open, each with its figure in `signoff/pending` or the run records:
 
 - The revised outline on the current RTL. Revised run 12 (run 24's netlist and scan order) is
-  placed and its tree built; its global route ends with no overflow (756,100 um), but the
-  incremental route after the repair's 1,846 buffers did not end in about 2 h (twice) and was
-  stopped; a full route after the repair (`flow/integrator/probe_revised_grt.tcl`) also ran its
-  30 iterations without clearing the overflow, so its detailed routing, ECO round and whole sign-off have not been run
+  routed at commit `fb4fc62`: the flow's incremental global route after the repair did not end,
+  and a full route after it stalled with about 100 horizontal gcell edges over capacity in the
+  east column's south-east corner, so the revised
+  stage now routes every net again after the repair with more of M4 and M6 given to global
+  routing (`flow/integrator/revised_grt_repair.tcl` and `revised_grt_route.tcl`; 0 overflow
+  after 7 extra iterations, 688,554 um, setup -11.4 ps at SS in the flow's view on AXI
+  read-data paths), and detailed routing ended with 0 violations (602,368 um). Its ECO round,
+  whole sign-off run, pin comparison and own checks have not been run
   (`runs/integrator/revised.rst`, Revised run 12). The hand-off on the current
   RTL has been built for the base alone (`make integrator-handoff` on the round's database,
   SHA-256 in `runs/integrator/r24_handoff.sha256`). The sizing ECO scripts (`ECO_RESIZE`, `ECO_ROUTE=held`) stay in the
