@@ -112,7 +112,7 @@ test-fourstate-bad:
 # marker of the router's check around the changed nets. The base's sizing rounds held every
 # unchanged net as special wiring (ECO_NEAR_REACH=0), as its rounds on run 23 did: with near nets
 # its route stopped on a pin without an access point (DRT-1231, round ecoA4). The revised round
-# keeps the near nets, as revised11-eco4 did. The base's round now keeps footprints (below).
+# kept the near nets, as revised11-eco4 did. Both outlines' rounds now keep footprints (below).
 ECO_NEAR_REACH_BASE ?= 0
 # A round with nothing to change writes the routed database as it stands. Sign-off and the
 # hand-off read the round's database. On run 23 the round (ecoA3) resized two inverters.
@@ -268,10 +268,18 @@ $(revised)/6_final.gds: $(revised)/5_route.odb
 	$(call revised_run,do-finish)
 	$(call revised_run,do-gds)
 
-# The revised top gets the base's ECO round, with its own flow settings.
+# The revised top's round keeps every footprint too (ECO_MODE=swap), with its own flow settings:
+# slew pins, then faster variants on the worst path while setup is under ECO_SETUP_SLACK. Its
+# worst paths at global route (revised run 12, -11.4 ps) are AXI read-data inputs through their
+# hold buffers in the east column's south-east corner, where revised run 11's rerouting rounds
+# made corner spacings (revised11-eco, -eco2); a swap changes no wire. Several read-data bits
+# miss by about the same amount, so the round may take up to 40 setup swaps. The sizing round
+# (eco_round above) stays for the base's and the revised outline's earlier layouts.
+REVISED_ECO_SETUP_STEPS ?= 40
 revised_eco = build/integrator/results/asap7/integrator/$(REVISED_VARIANT)-eco
 $(revised_eco)/6_final.gds: $(revised)/6_final.gds
-	$(eco_round) $(REVISED_VARIANT) $(REVISED_VARIANT)-eco \
+	ECO_MODE=swap ECO_SETUP_SLACK=$(ECO_SETUP_SLACK) ECO_SETUP_STEPS=$(REVISED_ECO_SETUP_STEPS) \
+	  scripts/eco.sh integrator $(REVISED_VARIANT) $(REVISED_VARIANT)-eco \
 	  PROJECT_DIR=$(shell pwd) DESIGN_CONFIG=$(shell pwd)/$(REVISED_FLOW)/flow/integrator/config.mk \
 	  NUM_CORES=$(REVISED_JOBS) BASE_SCAN_ORDER=$(abspath $(REVISED_SCAN_ORDER))
 

@@ -202,13 +202,15 @@ Closed on the layouts of the earlier RTL:
   runs it on each outline's routed top. Before commit `9d1ab16` the base's round was the sizing
   round below; since then it keeps footprints (`ECO_MODE=swap` with the cells named in
   `flow/integrator/eco_swap_cells.txt`, then faster variants on the worst path while setup in
-  the flow's view is under 8 ps). The revised outline's round (`make integrator-revised-eco`,
-  `ECO_RESIZE=auto`: each driver
-  over the slew limit gets the smallest larger drive strength that brings it under, and cells on
-  the worst path, clock cells left alone, are sized while setup in the flow's view is under
-  8 ps), and the top's sign-off and hand-off read its database. On run 23 it takes setup at SS
-  from +3.6 ps to +8.85 ps (ecoA4, `runs/integrator/eco.rst`, The round in make); on revised
-  run 11 from -21.7 ps to +1.85 ps (revised11-eco5).
+  the flow's view is under 8 ps). The revised outline's round (`make integrator-revised-eco`)
+  keeps footprints as well since commit `3c8b836`'s successor (`ECO_MODE=swap` without named
+  cells, up to 40 setup swaps); it has not yet run on revised run 12. On the earlier layouts the
+  sizing round (`ECO_RESIZE=auto`: each driver over the slew limit gets the smallest larger
+  drive strength that brings it under, and cells on the worst path, clock cells left alone, are
+  sized while setup in the flow's view is under 8 ps) took setup at SS on run 23 from +3.6 ps to
+  +8.85 ps (ecoA4, `runs/integrator/eco.rst`, The round in make) and on revised run 11 from
+  -21.7 ps to +1.85 ps (revised11-eco5); the top's sign-off and hand-off read the round's
+  database.
 - The ECO route keeps corner spacing: the held-net route did not check it against held wiring,
   so nets within 1 um of the changed nets' guides stay ordinary wiring in the revised round (the
   base's sizing rounds held them, see the open items), and the splice stops on any marker of the
