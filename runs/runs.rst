@@ -108,6 +108,8 @@ revised 11 eco5 sign-off  extracted, GDS      +1.85      0           +7.15      
 revised 12, placed        placement           -26.7      -26.7       n/a        n/a       n/a     n/a        n/a
 revised 12, global route  global route        -11.37     -51.0       +13.8      0         n/a     n/a        n/a
 revised 12, routed        detailed route      n/a        n/a         n/a        0         0       n/a        n/a
+revised 12, final         detailed route      -34.67     -314.3      n/a        0         0       n/a        n/a
+revised 12, swap round    detailed route      -28.3      -314.9      +6.6       0         0       n/a        n/a
 ========================  ==================  =========  ==========  =========  ========  ======  =========  ======
 
 Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
@@ -168,5 +170,7 @@ base's footprint-keeping round, 46 cells swapped to SLVT and no wire changed
 netlist and scan order: the flow's incremental route after the repair did not end, and its
 global-route row is the second half of the revised stage's route, every net routed again after
 the repair with more of M4 and M6 (hold is the report's worst hold path); its routed row is
-detailed routing's count, with no timing yet (runs/integrator/revised.rst, Revised run 12). n/a
+detailed routing's count, its final row the flow's final report, and its swap-round row make's
+footprint-keeping revised round in the round's own view (runs/integrator/revised.rst, Revised
+run 12). n/a
 marks a figure that the run's report did not give.

@@ -157,8 +157,8 @@ The whole sign-off run on that database (build/signoff/int-r24-eco2-whole, recor
 +8.84 ps at FF, DRC, LVS, routing, function, mutants) but the IR tool row, and the project's
 checks on it pass (`runs/integrator/closure.rst`, ECO round by swaps). The revised outline on the
 mended RTL (revised run 12) is routed with no router violation (602,368 um, 3 h 48 min of
-detailed routing on 14 threads) after a global route in two halves (below); its ECO round and
-sign-off have not been run. The base top of run 23 with make's ECO round
+detailed routing on 14 threads) after a global route in two halves (below); it misses setup at
+SS by 28.3 ps after make's swap round, and has not been signed off. The base top of run 23 with make's ECO round
 (ecoA4), the revised top of revised run 11 with its round (revised11-eco5) and release 1.0 are
 layouts of the RTL before the mends. Their whole sign-off runs ended in `SIGNOFF OPEN` on the IR
 tool row, and they no longer match the RTL; the figures of the earlier layouts in this README are
@@ -203,7 +203,7 @@ Closed on the layouts of the earlier RTL:
   round below; since then it keeps footprints (`ECO_MODE=swap` with the cells named in
   `flow/integrator/eco_swap_cells.txt`, then faster variants on the worst path while setup in
   the flow's view is under 8 ps). The revised outline's round (`make integrator-revised-eco`)
-  keeps footprints as well since commit `3c8b836`'s successor (`ECO_MODE=swap` without named
+  keeps footprints as well since commit `cf3e9dd` (`ECO_MODE=swap` without named
   cells, up to 40 setup swaps); it has not yet run on revised run 12. On the earlier layouts the
   sizing round (`ECO_RESIZE=auto`: each driver over the slew limit gets the smallest larger
   drive strength that brings it under, and cells on the worst path, clock cells left alone, are
@@ -252,9 +252,12 @@ Open, each with its figure in `signoff/pending` or the run records:
   stage now routes every net again after the repair with more of M4 and M6 given to global
   routing (`flow/integrator/revised_grt_repair.tcl` and `revised_grt_route.tcl`; 0 overflow
   after 7 extra iterations, 688,554 um, setup -11.4 ps at SS in the flow's view on AXI
-  read-data paths), and detailed routing ended with 0 violations (602,368 um). Its ECO round,
-  whole sign-off run, pin comparison and own checks have not been run
-  (`runs/integrator/revised.rst`, Revised run 12). The hand-off on the current
+  read-data paths), and detailed routing ended with 0 violations (602,368 um). The flow's final
+  report reads setup -34.67 ps at SS on the same AXI read-data inputs through their hold
+  buffers; make's footprint-keeping revised round made three swaps and stopped at -28.3 ps (no
+  further swap gains 0.1 ps within its hold rule). The revised top is not closed: its whole
+  sign-off run, pin comparison and own checks have not been run (`runs/integrator/revised.rst`,
+  Revised run 12; picture `runs/integrator/revised12_final.png`). The hand-off on the current
   RTL has been built for the base alone (`make integrator-handoff` on the round's database,
   SHA-256 in `runs/integrator/r24_handoff.sha256`). The sizing ECO scripts (`ECO_RESIZE`, `ECO_ROUTE=held`) stay in the
   tree and serve the revised round; on the earlier layouts they ran at commit `dfcd7e4` (base)
