@@ -102,8 +102,8 @@ test-fourstate-bad:
 	grep "^UNKNOWN  axi_awvalid " $(TEST_DIR)/fourstate-bad/fourstate.log
 
 # ECO ROUND
-# The top's last violations are fixed on its routed database by one scripted round. The revised
-# outline's round (eco_round) works so: each driver
+# The top's last violations are fixed on its routed database by one scripted round. The sizing
+# round (eco_round, run by no target) works so: each driver
 # over the slew limit gets a larger drive strength (ECO_RESIZE=auto), cells on the worst path are
 # sized while the worst setup slack in the flow's view is under ECO_SETUP_SLACK ps (clock cells
 # are left alone), and only their nets are routed again while every other net keeps its wiring

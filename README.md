@@ -40,7 +40,8 @@ commit `8b0dfc6` swapped 46 cells to their SLVT variants with no wire changed (t
 delay buffers, the input and hold buffers on 20 ingress ports, three gates on the worst path).
 The whole sign-off run on that database (build/signoff/int-r24-eco2-whole) ends in `SIGNOFF OPEN`
 with every check passing but the IR tool row. The revised outline is routed on this RTL
-(revised run 12, no router violation) but has had no ECO round or sign-off yet.
+(revised run 12, no router violation); make's footprint-keeping round left setup at -28.3 ps at
+SS, and it has not been signed off.
 The top's figures below are of that run, at commit `8b0dfc6`:
 
 | target | specification | measured on the mended RTL | run |
@@ -204,7 +205,7 @@ Closed on the layouts of the earlier RTL:
   `flow/integrator/eco_swap_cells.txt`, then faster variants on the worst path while setup in
   the flow's view is under 8 ps). The revised outline's round (`make integrator-revised-eco`)
   keeps footprints as well since commit `cf3e9dd` (`ECO_MODE=swap` without named
-  cells, up to 40 setup swaps); it has not yet run on revised run 12. On the earlier layouts the
+  cells, up to 40 setup swaps); on revised run 12 it made three swaps and stopped at -28.3 ps at SS. On the earlier layouts the
   sizing round (`ECO_RESIZE=auto`: each driver over the slew limit gets the smallest larger
   drive strength that brings it under, and cells on the worst path, clock cells left alone, are
   sized while setup in the flow's view is under 8 ps) took setup at SS on run 23 from +3.6 ps to
@@ -260,7 +261,7 @@ Open, each with its figure in `signoff/pending` or the run records:
   Revised run 12; picture `runs/integrator/revised12_final.png`). The hand-off on the current
   RTL has been built for the base alone (`make integrator-handoff` on the round's database,
   SHA-256 in `runs/integrator/r24_handoff.sha256`). The sizing ECO scripts (`ECO_RESIZE`, `ECO_ROUTE=held`) stay in the
-  tree and serve the revised round; on the earlier layouts they ran at commit `dfcd7e4` (base)
+  tree, run by no make target; on the earlier layouts they ran at commit `dfcd7e4` (base)
   and `495adab` (revised).
 - The base's swap list names cells of run 24: a top placed again needs the list drawn again with
   `flow/integrator/probe_lane_clock.tcl` and `flow/integrator/probe_ingress_swap.tcl`.
