@@ -9,3 +9,12 @@
  
  # Port budgets follow the new mean arrival.
  estimate_parasitics -placement
+@@ -27,5 +27,8 @@
+ read_sdc $::env(LEVEL_SDC)
+ repair_timing_helper -max_buffer_percent 40
+ detailed_placement
++
++# The AXI inputs' hold chains lose the buffers that legalization made surplus.
++source [file join [file dirname [info script]] hold_trim.tcl]
+ global_connect
+ check_placement -verbose
