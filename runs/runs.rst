@@ -110,9 +110,11 @@ revised 12, global route  global route        -11.37     -51.0       +13.8      
 revised 12, routed        detailed route      n/a        n/a         n/a        0         0       n/a        n/a
 revised 12, final         detailed route      -34.67     -314.3      n/a        0         0       n/a        n/a
 revised 12, swap round    detailed route      -28.3      -314.9      +6.6       0         0       n/a        n/a
+revised 13, clock tree    clock tree          n/a        n/a         n/a        n/a       n/a     n/a        n/a
 ========================  ==================  =========  ==========  =========  ========  ======  =========  ======
 
-Cells are placed cells without taps (top 1: synthesized). Lane 7 is the routed lane of
+Cells are placed cells without taps (top 1: synthesized). Revised 13's tree was read on its AXI inputs alone (+103.3 ps setup, +12.5 ps hold,
+runs/integrator/revised.rst, Revised run 13). Lane 7 is the routed lane of
 runs/lane/route.rst: the final row is the flow's own report with one SPEF for both corners,
 the sign-off row the whole sign-off run on the extracted layout and its GDS. Lane 8 is the
 second routing of runs/lane/route.rst, with drain_ready registered in the RTL; its last row

@@ -41,7 +41,9 @@ delay buffers, the input and hold buffers on 20 ingress ports, three gates on th
 The whole sign-off run on that database (build/signoff/int-r24-eco2-whole) ends in `SIGNOFF OPEN`
 with every check passing but the IR tool row. The revised outline is routed on this RTL
 (revised run 12, no router violation); make's footprint-keeping round left setup at -28.3 ps at
-SS, and it has not been signed off.
+SS, and it has not been signed off. Revised run 13, whose tree step trims the AXI inputs' hold
+chains, has reached its clock tree alone. The last finished revised layout is revised run 11,
+on the RTL before the mends (release 1.0).
 The top's figures below are of that run, at commit `8b0dfc6`:
 
 | target | specification | measured on the mended RTL | run |
@@ -263,6 +265,18 @@ Open, each with its figure in `signoff/pending` or the run records:
   SHA-256 in `runs/integrator/r24_handoff.sha256`). The sizing ECO scripts (`ECO_RESIZE`, `ECO_ROUTE=held`) stay in the
   tree, run by no make target; on the earlier layouts they ran at commit `dfcd7e4` (base)
   and `495adab` (revised).
+- Revised run 13. On revised run 12's tree the failing AXI read-data inputs held 88 to 110 ps
+  more hold slack at FF than they needed, through hold buffers that legalization had scattered
+  across the south-east corner (`flow/integrator/probe_r_input.tcl`). The revised tree step now
+  ends with `hold_trim.tcl` (`eco/revised/hold_trim.tcl.patch`), which took 317 of those buffers
+  off and left the worst read-data input at +103.3 ps of setup at SS and the AXI inputs' hold at
+  +12.5 ps at FF in the flow's view of the tree (run 12's tree: -24.3 ps). Its global route,
+  detailed routing, ECO round and sign-off have not run (`runs/integrator/revised.rst`, Revised
+  run 13).
+- Rebuilding the base. Top run 24 was placed against lane run 10's views (the SRAM grid before
+  commit `db0d077`), so the base rebuilds exactly only with those views, made at commit
+  `d08f446` and passed as `LANE_VIEWS`; `make` alone places it against lane run 11's. Rebuilt so,
+  run 24 matched its record through global route.
 - The base's swap list names cells of run 24: a top placed again needs the list drawn again with
   `flow/integrator/probe_lane_clock.tcl` and `flow/integrator/probe_ingress_swap.tcl`.
 - Routing time. Run 23's detailed routing took 4 h 16 min on 13 threads (revised run 11: 3 h 30
